@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 CONFIG       := signoff/bdm_chip.toml
 RESULTS      := build/flow/results/ihp-sg13g2/bdm_chip/base
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 export NUM_CORES
 
 .PHONY: help

@@ -28,17 +28,23 @@ orfs() {
 # Stages, their result files, inputs
 stages=(synth floorplan gpl place cts grt route finish)
 declare -A stale=([synth]="1_*" [floorplan]="2_*" [gpl]="3_1_* 3_2_* 3_3_*" [place]="3_4_* 3_5_* 3_place*" [cts]="4_*" [grt]="5_1_*" [route]="5_2_* 5_3_* 5_route*" [finish]="6_*")
-rtl_inputs="design.json rtl/*.sv constraints/* flow/bdm_chip/config.mk"
-flow_inputs="flow/bdm_chip/* flow/lib/* scripts/scan_*.tcl constraints/*"
+# Each stage hashes its own inputs and the hash of the stage before, so
+# a change reruns the flow from the first stage that reads it.
+declare -A inputs_of=(
+  [synth]="design.json rtl/*.sv constraints/* flow/bdm_chip/config.mk"
+  [floorplan]="flow/bdm_chip/floorplan.tcl flow/bdm_chip/pdn.tcl flow/bdm_chip/tracks.tcl flow/bdm_chip/routing.tcl flow/bdm_chip/setup.tcl flow/lib/* scripts/scan_replace.tcl"
+  [gpl]="flow/bdm_chip/place.tcl scripts/scan_stitch.tcl"
+  [place]=""
+  [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl"
+  [grt]="flow/bdm_chip/global_route.tcl"
+  [route]=""
+  [finish]=""
+)
 
 previous=""
 for stage in "${stages[@]}"; do
-  if [[ $stage == synth ]]; then
-    inputs=$rtl_inputs
-  else
-    inputs=$flow_inputs
-  fi
-  hash=$( { echo "$previous"; echo "$variant"; sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
+  inputs=${inputs_of[$stage]}
+  hash=$( { echo "$previous"; echo "$variant"; [[ -z $inputs ]] || sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
   stamp=$stamps/$stage.sha
   outputs=$(cd "$results" 2>/dev/null && ls -d ${stale[$stage]} 2>/dev/null | sed "s|^|$results/|" || true)
   if [[ -n $outputs && -f $stamp && $(cat "$stamp") == "$hash" ]]; then

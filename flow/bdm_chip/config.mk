@@ -82,17 +82,8 @@ export PLACE_DENSITY         = 0.65
 export POST_GLOBAL_PLACE_TCL = $(BDM_FLOW)/place.tcl
 
 # ---------------------------------------------------------------------
-#  Clock tree
+#  Clock tree, routing and finishing: their own file, so that a change
+#  there reruns the flow from the clock tree only
 # ---------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds clock buffers as well.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(BDM_FLOW)/clock.tcl
-
-# ---------------------------------------------------------------------
-#  Routing and finishing
-# ---------------------------------------------------------------------
-
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+include $(BDM_FLOW)/backend.mk

@@ -1,0 +1,31 @@
+# =====================================================================
+#  backend.mk         flow settings from the clock tree to the GDS
+# =====================================================================
+# Included by config.mk. scripts/flow_stage.sh hashes this file into
+# the clock tree stage and every stage after it.
+
+# ---------------------------------------------------------------------
+#  Clock tree
+# ---------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds clock buffers as well.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BDM_FLOW)/clock.tcl
+
+# ---------------------------------------------------------------------
+#  Routing and finishing
+# ---------------------------------------------------------------------
+
+# Detailed routing is most of the run, and crowding Metal2 slows it:
+# the global router's capacity is cut harder on the lower layers, so
+# that long wires climb to Metal4 and Metal5.
+export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/global_route.tcl
+
+# The router's own iteration count is capped; what it leaves is
+# reported as markers and mended by the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# Fill cells without decap.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
