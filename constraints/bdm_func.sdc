@@ -100,9 +100,14 @@ set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
 # at 0 every scan flop takes D, so the pads' paths to the first scan data
 # pin of each chain carry no functional data (the netlist is proved equal to
 # the RTL with scan_en at 0). They keep a bound of the 45 ns input delay
-# plus one core period, as every path from another clock must.
-set_max_delay 53.0 -ignore_clock_latency -from [get_ports {smp_data[*]}] -to [get_pins -hierarchical */SCD]
-set_false_path -hold -from [get_ports {smp_data[*]}] -to [get_pins -hierarchical */SCD]
+# plus one core period, as every path from another clock must. The bound
+# is written from the sample clock through the pads, not from the ports,
+# so that smp_data stays a synchronous input of clk_smp for the crossing
+# analysis.
+set scan_inputs [get_pins {u_pad_smp_data*/p2c}]
+set_max_delay 53.0 -ignore_clock_latency -from [get_clocks clk_smp] -through $scan_inputs \
+  -to [get_pins -hierarchical */SCD]
+set_false_path -hold -from [get_clocks clk_smp] -through $scan_inputs -to [get_pins -hierarchical */SCD]
 
 # ---------------------------------------------------------------------------
 #  Asynchronous pins

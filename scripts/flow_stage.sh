@@ -35,7 +35,7 @@ declare -A inputs_of=(
   [floorplan]="flow/bdm_chip/floorplan.tcl flow/bdm_chip/pdn.tcl flow/bdm_chip/tracks.tcl flow/bdm_chip/routing.tcl flow/bdm_chip/setup.tcl flow/lib/* scripts/scan_replace.tcl"
   [gpl]="flow/bdm_chip/place.tcl scripts/scan_stitch.tcl"
   [place]=""
-  [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl"
+  [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl flow/bdm_chip/shift_hold.tcl"
   [grt]="flow/bdm_chip/global_route.tcl"
   [route]=""
   [finish]=""
@@ -58,6 +58,12 @@ for stage in "${stages[@]}"; do
       orfs "$results/3_3_place_gp.odb"
     else
       orfs "$stage"
+    fi
+    if [[ $stage == cts ]]; then
+      # The flow's run target pipes through tee, so success is read from the log.
+      orfs run RUN_SCRIPT="$PWD/flow/bdm_chip/shift_hold.tcl" RUN_LOG_NAME_STEM=4_2_shift_hold
+      grep -q "^Shift hold after repair" "$logs/4_2_shift_hold.log" || {
+        echo "flow_stage: shift-mode hold repair failed, see $logs/4_2_shift_hold.log"; exit 1; }
     fi
     echo "$hash" > "$stamp"
   fi

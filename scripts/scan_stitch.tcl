@@ -132,18 +132,48 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   incr start $length
   set order [concat $head [band_order $band]]
 
-  # Keep a synchronizer's first stage off the chain's tail.
-  set last [expr { [llength $order] - 1 }]
-  while { $last > 0 && [regexp {stage1} [[lindex $order $last] getName]] } {
-    incr last -1
-  }
-  if { $last != [llength $order] - 1 } {
-    set tail [lindex $order $last]
-    set order [lreplace $order $last $last]
-    lappend order $tail
-  }
   lappend chains $order
 }
+
+# A synchronizer's first stage must drive its second stage and nothing
+# else, or a lockup latch or a flop of another tree would load it. Each
+# first stage is moved to the place just ahead of the flop that its
+# output drives, in whichever chain that flop lies, so that the step is
+# within one tree and the first stage never ends a chain.
+proc second_stage { inst } {
+  set net [[$inst findITerm Q] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && \
+         [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL" } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set moved 0
+foreach inst [concat $falling $rising] {
+  if { ![regexp {stage1} [$inst getName]] } {
+    continue
+  }
+  set next [second_stage $inst]
+  if { $next eq "" || $::scan_tree($next) ne $::scan_tree($inst) } {
+    error "no second stage on the same tree for [$inst getName]"
+  }
+  set chains [lmap order $chains { lsearch -all -inline -not -exact $order $inst }]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set position [lsearch -exact [lindex $chains $chain] $next]
+    if { $position >= 0 } {
+      lset chains $chain [linsert [lindex $chains $chain] $position $inst]
+      break
+    }
+  }
+  incr moved
+}
+puts "Scan stitch: $moved synchronizer first stages placed ahead of their second stage"
 
 # ---------------------------------------------------------------------
 #  Scan enable
