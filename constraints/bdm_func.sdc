@@ -151,3 +151,12 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+# Scan chain 0 steps between the SPI and message trees through lockup
+# latches, the only paths between these clocks. With scan_en at 0 they
+# carry no data, but the scan flops check setup on SCD whatever SCE
+# holds, so one core period bounds them like the other crossings.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_msg]
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_msg]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_msg] -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_msg] -to [get_clocks clk_spi]

@@ -198,7 +198,10 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 # Kept-out corner: no cell, and no wire below TopMetal2
 set keepout_box [list $core_x0 [expr { $core_y1 - $keepout_height }] \
                       [expr { $core_x0 + $keepout_width }] $core_y1]
-create_blockage -region $keepout_box
+# Cells drawn next to the box reach into it with their rails and wells,
+# so the placement blockage extends one row below and five sites right.
+create_blockage -region [list $core_x0 [expr { $core_y1 - $keepout_height - $row_height }] \
+                              [expr { $core_x0 + $keepout_width + 5 * $site_width }] $core_y1]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     {*}[lmap value $keepout_box { dbu $value }]
