@@ -71,6 +71,17 @@ ci:
 #  Sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff
-signoff: finish
+# Every stage to the GDS, the whole sign-off, then the project's own
+# checks of the final database and of sign-off's current files.
+.PHONY: signoff signoff-run current-density scan-final
+signoff:
+	scripts/ci.sh finish signoff-run current-density scan-final four-state
+
+signoff-run: finish
 	signoff run $(CONFIG)
+
+current-density:
+	python3 scripts/current_density.py build/signoff/bdm_chip
+
+scan-final: finish
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt build/scan/final
