@@ -38,6 +38,8 @@ KEY_SAMPLES = 0x80
 KEY_RECORDS = 0x81
 KEY_BUSY_FIRST = 0x82
 KEY_BUSY_END = 0x83
+KEY_CARRIERS = 0x84
+KEY_LANE_THRESH = 0x85
 KEY_END = 0xFF
 
 CHANNEL = 2048
@@ -72,6 +74,7 @@ class Search:
 
 
 LANE_COUNTS = (24, 28, 32, 36, 40)
+BUILT_LANES = 24
 
 
 def detection_threshold(case, burst, share=0.97):
@@ -89,6 +92,15 @@ def detection_threshold(case, burst, share=0.97):
                                                      burst.frequency, case.timing)
         peaks.append(magnitude)
     return int(share * min(peaks))
+
+
+def exact_threshold(case, burst, lanes=None):
+    """The burst's peak on the first window of its group, at the built lane count."""
+    dwell_start, _ = receiver.search_group(burst.start, case.timing, lanes or BUILT_LANES)
+    _, _, magnitude = receiver.search_hypothesis(case.complex_samples(), dwell_start,
+                                                 case.search.dwell, burst.start,
+                                                 burst.frequency, case.timing)
+    return magnitude
 
 
 def false_alarm_threshold(case):
@@ -114,6 +126,7 @@ class Case:
     extra_keys: list = field(default_factory=list)
     history_start: int = 0
     waveform: tuple = None
+    tones: list = field(default_factory=list)
 
     def registers(self):
         timing = self.timing
@@ -139,7 +152,7 @@ class Case:
         if self.waveform is None:
             rng = np.random.default_rng(self.seed + 1000)
             self.waveform = waveform.synthesize(self.samples, self.bursts, self.timing,
-                                                self.noise_sigma, rng)
+                                                self.noise_sigma, rng, self.tones)
         return self.waveform
 
     def complex_samples(self):
@@ -174,12 +187,16 @@ def case_bursts():
     # samples and adds nothing to the other's half-bit windows on either grid. Both are
     # a quarter channel period from the SGB chip pulse's null at the band edge (-8.4 dB).
     # The SGB burst starts once both FGB bursts are modulated, so that it does not
-    # disturb their search for the modulation start.
+    # disturb their search for the modulation start. At 24 lanes its start is the third
+    # hypothesis of its group, and its carrier phase puts most of the correlation on the
+    # I rail, so a sign lost in one column or one lane of that rail costs the detection.
+    # Its peak is also larger on the group's first window than on the two after it. The
+    # demodulator's code catch-up for it runs while bit 5 of the sample index is 0.
     sgb_frequency = search.base + 5 * search.step
     bursts = [
         waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 264, 12 * CHANNEL, 650.0, 0.4),
         waveform.Burst(beacon.fgb_message(beacon.FGB_LONG, rng), 232, 20 * CHANNEL, 650.0, 2.1),
-        waveform.Burst(beacon.sgb_message(rng), 1209, sgb_frequency, 550.0, 1.3),
+        waveform.Burst(beacon.sgb_message(rng), 1222, sgb_frequency, 550.0, 2.75),
     ]
     # FGB frequency loops end inside the SGB burst, so they get twice the lone figure
     fgb_tolerance = receiver.Tolerance(time_stamp=FGB_STAMP_TOLERANCE, frequency=24,
@@ -192,6 +209,10 @@ def case_bursts():
     last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
     case = Case("bursts", last + 64, timing, search, bursts, 8.0, 11, tolerances=tolerances)
     search.threshold = detection_threshold(case, bursts[2])
+
+    # At the built lane count the threshold is the peak itself, so that an error of one
+    # LSB in the lanes' sums costs the detection
+    case.extra_keys = [(KEY_LANE_THRESH, (BUILT_LANES << 24) | exact_threshold(case, bursts[2]))]
     return case
 
 
@@ -275,10 +296,46 @@ def case_workload():
     return case
 
 
+# The carrier threshold is the root of CARRIER_THRESH / 256 times 85 / 64 times the
+# floor. At 0x4000 the detect tone sits 24% over it and the quiet tone 25% under it,
+# which leaves room for the frame-to-frame spread of about 15%. The noise keeps the
+# floor near 25 LSB, so that its integer part moves the threshold by 4% a step. The
+# first floor takes every channel, tones included, and needs about six frames to
+# settle, and a report needs CARRIER_DWELL frames over the threshold after that.
+CARRIER_TONE_THRESH = 0x4000
+CARRIER_NOISE = 16.0
+CARRIER_TONE_RATIOS = (1.24, 0.75)
+CARRIER_TONE_CHANNELS = (5, 21)
+CARRIER_SETTLE_FRAMES = 6
+
+
+def case_carrier():
+    """Two unmodulated carriers, one just over the carrier threshold and one just under."""
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=16)
+    samples = 512 + 32 * (CARRIER_SETTLE_FRAMES + CARRIER_DWELL_FRAMES + 6)
+    frequencies = [(channel if channel < 16 else channel - 32) * CHANNEL
+                   for channel in CARRIER_TONE_CHANNELS]
+
+    # Amplitudes scale the ratios linearly, so one trial at amplitude 40 sets both from
+    # the ratio's mean over the frames after the floor has settled
+    trial = Case("carrier", samples, timing, Search(), [], CARRIER_NOISE, 41,
+                 tones=[(frequency, 40.0, 0.0) for frequency in frequencies])
+    ratios = receiver.carrier_frame_ratios(trial.complex_samples(), CARRIER_TONE_THRESH)
+    tones = []
+    for frequency, channel, target in zip(frequencies, CARRIER_TONE_CHANNELS, CARRIER_TONE_RATIOS):
+        mean = ratios[CARRIER_SETTLE_FRAMES:, channel].mean()
+        tones.append((frequency, round(40.0 * target / mean, 1), 0.0))
+    case = Case("carrier", samples, timing, Search(), [], CARRIER_NOISE, 41,
+                carrier_threshold=CARRIER_TONE_THRESH, tones=tones)
+    case.extra_keys = [(KEY_CARRIERS, 1)]
+    return case
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
     "workload": case_workload,
+    "carrier": case_carrier,
 }
 
 

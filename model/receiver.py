@@ -290,6 +290,95 @@ def search_hypothesis(samples, dwell_start, dwell, burst_start, frequency, timin
     return sums["I"], sums["Q"], abs(sums["I"]) + abs(sums["Q"])
 
 
+def search_columns(samples, dwell_start, dwell, burst_start, frequency, timing):
+    """I and Q sums of one hypothesis by column (sample j goes to column j mod 4)."""
+    window = samples[dwell_start:dwell_start + dwell]
+    terms = rotator_terms(window)
+    weights = hypothesis_weights(dwell_start - burst_start, frequency, dwell, timing)
+    column = np.arange(dwell) % 4
+    return {part: [int(sum((terms[term] * weights[part][term])[column == c].sum()
+                           for term in "iqab")) for c in range(4)]
+            for part in "IQ"}
+
+
+# ----------------------------------------------------------------------------
+#  Channelizer and carrier threshold
+# ----------------------------------------------------------------------------
+
+CHANNELS = 32
+PROTOTYPE_TAPS = 512
+
+
+def channel_prototype():
+    """512-tap Kaiser-windowed sinc (beta 9, cut-off fs / 64), each branch summing to 1,024."""
+    offsets = np.arange(PROTOTYPE_TAPS) - (PROTOTYPE_TAPS - 1) / 2
+    taps = np.sinc(offsets / CHANNELS) * np.kaiser(PROTOTYPE_TAPS, 9.0)
+    return np.rint(1024 * taps / (taps.sum() / CHANNELS))
+
+
+def channelize(samples):
+    """Channel outputs y[m, k] for N = 32 m + 31, scaled to 8 times a centred tone."""
+    taps = channel_prototype()
+    frames = (len(samples) - PROTOTYPE_TAPS) // CHANNELS + 1
+    output = np.zeros((frames, CHANNELS), dtype=complex)
+    delays = np.arange(PROTOTYPE_TAPS)
+    channels = np.arange(CHANNELS)
+    for m in range(frames):
+        newest = PROTOTYPE_TAPS - 1 + CHANNELS * m
+        indices = newest - delays
+        turns = np.exp(-2j * np.pi * np.outer(channels, indices) / CHANNELS)
+        output[m] = turns @ (taps * samples[indices]) / 4096
+    return output
+
+
+def magnitude_estimate(values):
+    """max + min / 2 of the one's complement magnitudes of the rounded channel outputs."""
+    real = np.rint(values.real).astype(np.int64)
+    imag = np.rint(values.imag).astype(np.int64)
+    real = np.where(real < 0, -real - 1, real)
+    imag = np.where(imag < 0, -imag - 1, imag)
+    return np.maximum(real, imag) + (np.minimum(real, imag) >> 1)
+
+
+def carrier_root(carrier_thresh):
+    """sqrt(CARRIER_THRESH) with four fraction bits, twelve bits in all."""
+    return min(int(np.sqrt(carrier_thresh * 256)), 4095)
+
+
+def carrier_frame_ratios(samples, carrier_thresh):
+    """Magnitude over threshold of every channel in every frame, shape (frames, 32).
+
+    The floor, kept with four fraction bits, is the frame mean with every channel at or
+    above twice the floor replaced by the floor, averaged with the previous floor at equal
+    weight; the first frame takes every channel. The threshold is the root of
+    CARRIER_THRESH times 85 / 1,024 times the floor.
+    """
+    estimates = magnitude_estimate(channelize(samples))
+    root = carrier_root(carrier_thresh)
+    noise = int(estimates[0].sum() * 16) >> 5
+    ratios = []
+    for frame in estimates[1:]:
+        floor = noise >> 4
+        ratios.append(frame / max((root * floor * 85) >> 14, 1))
+        counted = np.where(frame < 2 * floor, frame * 16, noise)
+        noise = (noise + (int(counted.sum()) >> 5) + 1) >> 1
+    return np.array(ratios)
+
+
+def carrier_report_frame(ratios, dwell, scale=1.0):
+    """First frame whose count reaches dwell, or None.
+
+    The count rises by one on a frame over scale times the threshold and falls by two,
+    not below 0, on any other frame. Unmodulated carriers always pass the phase test.
+    """
+    count = 0
+    for frame, ratio in enumerate(ratios):
+        count = count + 1 if ratio > scale else max(count - 2, 0)
+        if count >= max(dwell, 1):
+            return frame
+    return None
+
+
 # ----------------------------------------------------------------------------
 #  Throughput figures
 # ----------------------------------------------------------------------------

@@ -128,9 +128,15 @@ def burst_baseband(burst, timing):
 #  Sum of bursts, noise and quantization
 # ----------------------------------------------------------------------------
 
-def synthesize(samples, bursts, timing, noise_sigma, rng):
-    """Return (clean complex sum, quantized I, quantized Q)."""
+def synthesize(samples, bursts, timing, noise_sigma, rng, tones=()):
+    """Return (clean complex sum, quantized I, quantized Q).
+
+    tones are unmodulated carriers (frequency, amplitude, phase) over the whole case.
+    """
     clean = np.zeros(samples, dtype=complex)
+    offsets = np.arange(samples)
+    for frequency, amplitude, phase in tones:
+        clean += amplitude * np.exp(1j * (2 * np.pi * frequency * offsets / NCO_MODULUS + phase))
     for burst in bursts:
         signal = burst_baseband(burst, timing)
         end = min(samples, burst.start + len(signal))

@@ -87,6 +87,7 @@ module bdm_tb;
   int          case_records;
   int          peak_from_sample;
   int          peak_to_sample;
+  int          case_carriers;
   int          checked_records;
   bit          record_checks_on;
   logic [31:0] lanes;
@@ -237,6 +238,7 @@ module bdm_tb;
     case_records     = 0;
     peak_from_sample = 0;
     peak_to_sample   = 0;
+    case_carriers    = 0;
     for (int index = 0; index < CASE_MAX_SETTINGS; index++) begin
       logic [7:0]  key;
       logic [31:0] value;
@@ -249,6 +251,7 @@ module bdm_tb;
         KEY_RECORDS:   case_records     = value;
         KEY_PEAK_FROM: peak_from_sample = value;
         KEY_PEAK_TO:   peak_to_sample   = value;
+        KEY_CARRIERS:  case_carriers    = value;
         default:       ;
       endcase
     end
@@ -261,7 +264,8 @@ module bdm_tb;
     checked_records = sink.received_count;
   endtask
 
-  // Register writes of the case, each read back
+  // Register writes of the case, each read back. A SEARCH_THRESH given for
+  // the chip's lane count replaces the general one.
   task automatic apply_case();
     for (int index = 0; index < CASE_MAX_SETTINGS; index++) begin
       logic [7:0]  key;
@@ -273,6 +277,10 @@ module bdm_tb;
       if (key < 8'h80) begin
         reg_write(key[6:0], value);
         expect_reg(key[6:0], value, 32'hFFFF_FFFF, "case setting");
+      end
+      if (key == KEY_LANE_THRESH && value[31:24] == lanes[7:0]) begin
+        reg_write(ADDR_SEARCH_THRESH, {8'h0, value[23:0]});
+        expect_reg(ADDR_SEARCH_THRESH, {8'h0, value[23:0]}, 32'hFFFF_FFFF, "case setting for the lane count");
       end
     end
   endtask
@@ -667,6 +675,12 @@ module bdm_tb;
       expect_reg(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "read after a read cut short");
     end
 
+    // One carrier over the threshold and one under it
+    check_carrier_threshold();
+
+    // msg_clk carries clk_core in test mode
+    test_mode_clock();
+
     // Pin reset in the middle of a write frame, then a frame right after it
     test_spi_reset();
 
@@ -689,6 +703,48 @@ module bdm_tb;
     high = (spi.value_to_time - base) / period_ns + PPS_SYNC_CYCLES;
     if (real'(cycles) < low || real'(cycles) > high)
       fail($sformatf("PPS_CYCLES %0d outside %0.0f to %0.0f", cycles, low, high));
+  endtask
+
+  // The case holds unmodulated carriers over and under CARRIER_THRESH. By
+  // its last sample every carrier over the threshold has been reported and
+  // holds a context of its own, and no other carrier has.
+  task automatic check_carrier_threshold();
+    logic [31:0] value;
+    read_case("carrier");
+    deadline = $realtime + real'(case_samples + 100) * SAMPLE_NS + 1_000_000.0;
+    source.stop();
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_FE_RESET);
+    apply_case();
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+    source.start();
+    wait_sample(case_samples);
+    reg_read(ADDR_CONTEXT_BUSY, value);
+    note($sformatf("carrier case: CONTEXT_BUSY %04h", value));
+    if ($countones(value) != case_carriers)
+      fail($sformatf("CONTEXT_BUSY %04h after the carrier case, expected %0d carriers reported", value, case_carriers));
+    reg_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // Scan capture with scan_en low: every test clock mux selects clk_core, so
+  // msg_clk follows clk_core at once. A pin reset afterwards clears whatever
+  // the SPI and sample logic did on clk_core.
+  task automatic test_mode_clock();
+    sink.interrupt = 1'b1;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      if (msg_clk !== 1'b1)
+        fail("msg_clk low a quarter period after a clk_core rise in test mode");
+      @(negedge clk_core);
+      #(period_ns / 4.0);
+      if (msg_clk !== 1'b0)
+        fail("msg_clk high a quarter period after a clk_core fall in test mode");
+    end
+    test_mode = 1'b0;
+    pulse_reset(300.0);
+    sink.interrupt = 1'b0;
   endtask
 
   task automatic test_spi_reset();

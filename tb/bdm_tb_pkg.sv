@@ -107,6 +107,8 @@ package bdm_tb_pkg;
   localparam logic [7:0] KEY_RECORDS        = 8'h81;
   localparam logic [7:0] KEY_PEAK_FROM      = 8'h82;
   localparam logic [7:0] KEY_PEAK_TO        = 8'h83;
+  localparam logic [7:0] KEY_CARRIERS       = 8'h84;
+  localparam logic [7:0] KEY_LANE_THRESH    = 8'h85;
   localparam logic [7:0] KEY_END            = 8'hFF;
 
   // Expected record slot

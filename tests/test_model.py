@@ -211,7 +211,7 @@ def test_receiver_decodes_every_record(cases, name):
     case = cases[name]
     samples = case.complex_samples()
     records = case.expected_records()
-    assert records
+    assert records or case.tones
     for record in records:
         burst = case.bursts[record.burst_number]
         decoded, detail = receiver.record_from_samples(samples, burst, case.timing,
@@ -253,7 +253,6 @@ def test_sgb_detection_at_known_hypothesis(cases, lanes):
     burst = [burst for burst in case.bursts if burst.kind == beacon.SGB][0]
     frequencies = search.frequencies()
     assert burst.frequency in frequencies
-    assert burst.start % timing.sgb_chip != 0
     magnitude, starts, scanned = receiver.search_scan(samples, timing, search.dwell, frequencies)
     tested = starts[:, None] - np.array(scanned)[None, :]
 
@@ -269,8 +268,9 @@ def test_sgb_detection_at_known_hypothesis(cases, lanes):
     best_offset, best_bin = np.unravel_index(group.argmax(), group.shape)
     assert dwell_start - offsets[best_offset] == burst.start
     assert frequencies[best_bin] == burst.frequency
-    # The model is bit-exact to the lanes, so the threshold sits just under the peak
-    assert search.threshold <= group.max() < search.threshold / 0.95
+    # The model is bit-exact to the lanes, so the threshold sits just under the weakest
+    # peak; the window, and with it the peak, moves with the lane count
+    assert search.threshold <= group.max() < search.threshold / 0.85
 
     # Hypotheses two chips or more away never reach the threshold, for any lane count
     far = np.abs(tested - burst.start) >= 2 * timing.sgb_chip
@@ -280,6 +280,63 @@ def test_sgb_detection_at_known_hypothesis(cases, lanes):
     _, _, single = receiver.search_hypothesis(samples, dwell_start, search.dwell, burst.start,
                                               burst.frequency, timing)
     assert single == group.max()
+
+
+def test_exact_threshold_at_built_lanes(cases):
+    # At the built lane count the threshold is the burst's peak on the first window of its
+    # group; the two later windows that the group's sweeps can read stay at least 3 under it
+    case = cases["bursts"]
+    timing = case.timing
+    samples = case.complex_samples()
+    burst = [burst for burst in case.bursts if burst.kind == beacon.SGB][0]
+    key, value = case.extra_keys[0]
+    assert key == gen_cases.KEY_LANE_THRESH and value >> 24 == gen_cases.BUILT_LANES
+    threshold = value & 0xFFFFFF
+    dwell_start, _ = receiver.search_group(burst.start, timing, gen_cases.BUILT_LANES)
+    for window in (dwell_start, dwell_start + 4, dwell_start + 8):
+        _, _, magnitude = receiver.search_hypothesis(samples, window, case.search.dwell,
+                                                     burst.start, burst.frequency, timing)
+        if window == dwell_start:
+            assert magnitude == threshold
+        else:
+            assert magnitude <= threshold - 3
+    assert case.search.threshold < threshold
+
+
+def test_sgb_detection_needs_every_column(cases):
+    # The burst's correlation lies mostly on the I rail, so the detection is lost when one
+    # column's I part changes sign, on each window that the group's sweeps can read
+    case = cases["bursts"]
+    timing = case.timing
+    samples = case.complex_samples()
+    burst = [burst for burst in case.bursts if burst.kind == beacon.SGB][0]
+    dwell_start, _ = receiver.search_group(burst.start, timing, gen_cases.BUILT_LANES)
+    for window in (dwell_start, dwell_start + 4, dwell_start + 8):
+        sums = receiver.search_columns(samples, window, case.search.dwell, burst.start,
+                                       burst.frequency, timing)
+        total_i = sum(sums["I"])
+        total_q = sum(sums["Q"])
+        assert abs(total_i) > 2 * abs(total_q)
+        for column in range(4):
+            flipped = abs(total_i - 2 * sums["I"][column]) + abs(total_q)
+            assert flipped < case.search.threshold
+
+
+def test_carrier_case_brackets_the_threshold(cases):
+    # The detect tone is reported before the case ends, with frames to spare, and would not
+    # be at a threshold 1.4 times higher; the quiet tone and every other channel never are
+    case = cases["carrier"]
+    ratios = receiver.carrier_frame_ratios(case.complex_samples(), case.carrier_threshold)
+    detect, quiet = gen_cases.CARRIER_TONE_CHANNELS
+    dwell = case.carrier_dwell
+    report = receiver.carrier_report_frame(ratios[:, detect], dwell)
+    assert report is not None and report < len(ratios) - 4
+    assert receiver.carrier_report_frame(ratios[:, detect], dwell, scale=1.4) is None
+    for channel in range(receiver.CHANNELS):
+        if channel != detect:
+            assert receiver.carrier_report_frame(ratios[:, channel], dwell) is None
+    assert ratios[gen_cases.CARRIER_SETTLE_FRAMES:, quiet].max() < 1.0
+    assert case.extra_keys == [(gen_cases.KEY_CARRIERS, 1)]
 
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
