@@ -73,9 +73,12 @@ ci:
 
 # Every stage to the GDS, the whole sign-off, then the project's own
 # checks of the final database and of sign-off's current files.
-.PHONY: signoff signoff-run current-density scan-final
+.PHONY: signoff signoff-run current-density scan-final check-gds
 signoff:
-	scripts/ci.sh finish signoff-run current-density scan-final four-state
+	scripts/ci.sh finish check-gds signoff-run current-density scan-final four-state
+
+check-gds: finish
+	$(PYTHON_EXE) scripts/check_gds_corner.py $(RESULTS)/6_final.gds --odb $(RESULTS)/6_final.odb
 
 signoff-run: finish
 	signoff run $(CONFIG)

@@ -40,8 +40,8 @@ declare -A inputs_of=(
   [place]=""
   [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl flow/bdm_chip/shift_hold.tcl constraints/*"
   [grt]="flow/bdm_chip/global_route.tcl"
-  [route]=""
-  [finish]=""
+  [route]="flow/bdm_chip/detail_route.tcl"
+  [finish]="scripts/finish_gds.sh scripts/finish_gds.py scripts/keepout_box.tcl"
 )
 
 previous=""
@@ -67,6 +67,9 @@ for stage in "${stages[@]}"; do
       orfs run RUN_SCRIPT="$PWD/flow/bdm_chip/shift_hold.tcl" RUN_LOG_NAME_STEM=4_2_shift_hold
       grep -q "^Shift hold after repair" "$logs/4_2_shift_hold.log" || {
         echo "flow_stage: shift-mode hold repair failed, see $logs/4_2_shift_hold.log"; exit 1; }
+    fi
+    if [[ $stage == finish ]]; then
+      scripts/finish_gds.sh "$variant"
     fi
     echo "$hash" > "$stamp"
   fi

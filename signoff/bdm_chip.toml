@@ -5,8 +5,8 @@
 include = "signoff/bdm_chip.limits.toml"
 design  = "design.json"
 
-# A flat chip of 31,000 cells with ten SRAMs and a pad ring: every tool
-# gets four times its default time.
+# A flat chip of about 64,000 placed cells with ten SRAMs and a pad ring:
+# every tool gets four times its default time.
 patience = 4
 
 # The flow's variant and stage can be moved for trial runs on an earlier
@@ -186,3 +186,12 @@ reason = "the SPI reset is released by spi_cs_n falling while spi_sclk is idle; 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain steps from one clock tree to another"
+
+# ---------------------------------------------------------------
+#  Decks
+# ---------------------------------------------------------------
+
+# The GDS carries the project's own fill, so the kit's density rules
+# are run as well.
+[decks]
+density = true

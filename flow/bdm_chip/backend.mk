@@ -27,5 +27,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/global_route.tcl
 # reported as markers and mended by the ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Fill cells without decap.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap and fill cells go in ahead of detailed routing; the fill step
+# after it then finds no gap, and holds no decap.
+export PRE_DETAIL_ROUTE_TCL = $(BDM_FLOW)/detail_route.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
