@@ -12,7 +12,12 @@ Mwanza-BDM Beacon Demodulator Design Review
 The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case, and the plan was fixed
 before any RTL was written. No requirement was eased. A finding is closed when
-the test or run that covers it exists and passes.
+the test or run that covers it exists and passes. A finding whose test or run
+exists but has not passed on the design that it must cover stays open.
+
+The testbench that covers the findings also meets the sign-off mutant bar on
+the RTL, with 26 of 30 general mutants (bar 85%) and 15 of 20 control mutants
+(bar 70%) caught.
 
 
 Findings of the first review
@@ -59,10 +64,11 @@ and its coverage.
      - medium
      - The four lanes of one code offset form one hypothesis, and the peak
        picker adds their partial sums before the magnitude.
-     - ``test=bursts``, whose SGB record is checked within half a chip and
-       half a Doppler step of the model's strongest hypothesis, which single
-       lanes would not detect.
-     - passed on RTL, run record "First passing bench on the RTL"
+     - ``test=bursts``, whose SGB detection must come out at its exact start
+       sample and Doppler bin with ``SEARCH_THRESH`` at the model's exact peak
+       for 24 lanes, which single lanes would not reach.
+     - passed on RTL, run record "First passing bench on the RTL", and again
+       with the exact threshold
    * - O4
      - At 24 lanes, 24 x 374.35 = 8,984 lane steps left no margin over the
        required 8,976, and idle cycles at dwell changes and the SPI read time
@@ -83,7 +89,8 @@ and its coverage.
      - ``test=bist_buffers_resets`` with ``BUFFER_DEPTH`` 16 and
        ``msg_ready`` low, in which the fourth record is dropped and counted
        and the others arrive whole.
-     - passed on RTL, run record "First passing bench on the RTL"
+     - passed on RTL, run record "First passing bench on the RTL", mutant
+       bar met (26 of 30, 15 of 20 control)
    * - L1
      - In shift mode ``clk_msg`` came from the scanned divider and toggled
        with the scan data, and the SPI shift logic, reset by ``spi_cs_n``
@@ -95,8 +102,14 @@ and its coverage.
        and ``mbist`` only. The ``spi_cs_n`` reset is gated off in test mode,
        and falling-edge registers head their chain.
      - The scan shift simulation of every chain on the final netlist
-       (``scripts/scan_shift.sh``), and sign-off timing in ``shift``.
-     - open (scan shift simulation not yet passed on a final netlist)
+       (``scripts/scan_shift.sh``), sign-off timing in ``shift``, and
+       ``test=regs``, in which ``msg_clk`` must follow ``clk_core`` with
+       ``test_mode`` at 1.
+     - open. The test mode clock check of ``test=regs`` passes on RTL. The
+       scan shift simulation has not run on the final netlist, and on the
+       placed 24-lane netlist chains 1 to 7 pass and chain 0 fails, run
+       record "Scan shift simulation". Sign-off timing in ``shift`` waits
+       for the routed sign-off run, which has not finished.
    * - L2
      - The memory BIST could be entered and left with port B of the window
        read every cycle, against the SRAM rule of no access in the cycle
@@ -135,11 +148,15 @@ and its coverage.
        balanced, and hold was repaired only with the ``func`` SDC, in which
        those pairs are false paths.
      - medium
-     - Lockup latches at each step between trees, and hold repair with the
-       ``shift`` SDC loaded.
+     - Lockup latches at each step between trees, the first stage of each
+       synchronizer just ahead of its second stage so that it never drives a
+       lockup latch, and hold repair with the ``shift`` SDC after the clock
+       tree.
      - Sign-off hold in ``shift`` at both corners, and the scan shift
        simulation.
-     - open (shift-mode timing not yet run)
+     - open. The flow repairs hold with the ``shift`` SDC, but sign-off
+       timing in ``shift`` waits for the routed sign-off run, which has not
+       finished. The scan shift simulation is open as in L1.
    * - B1
      - The message clock in shift mode, found from the clock plan. It is the
        same fault as L1.
@@ -178,6 +195,17 @@ and its coverage.
      - The band's utilization at the trial placement, measured by
        ``scripts/check_floorplan.tcl``.
      - open (band 50.5% filled), run record "Placement at 24 lanes"
+
+
+Findings of the second review
+=============================
+
+A second review of the plan worked five more cases through it. The table gives
+each case as it held for the plan, with its fix and its coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
 
    * - ID
      - Failing case
@@ -225,13 +253,21 @@ and its coverage.
        so it times shift and capture together, and hold is repaired with it
        loaded.
      - Sign-off setup and hold in ``shift`` at both corners.
-     - open (constrained, not yet timed)
+     - open. The ``shift`` SDC is in place and the flow repairs hold with
+       it, but sign-off timing in ``shift`` waits for the routed sign-off
+       run, which has not finished.
    * - R5
      - Metal fill could land in the kept-out corner, where the process monitor
        and the temperature sensor are added at chip assembly.
      - medium
-     - No-fill shapes over the corner on every fill layer but TopMetal2, and a
+     - Fill kept 1 um from the corner, no-fill markers over it on Activ and
+       Metal1 to TopMetal1 (the Activ marker also stops GatPoly fill), a
+       placement blockage one row and five sites wider than the corner, and a
        check of the final GDS.
-     - A check of the final GDS that fails on any shape below TopMetal2 in
-       the corner. It is not written yet.
-     - open (no fill step yet)
+     - ``scripts/check_gds_corner.py`` on the final GDS, which fails on any
+       shape of a layer below TopMetal2 in the corner and on a missing or
+       open seal ring.
+     - open. The check passes on a trial GDS of the unrouted 24-lane
+       placement and fails on a copy of it with one Metal2 fill square in the
+       corner. The final GDS needs the routed run, which has not
+       finished.

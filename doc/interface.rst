@@ -112,8 +112,8 @@ table gives each port with its edge and its timing in the functional modes
 In scan test (``test_mode`` = 1), ``smp_data[7:0]`` carry the eight scan
 inputs and ``msg_data[7:0]`` the eight scan outputs. They are timed against
 ``clk_core`` at 40 ns, with 10 ns of the period for the tester on each side.
-``msg_data[15:8]``, ``msg_valid`` and ``msg_clk`` hold no test function in that
-mode.
+``msg_data[15:8]`` and ``msg_valid`` hold no test function in that mode, and
+``msg_clk`` carries ``clk_core`` as given for the message port.
 
 Pad order
 ---------

@@ -1201,18 +1201,20 @@ starts. At the standard 8 samples a chip 24 lanes keep up with up to 70 bins,
 so the host can widen the span by writing ``DOPPLER_BINS`` and
 ``DOPPLER_BASE``.
 
-The testbench's three cases program the shortened values in the table. The
+The testbench's four cases program the shortened values in the table. The
 registers not listed, and those marked with a dash, keep their reset values.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Register
      - ``bursts``
      - ``fgb``
      - ``workload``
+     - ``carrier``
    * - ``FGB_CARRIER``
+     - 928
      - 928
      - 928
      - 928
@@ -1220,53 +1222,80 @@ registers not listed, and those marked with a dash, keep their reset values.
      - 16
      - 16
      - 16
+     - 16
    * - ``CARRIER_DWELL``
      - 8
      - 8
      - 8
+     - 8
+   * - ``CARRIER_THRESH``
+     - \-
+     - \-
+     - \-
+     - 0x4000 (64.0)
    * - ``SGB_CHIP``
      - 2
      - 4
      - 8
+     - 2
    * - ``SGB_CHIPS_BIT``
      - 4
+     - 8
      - 8
      - 8
    * - ``SGB_PREAMBLE``
      - 48
      - 16
      - 16
+     - 16
    * - ``SEARCH_DWELL``
      - 256
+     - \-
      - \-
      - \-
    * - ``DOPPLER_BINS``
      - 9
      - \-
      - \-
+     - \-
    * - ``DOPPLER_BASE``
      - -512
+     - \-
      - \-
      - \-
    * - ``DOPPLER_STEP``
      - 128
      - \-
      - \-
+     - \-
    * - ``SEARCH_THRESH``
-     - 0x13E5E
+     - 0x1662F, or 0x1839E at 24 lanes
      - 0x29000
      - 0x28000
+     - \-
 
 With these values a short FGB burst lasts 2,720 samples and a long one 3,232
-samples, and the SGB burst of ``bursts`` lasts 2,385 samples. At
-``CARRIER_DWELL`` = 8 the carrier detector reports a burst at most 560 samples
-after its start, and not before 320 samples after the history has filled. The
-demodulator then needs 256 samples of carrier and four bits, and every FGB
-carrier of the cases covers both. In ``fgb`` and ``workload``, which carry no
-SGB burst, ``SEARCH_THRESH`` is twice the strongest hypothesis of the model's
+samples. The SGB burst of ``bursts`` starts at sample 1,222 with a carrier
+phase of 2.75 rad and lasts 2,385 samples. At 24 lanes its start is the third
+hypothesis of its group, and its phase puts most of the correlation on the I
+rail, so a sign lost in one lane or one column of that rail costs the
+detection. At ``CARRIER_DWELL`` = 8 the carrier detector reports a burst at
+most 560 samples after its start, and not before 320 samples after the history
+has filled. The demodulator then needs 256 samples of carrier and four bits,
+and every FGB carrier of the cases covers both.
+
+In ``bursts`` the general ``SEARCH_THRESH`` of 0x1662F is 97% of the weakest
+true peak of the SGB burst over 24 to 40 lanes. The case also gives the
+threshold for the lane count that the chip is built with, which is the model's
+exact peak (0x1839E at 24 lanes), and the testbench writes it in place of the
+general one when ``LANES`` matches, so that an error of one LSB in the lanes'
+sums loses the detection. In ``fgb`` and ``workload``, which carry no SGB
+burst, ``SEARCH_THRESH`` is twice the strongest hypothesis of the model's
 search over the whole case at any lane count, so that no SGB detection is
 made, and the two cases use chips of 4 and 8 samples so that the search runs
-at every chip length.
+at every chip length. Case ``carrier`` holds 1,152 samples of noise and two
+unmodulated carriers, and no burst. Its carriers are given with the
+testbench runs.
 
 
 Throughput
@@ -1585,15 +1614,18 @@ The chains follow these rules:
   because a falling-edge register between rising-edge ones adds no stage.
 * A chain that steps from one clock tree to another does so through a lockup
   latch, because the muxed trees are not balanced with each other.
-* No chain ends on the first stage of a synchronizer.
+* The first stage of every synchronizer stands in its chain just ahead of
+  its second stage, on the same tree, so that it drives nothing but that
+  stage. It never drives a lockup latch or ends a chain.
 * Clock gates open when ``scan_en`` is 1.
 
 The ``shift`` SDC sets ``test_mode`` to 1 and leaves ``scan_en`` free, so
 that it times both shift (``scan_en`` = 1) and capture (``scan_en`` = 0) with
 ``clk_core`` at 40 ns on every tree, for setup and hold. Capture launches and
 captures between trees that are not balanced with each other, so these paths
-must be timed for hold like the shift paths. Hold is repaired with the
-``shift`` SDC loaded as well as the ``func`` SDC. The stitcher writes each
+must be timed for hold like the shift paths. After the clock tree, hold is
+repaired with the ``func`` SDC and then once more in a session of its own
+with the ``shift`` SDC alone. The stitcher writes each
 chain's elements in shift order, with the clock root and edge of each, and
 ``scripts/scan_shift.sh`` shifts a pattern through every chain of a netlist
 from that description. It must pass on the final netlist.
@@ -1620,6 +1652,12 @@ corrupted messages carry more errors than the codes correct, so the expected
 status bits hold whether the hardware only checks or also corrects. The record
 level W3[15:0] is the amplitude A of the burst in sample LSBs.
 
+The model forms every search hypothesis in the lanes' own integers, so it
+gives the exact peak that the chip computes at a given lane count. It also
+holds the channelizer with the prototype of this specification and the
+carrier detector's floor, threshold and counting rules, from which case
+``carrier`` sets its carrier amplitudes.
+
 Testbench runs
 --------------
 
@@ -1634,16 +1672,19 @@ runs.
      - Case
      - Checks
    * - ``test=regs``
-     - none
+     - ``carrier``
      - reset values, access types, range limits, unmapped addresses, soft
        reset and status bits, ``LOAD_MAX``, ``pps`` counting and interrupt,
        W1C, snapshots, SPI writes with ``spi_cs_n`` rising 1 ps and 10 ns
-       after the last edge, cut and long frames, ``rst_n`` in a frame and a
-       frame in the first cycle after ``rst_n``
+       after the last edge, cut and long frames, the carrier threshold,
+       ``msg_clk`` in test mode, ``rst_n`` in a frame and a frame in the
+       first cycle after ``rst_n``
    * - ``test=bursts``
      - ``bursts``
      - FGB short, FGB long and SGB records (status, bits, frequency, level,
-       time stamp), the SGB detection at its code offset and Doppler bin,
+       time stamp) with a ``pps`` edge 3 samples after each expected time
+       stamp, the SGB detection at its exact start sample and Doppler bin
+       with ``SEARCH_THRESH`` at the model's peak for the chip's ``LANES``,
        records offered within 64 cycles of ``irq``
    * - ``test=workload``
      - ``workload``
@@ -1656,6 +1697,19 @@ runs.
        ``msg_ready`` low (lone record offered, one record dropped), front-end
        soft resets over the I and Q pair, ``msg_reset`` in a record, ``rst_n``
        with a record, an SPI frame and samples in flight
+
+The carrier threshold is checked on case ``carrier`` after a front-end
+reset. Its noise has a sigma of 16 LSB, and it carries two unmodulated
+carriers whose mean channel magnitudes lie 24% over the threshold (channel 5)
+and 25% under it (channel 21), which leaves room for their spread of about
+15% from frame to frame. At the last sample exactly one context must be
+busy.
+
+For the test mode check the testbench holds ``test_mode`` at 1 and
+``scan_en`` at 0 for 16 ``clk_core`` cycles, and ``msg_clk`` must be high a
+quarter period after every rising edge of ``clk_core`` and low a quarter
+period after every falling edge. A pin reset then clears whatever the logic
+did in test mode.
 
 Every run checks that ``msg_data`` and ``msg_valid`` change only while
 ``msg_clk`` is low, hold while ``msg_valid`` is 1 and ``msg_ready`` is 0, and
@@ -1865,14 +1919,99 @@ band's height.
 Kept-out corner
 ---------------
 
-The upper-left corner of the core, 6% of its area, is kept out on Metal1 to
-TopMetal1 for a process monitor and a temperature sensor added at chip
+The upper-left corner of the core, 6% of its area, is kept out on every layer
+but TopMetal2 for a process monitor and a temperature sensor added at chip
 assembly. For a 1,800 um core this is a square of sqrt(0.06) x 1,800 = 441 um,
-which fits on top of the 457 um left column. The corner has a placement
-blockage and routing blockages on every layer but TopMetal2. Fill is kept out
-of it as well, because the fill step places no-fill shapes over the corner on
-every fill layer but TopMetal2, and a check of the final GDS confirms that no
-fill shape lies in the corner on those layers.
+which fits on top of the 457 um left column. The corner carries routing
+obstructions on Metal1 to TopMetal1. Its placement blockage reaches one row
+below it and five sites to its right, because the rails and wells of cells
+that abut the corner reach into it (Metal1 by 0.22 um, NWell by 0.39 um).
+
+Fill keeps 1 um from the corner on every fill layer. The GDS carries no-fill
+markers over the corner on Activ and on Metal1 to TopMetal1, which keep any
+later fill out of it. No GatPoly no-fill marker is drawn, because the kit
+allows one of at most 400 x 400 um (rule GFil.i) while the corner is 484 um,
+and the Activ marker already stops the kit's GatPoly fill there. A check of
+the final GDS (``scripts/check_gds_corner.py``) takes the corner from the
+final database's Metal1 obstruction, and it fails on any shape of a layer
+below TopMetal2 inside the corner and on a missing or open seal ring.
+
+Decap, fill and seal ring
+-------------------------
+
+Decap and fill cells are placed ahead of detailed routing
+(``flow/bdm_chip/detail_route.tcl``). Every free site of the rows takes
+``sg13g2_decap_8`` or ``sg13g2_decap_4`` first, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` take the gaps left. The decap is needed for density. The
+800 um density window beside the kept-out corner is 35% empty corner and 49%
+rows, and with fill cells alone in the row gaps it reaches only about 21.6%
+Activ and 19.8% Metal1 (estimates), under the kit's window minimum of 25%.
+Decap placed after routing would break the Metal1 spacing of the router's
+wires, so it goes in first.
+
+The final GDS is the stream merged from the final database, with the seal ring
+and density fill added in its top cell after the flow's finish stage
+(``scripts/finish_gds.sh``). The seal ring is drawn by the kit's seal ring
+script on the die outline, and on the trial GDS below it leaves 33.6 um to
+the nearest shape of the pad ring. Fill of Activ, GatPoly and Metal1 to
+Metal5 is added by ``scripts/finish_gds.py``. It is denser within 800 um of
+the corner, because the density windows there must reach the minimum with
+35% of their area empty. A macro or pad cell takes metal fill only above its
+own top metal (Metal5 over the SRAMs), and TopMetal1 and TopMetal2 get no
+fill.
+
+The table gives the global densities that the kit's density deck measured on
+a trial GDS of the unrouted 24-lane placement with decap in the rows. The deck
+found no violation of a global or a window rule. Routing adds to Metal2 to
+Metal5, and the routed GDS has not been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Global rule
+     - 800 um window rule
+     - Trial GDS
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+     - 44.38%
+   * - GatPoly
+     - 15% at least
+     - \-
+     - 21.26%
+   * - Metal1
+     - 35% to 60%
+     - 25% to 75%
+     - 45.09%
+   * - Metal2
+     - 35% to 60%
+     - 25% to 75%
+     - 44.27%
+   * - Metal3
+     - 35% to 60%
+     - 25% to 75%
+     - 49.04%
+   * - Metal4
+     - 35% to 60%
+     - 25% to 75%
+     - 49.94%
+   * - Metal5
+     - 35% to 60%
+     - 25% to 75%
+     - 48.81%
+   * - TopMetal1
+     - 25% to 70%
+     - \-
+     - 31.40%
+   * - TopMetal2
+     - 25% to 70%
+     - \-
+     - 28.11%
+
+Sign-off extracts parasitics from the database, which holds no fill, so the
+capacitance of the fill is not in the timing.
 
 
 Power grid
