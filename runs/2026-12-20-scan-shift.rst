@@ -36,19 +36,49 @@ Diagnosis
 
 Two faults were found and mended in the stitcher: the message divider's
 flops, which test mode holds in reset, had been put on chains 0 and 5, and
-shifted a constant. On the second database a probe of every element of
-chain 0 over 150 cycles found none stuck, and the last flop's output reaches
-``msg_data[0]`` through the scan multiplexer, yet the sequence at the pad
-matches the input pattern at no delay. Chain 0 is the only chain that begins
-with falling-edge flops and steps between three clock trees through lockup
-latches. Probes inside the netlist changed what the output showed, which
-points to an ordering race in the zero-delay simulation of the clock trees
-rather than a stitching fault, but this was not shown. Giving the
-registers' outputs a 50 ps delay in the cell models did not change the
-result.
+shifted a constant.
+
+The chain 0 failure on the second database was a fault of the simulation,
+not of the netlist. The 109 wrong bits were exactly the ones of the
+pattern, because ``msg_data[0]`` never left 0: the 21 falling-edge flops at
+the head of chain 0 never loaded. Verilator folds the test clock muxes and
+the inverters in front of them into the falling edge of ``clk_core``, and
+the bench armed its ``@(posedge clk_core)`` wait 20 ns after each rising
+edge, exactly on that falling edge. In Verilator 5.046 the wait and the
+netlist's trigger share one stored value of the clock, so arming the wait
+swallowed the edge (seen in the generated C++ and in a 20-line bench that
+loses the edge in Verilator and not in Icarus). The same netlist, models
+and bench pass all eight chains in Icarus, where a single one walks through
+all 1,208 elements of chain 0 at the expected half cycles.
+
+The bench now steps by delays only: it reads the scan outputs 5 ns and
+drives the scan inputs 10 ns after each rising edge of ``clk_core``.
+
+Results after the fix
+=====================
+
+The table gives the runs of ``scripts/scan_shift.sh`` with the new bench on
+``lanes24s/3_place.odb`` and on a copy with a broken chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chain 0
+     - Chains 1 to 7
+     - Verdict
+   * - ``lanes24s``
+     - 1,205 cycles, 201 bits, none wrong
+     - 1,205 or 1,206 cycles, 200 or 201 bits, none wrong
+     - SCAN PASS
+   * - copy with the scan input of ``msg_data[6]`` taken from ``msg_valid``
+       and one head element skipped
+     - 93 bits wrong, the first at cycle 1,206
+     - not reached
+     - SCAN FAIL
 
 What was not checked
 ====================
 
-The final routed netlist has not been simulated. The cause of the chain 0
-failure is open and stands in ``signoff/pending``.
+The final routed netlist is simulated by ``make scan-final``; its result is
+in the record of the first full pass.

@@ -30,15 +30,14 @@ stages=(synth floorplan gpl place cts grt route finish)
 declare -A stale=([synth]="1_*" [floorplan]="2_*" [gpl]="3_1_* 3_2_* 3_3_*" [place]="3_4_* 3_5_* 3_place*" [cts]="4_*" [grt]="5_1_*" [route]="5_2_* 5_3_* 5_route*" [finish]="6_*")
 # Each stage hashes its own inputs and the hash of the stage before, so
 # a change reruns the flow from the first stage that reads it. The
-# constraints count from the clock tree, where clock.tcl and the shift
-# hold session read them from the checkout: the stages before it keep
-# the copy made at synthesis, which weights placement only.
+# constraints count from synthesis, which copies them for the later
+# stages, and the flow's own make also reruns from there by date.
 declare -A inputs_of=(
-  [synth]="design.json rtl/*.sv flow/bdm_chip/config.mk"
+  [synth]="design.json rtl/*.sv constraints/* flow/bdm_chip/config.mk"
   [floorplan]="flow/bdm_chip/floorplan.tcl flow/bdm_chip/pdn.tcl flow/bdm_chip/tracks.tcl flow/bdm_chip/routing.tcl flow/bdm_chip/setup.tcl flow/lib/* scripts/scan_replace.tcl"
   [gpl]="flow/bdm_chip/place.tcl scripts/scan_stitch.tcl"
   [place]=""
-  [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl flow/bdm_chip/shift_hold.tcl constraints/*"
+  [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl flow/bdm_chip/shift_hold.tcl"
   [grt]="flow/bdm_chip/global_route.tcl"
   [route]="flow/bdm_chip/detail_route.tcl"
   [finish]="scripts/finish_gds.sh scripts/finish_gds.py scripts/keepout_box.tcl"

@@ -35,7 +35,7 @@ done
 
 # Shift cycles of each chain: a bit set a quarter cycle after a rising edge
 # is taken by each flop at its next active edge, and is seen at the scan
-# output in the middle of the cycle in which the last flop took it.
+# output 5 ns after the first rising edge at or after the last flop's edge.
 lengths=$(awk '
   function report() { if (chain != "") printf "+delay%d=%d ", chain, int(time + 0.5) }
   /^chain/ { report(); chain = $2; time = 0.25 }
@@ -44,8 +44,9 @@ lengths=$(awk '
   END { report() }' "$chains")
 echo "chain lengths: $lengths"
 
+jobs=${SCAN_JOBS:-2}
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
-  --top-module bdm_scan_tb -Mdir "$out/obj" -o bdm_scan_tb -j 4 \
+  --top-module bdm_scan_tb -Mdir "$out/obj" -o bdm_scan_tb -j "$jobs" \
   tests/scan/bdm_scan_tb.sv "$out/netlist.v" "$out/cell_models.v" $models > "$out/verilator.log" 2>&1 || {
   tail -20 "$out/verilator.log"; exit 1; }
 "$out/obj/bdm_scan_tb" $lengths "$@" | tee "$out/scan.log"

@@ -100,16 +100,16 @@ module bdm_scan_tb;
       end
     end
 
-    // Scan in on smp_data[7:0], 10 ns after each rising edge
+    // The loop counts the clock period and never waits on a clock edge.
+    // With Verilator 5.046 a testbench wait on posedge clk_core shares one
+    // edge detector with the netlist's negedge trigger, so a wait armed at
+    // a falling edge swallows that edge and the falling-edge flops never load.
     errors = 0;
+    #20;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(posedge clk_core);
-      #10;
-      for (int chain = 0; chain < CHAINS; chain++)
-        smp_data[chain] = pattern[chain][cycle];
 
-      // Scan out on msg_data[7:0], in the middle of the cycle
-      #10;
+      // Scan out on msg_data[7:0], 5 ns after the rising edge
+      #5;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= delay[chain]) begin
           compared[chain]++;
@@ -121,6 +121,12 @@ module bdm_scan_tb;
           end
         end
       end
+
+      // Scan in on smp_data[7:0], 10 ns after the rising edge
+      #5;
+      for (int chain = 0; chain < CHAINS; chain++)
+        smp_data[chain] = pattern[chain][cycle];
+      #30;
     end
 
     for (int chain = 0; chain < CHAINS; chain++)
