@@ -60,10 +60,30 @@ set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
 #  Kept-out corner
 # ---------------------------------------------------------------------
 
-if { [catch { keepout_box } keepout] } {
-  verdict 0 keepout $keepout
+# The corner is the Metal1 routing obstruction at the core's upper-left
+# corner. The placement blockage reaches a row and a few sites beyond it,
+# because cells drawn next to the corner reach into it with rails and
+# wells.
+proc corner_box { } {
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    lassign [box_microns $box] x0 y0 x1 y1
+    if { [[$box getTechLayer] getName] eq "Metal1" && \
+         abs($x0 - $core_x0) < 0.01 && abs($y1 - $core_y1) < 0.01 } {
+      return [list $x0 $y0 $x1 $y1]
+    }
+  }
+  error "no Metal1 routing obstruction at the upper-left core corner"
+}
+
+if { [catch { corner_box } keepout] || [catch { keepout_box } blockage] } {
+  verdict 0 keepout [expr { [info exists blockage] ? $blockage : $keepout }]
 } else {
   lassign $keepout kx0 ky0 kx1 ky1
+  lassign $blockage bx0 by0 bx1 by1
+  verdict [expr { $bx0 <= $kx0 && $by0 <= $ky0 && $bx1 >= $kx1 && $by1 >= $ky1 }] keepout \
+    [format "placement blockage %.2f x %.2f um covers the corner" [expr { $bx1 - $bx0 }] [expr { $by1 - $by0 }]]
   set share [expr { 100.0 * ($kx1 - $kx0) * ($ky1 - $ky0) / $core_area }]
   verdict [expr { abs($share - 6.0) <= 0.5 }] keepout \
     [format "%.2f x %.2f um, %.2f%% of the core (6%% +/- 0.5)" [expr { $kx1 - $kx0 }] [expr { $ky1 - $ky0 }] $share]
