@@ -20,9 +20,11 @@ stamps=$work/stamps/$variant
 mkdir -p "$stamps"
 export TMPDIR=/tmp
 
+# Detailed routing runs on more threads than the other stages; each
+# count is fixed, so that a run repeats exactly.
 orfs() {
   make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/bdm_chip/config.mk" \
-    WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="${NUM_CORES:-4}" "$@"
+    WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="${cores:-${NUM_CORES:-8}}" "$@"
 }
 
 # Stages, their result files, inputs
@@ -58,6 +60,8 @@ for stage in "${stages[@]}"; do
     (cd "$results" 2>/dev/null && rm -f ${stale[$stage]}) || true
     if [[ $stage == gpl ]]; then
       orfs "$results/3_3_place_gp.odb"
+    elif [[ $stage == route ]]; then
+      cores=${ROUTE_CORES:-12} orfs "$stage"
     else
       orfs "$stage"
     fi
