@@ -77,3 +77,12 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - this table (6 of 6 steps pass in 28 minutes; mutants 20 of 30 and
        the band fill, 51.1%, stand open)
+   * - ``base``, first full pass (frozen RTL)
+     - detailed route, antenna rounds
+     - +0.148 (global route, slow corner alone)
+     - 0
+     - +0.248 slow, -0.004 fast
+     - none
+     - 0 router violations
+     - 69,001 cells after global route
+     - first full pass

@@ -10,33 +10,37 @@ ring of 67 pads around `bdm_core`, with ten SRAMs and 24 correlator lanes.
 
 ![Placement of bdm_chip at 24 lanes](runs/images/lanes24_place.png)
 
-The chip is **not signed off**. The RTL and its testbench pass, the design is
-placed on the planned floorplan, and a clock tree and routing trial on an
-earlier RTL has reached detailed routing. The
-table below gives each target against the latest measured figure and the run
-that measured it.
+The chip is **not signed off**. The RTL is frozen at commit `0f62981`. The
+bench, coverage and mutant bars pass on the RTL, the gate-level bench and
+the scan shift simulation pass on the netlist after global routing, and the
+frozen RTL has been routed with no router violation. The whole sign-off run
+of the routed chip is recorded in [first full pass](runs/2026-12-21-first-full-pass.rst),
+with every miss listed in `signoff/pending`. The chip is one flat level, so
+sign-off's own timing is already flat and no separate flat-timing script is
+needed. The table below gives each target against the latest measured figure
+and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 4 of 4 runs pass (sign-off bench check, 9 of 9 items) | [first bench](runs/2026-12-20-first-bench.rst) |
+| Bench on the RTL | every run passes | 4 of 4 runs pass (sign-off bench check, 9 of 9 items) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Bench run time | under 40 s together | 39.8 s one run at a time at a load of 5; 45.8 s inside a loaded sign-off run | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Per-sample work | at most 374 cycles | 174 cycles | [first bench](runs/2026-12-20-first-bench.rst) |
 | Correlator lanes | 24 to 40 | 24 | [lane count](runs/2026-12-20-lane-count.rst) |
 | Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles) | [first bench](runs/2026-12-20-first-bench.rst) |
-| Line and branch coverage | 90% each | passes | [first bench](runs/2026-12-20-first-bench.rst) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 67% (20 of 30, open), control passes | [first bench](runs/2026-12-20-first-bench.rst) |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles | [first bench](runs/2026-12-20-first-bench.rst) |
-| Placed cells | about 31,000 planned | 58,276 synthesized, 63,656 placed | [placement at 24 lanes](runs/2026-12-20-placement-24-lanes.rst) |
-| Starting utilization | 53% | 53.4% | [placement at 24 lanes](runs/2026-12-20-placement-24-lanes.rst) |
-| Setup, slow corner, `func` | no negative slack | +1.189 ns after placement (ideal clocks) | [placement at 24 lanes](runs/2026-12-20-placement-24-lanes.rst) |
-| Setup and hold after the clock tree, `func`, slow corner | no negative slack | +0.823 ns and +0.310 ns after global route (earlier RTL, 32 lanes) | [routing trial](runs/2026-12-20-route-trial.rst) |
-| Setup and hold in every mode, slow and fast, extracted | no negative slack | not yet measured | |
-| Scan | 8 chains within 2% | 8 chains of 1,206 and 1,207 flops (0.08%) | [placement at 24 lanes](runs/2026-12-20-placement-24-lanes.rst) |
-| Scan shift simulation | every chain shifts | 7 of 8 chains shift on the placed netlist; chain 0 fails (open) | [scan shift](runs/2026-12-20-scan-shift.rst) |
-| Lane band fill | 55% to 75% | 50.5% (open) | [placement at 24 lanes](runs/2026-12-20-placement-24-lanes.rst) |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | not yet measured | |
-| Supply current density | under 70% of the LEF DC limit | not yet measured | |
-| Memory BIST on the final netlist | passes on ten SRAMs | passes on the RTL; netlist not yet simulated | |
-| DRC and LVS | no violation | not yet run | |
+| Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 15 of 20 (75%) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Placed cells | about 31,000 planned | 58,184 synthesized, 65,020 placed, 69,001 after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Scan shift simulation | every chain shifts | 8 of 8 chains on the netlist after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Gate-level bench, BIST on ten SRAMs | every run passes | 16 of 16 runs on the netlist after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the placed netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Timing, every mode, slow and fast, extracted | no negative slack | see the sign-off section of the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | see the sign-off section of the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | see the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| DRC and LVS | no violation | see the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 
 ## Using the repository
 
@@ -52,7 +56,8 @@ SIGNOFF PASS signs the chip off.
 | `make model` | regenerates the bench vectors in `tests/cases` |
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish` | the flow up to that stage |
 | `make bench`, `early`, `check-floorplan`, `four-state` | one check each |
-| `make signoff` | every stage to GDS, then the whole sign-off |
+| `make signoff` | every stage to the finished GDS, the whole sign-off, then the project's own checks of the final database: GDS corner and seal ring, current density and IR at 1.25 times, scan shift, four-state |
+| `make check-gds`, `current-density`, `scan-final` | one of those checks each |
 
 A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. On a fresh clone
@@ -76,8 +81,10 @@ band misses reported as open.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. Beyond those, the
-routing of the current RTL, the whole sign-off run, the IR-drop and
-current-density checks, a passing scan shift simulation and the memory BIST
-simulation of the final netlist are still to be done. The project's own
-script for current density does not exist yet.
+Every miss stands in `signoff/pending` with its figure and its run. The
+lane band fills to 50.3% against 55 to 75%: the placer spreads cells to the
+free area's average fill, and a region holding the lanes fails in global
+placement. Sign-off itself is the tool that the project needs for the
+verdict; the project's own scripts add only what it does not check (the
+kept-out corner in the GDS, current density at 1.25 times the peak power,
+the scan shift simulation).
