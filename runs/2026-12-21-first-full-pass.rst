@@ -53,7 +53,13 @@ propagated clocks.
      - no violation after five iterations (16,130 after the first, then
        4,750, 4,128, 60 and 0; 48 minutes on 12 threads); antenna repair
        after it found 17, 4 and 2 violations in turn, each round
-       followed by another detailed route of about 25 minutes
+       followed by another detailed route of about 25 minutes, and none
+       after the fourth round; the last route left no violation
+   * - Finish
+     - 69,287 standard cells (1,243,612 um2) with 286 antenna diodes,
+       102,134 decap and 35,643 fill cells; the GDS gets the kit's seal
+       ring and the project's fill of Activ, GatPoly and Metal1 to Metal5
+       (``scripts/finish_gds.sh``, 326 s)
 
 Detailed routing of the first attempt reached no violation after five
 iterations (16,125 after the first, then 4,747, 4,132, 58 and 0, in 70

@@ -8,7 +8,7 @@ the framed messages through a 16-bit message port. A host configures it over
 SPI. The chip is one flat level, `bdm_chip`, in IHP SG13G2 at 115 MHz: a pad
 ring of 67 pads around `bdm_core`, with ten SRAMs and 24 correlator lanes.
 
-![Placement of bdm_chip at 24 lanes](runs/images/lanes24_place.png)
+![bdm_chip after routing, first full pass](runs/images/first_pass_route.png)
 
 The chip is **not signed off**. The RTL is frozen at commit `0f62981`. The
 bench, coverage and mutant bars pass on the RTL, the gate-level bench and
