@@ -173,5 +173,61 @@ short of the tester's strobe 10 ns before the next rising edge.
 5. Sign-off of the routed chip
 ==============================
 
-The whole sign-off run on the routed database follows in the next version
-of this record.
+``signoff run signoff/bdm_chip.toml --record -j 14`` was started on the
+final database and GDS at 04:09. The table gives each check's line as
+sign-off printed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lock``, ``design``, ``size``, ``bench``
+     - pass (2, 14, 2 and 9 items)
+   * - ``coverage``, ``mutants``
+     - pass (3 and 2 items)
+   * - ``gatesim``
+     - pass, 8 of 8 items: every bench run, the memory BIST of ten SRAMs
+       among them, on the synthesized and the final netlist from three
+       random starts and from all ones
+   * - ``equiv``, ``structure``, ``crossings``
+     - pass (6, 7 and 18 items)
+   * - ``placement``, ``macros``, ``grid``, ``antenna``, ``parasitics``
+     - pass (3, 19, 11, 1 and 3 items)
+   * - ``corners``, ``sdc``, ``constrained``, ``exceptions``
+     - pass (15, 31, 26 and 3 items)
+   * - ``electrical``
+     - FAIL, 13 of 28 items: after extraction 113 pins exceed their slew
+       limit at the slow corner (worst ``u_pad_test_mode/p2c`` 2.743 ns
+       against 1.2 ns, a lane register input 3.955 ns) and up to 42 pins
+       exceed 300 fF
+   * - ``slack``
+     - FAIL, 53 of 63 items: setup -3.003 ns at 16 lane endpoints
+       (``func``, ``mbist``, slow); recovery -0.067 ns from ``spi_cs_n``
+       to ``spi_miso``; output setup -0.020 ns at ``msg_data[1]`` and, in
+       ``shift``, -0.121 ns at ``msg_data[15]``; hold -0.011 ns at 4
+       endpoints (``func``, ``mbist``) and 6 endpoints (``shift``) at the
+       fast corner
+   * - ``clocks``
+     - FAIL, 24 of 27 items: 415 ps clock slew at two lane register clock
+       pins at the typical corner (limit 150 ps)
+
+The checks ``rtl``, ``routing``, ``power``, ``ir``, ``drc`` and ``lvs``
+were still running when this version of the record was written; their
+results, the verdict and the project's current-density check follow it.
+
+Every failing item stands in ``signoff/pending`` with its figure. The setup
+miss is the one large fault: the lane sign registers broadcast to the lane
+sums, and after extraction those nets reach 3.96 ns of slew, which the
+flow's repair on global-route parasitics did not see. The slew, capacitance
+and hold misses need a repair on the extracted database. The recovery miss
+comes from six hold delay cells on the shared ``spi_cs_n`` trunk, which the
+flow added for the removal check of the rising-edge SPI registers; they
+belong on those branches. The shift-mode output miss comes from the falling
+edge of the message registers in test mode.
+
+The next step is the scripted ECO stage on the routed database: remove the
+fill cells, run ``repair_design`` and ``repair_timing`` with sign-off's
+parasitics for each mode in a session of its own, move the ``spi_cs_n``
+delay cells onto the rising-edge branches, route incrementally, fill, and
+run the whole sign-off again.

@@ -34,10 +34,12 @@ and the run that measured it.
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan shift simulation | every chain shifts | 8 of 8 chains on the netlist after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Gate-level bench, BIST on ten SRAMs | every run passes | 16 of 16 runs on the netlist after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the placed netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 8 of 8 items on the final netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist |
+| Slew and capacitance after extraction | Liberty limits | 113 pins over slew, up to 42 over 300 fF (open, ECO to come) |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Timing, every mode, slow and fast, extracted | no negative slack | see the sign-off section of the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Timing, every mode, slow and fast, extracted | no negative slack | setup -3.003 ns at 16 lane endpoints, recovery -0.067 ns, output setup -0.121 ns in `shift`, hold -0.011 ns at the fast corner (open, ECO to come) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Static IR drop at peak power | 1.6% (2% at 1.25 times) | see the sign-off section of the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Supply current density | under 70% of the LEF DC limit at 1.25 times | see the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | DRC and LVS | no violation | see the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
