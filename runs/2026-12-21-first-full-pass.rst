@@ -226,6 +226,12 @@ flow added for the removal check of the rising-edge SPI registers; they
 belong on those branches. The shift-mode output miss comes from the falling
 edge of the message registers in test mode.
 
+The project's scan shift simulation (``make scan-final``) passes all eight
+chains on the final netlist (SCAN PASS, 1,220 to 1,222 shift cycles, 200 to
+202 bits compared each), and the GDS corner check (``make check-gds``)
+passes on the final GDS: no shape below TopMetal2 in the kept-out corner,
+and the seal ring closed on 11 layers.
+
 The next step is the scripted ECO stage on the routed database: remove the
 fill cells, run ``repair_design`` and ``repair_timing`` with sign-off's
 parasitics for each mode in a session of its own, move the ``spi_cs_n``

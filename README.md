@@ -33,7 +33,7 @@ and the run that measured it.
 | Placed cells | about 31,000 planned | 58,184 synthesized, 65,020 placed, 69,001 after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan shift simulation | every chain shifts | 8 of 8 chains on the netlist after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 8 of 8 items on the final netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist |
 | Slew and capacitance after extraction | Liberty limits | 113 pins over slew, up to 42 over 300 fF (open, ECO to come) |
