@@ -105,11 +105,12 @@ and its coverage.
        (``scripts/scan_shift.sh``), sign-off timing in ``shift``, and
        ``test=regs``, in which ``msg_clk`` must follow ``clk_core`` with
        ``test_mode`` at 1.
-     - open. The test mode clock check of ``test=regs`` passes on RTL. The
-       scan shift simulation has not run on the final netlist, and on the
-       placed 24-lane netlist chains 1 to 7 pass and chain 0 fails, run
-       record "Scan shift simulation". Sign-off timing in ``shift`` waits
-       for the routed sign-off run, which has not finished.
+     - open. The test mode clock check of ``test=regs`` passes on RTL and
+       on the final netlist, and the scan shift simulation passes all eight
+       chains on the final netlist. Sign-off timing in ``shift`` misses by
+       0.121 ns at ``msg_data[15]`` (setup) and by 0.011 ns at six
+       endpoints (hold, fast corner), run record "First full pass to GDS
+       and sign-off".
    * - L2
      - The memory BIST could be entered and left with port B of the window
        read every cycle, against the SRAM rule of no access in the cycle
@@ -154,9 +155,10 @@ and its coverage.
        tree.
      - Sign-off hold in ``shift`` at both corners, and the scan shift
        simulation.
-     - open. The flow repairs hold with the ``shift`` SDC, but sign-off
-       timing in ``shift`` waits for the routed sign-off run, which has not
-       finished. The scan shift simulation is open as in L1.
+     - open. The flow repairs hold with the ``shift`` SDC, and the scan
+       shift simulation passes on the final netlist, but sign-off hold in
+       ``shift`` misses by 0.011 ns at six endpoints at the fast corner, run
+       record "First full pass to GDS and sign-off".
    * - B1
      - The message clock in shift mode, found from the clock plan. It is the
        same fault as L1.
@@ -254,8 +256,9 @@ each case as it held for the plan, with its fix and its coverage.
        loaded.
      - Sign-off setup and hold in ``shift`` at both corners.
      - open. The ``shift`` SDC is in place and the flow repairs hold with
-       it, but sign-off timing in ``shift`` waits for the routed sign-off
-       run, which has not finished.
+       it. Sign-off in ``shift`` misses hold by 0.011 ns at six endpoints
+       and setup by 0.121 ns at ``msg_data[15]``, run record "First full
+       pass to GDS and sign-off".
    * - R5
      - Metal fill could land in the kept-out corner, where the process monitor
        and the temperature sensor are added at chip assembly.
@@ -267,7 +270,7 @@ each case as it held for the plan, with its fix and its coverage.
      - ``scripts/check_gds_corner.py`` on the final GDS, which fails on any
        shape of a layer below TopMetal2 in the corner and on a missing or
        open seal ring.
-     - open. The check passes on a trial GDS of the unrouted 24-lane
-       placement and fails on a copy of it with one Metal2 fill square in the
-       corner. The final GDS needs the routed run, which has not
-       finished.
+     - passed on the final GDS (no shape below TopMetal2 in the corner,
+       seal ring closed on 11 layers), run record "First full pass to GDS
+       and sign-off". The check fails on a copy of a trial GDS with one
+       Metal2 fill square in the corner.
