@@ -192,6 +192,8 @@ sign-off printed it.
        random starts and from all ones
    * - ``equiv``, ``structure``, ``crossings``
      - pass (6, 7 and 18 items)
+   * - ``rtl``, ``power``
+     - pass (6 and 5 items; ``rtl`` took 2,844 s)
    * - ``placement``, ``macros``, ``grid``, ``antenna``, ``parasitics``
      - pass (3, 19, 11, 1 and 3 items)
    * - ``corners``, ``sdc``, ``constrained``, ``exceptions``
@@ -212,9 +214,10 @@ sign-off printed it.
      - FAIL, 24 of 27 items: 415 ps clock slew at two lane register clock
        pins at the typical corner (limit 150 ps)
 
-The checks ``rtl``, ``routing``, ``power``, ``ir``, ``drc`` and ``lvs``
-were still running when this version of the record was written; their
-results, the verdict and the project's current-density check follow it.
+The checks ``routing``, ``ir``, ``drc`` and ``lvs`` were still running
+when this version of the record was written, so the run has no verdict
+here yet, and the project's current-density script, which reads the
+``ir`` check's current files, has not been run on it.
 
 Every failing item stands in ``signoff/pending`` with its figure. The setup
 miss is the one large fault: the lane sign registers broadcast to the lane
