@@ -192,8 +192,14 @@ sign-off printed it.
        random starts and from all ones
    * - ``equiv``, ``structure``, ``crossings``
      - pass (6, 7 and 18 items)
-   * - ``rtl``, ``power``
-     - pass (6 and 5 items; ``rtl`` took 2,844 s)
+   * - ``rtl``, ``power``, ``lvs``
+     - pass (6, 5 and 27 items; ``rtl`` took 2,844 s, ``lvs`` 3,468 s)
+   * - ``routing``
+     - FAIL, 5 of 6 items: 43 pad nets run on TopMetal2 between the pad
+       cell and its bond pad, above Metal5
+   * - ``ir``
+     - FAIL, 1 of 2 items: VDD drops 1.690% (20.3 mV at a ``clk_core``
+       leaf buffer near the core's centre) against 1.6%; VSS passes
    * - ``placement``, ``macros``, ``grid``, ``antenna``, ``parasitics``
      - pass (3, 19, 11, 1 and 3 items)
    * - ``corners``, ``sdc``, ``constrained``, ``exceptions``
@@ -214,10 +220,10 @@ sign-off printed it.
      - FAIL, 24 of 27 items: 415 ps clock slew at two lane register clock
        pins at the typical corner (limit 150 ps)
 
-The checks ``routing``, ``ir``, ``drc`` and ``lvs`` were still running
-when this version of the record was written, so the run has no verdict
-here yet, and the project's current-density script, which reads the
-``ir`` check's current files, has not been run on it.
+The ``drc`` check (with the density rules) was still running when this
+version of the record was written, so the run has no verdict here. The
+project's current-density script reads the run's ``report.json``, which
+is written only at the end, and has not been run on it.
 
 Every failing item stands in ``signoff/pending`` with its figure. The setup
 miss is the one large fault: the lane sign registers broadcast to the lane

@@ -40,9 +40,9 @@ and the run that measured it.
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Timing, every mode, slow and fast, extracted | no negative slack | setup -3.003 ns at 16 lane endpoints, recovery -0.067 ns, output setup -0.121 ns in `shift`, hold -0.011 ns at the fast corner (open, ECO to come) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | see the sign-off section of the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | see the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| DRC and LVS | no violation | see the record | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | VDD 1.690% (open), VSS passes | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | not yet run on the routed chip | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| DRC and LVS | no violation | LVS passes (27 of 27 items); DRC had not finished | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 
 ## Using the repository
 
