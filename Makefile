@@ -8,6 +8,8 @@ export TMPDIR := /tmp
 
 CONFIG       := signoff/bdm_chip.toml
 RESULTS      := build/flow/results/ihp-sg13g2/bdm_chip/base
+# The final database and GDS come from the ECO stage on the routed one.
+FINAL        := build/flow/results/ihp-sg13g2/bdm_chip/eco
 NUM_CORES    ?= 8
 export NUM_CORES
 
@@ -15,7 +17,7 @@ export NUM_CORES
 help:
 	@echo "make ci          checks that CI runs on every change"
 	@echo "make model       regenerate the test vectors in tests/cases"
-	@echo "make synth|floorplan|gpl|place|cts|grt|route|finish   flow up to that stage"
+	@echo "make synth|floorplan|gpl|place|cts|grt|route|finish|eco   flow up to that stage"
 	@echo "make signoff     every stage to GDS, then the whole sign-off and own checks"
 
 # ---------------------------------------------------------------------------
@@ -45,7 +47,7 @@ four-state:
 #  Flow
 # ---------------------------------------------------------------------------
 
-FLOW_STAGES := synth floorplan gpl place cts grt route finish
+FLOW_STAGES := synth floorplan gpl place cts grt route finish eco
 
 .PHONY: $(FLOW_STAGES)
 $(FLOW_STAGES):
@@ -65,7 +67,7 @@ check-floorplan: gpl
 
 .PHONY: ci
 ci:
-	scripts/ci.sh test-model four-state bench gpl early check-floorplan
+	scripts/ci.sh test-model test-layers four-state bench gpl early check-floorplan
 
 # ---------------------------------------------------------------------------
 #  Sign-off
@@ -73,18 +75,27 @@ ci:
 
 # Every stage to the GDS, the whole sign-off, then the project's own
 # checks of the final database and of sign-off's current files.
-.PHONY: signoff signoff-run current-density scan-final check-gds
+.PHONY: signoff signoff-run current-density scan-final check-gds check-layers test-layers
 signoff:
-	scripts/ci.sh finish check-gds signoff-run current-density scan-final four-state
+	scripts/ci.sh eco check-gds check-layers signoff-run current-density scan-final four-state
 
-check-gds: finish
-	$(PYTHON_EXE) scripts/check_gds_corner.py $(RESULTS)/6_final.gds --odb $(RESULTS)/6_final.odb
+check-gds: eco
+	$(PYTHON_EXE) scripts/check_gds_corner.py $(FINAL)/6_final.gds --odb $(FINAL)/6_final.odb
 
-signoff-run: finish
+# Stands in for sign-off's routing top_layer item, which counts the bond
+# pads' ports (see signoff/pending).
+check-layers: eco test-layers
+	python3 scripts/check_signal_layers.py $(FINAL)/6_final.def --top Metal5
+
+test-layers:
+	python3 scripts/check_signal_layers.py tests/layers/good.def
+	! python3 scripts/check_signal_layers.py tests/layers/bad.def > /dev/null
+
+signoff-run: eco
 	signoff run $(CONFIG)
 
 current-density:
 	python3 scripts/current_density.py build/signoff/bdm_chip
 
-scan-final: finish
-	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt build/scan/final
+scan-final: eco
+	scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt build/scan/final

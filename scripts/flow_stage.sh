@@ -28,8 +28,8 @@ orfs() {
 }
 
 # Stages, their result files, inputs
-stages=(synth floorplan gpl place cts grt route finish)
-declare -A stale=([synth]="1_*" [floorplan]="2_*" [gpl]="3_1_* 3_2_* 3_3_*" [place]="3_4_* 3_5_* 3_place*" [cts]="4_*" [grt]="5_1_*" [route]="5_2_* 5_3_* 5_route*" [finish]="6_*")
+stages=(synth floorplan gpl place cts grt route finish eco)
+declare -A stale=([synth]="1_*" [floorplan]="2_*" [gpl]="3_1_* 3_2_* 3_3_*" [place]="3_4_* 3_5_* 3_place*" [cts]="4_*" [grt]="5_1_*" [route]="5_2_* 5_3_* 5_route*" [finish]="6_*" [eco]="")
 # Each stage hashes its own inputs and the hash of the stage before, so
 # a change reruns the flow from the first stage that reads it. The
 # constraints count from synthesis, which copies them for the later
@@ -43,22 +43,34 @@ declare -A inputs_of=(
   [grt]="flow/bdm_chip/global_route.tcl"
   [route]="flow/bdm_chip/detail_route.tcl"
   [finish]="scripts/finish_gds.sh scripts/finish_gds.py scripts/keepout_box.tcl"
+  [eco]="scripts/eco.sh flow/bdm_chip/eco_*.tcl"
 )
+# The ECO stage writes a variant of its own: eco for the base variant,
+# VARIANT_eco for any other.
+eco_variant=$([[ $variant == base ]] && echo eco || echo "${variant}_eco")
 
 previous=""
 for stage in "${stages[@]}"; do
   inputs=${inputs_of[$stage]}
   hash=$( { echo "$previous"; echo "$variant"; [[ -z $inputs ]] || sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
   stamp=$stamps/$stage.sha
-  outputs=$(cd "$results" 2>/dev/null && ls -d ${stale[$stage]} 2>/dev/null | sed "s|^|$results/|" || true)
+  if [[ $stage == eco ]]; then
+    eco_results=$work/results/ihp-sg13g2/bdm_chip/$eco_variant
+    outputs=$(ls -d "$eco_results"/6_final.gds "$eco_results"/6_final.odb "$eco_results"/1_2_yosys.v 2>/dev/null || true)
+    [[ $(wc -w <<< "$outputs") -eq 3 ]] || outputs=""
+  else
+    outputs=$(cd "$results" 2>/dev/null && ls -d ${stale[$stage]} 2>/dev/null | sed "s|^|$results/|" || true)
+  fi
   if [[ -n $outputs && -f $stamp && $(cat "$stamp") == "$hash" ]]; then
     echo "flow_stage: $stage is up to date"
     touch $outputs
   else
     echo "flow_stage: running $stage"
     rm -f "$stamp"
-    (cd "$results" 2>/dev/null && rm -f ${stale[$stage]}) || true
-    if [[ $stage == gpl ]]; then
+    [[ -z ${stale[$stage]} ]] || (cd "$results" 2>/dev/null && rm -f ${stale[$stage]}) || true
+    if [[ $stage == eco ]]; then
+      scripts/eco.sh "$variant" "$eco_variant"
+    elif [[ $stage == gpl ]]; then
       orfs "$results/3_3_place_gp.odb"
     elif [[ $stage == route ]]; then
       cores=${ROUTE_CORES:-12} orfs "$stage"

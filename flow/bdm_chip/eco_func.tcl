@@ -1,0 +1,221 @@
+# =====================================================================
+#  eco_func.tcl       edits of the functional ECO session
+# =====================================================================
+# Sourced by eco_repair.tcl with the functional constraints loaded.
+
+# ---------------------------------------------------------------------
+#  spi_miso reset
+# ---------------------------------------------------------------------
+# spi_cs_n reaches the SPI reset gates through a chain of hold delay
+# cells that the flow's hold repair put on the pad's net. spi_miso, the
+# one register on the falling edge of spi_sclk, has only the 5 ns from
+# spi_cs_n's 45 ns budget to the falling edge for its recovery check,
+# and the chain takes most of it. The gates from spi_cs_n to spi_miso's
+# RESET_B are copied, and the copy reads the pad's net ahead of the
+# chain; the registers on the rising edge keep the delayed reset. The
+# logic is unchanged: the copy computes the same function of the same
+# nets.
+# True when the logic that drives net reads the net named target within
+# depth gates.
+proc eco_reaches {net target depth} {
+  if {[$net getName] eq $target} { return 1 }
+  if {$depth == 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [eco_reaches [$input getNet] $target [expr {$depth - 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc eco_spi_miso_reset {} {
+  set block [ord::get_db_block]
+  set pad [$block findInst u_pad_spi_cs_n]
+  set pad_net [[$pad findITerm p2c] getNet]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_core/u_spi/spi_miso$*} [$inst getName]]} { lappend flops $inst }
+  }
+  if {[llength $flops] != 1} { error "eco_spi_miso_reset: [llength $flops] spi_miso registers" }
+  set flop [lindex $flops 0]
+  set reset_pin [$flop findITerm RESET_B]
+
+  # Follow the delay cells from the pad to the first logic gate.
+  set net $pad_net
+  set delays 0
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_dlygate* [$master getName]]} { lappend next [$iterm getInst] }
+    }
+    if {[llength $next] != 1} break
+    set cell [lindex $next 0]
+    foreach iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { set out [$iterm getNet] } }
+    # Stop where the chain splits towards the core synchronizer.
+    set gates 0
+    foreach iterm [$out getITerms] {
+      if {![$iterm isOutputSignal] && ![string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+    }
+    set net $out
+    incr delays
+    if {$gates} break
+  }
+  puts "ECO spi_miso reset: $delays delay cells from the pad to [$net getName]"
+
+  # Gates from that net to RESET_B, found backwards from the register.
+  set path {}
+  set current [$reset_pin getNet]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver NULL
+    foreach iterm [$current getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} { error "eco_spi_miso_reset: no driver on [$current getName]" }
+    set inst [$driver getInst]
+    set path [linsert $path 0 $inst]
+    set found 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$net getName]} { set found 1 }
+    }
+    if {$found} break
+    # Step to the input whose fan-in reaches the delayed net.
+    set step NULL
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[eco_reaches [$iterm getNet] [$net getName] 5]} { set step [$iterm getNet] }
+    }
+    if {$step eq "NULL"} { error "eco_spi_miso_reset: lost the path at [$inst getName]" }
+    set current $step
+  }
+  if {!$found} { error "eco_spi_miso_reset: no path from [$net getName] to RESET_B" }
+
+  # Copy the gates; the first reads the pad's net, each next the copy
+  # before it, and RESET_B the last.
+  set from_net $net
+  set new_in $pad_net
+  set index 0
+  foreach inst $path {
+    set copy [odb::dbInst_create $block [$inst getMaster] "eco_spi_miso_reset_$index"]
+    set out_net [odb::dbNet_create $block "eco_spi_miso_reset_n$index"]
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set citerm [$copy findITerm $name]
+      if {[$iterm isOutputSignal]} {
+        $citerm connect $out_net
+        set old_out [$iterm getNet]
+      } elseif {[$iterm getNet] ne "NULL"} {
+        if {[[$iterm getNet] getName] eq [$from_net getName]} {
+          $citerm connect $new_in
+        } else {
+          $citerm connect [$iterm getNet]
+        }
+      }
+    }
+    set loc [$inst getLocation]
+    $copy setLocation [lindex $loc 0] [lindex $loc 1]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    puts "ECO spi_miso reset: [$copy getName] ([[$inst getMaster] getName]) copies [$inst getName]"
+    set from_net $old_out
+    set new_in $out_net
+    incr index
+  }
+  $reset_pin disconnect
+  $reset_pin connect $new_in
+  global_connect
+}
+eco_spi_miso_reset
+
+# ---------------------------------------------------------------------
+#  Message outputs
+# ---------------------------------------------------------------------
+# In test mode the message registers launch on the falling edge of
+# clk_core and the shift constraints leave the outputs the shorter half
+# period; the path from register to pad is the same in both modes. The
+# functional budget of these outputs is tightened by 0.4 ns in this
+# session only, so that repair speeds the register-to-pad wires for the
+# shift mode as well.
+set_output_delay -clock clk_msg_out -max 14.4 [get_ports {msg_data[*] msg_valid}]
+
+# ---------------------------------------------------------------------
+#  Clock pins with slow edges
+# ---------------------------------------------------------------------
+# A few register clock pins hang on long tree wires that the router
+# took round the lane band. Sign-off's bar is 150 ps at the typical
+# corner; this session has the slow one, whose edges are slower, so
+# every register clock pin over 150 ps here gets a buffer beside it,
+# one for each net, driving those pins only.
+proc eco_clock_pins {limit} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend groups $net $pin
+  }
+  if {[dict size $groups] > 40} { error "eco_clock_pins: [dict size $groups] clock nets, too many for an ECO" }
+  set index 0
+  dict for {net pins} $groups {
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set n [llength $pins]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$xs / $n / double($dbu)}] [expr {$ys / $n / double($dbu)}]]
+    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins \
+      -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+    puts "ECO clock pins: eco_clkbuf_$index drives [llength $pins] pins of $net"
+    incr index
+  }
+}
+eco_clock_pins 0.15
+
+# ---------------------------------------------------------------------
+#  Weak drivers on long wires
+# ---------------------------------------------------------------------
+# The router took many nets of the lane band far round (one lane's sign
+# net runs 500 um sideways and back), and their drivers were sized for
+# the placement's estimate. Extracted, 40 pins exceed 300 fF and over
+# a hundred exceed their slew limit. The resizer judges a net that it
+# has not changed by wire load models here, where it sees none of this,
+# so each net with a pin over its slew or capacitance limit in the
+# extracted timing gets a strong buffer beside its driver, which then
+# drives the whole wire. The pads' own outputs to the board are left
+# out: their 10 pF load is the board's (sign-off lists them apart).
+proc eco_strong_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string match u_pad_*/pad $name]} continue
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} { error "eco_strong_drivers: no single pin $name" }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] != 1} continue
+    dict set nets [get_full_name $net] 1
+  }
+  set index 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { puts "ECO strong drivers: $name has no single driver, left"; continue }
+    if {[sta::is_clock $driver]} { puts "ECO strong drivers: $name is a clock net, left"; continue }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    lassign [$inst getLocation] x y
+    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    incr index
+  }
+  puts "ECO strong drivers: $index buffers for [dict size $nets] nets"
+}
+eco_strong_drivers

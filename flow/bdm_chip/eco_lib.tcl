@@ -1,0 +1,148 @@
+# =====================================================================
+#  eco_lib.tcl        procedures shared by the ECO sessions
+# =====================================================================
+# Sourced by eco_repair.tcl and eco_route.tcl, which scripts/eco.sh runs
+# through the flow's 'make run' in the variant that the ECO writes.
+
+# The flow's own libraries for the corners in CORNERS, and its layer
+# resistance and capacitance for the nets that an ECO session changes
+# and that have no wire yet.
+proc eco_open {odb} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Extraction of the routed wires with the kit's OpenRCX rules, as the
+# flow's final report does. Wire capacitance is taken 12% high at the
+# slow corner and 12% low at the fast one (C_UNIT of each corner's copy).
+# Nets without a wire (new or rewired by an earlier session) keep no
+# parasitics here and are estimated from placement by the resizer.
+proc eco_extract {tag} {
+  set dir $::env(RESULTS_DIR)
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $dir/$tag.spef
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    set in [open $dir/$tag.spef]
+    set out [open $dir/${tag}_$corner.spef w]
+    set header 1
+    while {[gets $in line] >= 0} {
+      if {$header && [string match {\*C_UNIT*} $line]} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    log_cmd read_spef -corner $corner $dir/${tag}_$corner.spef
+  }
+}
+
+# Mode constraints, read as sign-off reads them: the clock tree is built.
+proc eco_constraints {mode} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source [file join $::env(BDM_ROOT) constraints bdm_$mode.sdc]]
+}
+
+# Worst slack by corner and the electrical checks, one line each, so
+# that the log can be compared between sessions.
+proc eco_summary {tag} {
+  foreach corner $::env(CORNERS) {
+    foreach {side label} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+      set worst 1e9
+      foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+      puts [format "ECO %s %s %s worst %.4f ns" $tag $corner $label $worst]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  eco_clock_slews $tag 0.18
+}
+
+# Register clock pins whose slew, worst over the loaded corners, is over
+# the given value (ns), with the cell that drives their net.
+proc eco_clock_slews {tag limit} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    incr count
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    puts [format "ECO %s clock pin %s slew %.3f ns, net %s from %s" $tag \
+      [get_full_name $pin] $slew [get_full_name $net] [get_full_name $drivers]]
+  }
+  puts "ECO $tag clock pins over $limit ns: $count"
+}
+
+# Names and masters of every instance, to tell later which ones the
+# session added or resized.
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalizes only new and resized cells: every other placed cell is
+# locked around the detailed placement.
+proc eco_legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+}
+
+# Every signal net's pins, to tell later which nets a session rewired.
+proc eco_connections {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Writes the nets that are new, rewired, or that reach a new or resized
+# cell, one name a line, and returns their count.
+proc eco_write_changed {file before_pins before_masters} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  dict for {name names} [eco_connections] {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $names} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] 1
+    }
+  }
+  set out [open $file w]
+  foreach name [dict keys $changed] { puts $out $name }
+  close $out
+  return [dict size $changed]
+}

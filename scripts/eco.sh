@@ -1,0 +1,66 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+#  eco.sh            scripted ECO on the routed database
+# ---------------------------------------------------------------------------
+# usage: scripts/eco.sh [FROM_VARIANT [ECO_VARIANT]]
+# Reads FROM_VARIANT's 6_final.odb (default base) and writes the variant
+# ECO_VARIANT (default eco) with the flow's names: 6_1_fill.odb, then the
+# flow's final report and GDS (6_final.*), then the project's fill and
+# seal ring. Sessions, in order:
+#   func_setup  eco_repair.tcl, functional constraints, slow corner:
+#               edits (eco_func.tcl), electrical repair, setup repair
+#   func_hold   the same, fast corner: hold repair
+#   shift_hold  shift constraints, fast corner: hold repair
+#   route       eco_route.tcl: incremental global and detailed routing of
+#               the changed nets, antenna repair, decap and fill
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+from=${1:-base}
+variant=${2:-eco}
+work=$PWD/build/flow
+src=$work/results/ihp-sg13g2/bdm_chip/$from
+results=$work/results/ihp-sg13g2/bdm_chip/$variant
+logs=$work/logs/ihp-sg13g2/bdm_chip/$variant
+mkdir -p "$results" "$logs"
+export TMPDIR=/tmp
+
+orfs() {
+  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/bdm_chip/config.mk" \
+    WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="${cores:-8}" "$@"
+}
+
+# A session runs through the flow's 'make run', which pipes through tee:
+# success is read from the log's last line.
+session() {
+  local name=$1 script=$2 marker=$3
+  orfs run CORNERS="${CORNERS:-slow fast}" RUN_SCRIPT="$PWD/flow/bdm_chip/$script" RUN_LOG_NAME_STEM="7_eco_$name"
+  grep -q "^$marker" "$logs/7_eco_$name.log" || {
+    echo "eco: session $name failed, see $logs/7_eco_$name.log"; exit 1; }
+}
+
+# The netlist and files that sign-off and the scan simulation read
+for f in 1_2_yosys.v 1_2_yosys.sdc scan_chains.txt mem.json; do
+  [[ -f $src/$f ]] && cp "$src/$f" "$results/$f"
+done
+
+export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-0.04}
+export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.1}
+
+# Results of an earlier ECO run would be read as this run's.
+rm -f "$results"/7_*_eco_* "$results"/6_*
+
+ECO_MODE=func ECO_STEPS="edits design setup" ECO_INPUT=$src/6_final.odb \
+  ECO_OUTPUT=$results/7_1_eco_func_setup.odb CORNERS=slow session func_setup eco_repair.tcl "ECO session"
+ECO_MODE=func ECO_STEPS="hold" ECO_INPUT=$results/7_1_eco_func_setup.odb \
+  ECO_OUTPUT=$results/7_2_eco_func_hold.odb CORNERS=fast session func_hold eco_repair.tcl "ECO session"
+ECO_MODE=shift ECO_STEPS="hold" ECO_INPUT=$results/7_2_eco_func_hold.odb \
+  ECO_OUTPUT=$results/7_3_eco_shift_hold.odb CORNERS=fast session shift_hold eco_repair.tcl "ECO session"
+cores=${ROUTE_CORES:-12} ECO_INPUT=$results/7_3_eco_shift_hold.odb ECO_OUTPUT=$results/6_1_fill.odb \
+  session route eco_route.tcl "ECO route written"
+
+cp "$src/6_final.sdc" "$results/6_1_fill.sdc"
+cp "$src/6_final.sdc" "$results/6_final.sdc"
+orfs do-6_report
+orfs do-gds
+scripts/finish_gds.sh "$variant"
