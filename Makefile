@@ -35,9 +35,11 @@ test-model:
 #  RTL checks
 # ---------------------------------------------------------------------------
 
+# CI builds the flow only to global placement, so these runs name the
+# variant base, whose netlist that build has.
 .PHONY: bench four-state
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -D variant=base --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 four-state:
 	scripts/four_state.sh build/four_state +samples=120
@@ -55,7 +57,7 @@ $(FLOW_STAGES):
 
 .PHONY: early check-floorplan
 early: gpl
-	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(CONFIG) -D variant=base --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 check-floorplan: gpl
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \

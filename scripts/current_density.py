@@ -665,6 +665,7 @@ def main():
         print(f"{name:<10} {entry['kind']:<5} {layers[name]['limit']:>5g} {unit:<6} {entry['rows']:>8} "
               f"{entry['measured']:>9} {100 * entry['worst']:>9.1f}% {entry['over']:>6}  {entry['where'] or ''}")
         verdict &= entry["over"] == 0
+    failing = [name for name in grid if results[name]["over"]]
 
     # Cell, macro and pad pins, shown but not judged
     inside = [name for name in grid if results.get(("pins", name), {}).get("rows")]
@@ -683,7 +684,12 @@ def main():
         print(f"{net:<6} {percent:>8.3f}% {percent * arguments.scale:>8.3f}% {drop_limit * arguments.scale:>6g}%  "
               f"{millivolts * arguments.scale:.3g} mV at {where}")
         verdict &= percent <= drop_limit
+        if percent > drop_limit:
+            failing.append(f"drop-{net}")
 
+    # One line for each failing item, so that CI can match open items
+    for name in failing:
+        print(f"FAIL {name}")
     print("PASS" if verdict else "FAIL")
     return 0 if verdict else 1
 

@@ -25,9 +25,11 @@ logs=$work/logs/ihp-sg13g2/bdm_chip/$variant
 mkdir -p "$results" "$logs"
 export TMPDIR=/tmp
 
+# Thread counts are fixed, so that a run repeats exactly: 6 for the
+# repair sessions and the flow's report, 12 (ROUTE_CORES) for routing.
 orfs() {
   make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/bdm_chip/config.mk" \
-    WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="${cores:-8}" "$@"
+    WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="${cores:-6}" "$@"
 }
 
 # A session runs through the flow's 'make run', which pipes through tee:
@@ -45,12 +47,14 @@ for f in 1_2_yosys.v 1_2_yosys.sdc scan_chains.txt mem.json; do
 done
 
 export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-0.04}
+# Steps of the functional setup session (eco_repair.tcl, eco_func.tcl)
+func_steps=${ECO_FUNC_STEPS:-reset outputs clockpins drivers design setup}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.1}
 
 # Results of an earlier ECO run would be read as this run's.
 rm -f "$results"/7_*_eco_* "$results"/6_*
 
-ECO_MODE=func ECO_STEPS="edits design setup" ECO_INPUT=$src/6_final.odb \
+ECO_MODE=func ECO_STEPS="$func_steps" ECO_INPUT=$src/6_final.odb \
   ECO_OUTPUT=$results/7_1_eco_func_setup.odb CORNERS=slow session func_setup eco_repair.tcl "ECO session"
 ECO_MODE=func ECO_STEPS="hold" ECO_INPUT=$results/7_1_eco_func_setup.odb \
   ECO_OUTPUT=$results/7_2_eco_func_hold.odb CORNERS=fast session func_hold eco_repair.tcl "ECO session"

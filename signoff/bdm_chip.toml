@@ -9,10 +9,11 @@ design  = "design.json"
 # every tool gets four times its default time.
 patience = 4
 
-# The flow's variant and stage can be moved for trial runs on an earlier
-# database (-D variant=... -D stage=3_place).
+# The final database is the ECO stage's (variant eco, scripts/eco.sh) on
+# the routed database of the variant base. Variant and stage can be moved
+# for trial runs on an earlier database (-D variant=base -D stage=3_place).
 [vars]
-variant = "base"
+variant = "eco"
 stage   = "6_final"
 
 [files]

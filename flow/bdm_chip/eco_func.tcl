@@ -1,7 +1,8 @@
 # =====================================================================
 #  eco_func.tcl       edits of the functional ECO session
 # =====================================================================
-# Sourced by eco_repair.tcl with the functional constraints loaded.
+# Sourced by eco_repair.tcl with the functional constraints loaded. Each
+# edit runs when ECO_STEPS names it: reset, outputs, clockpins, drivers.
 
 # ---------------------------------------------------------------------
 #  spi_miso reset
@@ -125,7 +126,7 @@ proc eco_spi_miso_reset {} {
   $reset_pin connect $new_in
   global_connect
 }
-eco_spi_miso_reset
+if {"reset" in $steps} { eco_spi_miso_reset }
 
 # ---------------------------------------------------------------------
 #  Message outputs
@@ -136,7 +137,9 @@ eco_spi_miso_reset
 # functional budget of these outputs is tightened by 0.4 ns in this
 # session only, so that repair speeds the register-to-pad wires for the
 # shift mode as well.
-set_output_delay -clock clk_msg_out -max 14.4 [get_ports {msg_data[*] msg_valid}]
+if {"outputs" in $steps} {
+  set_output_delay -clock clk_msg_out -max 14.4 [get_ports {msg_data[*] msg_valid}]
+}
 
 # ---------------------------------------------------------------------
 #  Clock pins with slow edges
@@ -174,7 +177,7 @@ proc eco_clock_pins {limit} {
     incr index
   }
 }
-eco_clock_pins 0.15
+if {"clockpins" in $steps} { eco_clock_pins 0.15 }
 
 # ---------------------------------------------------------------------
 #  Weak drivers on long wires
@@ -189,6 +192,11 @@ eco_clock_pins 0.15
 # drives the whole wire. The pads' own outputs to the board are left
 # out: their 10 pF load is the board's (sign-off lists them apart).
 proc eco_strong_drivers {} {
+  # A later round may flag slower edges than the Liberty limits, so that
+  # weak buffers on long wires are taken as well (ECO_DRIVER_SLEW, ns).
+  if {[info exists ::env(ECO_DRIVER_SLEW)]} {
+    set_max_transition $::env(ECO_DRIVER_SLEW) [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -196,6 +204,8 @@ proc eco_strong_drivers {} {
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
     if {[string match u_pad_*/pad $name]} continue
+    # Top-level ports are the bond pads' side of the pads.
+    if {[string first / $name] < 0} continue
     set pin [get_pins $name]
     if {[llength $pin] != 1} { error "eco_strong_drivers: no single pin $name" }
     set net [get_nets -of_objects $pin]
@@ -210,6 +220,10 @@ proc eco_strong_drivers {} {
     if {[llength $driver] != 1} { puts "ECO strong drivers: $name has no single driver, left"; continue }
     if {[sta::is_clock $driver]} { puts "ECO strong drivers: $name is a clock net, left"; continue }
     set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[[$inst getMaster] isPad] && [string match */pad [get_full_name $driver]]} {
+      puts "ECO strong drivers: $name is the board side of a pad, left"
+      continue
+    }
     lassign [$inst getLocation] x y
     log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -218,4 +232,4 @@ proc eco_strong_drivers {} {
   }
   puts "ECO strong drivers: $index buffers for [dict size $nets] nets"
 }
-eco_strong_drivers
+if {"drivers" in $steps} { eco_strong_drivers }

@@ -3,7 +3,8 @@
 # =====================================================================
 # One repair session of the ECO stage (scripts/eco.sh). It reads
 # ECO_INPUT, extracts the routed wires, reads the constraints of
-# ECO_MODE, repairs what ECO_STEPS names (design, setup, hold), and
+# ECO_MODE, makes the edits and repairs that ECO_STEPS names (design,
+# setup, hold and the edits of eco_MODE.tcl), and
 # writes ECO_OUTPUT with new and resized cells legalized and their nets
 # unrouted, beside it the list of those nets (.nets).
 #
@@ -44,10 +45,9 @@ set before [eco_masters]
 set before_pins [eco_connections]
 log_cmd remove_fillers
 
-# Edits of the mode, ahead of the repair, in the first session only
-if {"edits" in $steps} {
-  source [file join $::env(BDM_FLOW) eco_$mode.tcl]
-}
+# Edits of the mode ahead of the repair (eco_func.tcl, eco_shift.tcl),
+# each when ECO_STEPS names it
+source [file join $::env(BDM_FLOW) eco_$mode.tcl]
 if {"design" in $steps} {
   log_cmd repair_design -verbose
   eco_summary "$tag after design repair"
