@@ -107,10 +107,11 @@ and its coverage.
        ``test_mode`` at 1.
      - open. The test mode clock check of ``test=regs`` passes on RTL and
        on the final netlist, and the scan shift simulation passes all eight
-       chains on the final netlist. Sign-off timing in ``shift`` misses by
-       0.121 ns at ``msg_data[15]`` (setup) and by 0.011 ns at six
-       endpoints (hold, fast corner), run record "First full pass to GDS
-       and sign-off".
+       chains on the final netlist of the ECO. In the whole sign-off run of
+       the ECO database, ``shift`` meets setup (the message outputs'
+       -0.121 ns is closed) but misses hold by 0.049 ns at 18 endpoints at
+       the fast corner and recovery by 1.863 ns at ``spi_miso``, run record
+       "ECO on the routed chip and the second sign-off run".
    * - L2
      - The memory BIST could be entered and left with port B of the window
        read every cycle, against the SRAM rule of no access in the cycle
@@ -122,7 +123,10 @@ and its coverage.
        resets and a clear of the context and buffer state.
      - The assertion in each SRAM wrapper, and ``test=bist_buffers_resets``
        (BIST started in mid-traffic, ports during BIST, clean restart).
-     - passed on RTL, run record "First passing bench on the RTL", netlist BIST simulation open
+     - passed on RTL, run record "First passing bench on the RTL", and on
+       the final netlist of the ECO (sign-off ``gatesim``, 8 of 8 items,
+       BIST of the ten SRAMs among them), run record "ECO on the routed
+       chip and the second sign-off run"
    * - L3
      - After reset the first dwell read 1,024 samples that were never written.
        In four-state simulation the detection strobe went X, and from a random
@@ -155,10 +159,11 @@ and its coverage.
        tree.
      - Sign-off hold in ``shift`` at both corners, and the scan shift
        simulation.
-     - open. The flow repairs hold with the ``shift`` SDC, and the scan
-       shift simulation passes on the final netlist, but sign-off hold in
-       ``shift`` misses by 0.011 ns at six endpoints at the fast corner, run
-       record "First full pass to GDS and sign-off".
+     - open. The flow and the ECO repair hold with the ``shift`` SDC, and
+       the scan shift simulation passes on the final netlist of the ECO, but
+       sign-off hold misses by 0.049 ns at 18 endpoints at the fast corner in
+       every mode after the ECO's whole route, run record "ECO on the
+       routed chip and the second sign-off run".
    * - B1
      - The message clock in shift mode, found from the clock plan. It is the
        same fault as L1.
@@ -255,10 +260,11 @@ each case as it held for the plan, with its fix and its coverage.
        so it times shift and capture together, and hold is repaired with it
        loaded.
      - Sign-off setup and hold in ``shift`` at both corners.
-     - open. The ``shift`` SDC is in place and the flow repairs hold with
-       it. Sign-off in ``shift`` misses hold by 0.011 ns at six endpoints
-       and setup by 0.121 ns at ``msg_data[15]``, run record "First full
-       pass to GDS and sign-off".
+     - open. The ``shift`` SDC is in place and the flow and the ECO repair
+       hold with it. After the ECO, ``shift`` meets setup at both corners;
+       it misses hold by 0.049 ns at 18 endpoints and recovery by 1.863 ns
+       at ``spi_miso`` (two buffers of the ECO's own design repair), run
+       record "ECO on the routed chip and the second sign-off run".
    * - R5
      - Metal fill could land in the kept-out corner, where the process monitor
        and the temperature sensor are added at chip assembly.
@@ -270,7 +276,8 @@ each case as it held for the plan, with its fix and its coverage.
      - ``scripts/check_gds_corner.py`` on the final GDS, which fails on any
        shape of a layer below TopMetal2 in the corner and on a missing or
        open seal ring.
-     - passed on the final GDS (no shape below TopMetal2 in the corner,
-       seal ring closed on 11 layers), run record "First full pass to GDS
-       and sign-off". The check fails on a copy of a trial GDS with one
+     - passed on the final GDS of the first full pass and again on that of
+       the ECO (no shape below TopMetal2 in the corner, seal ring closed on
+       11 layers), run records "First full pass to GDS and sign-off" and
+       "ECO on the routed chip and the second sign-off run". The check fails on a copy of a trial GDS with one
        Metal2 fill square in the corner.

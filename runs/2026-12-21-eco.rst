@@ -2,9 +2,9 @@
 ..  2026-12-21-eco.rst   ECO on the routed chip and the second whole sign-off
 .. ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 ECO on the routed chip and the second sign-off run
-=================================================
+==================================================
 
 The whole sign-off run of the first full pass was repeated to its end on
 the routed database of the flow variant ``base``, and the scripted ECO
@@ -175,4 +175,66 @@ among 68,637 nets.
 4. Sign-off of the ECO database
 ===============================
 
-ECO_SIGNOFF
+``signoff run signoff/bdm_chip.toml --record -j 12`` was started on the
+ECO's database and GDS at 09:06. The table gives each check as sign-off
+printed it; ``rtl`` and ``drc`` were still running when this version of
+the record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lock``, ``design``, ``size``, ``bench``, ``coverage``, ``mutants``
+     - pass (2, 14, 2, 9, 3 and 2 items)
+   * - ``structure``, ``equiv``, ``crossings``
+     - pass (7, 6 and 18 items)
+   * - ``gatesim``
+     - pass, 8 of 8 items: every bench run, the memory BIST of ten SRAMs
+       among them, on the ECO's final netlist
+   * - ``placement``, ``antenna``, ``parasitics``, ``corners``, ``grid``,
+       ``macros``, ``power``
+     - pass (3, 1, 3, 15, 11, 19 and 5 items)
+   * - ``sdc``, ``constrained``, ``exceptions``
+     - pass (31, 26 and 3 items)
+   * - ``lvs``
+     - pass, 27 of 27 items
+   * - ``ir``
+     - the drop passes on both rails: VDD 0.95% (11.4 mV, 1.690% before
+       the ECO), VSS 0.83%, at 122 mW; the check failed only on its stale
+       pending row, since removed
+   * - ``clocks``
+     - every clock item passes (415 ps before); the check failed only on
+       its three stale pending rows, since removed
+   * - ``routing``
+     - 5 of 6 items: the router's checker finds no violation; ``top_layer``
+       counts the 43 signal bond pads on TopMetal2 (a ``tool:`` row)
+   * - ``slack``
+     - 57 of 68 items. Setup in ``func`` and ``mbist`` and output setup in
+       every mode now pass (their five pending rows were stale). Misses:
+       recovery -0.296 ns at 8 endpoints (``func``, ``mbist``:
+       ``u_reset_core`` to the M1 message buffer registers through
+       ``fanout22076``); recovery -1.863 ns at 2 endpoints (``shift``:
+       ``rst_n`` to ``spi_miso`` through ``fanout22089`` and
+       ``fanout22076``); hold -0.049 ns at 18 endpoints at the fast corner
+       in every mode (lane scan data)
+   * - ``electrical``
+     - 13 of 28 items: at the slow corner 20 pins over their slew limit
+       (worst ``u_search`` ``_4198_`` 2.887 ns against 2.507) and 18 to 20
+       over 300 fF (worst ``fanout22080`` 445.9 fF); at typical an SRAM
+       address pin 0.487 ns against its 0.476 ns limit and 4 to 6 pins
+       over 300 fF; at fast one pin over 300 fF
+
+The ECO closed what it aimed at: the lane setup miss, the output misses,
+the clock slew, the ``spi_cs_n`` recovery and the VDD drop. The scan shift
+simulation passes all eight chains on the ECO's netlist, the GDS corner
+check passes on its GDS, and the signal-layer check passes on its DEF.
+
+What it left comes from two causes. The ``fanout*`` buffers that the
+ECO's ``repair_design`` added are ``buf_1`` cells, chosen on wire load
+models (it counted antenna diodes as fanout, which sign-off does not); the
+whole route then gave them long wires, which make the new recovery and
+capacitance misses. And the whole route laid every wire anew after the
+hold repair, so hold moved by up to 0.09 ns at the fast corner. A second
+round on this database, with strong buffers on every net over 1.2 ns of
+slew, no ``repair_design``, and a hold margin of 0.1 ns, is the next step.

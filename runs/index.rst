@@ -86,3 +86,22 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations
      - 69,001 cells after global route
      - first full pass
+   * - ``base``, whole sign-off run to its end
+     - sign-off of the routed and filled chip
+     - -3.003 (extracted)
+     - -24.52 (16 endpoints)
+     - +0.224 slow, -0.011 fast
+     - none
+     - 0 router violations; DRC 782 ``NW.b1`` and 27 density markers
+     - 1,243,612
+     - ECO on the routed chip
+   * - ``eco`` (``scripts/eco.sh``), whole sign-off run
+     - ECO, whole route again, sign-off (``rtl`` and ``drc`` outstanding
+       when recorded)
+     - setup met; recovery -0.296
+     - recovery -2.331 (8 endpoints)
+     - -0.049 fast (18 endpoints)
+     - none
+     - 0 router violations
+     - 69,511 cells without fill and decap
+     - ECO on the routed chip

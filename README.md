@@ -8,17 +8,19 @@ the framed messages through a 16-bit message port. A host configures it over
 SPI. The chip is one flat level, `bdm_chip`, in IHP SG13G2 at 115 MHz: a pad
 ring of 67 pads around `bdm_core`, with ten SRAMs and 24 correlator lanes.
 
-![bdm_chip after routing, first full pass](runs/images/first_pass_route.png)
+![bdm_chip after the ECO's routing](runs/images/eco_route.png)
 
 The chip is **not signed off**. The RTL is frozen at commit `0f62981`. The
-bench, coverage and mutant bars pass on the RTL, the gate-level bench and
-the scan shift simulation pass on the netlist after global routing, and the
-frozen RTL has been routed with no router violation. The whole sign-off run
-of the routed chip is recorded in [first full pass](runs/2026-12-21-first-full-pass.rst),
-with every miss listed in `signoff/pending`. The chip is one flat level, so
-sign-off's own timing is already flat and no separate flat-timing script is
-needed. The table below gives each target against the latest measured figure
-and the run that measured it.
+frozen RTL was taken through every flow stage to a routed GDS (variant
+`base`, [first full pass](runs/2026-12-21-first-full-pass.rst)), and a
+scripted ECO stage on that routed database (`scripts/eco.sh`, `make eco`)
+wrote the final database and GDS (variant `eco`), which
+`signoff/bdm_chip.toml` names. Whole sign-off runs of both are recorded in
+[ECO on the routed chip](runs/2026-12-21-eco.rst), with every miss listed
+in `signoff/pending`. The chip is one flat level, so sign-off's own timing
+is already flat and no separate flat-timing script is needed. The table
+below gives each target against the latest measured figure and the run
+that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,19 +32,21 @@ and the run that measured it.
 | Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 15 of 20 (75%) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Placed cells | about 31,000 planned | 58,184 synthesized, 65,020 placed, 69,001 after global route | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Placed cells | about 31,000 planned | 58,184 synthesized, 65,020 placed, 69,001 after global route; 69,511 after the ECO (418 antenna diodes) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 8 of 8 items on the final netlist | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist |
-| Slew and capacitance after extraction | Liberty limits | 113 pins over slew, up to 42 over 300 fF (open, ECO to come) |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 8 of 8 items on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Slew and capacitance after extraction | Liberty limits | after the ECO 20 pins over slew at the slow corner (worst 2.887 ns against 2.507), up to 20 over 300 fF (worst 445.9 fF), an SRAM address pin 0.487 ns against 0.476 at typical (open; 113 and 42 before) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Timing, every mode, slow and fast, extracted | no negative slack | setup -3.003 ns at 16 lane endpoints, recovery -0.067 ns, output setup -0.121 ns in `shift`, hold -0.011 ns at the fast corner (open, ECO to come) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | VDD 1.690% (open), VSS passes | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | not yet run on the routed chip | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| DRC and LVS | no violation | LVS passes (27 of 27 items); DRC had not finished | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Timing, every mode, slow and fast, extracted | no negative slack | after the ECO setup and output setup are met in every mode (-3.003 and -0.121 ns before); recovery -0.296 ns (`func`, `mbist`) and -1.863 ns (`shift`), hold -0.049 ns at 18 endpoints at the fast corner (open) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Clock slew at register pins | 150 ps at the typical corner | met after the ECO (415 ps at two pins before) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | VDD 0.95%, VSS 0.83% after the ECO (VDD 1.690% before), at 122 mW | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | before the ECO one Metal1 rail at 145.6% (open); not yet run on the ECO run | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| DRC and LVS | no violation | LVS passes (27 of 27 items) after the ECO; DRC before the ECO fails `NW.b1` at 782 places beside two SRAM edges and the fill density rules (open) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers`); sign-off's item counts the bond pads (tool row in `signoff/pending`) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 
 ## Using the repository
 
@@ -56,10 +60,10 @@ SIGNOFF PASS signs the chip off.
 |---|---|
 | `make ci` | the checks of every change (the test command of CI) |
 | `make model` | regenerates the bench vectors in `tests/cases` |
-| `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish` | the flow up to that stage |
+| `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | the flow up to that stage; `eco` is the scripted ECO on the routed database (`scripts/eco.sh`), which writes the final database and GDS |
 | `make bench`, `early`, `check-floorplan`, `four-state` | one check each |
-| `make signoff` | every stage to the finished GDS, the whole sign-off, then the project's own checks of the final database: GDS corner and seal ring, current density and IR at 1.25 times, scan shift, four-state |
-| `make check-gds`, `current-density`, `scan-final` | one of those checks each |
+| `make signoff` | every stage to the ECO's finished GDS, the whole sign-off, then the project's own checks of the final database: GDS corner and seal ring, signal routing layers, current density and IR at 1.25 times, scan shift, four-state |
+| `make check-gds`, `check-layers`, `current-density`, `scan-final` | one of those checks each |
 
 A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. On a fresh clone
@@ -86,7 +90,16 @@ band misses reported as open.
 Every miss stands in `signoff/pending` with its figure and its run. The
 lane band fills to 50.3% against 55 to 75%: the placer spreads cells to the
 free area's average fill, and a region holding the lanes fails in global
-placement. Sign-off itself is the tool that the project needs for the
-verdict; the project's own scripts add only what it does not check (the
-kept-out corner in the GDS, current density at 1.25 times the peak power,
-the scan shift simulation).
+placement. The DRC misses beside the SRAM edges (`NW.b1`) need a one-row
+placement keep-away in the floorplan and so the whole flow again; the fill
+density misses need a denser fill around the kept-out corner and the SRAMs.
+
+Sign-off itself is the tool that the project needs for the verdict; the
+project's own scripts add only what it does not check (the kept-out corner
+in the GDS, current density at 1.25 times the peak power, the scan shift
+simulation). One item of sign-off cannot serve this chip: its routing
+`top_layer` item counts the top-level ports, which in a padded chip are the
+bond pads on TopMetal2. That item stays open in `signoff/pending` with a
+reason starting `tool:`, and `scripts/check_signal_layers.py` (`make
+check-layers`) checks in its place that no signal or clock wire runs above
+Metal5; it fails on `tests/layers/bad.def`.
