@@ -223,7 +223,11 @@ sign-off printed it.
 The ``drc`` check (with the density rules) was still running when this
 version of the record was written, so the run has no verdict here. The
 project's current-density script reads the run's ``report.json``, which
-is written only at the end, and has not been run on it.
+is written only at the end, and has not been run on it. The same run was
+repeated on the same database to its end (``SIGNOFF FAIL``: ``drc`` fails
+on ``NW.b1`` and the fill density rules); that run, the current-density
+result and the ECO that followed are in the record "ECO on the routed
+chip and the second sign-off run".
 
 Every failing item stands in ``signoff/pending`` with its figure. The setup
 miss is the one large fault: the lane sign registers broadcast to the lane
