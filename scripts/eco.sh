@@ -46,9 +46,18 @@ for f in 1_2_yosys.v 1_2_yosys.sdc scan_chains.txt mem.json; do
   [[ -f $src/$f ]] && cp "$src/$f" "$results/$f"
 done
 
-export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-0.04}
-# Steps of the functional setup session (eco_repair.tcl, eco_func.tcl)
-func_steps=${ECO_FUNC_STEPS:-reset outputs clockpins drivers design setup}
+# The routing session lays every wire anew after the hold repair, which
+# moved fast-corner hold by up to 0.09 ns in the first ECO's sign-off:
+# the repair keeps 0.1 ns.
+export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-0.1}
+# Steps of the functional setup session (eco_repair.tcl, eco_func.tcl).
+# The resizer's repair_design is left out: it judged the nets by wire
+# load models, counted antenna diodes as fanout and added buf_1 fanout
+# buffers that the new route gave long wires (the first ECO's recovery
+# and capacitance misses). Strong buffers go beside every driver whose
+# extracted slew exceeds 1.2 ns or its Liberty limit instead.
+func_steps=${ECO_FUNC_STEPS:-reset outputs clockpins drivers setup}
+export ECO_DRIVER_SLEW=${ECO_DRIVER_SLEW:-1.2}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.1}
 
 # Results of an earlier ECO run would be read as this run's.

@@ -21,7 +21,8 @@ export POST_CTS_TCL           = $(BDM_FLOW)/clock.tcl
 # Detailed routing is most of the run, and crowding Metal2 slows it:
 # the global router's capacity is cut harder on the lower layers, so
 # that long wires climb to Metal4 and Metal5.
-export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BDM_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/grt_antenna.tcl
 
 # The router's own iteration count is capped; what it leaves is
 # reported as markers and mended by the ECO stage.

@@ -70,6 +70,7 @@ export MAKE_TRACKS       = $(BDM_FLOW)/tracks.tcl
 export FASTROUTE_TCL     = $(BDM_FLOW)/routing.tcl
 export MACRO_PLACE_HALO  = 40 40
 export PDN_TCL           = $(BDM_FLOW)/pdn.tcl
+export POST_PDN_TCL      = $(BDM_FLOW)/pdn_stacks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -26,9 +26,10 @@ puts "ECO route: [llength $nets] nets to route again"
 # Decap in the gaps that the repair left, as ahead of the first route.
 source [file join $::env(BDM_FLOW) detail_route.tcl]
 
-# Via stacks where the grid left a rail short (eco_grid.tcl)
-source [file join $::env(BDM_FLOW) eco_grid.tcl]
-puts "ECO route: [eco_grid_stacks] via stacks added to the grid"
+# Via stacks where the grid left a rail short (grid_stacks.tcl); none
+# where the flow's grid step has added them already
+source [file join $::env(BDM_FLOW) grid_stacks.tcl]
+puts "ECO route: [add_rail_stacks] via stacks added to the grid"
 
 # Routing again from the global route. Routing only the changed nets
 # with every other wire kept failed twice: the router cannot read back

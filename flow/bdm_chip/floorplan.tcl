@@ -214,3 +214,50 @@ set channel_x1 [expr { $core_x0 + $window_x1 }]
 create_blockage -region [list $channel_x0 $core_y0 $channel_x1 [expr { $core_y0 + $window_height }]]
 create_blockage -region [list $channel_x0 [expr { $core_y0 + $upper_row_y }] \
                               $channel_x1 [expr { $core_y0 + $block_top }]]
+
+# ---------------------------------------------------------------------
+#  Rows beside SRAM edges
+# ---------------------------------------------------------------------
+
+# Rows abut the SRAMs (cut_rows leaves no halo). Where the first row
+# beside an SRAM's top or bottom edge turns its VDD rail, and with it
+# the NWell, to the SRAM, the PWell between the two NWells is narrower
+# than rule NW.b1 (1.8 um): the base run's DRC marked 782 places along
+# the top edges of W2 and W3 and the bottom edges of H0, C1 and M1. That
+# row is kept free of cells over the SRAM's width and 2 um beyond each
+# end. A row that turns its VSS rail to the SRAM is kept.
+proc row_vdd_side { row } {
+  # Cells in R0 have VDD at the top; MX rows flip them.
+  return [expr { [$row getOrient] eq "R0" ? "top" : "bottom" }]
+}
+set row_blockages 0
+foreach name [lsort [dict keys $::bdm_macros]] {
+  lassign [box_microns [[macro $name] getBBox]] mx0 my0 mx1 my1
+  set bx0 [expr { max($core_x0, $mx0 - 2.0) }]
+  set bx1 [expr { min($core_x1, $mx1 + 2.0) }]
+  set above ""
+  set below ""
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] rx0 ry0 rx1 ry1
+    if { $rx1 <= $mx0 || $rx0 >= $mx1 } {
+      continue
+    }
+    if { $ry0 >= $my1 - 0.001 && ($above eq "" || $ry0 < [lindex $above 1]) } {
+      set above [list $row $ry0 $ry1]
+    }
+    if { $ry1 <= $my0 + 0.001 && ($below eq "" || $ry1 > [lindex $below 2]) } {
+      set below [list $row $ry0 $ry1]
+    }
+  }
+  if { $above ne "" && [row_vdd_side [lindex $above 0]] eq "bottom" } {
+    create_blockage -region [list $bx0 $my1 $bx1 [lindex $above 2]]
+    puts [format "NWell keep-away: row above %s, y %.2f to %.2f um" $name $my1 [lindex $above 2]]
+    incr row_blockages
+  }
+  if { $below ne "" && [row_vdd_side [lindex $below 0]] eq "top" } {
+    create_blockage -region [list $bx0 [lindex $below 1] $bx1 $my0]
+    puts [format "NWell keep-away: row below %s, y %.2f to %.2f um" $name [lindex $below 1] $my0]
+    incr row_blockages
+  }
+}
+puts "NWell keep-away: $row_blockages rows beside SRAM edges"

@@ -1,26 +1,27 @@
 # =====================================================================
-#  eco_grid.tcl       via stacks for Metal1 rails that the grid left short
+#  grid_stacks.tcl    via stacks for Metal1 rails that the grid left short
 # =====================================================================
-# Sourced by eco_route.tcl ahead of routing. The grid generator puts no
+# Sourced after the grid is built (pdn_stacks.tcl, POST_PDN_TCL) and by
+# the ECO's routing session (eco_route.tcl). The grid generator puts no
 # via stack where a Metal1 rail comes within the SRAM grid's halo: the
-# first row above the window banks W2 and W3 has its VDD rail joined to
-# TopMetal1 only beyond the banks' ends, 700 um apart, and the whole
+# first row above the window banks W2 and W3 had its VDD rail joined to
+# TopMetal1 only beyond the banks' ends, 700 um apart, and the base
 # run's IR drop peaked on that rail (20.3 mV against 10 to 11 mV on the
 # rows around it). Each rail gets the grid's own via stack wherever a
 # TopMetal1 stripe of its net crosses it over standard-cell rows and
-# no stack stands yet. The router then moves the signal wires that the
-# new stacks meet.
+# no stack stands yet. Hooks are sourced inside a procedure, so the
+# shared names are global.
 
 # The grid's own stack from Metal1 up to a 4 um TopMetal1 stripe
-set eco_stack {via1_2_4000_440_1_10_410_410 via2_3_4000_440_1_10_410_410
+set ::bdm_rail_stack {via1_2_4000_440_1_10_410_410 via2_3_4000_440_1_10_410_410
   via3_4_4000_440_1_10_410_410 via4_5_4000_440_1_10_410_410 via5_6_4000_440_1_4_840_840}
 
-proc eco_grid_stacks {{dry 0}} {
+proc add_rail_stacks {{dry 0}} {
   set block [ord::get_db_block]
   set vias {}
-  foreach name $::eco_stack {
+  foreach name $::bdm_rail_stack {
     set via [$block findVia $name]
-    if {$via eq "NULL" || $via eq ""} { error "eco_grid: no via $name in the grid" }
+    if {$via eq "NULL" || $via eq ""} { error "grid_stacks: no via $name in the grid" }
     lappend vias $via
   }
   # Macros and placement blockages, where no stack may stand
@@ -46,7 +47,7 @@ proc eco_grid_stacks {{dry 0}} {
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia]} {
-          if {[[$box getBlockVia] getName] eq [lindex $::eco_stack 0]} {
+          if {[[$box getBlockVia] getName] eq [lindex $::bdm_rail_stack 0]} {
             dict set stacked "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]" 1
           }
           continue
@@ -81,13 +82,13 @@ proc eco_grid_stacks {{dry 0}} {
             odb::dbSBox_create $swire $via $x $y STRIPE
           }
         } elseif {$added < 5} {
-          puts "ECO grid: would add at [expr {$x / 1000.0}] [expr {$y / 1000.0}] on $name"
+          puts "Rail stacks: would add at [expr {$x / 1000.0}] [expr {$y / 1000.0}] on $name"
         }
         dict set stacked "$x,$y" 1
         incr added
       }
     }
-    puts "ECO grid: $added via stacks added on $name"
+    puts "Rail stacks: $added via stacks added on $name"
     incr total $added
   }
   return $total
