@@ -35,7 +35,7 @@ test-model:
 #  RTL checks
 # ---------------------------------------------------------------------------
 
-# CI builds the flow only to global placement, so these runs name the
+# CI builds the flow only to detailed placement, so these runs name the
 # variant base, whose netlist that build has.
 .PHONY: bench four-state
 bench:
@@ -59,8 +59,12 @@ $(FLOW_STAGES):
 early: gpl
 	signoff run $(CONFIG) -D variant=base --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-check-floorplan: gpl
-	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \
+# The floorplan check reads the legal placement: global placement may
+# leave a cell overlapping a placement blockage (two repair buffers sat
+# in the kept-out corner's edge after global placement, and outside it
+# once legalized).
+check-floorplan: place
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
 	  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 # ---------------------------------------------------------------------------
@@ -69,7 +73,7 @@ check-floorplan: gpl
 
 .PHONY: ci
 ci:
-	scripts/ci.sh test-model test-layers four-state bench gpl early check-floorplan
+	scripts/ci.sh test-model test-layers four-state bench place early check-floorplan
 
 # ---------------------------------------------------------------------------
 #  Sign-off

@@ -43,7 +43,7 @@ declare -A inputs_of=(
   [grt]="flow/bdm_chip/global_route.tcl flow/bdm_chip/grt_antenna.tcl"
   [route]="flow/bdm_chip/detail_route.tcl"
   [finish]="scripts/finish_gds.sh scripts/finish_gds.py scripts/keepout_box.tcl"
-  [eco]="scripts/eco.sh flow/bdm_chip/eco_*.tcl flow/bdm_chip/grid_stacks.tcl"
+  [eco]="scripts/eco.sh flow/bdm_chip/eco_*.tcl flow/bdm_chip/grid_stacks.tcl flow/bdm_chip/grt_antenna.tcl flow/bdm_chip/detail_route.tcl flow/bdm_chip/global_route.tcl"
 )
 # The ECO stage writes a variant of its own: eco for the base variant,
 # VARIANT_eco for any other.

@@ -52,6 +52,10 @@ puts "ECO route: $destroyed signal wires taken away, [llength $nets] of their ne
 source $::env(FASTROUTE_TCL)
 source [file join $::env(BDM_FLOW) global_route.tcl]
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt -verbose
+# Diodes with margin on the global route, as the flow does
+# (grt_antenna.tcl): the first ECO's route broke the rule on 103 nets
+# and then 5, each round another detailed route of about 30 minutes.
+source [file join $::env(BDM_FLOW) grt_antenna.tcl]
 
 # Detailed routing as the flow runs it, then antenna repair in rounds.
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
