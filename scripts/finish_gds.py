@@ -198,24 +198,62 @@ report("GatPoly fill", flat((5, 22)))
 # between the rails of each row. Their grid starts at the die origin,
 # because the floorplan puts the core origin on whole rows.
 ROW = 3.78
+# Metal3 to Metal5 had 2.2 um squares away from the corner until the
+# base whole run, whose DRC found 9, 5 and 2 windows under 25% (M3Fil.h to
+# M5Fil.h); every layer now gets the dense pattern everywhere, which on
+# Metal2 broke no maximum (MFil.k 75%, Mn.k 60%).
 METALS = [
     # name      number  near: large, small         elsewhere
     ("Metal1",  8,      [(3.0, 3.6), (1.2, 1.8)],   [(3.0, 3.6), (1.2, 1.8)]),
     ("Metal2",  10,     [(3.0, 3.6), (1.2, 1.8)],   [(3.0, 3.6), (1.2, 1.8)]),
-    ("Metal3",  30,     [(3.0, 3.6), (1.2, 1.8)],   [(2.2, 3.6)]),
-    ("Metal4",  50,     [(3.0, 3.6), (1.2, 1.8)],   [(2.2, 3.6)]),
-    ("Metal5",  67,     [(3.0, 3.6), (1.2, 1.8)],   [(2.2, 3.6)]),
+    ("Metal3",  30,     [(3.0, 3.6), (1.2, 1.8)],   [(3.0, 3.6), (1.2, 1.8)]),
+    ("Metal4",  50,     [(3.0, 3.6), (1.2, 1.8)],   [(3.0, 3.6), (1.2, 1.8)]),
+    ("Metal5",  67,     [(3.0, 3.6), (1.2, 1.8)],   [(3.0, 3.6), (1.2, 1.8)]),
 ]
 strip = fill_cell("bdm_fill_8_strip", [((8, 22), (0.21, 0.21, 4.79, 2.13))])
+
+# Over routed standard-cell rows the squares rarely find a clear 1.8 um
+# tile between the wires: in the second pass's GDS Metal2 came to 12 to 15%
+# (wires and 1 to 4% fill) over the demodulator's rows, and the first
+# pass's DRC failed M2.j and M2Fil.h to M5Fil.h. On Metal2 to
+# Metal4 the area that the squares leave is therefore filled as it lies:
+# cut on a 4.5 um grid into pieces of at most 4.0 um (MFil.a2: 5 um), 0.12 um
+# further off the squares, so that every fill shape keeps 0.42 um from
+# every other (MFil.b), and opened to a width of at least 1.02 um (MFil.a1:
+# 1 um). Pieces under 1.5 um2 are dropped. Metal5 keeps the squares alone:
+# with them it came to 55.6% of the die against the 60% maximum (Mn.k).
+GAP_LAYERS = {10, 30, 50}
+GAP_PITCH, GAP_SIDE = 4.5, 4.0
+gap_grid = db.Region()
+gap_cell_box = box(0, 0, GAP_SIDE, GAP_SIDE)
+for ix in range(int(die.width() * dbu // GAP_PITCH) + 1):
+    for iy in range(int(die.height() * dbu // GAP_PITCH) + 1):
+        gap_grid.insert(gap_cell_box.moved(um(ix * GAP_PITCH), um(iy * GAP_PITCH)))
+
+
+def fill_gaps(left, number):
+    pieces = (left.sized(-um(0.12)) & gap_grid)
+    pieces = pieces.sized(-um(0.51)).sized(um(0.51)) & pieces
+    pieces = pieces.merged().with_area(um(1.0) * um(1.5), None, False)
+    top.shapes(layout.layer(number, 22)).insert(pieces)
+    return pieces
+
+
 for name, number, near_squares, far_squares in METALS:
     shapes = flat((number, 0), block_cells) + flat((number, 2), block_cells)
     area = inside - blocks_below[number].sized(um(2.0)) - shapes.sized(um(0.5))
+    lefts = db.Region()
     for zone, squares in [(near, near_squares), (far, far_squares)]:
         left = area & zone
         for index, (side, pitch) in enumerate(squares):
             left = fill(left, square(number, side, pitch), pitch, pitch)
             if number == 8 and index == 0:
                 left = fill(left, strip, 5.0, 2.34, ROW, 0.72)
+        lefts += left
+    # Both zones' remains at once, so that no two pieces meet at the
+    # zones' border
+    if number in GAP_LAYERS:
+        fill_gaps(lefts.merged(), number)
     report(f"{name} fill", flat((number, 22)))
 
 # Written under a temporary name first, so that a failed run leaves no

@@ -1,0 +1,185 @@
+.. ---------------------------------------------------------------------------
+..  2026-12-21-second-pass.rst   second pass of the flow with the layout fixes
+.. ---------------------------------------------------------------------------
+
+=======================================================
+Second pass of the flow with the layout fixes folded in
+=======================================================
+
+The build folder of the earlier runs was lost with its machine, so every
+stage was run again from the committed files (``make`` through
+``scripts/flow_stage.sh``; 8 threads, detailed routing on 12). The RTL is
+the frozen commit ``0f62981``, unchanged. This pass carries the fixes that
+the whole sign-off runs of the variants ``base`` and ``eco`` called for
+(record "ECO on the routed chip"), in the flow itself where they belong to
+a stage before routing.
+
+1. Changes
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding of the earlier runs
+     - Change
+   * - DRC ``NW.b1`` at 782 places: the first row above W2 and W3 and below
+       H0, C1 and M1 turned its VDD rail, and its NWell, to the SRAM edge,
+       2.14 to 2.30 um away
+     - ``floorplan.tcl`` blocks every row that turns its VDD side to an
+       SRAM's top or bottom edge, over the SRAM's width and 2 um beyond.
+       The floorplan run blocked 10 rows: the five edges that DRC marked,
+       and the rows above W0, W1 and M1 and below H1 and M0, whose SRAM
+       edges DRC had not marked (their NWell lies farther inside the
+       SRAM); the rule is kept uniform at a cost of five rows
+   * - VDD IR hot spot and the Metal1 current-density miss on the first
+       rail above W2 and W3, which the grid generator had left without via
+       stacks inside the SRAM grid's halo
+     - The ECO's via stacks (``grid_stacks.tcl``) go in at the grid step
+       (``POST_PDN_TCL``): the floorplan run added 99 (72 on VDD, 27 on
+       VSS), the same count as the ECO had; the ECO's routing session then
+       found none to add
+   * - Three post-route antenna rounds of about 25 minutes in the base run
+     - ``grt_antenna.tcl`` after global route: ``repair_antennas
+       -ratio_margin 30``. It found no net within the margin after the
+       flow's own repair (175 violations, 66 jumpers and 204 diodes), and
+       detailed routing then needed four antenna rounds (33, 6, 1 and 1
+       nets): the margin on the global route's estimate did not foresee
+       the routed wires, and the step gained nothing in this run
+   * - Recovery and capacitance misses of the first ECO from its
+       ``repair_design`` buffers (``buf_1`` sized on wire load models), and
+       hold moved by up to 0.09 ns by the ECO's whole new route
+     - ``scripts/eco.sh`` defaults: no ``repair_design``; strong buffers
+       beside every driver whose extracted slew exceeds 1.2 ns or its
+       Liberty limit; hold repaired with 0.1 ns margin
+   * - Fill density: ``M2.j`` (global Metal2 under 35%) and windows under
+       25% on Metal2 to Metal5
+     - ``finish_gds.py``: the dense square pattern on every metal, and on
+       Metal2 to Metal4 a second pass that fills the gaps between the
+       wires as they lie (section 4)
+   * - ``drc`` took 10,787 s of the 3 h base whole run
+     - ``signoff/bdm_chip.toml`` leaves out the kit's extra rules, as
+       sign-off's release run does for a design of over 10,000 cells
+   * - The floorplan check on the global placement marked two repair
+       buffers overlapping the kept-out corner's edge
+     - The check reads the legal placement (``3_place.odb``), where both
+       lie outside; CI builds the flow to detailed placement
+
+2. Flow
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure (flow log of this pass)
+   * - Synthesis
+     - 6 minutes
+   * - Floorplan
+     - 10 NWell keep-away rows, 99 rail via stacks; 90 s
+   * - Global placement and scan stitching
+     - 8 chains of 1,220 to 1,221 flops, 156 lockup latches, 2 divider
+       flops held off the chains; 10 minutes
+   * - Detailed placement
+     - 65,086 standard cells, 55.1% utilization with the macros; the
+       floorplan check passes on it but for the lane band (51.6%, open)
+   * - Clock tree and repair
+     - 68,272 standard cells; 361 hold buffers in ``func``, then 157 in
+       the shift-mode session (shift hold from -2.843 to +0.050 ns)
+   * - Global route and repair
+     - no overflow (Metal2 26.3%, Metal3 23.3%, Metal4 11.3%, Metal5 5.9%),
+       4,669,984 um; 186 hold buffers; 29 minutes
+   * - Detailed route
+     - no violation after the first route (16,723 after its first
+       iteration, then 4,672, 3,936, 76, 3, 2, 2 and 0); antenna rounds on
+       33, 6, 1 and 1 nets, each followed by another detailed route to no
+       violation; 2 h 23 min in all
+   * - Finish
+     - 69,241 standard cells (255 antenna diodes) in the flow's final
+       report; fill and seal ring by ``scripts/finish_gds.sh``
+
+Detailed routing took longer than in the first pass (48 minutes and three
+antenna rounds there). The placement blockages of the new rows and the
+extra via stacks changed the placement everywhere, so the two passes are
+not comparable net by net.
+
+3. Whole sign-off run of the second pass's routed database
+==========================================================
+
+``signoff run signoff/bdm_chip.toml -D variant=base --record -j 6 --out
+build/signoff/base2`` started at 14:56 on the flow's routed and filled
+database (variant ``base``), beside the ECO stage on the same database.
+It carries the old fill (section 4 came later). The table gives each check
+as sign-off printed it; the checks not listed were still running when
+this version of the record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lock``, ``design``, ``size``, ``structure``, ``bench``,
+       ``placement``, ``equiv``, ``crossings``, ``antenna``, ``coverage``,
+       ``grid``, ``parasitics``, ``corners``
+     - pass (2, 14, 2, 7, 9, 3, 6, 18, 1, 3, 11, 3 and 15 items)
+   * - ``slack``
+     - 57 of 66 items. Setup -3.1177 ns at 13 endpoints in ``func`` and
+       ``mbist`` (``lane_negative_i[6]`` to ``g_lane[6]`` ``sum_i[19]``,
+       the detoured lane-sum nets of the first pass again); output setup
+       -0.0256 ns at ``msg_data[13]`` in ``shift``; hold -0.0188 ns at 3
+       endpoints at the fast corner in every mode (``halted`` to
+       ``issue_group[14]`` scan data). Recovery is met in every mode,
+       ``spi_miso`` included, so the three recovery rows of the first
+       ECO were stale for this database
+   * - ``electrical``
+     - 10 of 28 items. At the slow corner 108 pins over their slew limit
+       (worst ``g_lane[6]`` ``_583_/A`` 4.314 ns against 2.507) and 23 over
+       300 fF (worst ``g_lane[3]`` ``hold_i[6]`` 421.1 fF); at typical 29
+       pins over slew (the ``test_mode`` pad's input 1.579 ns against 1.2)
+       and 13 over 300 fF; at fast the ``u_hist_h0`` SRAM's ``A_BIST_CLK``
+       0.3976 ns against its 0.38 ns limit and 3 pins over 300 fF. These
+       are the nets that the ECO stage buffers
+
+The ECO stage's functional session on this database read setup -3.1177 ns
+before its edits, as sign-off did, and put 286 strong buffers on 306 nets
+over 1.2 ns or a Liberty limit; its hold sessions added 85 (``func``) and
+13 (``shift``) hold buffers with 0.1 ns margin. Its routing session was in
+detailed routing when this version of the record was written.
+
+4. Fill of the gaps between wires
+=================================
+
+The fill of the second pass's GDS was measured over the flattened
+layers: over the demodulator's rows
+above the SRAMs H0, C1 and M1 each 100 um tile had 12 to 15% of Metal2, of
+which 1 to 4% fill (``scripts/metal_density_map.py ... 10 1200 1200 2000
+2000``): the squares of 1.8
+um and 3.6 um pitch rarely found a clear tile between the routed Metal2
+wires. The SRAMs themselves hold 36 to 41% Metal2 (the kit's GDS), so
+they are not what keeps the windows low.
+
+``finish_gds.py`` now fills, on Metal2 to Metal4, the area that the
+squares leave: cut on a 4.5 um grid into pieces of at most 4.0 um, kept
+0.12 um further from the squares, opened to a width of at least 1.02 um,
+and without pieces under 1.5 um2. Metal5 keeps the squares alone: with
+them it is at 55.6% of the die against the 60% maximum (``M5.k``). The script was run on
+the same merged stream into a scratch GDS, and the kit's own deck was run
+on it (``run_drc.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the kit's deck on the scratch GDS
+     - Result
+   * - ``--table=metalnfiller`` (fill width and spacing to metal)
+     - no violation (395 s)
+   * - ``--density_only``
+     - ``M2.j`` 34.943% against 35% (4,640 um2 short) and ``M2Fil.h`` in
+       5 windows (worst 22.9% at (400, 1600) to (1200, 2400) um); no
+       other density rule broken: the Metal3 to Metal5 windows of the
+       first pass's run now pass. Global densities: Metal1 44.95%, Metal3
+       51.42%, Metal4 53.84%, Metal5 55.60% (35 to 60%) (2,403 s)
+
+Metal2 fill rose from 18.06% to 20.28% of the die, Metal3 from 18.20% to
+20.71% and Metal4 from 21.62% to 23.95%. Metal2 still misses by a small
+margin; a tighter spacing of the gap pieces to the wires (0.42 um is the
+rule, the pass keeps 0.62) is the next step.

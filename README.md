@@ -15,12 +15,17 @@ frozen RTL was taken through every flow stage to a routed GDS (variant
 `base`, [first full pass](runs/2026-12-21-first-full-pass.rst)), and a
 scripted ECO stage on that routed database (`scripts/eco.sh`, `make eco`)
 wrote the final database and GDS (variant `eco`), which
-`signoff/bdm_chip.toml` names. Whole sign-off runs of both are recorded in
-[ECO on the routed chip](runs/2026-12-21-eco.rst), with every miss listed
-in `signoff/pending`. The chip is one flat level, so sign-off's own timing
-is already flat and no separate flat-timing script is needed. The table
-below gives each target against the latest measured figure and the run
-that measured it.
+`signoff/bdm_chip.toml` names; whole sign-off runs of both are recorded in
+[ECO on the routed chip](runs/2026-12-21-eco.rst). Every stage was then run
+again from the committed files with the layout fixes that those runs
+called for (NWell keep-away rows at the SRAM edges, the rail via stacks at
+the grid step, denser fill), and the whole sign-off was run on that pass's
+routed database ([second pass](runs/2026-12-21-second-pass.rst)); the ECO
+stage on it had not been judged when the record was written. Every miss
+of the latest whole run stands in `signoff/pending`. The chip is one flat
+level, so sign-off's own timing is already flat and no separate
+flat-timing script is needed. The table below gives each target against
+the latest measured figure and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,20 +37,20 @@ that measured it.
 | Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 15 of 20 (75%) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Placed cells | about 31,000 planned | 58,184 synthesized, 65,020 placed, 69,001 after global route; 69,511 after the ECO (418 antenna diodes) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Placed cells | about 31,000 planned | second pass: 65,086 placed, 69,190 after global route, 69,241 routed (255 antenna diodes); first pass 69,511 after the ECO | [second pass](runs/2026-12-21-second-pass.rst) |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 8 of 8 items on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| Slew and capacitance after extraction | Liberty limits | after the ECO 20 pins over slew at the slow corner (worst 2.887 ns against 2.507), up to 20 over 300 fF (worst 445.9 fF), an SRAM address pin 0.487 ns against 0.476 at typical (open; 113 and 42 before) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Slew and capacitance after extraction | Liberty limits | second pass before its ECO: 108 pins over slew at the slow corner (worst 4.314 ns against 2.507), 23 over 300 fF, an SRAM BIST clock pin 0.3976 ns against 0.38 at fast (open); first pass after the ECO 20 and 20 | [second pass](runs/2026-12-21-second-pass.rst) |
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Timing, every mode, slow and fast, extracted | no negative slack | after the ECO setup and output setup are met in every mode (-3.003 and -0.121 ns before); recovery -0.296 ns (`func`, `mbist`) and -1.863 ns (`shift`), hold -0.049 ns at 18 endpoints at the fast corner (open) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Timing, every mode, slow and fast, extracted | no negative slack | second pass before its ECO: setup -3.1177 ns at 13 lane endpoints, output setup -0.0256 ns in `shift`, hold -0.0188 ns at 3 endpoints at the fast corner, recovery met (open); first pass after the ECO: setup met, recovery -0.296 and -1.863 ns, hold -0.049 ns | [second pass](runs/2026-12-21-second-pass.rst) |
 | Clock slew at register pins | 150 ps at the typical corner | met after the ECO (415 ps at two pins before) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Static IR drop at peak power | 1.6% (2% at 1.25 times) | VDD 0.95%, VSS 0.83% after the ECO (VDD 1.690% before), at 122 mW | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 | Supply current density | under 70% of the LEF DC limit at 1.25 times | before the ECO one Metal1 rail at 145.6% (open); not yet run on the ECO run | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| DRC and LVS | no violation | LVS passes (27 of 27 items) after the ECO; DRC before the ECO fails `NW.b1` at 782 places beside two SRAM edges and the fill density rules (open) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| DRC and LVS | no violation | first pass: LVS passes (27 of 27 items) after the ECO, DRC fails `NW.b1` at 782 places beside SRAM edges and the fill density rules (open); second pass: NWell keep-away rows in the floorplan, and the kit's density deck on the new fill fails only `M2.j` (34.943% against 35%) and `M2Fil.h` in 5 windows | [second pass](runs/2026-12-21-second-pass.rst) |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers`); sign-off's item counts the bond pads (tool row in `signoff/pending`) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
 
 ## Using the repository
@@ -90,9 +95,12 @@ band misses reported as open.
 Every miss stands in `signoff/pending` with its figure and its run. The
 lane band fills to 50.3% against 55 to 75%: the placer spreads cells to the
 free area's average fill, and a region holding the lanes fails in global
-placement. The DRC misses beside the SRAM edges (`NW.b1`) need a one-row
-placement keep-away in the floorplan and so the whole flow again; the fill
-density misses need a denser fill around the kept-out corner and the SRAMs.
+placement. The floorplan now keeps the rows that turn their NWell to an
+SRAM edge free (`NW.b1`), and the fill fills the gaps between routed wires;
+Metal2 density still misses by a small margin. Sign-off's `drc` runs the
+kit's main rules and density rules without its extra rules, as its release
+run does for a design of over 10,000 cells (`[decks] extra_rules` in
+`signoff/bdm_chip.toml`).
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
