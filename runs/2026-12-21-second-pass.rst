@@ -130,6 +130,15 @@ this version of the record was written.
        ``issue_group[14]`` scan data). Recovery is met in every mode,
        ``spi_miso`` included, so the three recovery rows of the first
        ECO were stale for this database
+   * - ``gatesim``
+     - pass: every bench run, the memory BIST of ten SRAMs among them, on
+       this pass's routed netlist
+   * - ``constrained``, ``exceptions``, ``sdc``
+     - pass
+   * - ``clocks``
+     - 24 of 27 items: at typical, three register clock pins at 269.83 ps
+       against 150 ps in every mode (worst ``u_bank_w1`` ``b_rdata[18]``),
+       the pins that the ECO's clock-pin step buffers
    * - ``electrical``
      - 10 of 28 items. At the slow corner 108 pins over their slew limit
        (worst ``g_lane[6]`` ``_583_/A`` 4.314 ns against 2.507) and 23 over
@@ -180,6 +189,20 @@ on it (``run_drc.py``):
        51.42%, Metal4 53.84%, Metal5 55.60% (35 to 60%) (2,403 s)
 
 Metal2 fill rose from 18.06% to 20.28% of the die, Metal3 from 18.20% to
-20.71% and Metal4 from 21.62% to 23.95%. Metal2 still misses by a small
-margin; a tighter spacing of the gap pieces to the wires (0.42 um is the
-rule, the pass keeps 0.62) is the next step.
+20.71% and Metal4 from 21.62% to 23.95%. Metal2 still missed by a small
+margin, so on Metal2 the gap pieces now keep 0.44 um from the wires (the
+rule is 0.42 um; the first version kept 0.62), 0.44 um from the squares,
+and pieces down to 1.2 um2 stay. On the same merged stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second version, run of the kit's deck on the scratch GDS
+     - Result
+   * - fill by ``finish_gds.py``
+     - Metal2 fill 23.57% of the die (20.28% before), Metal3 21.35%,
+       Metal4 24.49%, Metal5 29.51% (700 s)
+   * - ``--table=metalnfiller``
+     - no violation (342 s)
+   * - ``--density_only``
+     - running when this version of the record was written

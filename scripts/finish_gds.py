@@ -215,14 +215,17 @@ strip = fill_cell("bdm_fill_8_strip", [((8, 22), (0.21, 0.21, 4.79, 2.13))])
 # Over routed standard-cell rows the squares rarely find a clear 1.8 um
 # tile between the wires: in the second pass's GDS Metal2 came to 12 to 15%
 # (wires and 1 to 4% fill) over the demodulator's rows, and the first
-# pass's DRC failed M2.j and M2Fil.h to M5Fil.h. On Metal2 to
-# Metal4 the area that the squares leave is therefore filled as it lies:
-# cut on a 4.5 um grid into pieces of at most 4.0 um (MFil.a2: 5 um), 0.12 um
-# further off the squares, so that every fill shape keeps 0.42 um from
-# every other (MFil.b), and opened to a width of at least 1.02 um (MFil.a1:
-# 1 um). Pieces under 1.5 um2 are dropped. Metal5 keeps the squares alone:
+# pass's DRC failed M2.j and M2Fil.h to M5Fil.h. On Metal2 to Metal4 the
+# area that the squares leave is therefore filled as it lies: cut on a
+# 4.5 um grid into pieces of at most 4.0 um (MFil.a2: 5 um), 0.44 um from
+# the squares and every other piece (MFil.b: 0.42 um), and opened to a
+# width of at least 1.02 um (MFil.a1: 1 um); pieces under 1.2 um2 are
+# dropped. The pieces keep GAP_CLEAR from the layer's own shapes (MFil.c:
+# 0.42 um). With 0.62 um on every layer the kit's density deck still read
+# Metal2 at 34.943% of the die against 35% (M2.j) and five windows under
+# 25% (M2Fil.h), so Metal2 keeps 0.44 um. Metal5 keeps the squares alone:
 # with them it came to 55.6% of the die against the 60% maximum (Mn.k).
-GAP_LAYERS = {10, 30, 50}
+GAP_CLEAR = {10: 0.44, 30: 0.62, 50: 0.62}
 GAP_PITCH, GAP_SIDE = 4.5, 4.0
 gap_grid = db.Region()
 gap_cell_box = box(0, 0, GAP_SIDE, GAP_SIDE)
@@ -231,10 +234,12 @@ for ix in range(int(die.width() * dbu // GAP_PITCH) + 1):
         gap_grid.insert(gap_cell_box.moved(um(ix * GAP_PITCH), um(iy * GAP_PITCH)))
 
 
-def fill_gaps(left, number):
-    pieces = (left.sized(-um(0.12)) & gap_grid)
+def fill_gaps(number, shapes):
+    room = inside - blocks_below[number].sized(um(2.0)) - shapes.sized(um(GAP_CLEAR[number]))
+    room -= flat((number, 22)).sized(um(0.44))
+    pieces = room & gap_grid
     pieces = pieces.sized(-um(0.51)).sized(um(0.51)) & pieces
-    pieces = pieces.merged().with_area(um(1.0) * um(1.5), None, False)
+    pieces = pieces.merged().with_area(um(1.0) * um(1.2), None, False)
     top.shapes(layout.layer(number, 22)).insert(pieces)
     return pieces
 
@@ -242,18 +247,16 @@ def fill_gaps(left, number):
 for name, number, near_squares, far_squares in METALS:
     shapes = flat((number, 0), block_cells) + flat((number, 2), block_cells)
     area = inside - blocks_below[number].sized(um(2.0)) - shapes.sized(um(0.5))
-    lefts = db.Region()
     for zone, squares in [(near, near_squares), (far, far_squares)]:
         left = area & zone
         for index, (side, pitch) in enumerate(squares):
             left = fill(left, square(number, side, pitch), pitch, pitch)
             if number == 8 and index == 0:
                 left = fill(left, strip, 5.0, 2.34, ROW, 0.72)
-        lefts += left
-    # Both zones' remains at once, so that no two pieces meet at the
+    # Gaps over the whole die at once, so that no two pieces meet at the
     # zones' border
-    if number in GAP_LAYERS:
-        fill_gaps(lefts.merged(), number)
+    if number in GAP_CLEAR:
+        fill_gaps(number, shapes)
     report(f"{name} fill", flat((number, 22)))
 
 # Written under a temporary name first, so that a failed run leaves no
