@@ -111,7 +111,10 @@ and its coverage.
        the ECO database, ``shift`` meets setup (the message outputs'
        -0.121 ns is closed) but misses hold by 0.049 ns at 18 endpoints at
        the fast corner and recovery by 1.863 ns at ``spi_miso``, run record
-       "ECO on the routed chip and the second sign-off run".
+       "ECO on the routed chip and the second sign-off run". The second
+       pass's routed database, before its ECO, meets recovery in ``shift``
+       and misses output setup by 0.0256 ns, run record "Second pass of the
+       flow with the layout fixes folded in".
    * - L2
      - The memory BIST could be entered and left with port B of the window
        read every cycle, against the SRAM rule of no access in the cycle
@@ -163,7 +166,10 @@ and its coverage.
        the scan shift simulation passes on the final netlist of the ECO, but
        sign-off hold misses by 0.049 ns at 18 endpoints at the fast corner in
        every mode after the ECO's whole route, run record "ECO on the
-       routed chip and the second sign-off run".
+       routed chip and the second sign-off run". On the second pass's
+       routed database, before its ECO, shift hold misses by 0.0188 ns at
+       3 endpoints at the fast corner, run record "Second pass of the flow
+       with the layout fixes folded in".
    * - B1
      - The message clock in shift mode, found from the clock plan. It is the
        same fault as L1.
@@ -264,7 +270,11 @@ each case as it held for the plan, with its fix and its coverage.
        hold with it. After the ECO, ``shift`` meets setup at both corners;
        it misses hold by 0.049 ns at 18 endpoints and recovery by 1.863 ns
        at ``spi_miso`` (two buffers of the ECO's own design repair), run
-       record "ECO on the routed chip and the second sign-off run".
+       record "ECO on the routed chip and the second sign-off run". On the
+       second pass's routed database, before its ECO, recovery is met in
+       ``shift``; output setup misses by 0.0256 ns at ``msg_data[13]`` and
+       hold by 0.0188 ns at 3 endpoints, run record "Second pass of the
+       flow with the layout fixes folded in".
    * - R5
      - Metal fill could land in the kept-out corner, where the process monitor
        and the temperature sensor are added at chip assembly.

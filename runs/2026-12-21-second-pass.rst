@@ -108,9 +108,12 @@ not comparable net by net.
 ``signoff run signoff/bdm_chip.toml -D variant=base --record -j 6 --out
 build/signoff/base2`` started at 14:56 on the flow's routed and filled
 database (variant ``base``), beside the ECO stage on the same database.
-It carries the old fill (section 4 came later). The table gives each check
-as sign-off printed it; the checks not listed were still running when
-this version of the record was written.
+It carries the squares-only fill (section 4 came later). It ended at
+17:03 with ``SIGNOFF FAIL`` (24 checks passed; failed: ``drc``, ``slack``,
+``clocks``, ``electrical``; open: ``routing``), after 7,714 s, of which
+``drc`` took 7,334 s while the ECO stage used 6 to 12 threads beside it.
+Its figures are in ``runs/signoff.csv`` (``--record``). The table gives
+each check as sign-off printed it.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +136,26 @@ this version of the record was written.
    * - ``gatesim``
      - pass: every bench run, the memory BIST of ten SRAMs among them, on
        this pass's routed netlist
+   * - ``lvs``
+     - pass, 27 of 27 items
+   * - ``drc``
+     - 3 of 9 items, without the kit's extra rules. ``NW.b1`` passes (782
+       markers in the first pass), and so does ``M5Fil.h``. Still failing,
+       on the squares-only fill: ``M2.j``, and ``M2Fil.h``, ``M3Fil.h``
+       and ``M4Fil.h`` in 9, 6 and 1 windows, over the routed rows above
+       the SRAMs and beside the kept-out corner (section 4). The 896
+       markers where each bond pad meets its I/O cell lie inside black
+       boxes and are not counted
+   * - ``power``, ``ir``
+     - pass: 124.15 mW over the peak window; drop VDD 0.954%, VSS 0.758%
+       (1.690% on VDD in the first pass's base run, before the via stacks)
+   * - ``routing``
+     - open, 5 of 6 items: the router's checker finds no violation;
+       ``top_layer`` counts the 43 signal bond pads on TopMetal2 (tried
+       again with this version of sign-off, 1.6d: the same; the
+       ``tool:`` row stays, ``make check-layers`` passes on the DEF)
+   * - ``macros``, ``mutants``, ``rtl``, ``goals``
+     - pass
    * - ``constrained``, ``exceptions``, ``sdc``
      - pass
    * - ``clocks``
@@ -147,6 +170,24 @@ this version of the record was written.
        and 13 over 300 fF; at fast the ``u_hist_h0`` SRAM's ``A_BIST_CLK``
        0.3976 ns against its 0.38 ns limit and 3 pins over 300 fF. These
        are the nets that the ECO stage buffers
+
+The project's current-density script on the run
+(``python3 scripts/current_density.py build/signoff/base2``) fails on
+Metal1 alone: 72.2% of the LEF's DC limit at 1.25 times the peak power
+against the allowed 70%, on 4 rail segments of VSS at (2,419.99, 695.52)
+um, where a rail of the lane band meets the core ring at the core's right
+edge (145.6% of the allowed share on the rail above W2 and W3 in the first
+pass). Every via and every other layer stays under 14%. The drop at 1.25
+times is 1.192% on VDD and 0.947% on VSS, against 2%.
+
+``scripts/check_gds_corner.py`` passes on the gap-filled GDS of this
+database (no shape below TopMetal2 in the corner, seal ring closed on 11
+layers), and ``scripts/check_signal_layers.py`` on its DEF (68,598 nets, no
+signal wiring above Metal5).
+
+.. image:: images/second_pass_route.png
+   :width: 600
+   :alt: bdm_chip after the second pass's detailed routing
 
 The ECO stage's functional session on this database read setup -3.1177 ns
 before its edits, as sign-off did, and put 286 strong buffers on 306 nets
@@ -205,4 +246,9 @@ and pieces down to 1.2 um2 stay. On the same merged stream:
    * - ``--table=metalnfiller``
      - no violation (342 s)
    * - ``--density_only``
-     - running when this version of the record was written
+     - no violation: every global and window density rule passes
+       (1,795 s)
+
+The final GDS of each variant gets this fill from ``scripts/finish_gds.sh``;
+the whole run above judged the squares-only GDS, so its density rows stay
+in ``signoff/pending`` until a whole run reads a GDS with the gap fill.

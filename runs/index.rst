@@ -106,12 +106,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 69,511 cells without fill and decap
      - ECO on the routed chip
    * - ``base``, second pass (layout fixes in the flow), whole sign-off
-     - every stage again from the committed files; sign-off of the routed
-       and filled chip (running when recorded)
+     - every stage again from the committed files; whole sign-off of the
+       routed and filled chip, SIGNOFF FAIL (drc density, slack, clocks,
+       electrical)
      - -3.118 (extracted)
      - -20.66 (13 endpoints)
      - -0.019 fast (3 endpoints)
      - none
-     - 0 router violations; DRC running when recorded
+     - 0 router violations; DRC ``NW.b1`` clean, 4 density rules
      - 69,241 cells in the flow's final report
      - second pass

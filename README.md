@@ -41,17 +41,17 @@ the latest measured figure and the run that measured it.
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 8 of 8 items on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the routed netlist of the second pass (and on the final netlist of the first pass's ECO) | [second pass](runs/2026-12-21-second-pass.rst) |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the routed netlist of the second pass | [second pass](runs/2026-12-21-second-pass.rst) |
 | Slew and capacitance after extraction | Liberty limits | second pass before its ECO: 108 pins over slew at the slow corner (worst 4.314 ns against 2.507), 23 over 300 fF, an SRAM BIST clock pin 0.3976 ns against 0.38 at fast (open); first pass after the ECO 20 and 20 | [second pass](runs/2026-12-21-second-pass.rst) |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the gap-filled GDS of the second pass's routed database | [second pass](runs/2026-12-21-second-pass.rst) |
 | Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Timing, every mode, slow and fast, extracted | no negative slack | second pass before its ECO: setup -3.1177 ns at 13 lane endpoints, output setup -0.0256 ns in `shift`, hold -0.0188 ns at 3 endpoints at the fast corner, recovery met (open); first pass after the ECO: setup met, recovery -0.296 and -1.863 ns, hold -0.049 ns | [second pass](runs/2026-12-21-second-pass.rst) |
-| Clock slew at register pins | 150 ps at the typical corner | met after the ECO (415 ps at two pins before) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | VDD 0.95%, VSS 0.83% after the ECO (VDD 1.690% before), at 122 mW | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | before the ECO one Metal1 rail at 145.6% (open); not yet run on the ECO run | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
-| DRC and LVS | no violation | first pass: LVS passes (27 of 27 items) after the ECO, DRC fails `NW.b1` at 782 places beside SRAM edges and the fill density rules (open); second pass: NWell keep-away rows in the floorplan, and the kit's density deck on the new fill fails only `M2.j` (34.943% against 35%) and `M2Fil.h` in 5 windows | [second pass](runs/2026-12-21-second-pass.rst) |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers`); sign-off's item counts the bond pads (tool row in `signoff/pending`) | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Clock slew at register pins | 150 ps at the typical corner | second pass before its ECO: 269.83 ps at 3 pins (open; the ECO's clock-pin step buffers them); met after the first pass's ECO | [second pass](runs/2026-12-21-second-pass.rst) |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | second pass: VDD 0.954%, VSS 0.758% at 124.15 mW (1.192% and 0.947% at 1.25 times) | [second pass](runs/2026-12-21-second-pass.rst) |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | second pass: Metal1 at 72.2% on 4 rail segments where a lane-band rail meets the core ring (open; 145.6% of the allowed share in the first pass); every via and other layer under 14% | [second pass](runs/2026-12-21-second-pass.rst) |
+| DRC and LVS | no violation | second pass: LVS passes (27 of 27 items); DRC passes `NW.b1` (782 markers in the first pass) and fails only the density rules `M2.j`, `M2Fil.h`, `M3Fil.h`, `M4Fil.h` on its squares-only fill (open); the kit's deck passes every density rule on the same database with the gap fill | [second pass](runs/2026-12-21-second-pass.rst) |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the second pass's DEF); sign-off's item counts the bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [second pass](runs/2026-12-21-second-pass.rst) |
 
 ## Using the repository
 
