@@ -180,6 +180,9 @@ edge (145.6% of the allowed share on the rail above W2 and W3 in the first
 pass). Every via and every other layer stays under 14%. The drop at 1.25
 times is 1.192% on VDD and 0.947% on VSS, against 2%.
 
+The scan shift simulation (``scripts/scan_shift.sh``) on this database's
+netlist: ``SCAN PASS``, 8 of 8 chains (1,220 to 1,221 shift cycles).
+
 ``scripts/check_gds_corner.py`` passes on the gap-filled GDS of this
 database (no shape below TopMetal2 in the corner, seal ring closed on 11
 layers), and ``scripts/check_signal_layers.py`` on its DEF (68,598 nets, no
@@ -189,11 +192,74 @@ signal wiring above Metal5).
    :width: 600
    :alt: bdm_chip after the second pass's detailed routing
 
-The ECO stage's functional session on this database read setup -3.1177 ns
-before its edits, as sign-off did, and put 286 strong buffers on 306 nets
-over 1.2 ns or a Liberty limit; its hold sessions added 85 (``func``) and
-13 (``shift``) hold buffers with 0.1 ns margin. Its routing session was in
-detailed routing when this version of the record was written.
+5. ECO stage on the second pass
+===============================
+
+``make eco`` (``scripts/eco.sh base eco``, with the new defaults) ran from
+14:56 to 18:03 beside the whole run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - What it did (session's own estimate)
+   * - ``func_setup``, slow corner
+     - read setup -3.1177 ns before its edits, as sign-off did; copied the
+       ``spi_miso`` reset gates (4 cells), put a buffer beside 4 register clock
+       pins, put
+       286 ``buf_8`` beside the drivers of 306 nets over 1.2 ns of slew or
+       a Liberty limit (the pads' board side and the message clock left),
+       then ``repair_timing``: -0.182 ns in the session, where the new
+       buffers' nets still carry their old wires
+   * - ``func_hold``, fast corner
+     - 85 hold buffers, hold -0.035 to +0.101 ns
+   * - ``shift_hold``, fast corner
+     - 13 hold buffers, hold -0.348 to +0.100 ns
+   * - ``route``
+     - decap again, no via stack to add (the grid step had them); global
+       route without overflow, antenna repair on it (100 violations, 50
+       jumpers, 88 diodes); detailed route to no violation (16,754 after
+       its first iteration, then 4,610, 4,088, 87, 3, 3 and 0); antenna
+       rounds on 16, 3 and 1 nets, each routed again to no violation, and
+       none after the last; fill, the flow's final report and GDS, and
+       ``finish_gds.sh`` with the gap fill (Metal2 fill 23.57% of the die)
+
+The result has 69,748 standard cells in the flow's final report (370
+antenna diodes). ``check_gds_corner.py`` passes on its GDS and
+``check_signal_layers.py`` on its DEF (68,990 nets).
+
+Sign-off judged its timing alone (``signoff run signoff/bdm_chip.toml
+--only slack,electrical,clocks -j 12 --out build/signoff/eco2_timing``,
+408 s; ``SIGNOFF FAIL`` with the rows of the base run still pending):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the ECO's database
+   * - ``slack``
+     - setup met in every mode (-3.1177 ns before), hold met at both
+       corners in every mode (worst +0.0129 ns; -0.0188 ns before),
+       recovery met. One miss: output setup -0.0488 ns at ``msg_data[14]``
+       in ``shift`` (-0.0256 ns at ``msg_data[13]`` before)
+   * - ``clocks``
+     - every clock item passes (269.83 ps at three pins before)
+   * - ``electrical``
+     - 10 of 28 items. At each corner one pin over its slew limit, the
+       ``u_hist_h0`` SRAM's ``A_BIST_CLK`` (0.7453 ns against 0.5952 at
+       slow, 0.5119 against 0.38 at fast; 0.3976 at fast before), a clock
+       net that the strong-buffer step leaves alone and that the new route
+       laid longer; and 1 to 3 placement buffers over 300 fF (worst
+       ``place15312`` 378.8 fF), under their Liberty limit, which is the one
+       the strong-buffer step reads. The 108 slow-corner slew pins of the
+       base run are closed
+
+The rows of ``signoff/pending`` for slack, electrical and clocks now follow
+this run, since the ECO's database is the final one; the rows for
+``drc``, current density and ``routing`` still rest on the whole run of the
+base variant. No whole sign-off run of this ECO's database has been made
+yet, so ``drc``, ``lvs``, ``ir``, ``gatesim`` and the rest are not judged on
+it, nor is the scan shift simulation run on its netlist.
 
 4. Fill of the gaps between wires
 =================================

@@ -116,3 +116,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations; DRC ``NW.b1`` clean, 4 density rules
      - 69,241 cells in the flow's final report
      - second pass
+   * - ``eco`` on the second pass (``scripts/eco.sh``), sign-off timing
+       only
+     - ECO, whole route again, ``--only slack,electrical,clocks``
+     - setup met; output setup -0.049 (``shift``)
+     - -0.049 (1 endpoint)
+     - +0.013 fast
+     - none
+     - 0 router violations (DRC not run)
+     - 69,748 cells in the flow's final report
+     - second pass

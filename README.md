@@ -20,9 +20,11 @@ wrote the final database and GDS (variant `eco`), which
 again from the committed files with the layout fixes that those runs
 called for (NWell keep-away rows at the SRAM edges, the rail via stacks at
 the grid step, denser fill), and the whole sign-off was run on that pass's
-routed database ([second pass](runs/2026-12-21-second-pass.rst)); the ECO
-stage on it had not been judged when the record was written. Every miss
-of the latest whole run stands in `signoff/pending`. The chip is one flat
+routed database ([second pass](runs/2026-12-21-second-pass.rst)). The ECO
+stage on that database, the final one, has had its timing judged by
+sign-off (`--only slack,electrical,clocks`), not yet a whole run. Every
+miss stands in `signoff/pending`: timing and electrical from the ECO's
+run, the layout checks from the whole run before it. The chip is one flat
 level, so sign-off's own timing is already flat and no separate
 flat-timing script is needed. The table below gives each target against
 the latest measured figure and the run that measured it.
@@ -37,21 +39,21 @@ the latest measured figure and the run that measured it.
 | Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 15 of 20 (75%) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Placed cells | about 31,000 planned | second pass: 65,086 placed, 69,190 after global route, 69,241 routed (255 antenna diodes); first pass 69,511 after the ECO | [second pass](runs/2026-12-21-second-pass.rst) |
+| Placed cells | about 31,000 planned | second pass: 65,086 placed, 69,190 after global route, 69,241 routed, 69,748 after its ECO (370 antenna diodes) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the ECO | [ECO on the routed chip](runs/2026-12-21-eco.rst) |
+| Scan shift simulation | every chain shifts | 8 of 8 chains on the second pass's routed netlist before its ECO, and on the first pass's final netlist; not yet run on the second pass's ECO netlist | [second pass](runs/2026-12-21-second-pass.rst) |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the routed netlist of the second pass (and on the final netlist of the first pass's ECO) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the routed netlist of the second pass | [second pass](runs/2026-12-21-second-pass.rst) |
-| Slew and capacitance after extraction | Liberty limits | second pass before its ECO: 108 pins over slew at the slow corner (worst 4.314 ns against 2.507), 23 over 300 fF, an SRAM BIST clock pin 0.3976 ns against 0.38 at fast (open); first pass after the ECO 20 and 20 | [second pass](runs/2026-12-21-second-pass.rst) |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the gap-filled GDS of the second pass's routed database | [second pass](runs/2026-12-21-second-pass.rst) |
+| Slew and capacitance after extraction | Liberty limits | after the second pass's ECO: one SRAM BIST clock pin over its slew limit at each corner (0.7453 ns against 0.5952 at slow), 1 to 3 placement buffers over 300 fF (worst 378.8 fF) (open); 108 and 23 pins before its ECO | [second pass](runs/2026-12-21-second-pass.rst) |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of the second pass's ECO | [second pass](runs/2026-12-21-second-pass.rst) |
 | Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Timing, every mode, slow and fast, extracted | no negative slack | second pass before its ECO: setup -3.1177 ns at 13 lane endpoints, output setup -0.0256 ns in `shift`, hold -0.0188 ns at 3 endpoints at the fast corner, recovery met (open); first pass after the ECO: setup met, recovery -0.296 and -1.863 ns, hold -0.049 ns | [second pass](runs/2026-12-21-second-pass.rst) |
-| Clock slew at register pins | 150 ps at the typical corner | second pass before its ECO: 269.83 ps at 3 pins (open; the ECO's clock-pin step buffers them); met after the first pass's ECO | [second pass](runs/2026-12-21-second-pass.rst) |
+| Timing, every mode, slow and fast, extracted | no negative slack | after the second pass's ECO: setup, hold and recovery met in every mode at both corners (hold +0.0129 ns); output setup -0.0488 ns at `msg_data[14]` in `shift` (open); before its ECO setup -3.1177 ns | [second pass](runs/2026-12-21-second-pass.rst) |
+| Clock slew at register pins | 150 ps at the typical corner | met after the second pass's ECO (269.83 ps at 3 pins before it) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Static IR drop at peak power | 1.6% (2% at 1.25 times) | second pass: VDD 0.954%, VSS 0.758% at 124.15 mW (1.192% and 0.947% at 1.25 times) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Supply current density | under 70% of the LEF DC limit at 1.25 times | second pass: Metal1 at 72.2% on 4 rail segments where a lane-band rail meets the core ring (open; 145.6% of the allowed share in the first pass); every via and other layer under 14% | [second pass](runs/2026-12-21-second-pass.rst) |
 | DRC and LVS | no violation | second pass: LVS passes (27 of 27 items); DRC passes `NW.b1` (782 markers in the first pass) and fails only the density rules `M2.j`, `M2Fil.h`, `M3Fil.h`, `M4Fil.h` on its squares-only fill (open); the kit's deck passes every density rule on the same database with the gap fill | [second pass](runs/2026-12-21-second-pass.rst) |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the second pass's DEF); sign-off's item counts the bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [second pass](runs/2026-12-21-second-pass.rst) |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF of the second pass's ECO); sign-off's item counts the bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [second pass](runs/2026-12-21-second-pass.rst) |
 
 ## Using the repository
 
