@@ -259,7 +259,9 @@ this run, since the ECO's database is the final one; the rows for
 ``drc``, current density and ``routing`` still rest on the whole run of the
 base variant. No whole sign-off run of this ECO's database has been made
 yet, so ``drc``, ``lvs``, ``ir``, ``gatesim`` and the rest are not judged on
-it, nor is the scan shift simulation run on its netlist.
+it. The scan shift simulation on its netlist (``scripts/scan_shift.sh`` on
+the ECO's ``6_final.odb``, as ``make scan-final`` runs it): ``SCAN PASS``,
+8 of 8 chains (1,220 to 1,221 shift cycles, 201 bits compared on each).
 
 4. Fill of the gaps between wires
 =================================

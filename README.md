@@ -42,7 +42,7 @@ the latest measured figure and the run that measured it.
 | Placed cells | about 31,000 planned | second pass: 65,086 placed, 69,190 after global route, 69,241 routed, 69,748 after its ECO (370 antenna diodes) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan shift simulation | every chain shifts | 8 of 8 chains on the second pass's routed netlist before its ECO, and on the first pass's final netlist; not yet run on the second pass's ECO netlist | [second pass](runs/2026-12-21-second-pass.rst) |
+| Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the second pass's ECO, and on its routed netlist before the ECO | [second pass](runs/2026-12-21-second-pass.rst) |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the routed netlist of the second pass (and on the final netlist of the first pass's ECO) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the routed netlist of the second pass | [second pass](runs/2026-12-21-second-pass.rst) |
 | Slew and capacitance after extraction | Liberty limits | after the second pass's ECO: one SRAM BIST clock pin over its slew limit at each corner (0.7453 ns against 0.5952 at slow), 1 to 3 placement buffers over 300 fF (worst 378.8 fF) (open); 108 and 23 pins before its ECO | [second pass](runs/2026-12-21-second-pass.rst) |
