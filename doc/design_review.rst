@@ -289,5 +289,8 @@ each case as it held for the plan, with its fix and its coverage.
      - passed on the final GDS of the first full pass and again on that of
        the ECO (no shape below TopMetal2 in the corner, seal ring closed on
        11 layers), run records "First full pass to GDS and sign-off" and
-       "ECO on the routed chip and the second sign-off run". The check fails on a copy of a trial GDS with one
-       Metal2 fill square in the corner.
+       "ECO on the routed chip and the second sign-off run"; passed again
+       on the final GDS of the second pass's ECO, whose fill also fills the
+       gaps between wires, run record "Second pass of the flow with the
+       layout fixes folded in". The check fails on a copy of a trial GDS
+       with one Metal2 fill square in the corner.
