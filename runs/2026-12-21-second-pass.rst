@@ -258,8 +258,11 @@ The rows of ``signoff/pending`` for slack, electrical and clocks now follow
 this run, since the ECO's database is the final one; the rows for
 ``drc``, current density and ``routing`` still rest on the whole run of the
 base variant. No whole sign-off run of this ECO's database has been made
-yet, so ``drc``, ``lvs``, ``ir``, ``gatesim`` and the rest are not judged on
-it. The scan shift simulation on its netlist (``scripts/scan_shift.sh`` on
+yet, so ``lvs``, ``ir``, ``gatesim`` and the rest are not judged on it.
+``drc`` alone was (``--only drc -j 12 --out build/signoff/eco2_drc``, 2,985
+s): no rule is broken, main and density rules, without the kit's extra
+rules; its only failures were the four density rows of ``signoff/pending``,
+which nothing failed under and which are removed. The scan shift simulation on its netlist (``scripts/scan_shift.sh`` on
 the ECO's ``6_final.odb``, as ``make scan-final`` runs it): ``SCAN PASS``,
 8 of 8 chains (1,220 to 1,221 shift cycles, 201 bits compared on each).
 

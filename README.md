@@ -52,7 +52,7 @@ the latest measured figure and the run that measured it.
 | Clock slew at register pins | 150 ps at the typical corner | met after the second pass's ECO (269.83 ps at 3 pins before it) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Static IR drop at peak power | 1.6% (2% at 1.25 times) | second pass: VDD 0.954%, VSS 0.758% at 124.15 mW (1.192% and 0.947% at 1.25 times) | [second pass](runs/2026-12-21-second-pass.rst) |
 | Supply current density | under 70% of the LEF DC limit at 1.25 times | second pass: Metal1 at 72.2% on 4 rail segments where a lane-band rail meets the core ring (open; 145.6% of the allowed share in the first pass); every via and other layer under 14% | [second pass](runs/2026-12-21-second-pass.rst) |
-| DRC and LVS | no violation | second pass: LVS passes (27 of 27 items); DRC passes `NW.b1` (782 markers in the first pass) and fails only the density rules `M2.j`, `M2Fil.h`, `M3Fil.h`, `M4Fil.h` on its squares-only fill (open); the kit's deck passes every density rule on the same database with the gap fill | [second pass](runs/2026-12-21-second-pass.rst) |
+| DRC and LVS | no violation | final GDS of the second pass's ECO: sign-off `drc` breaks no rule (main and density rules, without the kit's extra rules); LVS passes (27 of 27 items) on the second pass's database before its ECO, not yet run after it | [second pass](runs/2026-12-21-second-pass.rst) |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF of the second pass's ECO); sign-off's item counts the bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [second pass](runs/2026-12-21-second-pass.rst) |
 
 ## Using the repository
