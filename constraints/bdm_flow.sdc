@@ -43,3 +43,12 @@ set_false_path -setup -to [get_pins -hierarchical */SCD]
 # see (+0.98 ns at the slow corner after the tree). Their setup is
 # judged by sign-off alone.
 set_false_path -setup -to [get_ports {msg_data[*] msg_valid}]
+
+# ---------------------------------------------------------------------------
+#  Design rules
+# ---------------------------------------------------------------------------
+
+# Sign-off judges every driver against 300 fF, below most cells' Liberty
+# limits; repair works to this limit, less CAP_MARGIN.
+set_max_capacitance 0.3 [current_design]
+

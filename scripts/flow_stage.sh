@@ -36,8 +36,8 @@ declare -A stale=([synth]="1_*" [floorplan]="2_*" [gpl]="3_1_* 3_2_* 3_3_*" [pla
 # stages, and the flow's own make also reruns from there by date.
 declare -A inputs_of=(
   [synth]="design.json rtl/*.sv constraints/* flow/bdm_chip/config.mk"
-  [floorplan]="flow/bdm_chip/floorplan.tcl flow/bdm_chip/pdn.tcl flow/bdm_chip/tracks.tcl flow/bdm_chip/routing.tcl flow/bdm_chip/pdn_stacks.tcl flow/bdm_chip/grid_stacks.tcl flow/bdm_chip/setup.tcl flow/lib/* scripts/scan_replace.tcl"
-  [gpl]="flow/bdm_chip/place.tcl scripts/scan_stitch.tcl"
+  [floorplan]="flow/bdm_chip/layer_rc.tcl flow/bdm_chip/floorplan.tcl flow/bdm_chip/pdn.tcl flow/bdm_chip/tracks.tcl flow/bdm_chip/routing.tcl flow/bdm_chip/pdn_stacks.tcl flow/bdm_chip/grid_stacks.tcl flow/bdm_chip/setup.tcl flow/lib/* scripts/scan_replace.tcl"
+  [gpl]="flow/bdm_chip/band_fence.tcl flow/bdm_chip/place.tcl scripts/scan_stitch.tcl"
   [place]=""
   [cts]="flow/bdm_chip/backend.mk flow/bdm_chip/clock.tcl flow/bdm_chip/shift_hold.tcl"
   [grt]="flow/bdm_chip/global_route.tcl flow/bdm_chip/grt_antenna.tcl"

@@ -39,6 +39,16 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS           = slow fast
 export HOLD_SLACK_MARGIN = 0.05
 
+# Wire parasitics correlated to sign-off's extraction (see the file)
+export LAYER_PARASITICS_FILE = $(BDM_FLOW)/layer_rc.tcl
+
+# Sign-off judges capacitance against 300 fF where the Liberty allows
+# more (the flow constraints set that limit), and slew after extraction.
+# Repair works to 80% of each limit from placement on, so that the
+# routed database meets them before the ECO.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
 # ---------------------------------------------------------------------
 #  Synthesis
 # ---------------------------------------------------------------------
@@ -60,10 +70,14 @@ export DONT_USE_CELLS         = sg13g2_IOPad*
 #  Floorplan
 # ---------------------------------------------------------------------
 
-# The floorplan hook sizes the core again from the cell and macro area
-# at this utilization, without the pads, and sizes the die from the pad
-# ring.
+# The outline is fixed from RTL freeze on: the square core that the
+# frozen design's cells and SRAMs fill to 53% at the start, centred in
+# a 2,860 um die (the locked outline goal). The floorplan hook checks
+# that the die still holds the pad ring and the core.
 export CORE_UTILIZATION  = 53
+export BDM_CORE_WIDTH    = 1980.96
+export BDM_CORE_HEIGHT   = 1980.72
+export BDM_DIE_SIDE      = 2860
 export CORE_ASPECT_RATIO = 1
 export FOOTPRINT_TCL     = $(BDM_FLOW)/floorplan.tcl
 export MAKE_TRACKS       = $(BDM_FLOW)/tracks.tcl
@@ -78,8 +92,12 @@ export MAX_ROUTING_LAYER = Metal5
 #  Placement
 # ---------------------------------------------------------------------
 
+# The search engine fills the lane band to about 66% in the global
+# placer's count (its cells and their pins), so the target density
+# stands above that.
 export DONT_BUFFER_PORTS     = 1
-export PLACE_DENSITY         = 0.65
+export PLACE_DENSITY         = 0.70
+export PRE_GLOBAL_PLACE_TCL  = $(BDM_FLOW)/band_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(BDM_FLOW)/place.tcl
 
 # ---------------------------------------------------------------------

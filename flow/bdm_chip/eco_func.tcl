@@ -191,26 +191,37 @@ if {"clockpins" in $steps} { eco_clock_pins 0.15 }
 # extracted timing gets a strong buffer beside its driver, which then
 # drives the whole wire. The pads' own outputs to the board are left
 # out: their 10 pF load is the board's (sign-off lists them apart).
+# Capacitance is judged against sign-off's 300 fF.
 proc eco_strong_drivers {} {
   # A later round may flag slower edges than the Liberty limits, so that
   # weak buffers on long wires are taken as well (ECO_DRIVER_SLEW, ns).
   if {[info exists ::env(ECO_DRIVER_SLEW)]} {
     set_max_transition $::env(ECO_DRIVER_SLEW) [current_design]
   }
+  # Sign-off's capacitance bar is 300 fF, below most Liberty limits.
+  set_max_capacitance 0.3 [current_design]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
+  report_check_types -max_slew -violators
+  set slew_text [sta::redirect_string_end]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set cap_text [sta::redirect_string_end]
   set nets [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    if {[string match u_pad_*/pad $name]} continue
-    # Top-level ports are the bond pads' side of the pads.
-    if {[string first / $name] < 0} continue
-    set pin [get_pins $name]
-    if {[llength $pin] != 1} { error "eco_strong_drivers: no single pin $name" }
-    set net [get_nets -of_objects $pin]
-    if {[llength $net] != 1} continue
-    dict set nets [get_full_name $net] 1
+  foreach {kind text} [list slew $slew_text capacitance $cap_text] {
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      if {[string match u_pad_*/pad $name]} continue
+      # Top-level ports are the bond pads' side of the pads.
+      if {[string first / $name] < 0} continue
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} { error "eco_strong_drivers: no single pin $name" }
+      set net [get_nets -of_objects $pin]
+      if {[llength $net] != 1} continue
+      set name [get_full_name $net]
+      if {![dict exists $nets $name] || $kind eq "capacitance"} {
+        dict set nets $name $kind
+      }
+    }
   }
   set index 0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -225,6 +236,23 @@ proc eco_strong_drivers {} {
       continue
     }
     lassign [$inst getLocation] x y
+    # A buffer beside the driver still sees the whole wire, so a net over
+    # 300 fF gets its buffer halfway to the centre of its loads instead.
+    if {[dict get $nets $name] eq "capacitance"} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set lx 0
+      set ly 0
+      foreach load $loads {
+        lassign [[sta::sta_to_db_inst [$load instance]] getLocation] px py
+        set lx [expr {$lx + $px}]
+        set ly [expr {$ly + $py}]
+      }
+      set count [llength $loads]
+      if {$count > 0} {
+        set x [expr {($x + $lx / double($count)) / 2}]
+        set y [expr {($y + $ly / double($count)) / 2}]
+      }
+    }
     log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_drive_$index -net_name eco_drive_net_$index

@@ -12,7 +12,7 @@ proc eco_open {odb} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   log_cmd read_db $odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -37,10 +37,17 @@ foreach inst [$block getInsts] {
 set std_area   [cell_area $cells]
 set macro_area [cell_area $macros]
 set core_side  [expr { sqrt(($std_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)) }]
-set core_width  [expr { round($core_side / $site_width) * $site_width }]
-set core_height [expr { round($core_side / $row_height) * $row_height }]
-puts [format "Core: %.0f um2 cells, %.0f um2 macros, %.2f x %.2f um" \
-  $std_area $macro_area $core_width $core_height]
+# From RTL freeze on, config.mk fixes the core and die; the size that
+# the utilization gives is printed beside it.
+if { [info exists ::env(BDM_CORE_WIDTH)] } {
+  set core_width  $::env(BDM_CORE_WIDTH)
+  set core_height $::env(BDM_CORE_HEIGHT)
+} else {
+  set core_width  [expr { round($core_side / $site_width) * $site_width }]
+  set core_height [expr { round($core_side / $row_height) * $row_height }]
+}
+puts [format "Core: %.0f um2 cells, %.0f um2 macros, %.2f x %.2f um (%.0f um at %s%%)" \
+  $std_area $macro_area $core_width $core_height $core_side $::env(CORE_UTILIZATION)]
 
 # The longest edge sets the die: its pads with a 2 um filler between
 # each pair, so that no supply pad abuts another pad.
@@ -59,6 +66,13 @@ set pad_span [expr { $most_pads * $::env(IO_WIDTH) + ($most_pads + 1) * $pad_gap
 set ring_room 60.0
 set die_side  [expr { 2 * $ring_depth + max($pad_span, max($core_width, $core_height) + 2 * $ring_room) }]
 set die_side  [expr { ceil($die_side / 10.0) * 10.0 }]
+if { [info exists ::env(BDM_DIE_SIDE)] } {
+  if { $::env(BDM_DIE_SIDE) < $die_side } {
+    error [format "fixed die of %s um is smaller than the %.0f um that the pad ring and core need" \
+      $::env(BDM_DIE_SIDE) $die_side]
+  }
+  set die_side $::env(BDM_DIE_SIDE)
+}
 
 set core_x0 [expr { round(($die_side - $core_width) / 2 / $site_width) * $site_width }]
 set core_y0 [expr { round(($die_side - $core_height) / 2 / $row_height) * $row_height }]
@@ -135,18 +149,20 @@ proc macro_size { name } {
 }
 
 # Window block: W0 and W1 on the bottom edge, W2 and W3 above them,
-# flush with the right edge. The lane band between the rows is sized for
-# the LANES correlator lanes at 65% fill, as far as the left column
-# above the block leaves room.
+# flush with the right edge. The band between the rows holds the search
+# engine, its LANES correlator lanes included (band_fence.tcl keeps it
+# there in global placement), and is sized for its cells at 62% fill,
+# so that the repair buffers of placement bring it to about 65%, as far
+# as the left column above the block leaves room.
 lassign [macro_size W0] window_width window_height
 lassign [macro_size H0] history_width history_height
 set keepout        [expr { sqrt(0.06 * $core_width * $core_height) }]
 set keepout_width  [expr { round($keepout / $site_width) * $site_width }]
 set keepout_height [expr { round($keepout / $row_height) * $row_height }]
 set block_width  [expr { 2 * $window_width + $channel }]
-set lanes        [unit_cells u_lane]
+set lanes        [unit_cells u_search]
 set lane_area    [cell_area $lanes]
-set band_height  [expr { $lane_area / (0.65 * $block_width) }]
+set band_height  [expr { $lane_area / (0.62 * $block_width) }]
 set band_limit   [expr { $core_height - $keepout_height - $halo - 2 * $history_height \
                            - 2 * $window_height - 3 * $channel }]
 if { $band_height > $band_limit } {
@@ -160,7 +176,7 @@ set window_x1    [expr { $core_width - $window_width }]
 set window_x0    [expr { $window_x1 - $channel - $window_width }]
 set upper_row_y  [expr { $window_height + $band_height + $channel }]
 set block_top    [expr { $upper_row_y + $window_height }]
-puts [format "Lane band: %d lane cells, %.0f um2, %.1f um high" [llength $lanes] $lane_area $band_height]
+puts [format "Lane band: %d search engine cells, %.0f um2, %.1f um high" [llength $lanes] $lane_area $band_height]
 
 place_sram W0 $window_x0 0            up
 place_sram W1 $window_x1 0            up

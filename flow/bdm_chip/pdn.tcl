@@ -28,8 +28,13 @@ set offset 13.6
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring   -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
   -core_offsets 6.0 -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
-  -extend_to_core_ring
+# The rails end at the core's edge. Joined to the ring as well, each
+# rail end carried the ring's current to the first via stack inside:
+# in the second pass's whole run, a VSS rail end at the core's right
+# edge was at 72.2% of the DC limit at 1.25 times the peak power, the
+# only segments over 70%. Each rail is fed by the via stacks under the
+# TopMetal1 stripes, the outermost 13.6 to 58 um from the edge.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $pitch -offset $offset \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $pitch -offset $offset \

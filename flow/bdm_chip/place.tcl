@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The band fence of the global placement is released first: rows and
+# blockages are restored, and the region is taken away.
+band_fence_release
+
 # Chains are stitched once the flops have their global placement.
 source [file join $::bdm_root scripts scan_stitch.tcl]
 
