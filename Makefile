@@ -19,6 +19,8 @@ help:
 	@echo "make model       regenerate the test vectors in tests/cases"
 	@echo "make synth|floorplan|gpl|place|cts|grt|route|finish|eco   flow up to that stage"
 	@echo "make signoff     every stage to GDS, then the whole sign-off and own checks"
+	@echo "make views       hand-off views of the final database into build/views"
+	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -71,9 +73,11 @@ check-floorplan: place
 #  Continuous integration
 # ---------------------------------------------------------------------------
 
+# Steps of one quoted group run side by side; a group starts when the
+# one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh test-model test-layers four-state bench place early check-floorplan
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off
@@ -83,7 +87,7 @@ ci:
 # checks of the final database and of sign-off's current files.
 .PHONY: signoff signoff-run current-density scan-final check-gds check-layers test-layers
 signoff:
-	scripts/ci.sh eco check-gds check-layers signoff-run current-density scan-final four-state
+	scripts/ci.sh "eco four-state" "check-gds check-layers signoff-run scan-final" current-density
 
 check-gds: eco
 	$(PYTHON_EXE) scripts/check_gds_corner.py $(FINAL)/6_final.gds --odb $(FINAL)/6_final.odb
@@ -105,3 +109,18 @@ current-density:
 
 scan-final: eco
 	scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt build/scan/final
+
+# The pad map is generated from the final DEF and committed in doc/.
+.PHONY: pad-map test-pad-map
+pad-map: eco
+	python3 scripts/pad_map.py $(FINAL)/6_final.def
+
+test-pad-map:
+	! python3 scripts/pad_map.py tests/cases/pad_map_bad.def --check-only > /dev/null
+
+# Hand-off views of the ECO stage's final database, which make eco
+# builds. No flow stage is run from here.
+.PHONY: views
+views:
+	scripts/views.sh $(FINAL) build/views
+	scripts/views_readback.sh build/views

@@ -2,9 +2,12 @@
 # ---------------------------------------------------------------------------
 #  ci.sh             run every CI step and count the results
 # ---------------------------------------------------------------------------
-# usage: scripts/ci.sh STEP...   (make targets)
-# A step that fails only on items listed in signoff/pending, as
-# STEP-ITEM, counts as open, the way sign-off treats its own pending rows.
+# usage: scripts/ci.sh GROUP...
+# Each argument is a group of make targets, separated by spaces; the
+# targets of a group run side by side, and the groups run in order, so
+# that a group may use what the one before it built. A step that fails
+# only on items listed in signoff/pending, as STEP-ITEM, counts as open,
+# the way sign-off treats its own pending rows.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -13,27 +16,40 @@ passed=0
 failed=0
 open=""
 failures=""
-for step in "$@"; do
-  echo "=== make $step"
-  log=build/ci/$step.log
-  if make --no-print-directory "$step" 2>&1 | tee "$log"; then
-    passed=$((passed + 1))
-    continue
-  fi
-  items=$(grep -oP '^FAIL\s+\K\S+' "$log" | sort -u)
-  unlisted=""
-  for item in $items; do
-    if ! grep -q "^$step-$item\s" signoff/pending 2>/dev/null; then
-      unlisted="$unlisted $item"
+started=$(date +%s)
+for group in "$@"; do
+  declare -A pids=()
+  for step in $group; do
+    echo "=== make $step (started at $(( $(date +%s) - started )) s)"
+    ( make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; echo $? > "build/ci/$step.rc" ) &
+    pids[$step]=$!
+  done
+  for step in $group; do
+    wait "${pids[$step]}"
+    rc=$(cat "build/ci/$step.rc" 2>/dev/null || echo 1)
+    log=build/ci/$step.log
+    echo "=== make $step: exit $rc at $(( $(date +%s) - started )) s; log build/ci/$step.log, last lines:"
+    tail -n 15 "$log"
+    if [[ $rc -eq 0 ]]; then
+      passed=$((passed + 1))
+      continue
+    fi
+    items=$(grep -oP '^FAIL\s+\K\S+' "$log" | sort -u)
+    unlisted=""
+    for item in $items; do
+      if ! grep -q "^$step-$item\s" signoff/pending 2>/dev/null; then
+        unlisted="$unlisted $item"
+      fi
+    done
+    if [[ -n $items && -z $unlisted ]]; then
+      passed=$((passed + 1))
+      open="$open $step($(echo $items | tr ' ' ','))"
+    else
+      failed=$((failed + 1))
+      failures="$failures $step"
     fi
   done
-  if [[ -n $items && -z $unlisted ]]; then
-    passed=$((passed + 1))
-    open="$open $step($(echo $items | tr ' ' ','))"
-  else
-    failed=$((failed + 1))
-    failures="$failures $step"
-  fi
+  unset pids
 done
 
 if [[ -n $open ]]; then
@@ -42,5 +58,5 @@ fi
 if [[ -n $failures ]]; then
   echo "failed steps:$failures"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $(( $(date +%s) - started )) s"
 [[ $failed -eq 0 ]]
