@@ -115,8 +115,10 @@ scan-final: eco
 pad-map: eco
 	python3 scripts/pad_map.py $(FINAL)/6_final.def
 
+# The bad DEF must fail on its mismatches (exit 1), not for want of a
+# LEF (exit 2).
 test-pad-map:
-	! python3 scripts/pad_map.py tests/cases/pad_map_bad.def --check-only > /dev/null
+	rc=0; python3 scripts/pad_map.py tests/cases/pad_map_bad.def --check-only > /dev/null || rc=$$?; test $$rc -eq 1
 
 # Hand-off views of the ECO stage's final database, which make eco
 # builds. No flow stage is run from here.

@@ -43,6 +43,7 @@ puts "BIST clock: $moved pins joined their functional clock's leaf net"
 # to sign-off in the flow constraints, so repair never saw them. A
 # strong buffer beside each driver (the register, or the scan output
 # mux at msg_data[0]) now drives the wire to the pad.
+estimate_parasitics -placement
 set buffered 0
 foreach pad [get_cells {u_pad_msg_data* u_pad_msg_valid}] {
   set pad_name [get_full_name $pad]
