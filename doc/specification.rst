@@ -1807,28 +1807,33 @@ banks. The sample pads take the lower half of the left edge.
 Core size
 ---------
 
-The core is square and starts at 53% utilization. A 1,800 um core has an area
-of 3.24 mm², of which 53% is 1.72 mm². The ten SRAMs take 1.05 mm², which
-leaves about 0.67 mm² for standard cells, or about 22 um² a cell at 31,000
-cells. The cell area is an estimate until placement. The coordinates below are
-for a 1,800 um core at 32 lanes, and the flow computes them from the core size
-that synthesis gives, ``LANES`` and the macro sizes.
+The core is square and starts at 53% utilization. The frozen RTL synthesizes
+to 58,150 cells at 24 lanes, as sign-off counted its synthesized netlist in
+the whole run of the second pass (run record "Second pass of the flow with the
+layout fixes folded in"). After scan replacement its standard cells take about
+1.03 mm², and the ten SRAMs take 1.05 mm², which is 2.08 mm² in all. At 53%
+this needs 3.92 mm², a square of 1,981 um. On the grid of the sites (0.48 um)
+and the rows (3.78 um) the core is 4,127 sites by 524 rows, which is
+1,980.96 x 1,980.72 um. The first full pass measured 53.6% at the start (run
+record "First full pass to GDS and sign-off").
 
-::
+The core is centred in a die of 2,860 um, which the 27 pads of the right edge
+set. The pad row with 2 um between pads and the bond pad, the seal ring offset
+and the I/O cell on each side need 27 x 80 + 28 x 2 + 2 x (70 + 70 + 180) =
+2,856 um, which is rounded up to 2,860 um. The core's lower-left corner lies at
+(439.68, 438.48) um in the die, which leaves 118 to 121 um between the core and
+the pad cells on each side for the core ring and the escape routing.
 
-    y=1800 +-----------+-------------------------------+----------------+
-           | keep-out  | C0 (R0, pins down)            | M0 (R0, down)  |
-           | 441 x 441 |                               |                |
-    y=1359 +-----------+  burst allocator, demodulator | message unit,  |
-           | H1 (R0)   |  SPI port, registers, MBIST   | message port   |
-           | channel-  |                               |                |
-           | izer      |  C1 (MX, pins up)             | M1 (MX, up)    |
-    y= 900 | H0 (MX)   +-------------------------------+----------------+
-           +-----+     |  W2 (R0, pins down)   W3 (R0, pins down)       |
-           | sam-|     |  correlator lanes and search engine (band)     |
-           | ple |     |  W0 (MX, pins up)     W1 (MX, pins up)         |
-    y=   0 +-----+-----+------------------------------------------------+
-           x=0  ~350                                                 x=1800
+From RTL freeze on, the flow takes the core and die sizes as fixed settings
+instead of deriving them again from synthesis, so that the outline stays
+within the die-area goal of the sign-off limits (8,180,000 um² at most).
+``flow/bdm_chip/config.mk`` sets ``BDM_CORE_WIDTH`` (1980.96),
+``BDM_CORE_HEIGHT`` (1980.72) and ``BDM_DIE_SIDE`` (2860). The floorplan stage
+prints the size that 53% of the current netlist would give beside them, and it
+stops with an error when the fixed die is smaller than the pad ring and the
+core need. The positions of the macros, the lane band and the kept-out corner
+follow from the core size, ``LANES`` and the macro sizes by the rules in the
+next sections.
 
 Window block and lane band
 --------------------------
