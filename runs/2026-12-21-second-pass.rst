@@ -323,3 +323,62 @@ and pieces down to 1.2 um2 stay. On the same merged stream:
 The final GDS of each variant gets this fill from ``scripts/finish_gds.sh``;
 the whole run above judged the squares-only GDS, so its density rows stay
 in ``signoff/pending`` until a whole run reads a GDS with the gap fill.
+
+6. Whole sign-off run of the ECO's final database
+=================================================
+
+``signoff run signoff/bdm_chip.toml --record -j 6`` (variant ``eco``, the
+final database and its gap-filled GDS) ran in 5,973 s, beside the third
+pass's flow on 8 threads, and ended with ``SIGNOFF OPEN bdm_chip (not
+signed off): 26 passed; open: routing, slack, electrical``. Every check
+that is not open passed, and every open item is a row of
+``signoff/pending``. Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the final database
+   * - ``lock``, ``design``, ``size``, ``structure``, ``bench``,
+       ``crossings``, ``equiv``, ``placement``, ``coverage``,
+       ``parasitics``, ``corners``, ``antenna``, ``exceptions``,
+       ``clocks``, ``constrained``, ``sdc``, ``grid``, ``macros``,
+       ``mutants``, ``rtl``, ``goals``
+     - pass (``goals`` with the locked outline: die 8,179,600 um2 against
+       8,180,000)
+   * - ``gatesim``
+     - pass, 8 of 8 items: every bench run on the final netlist, the
+       memory BIST of all ten SRAMs among them
+   * - ``lvs``
+     - pass, 27 of 27 items
+   * - ``drc``
+     - pass, 3 of 3 items: main and density rules, without the kit's
+       extra rules (4,404 s into the run)
+   * - ``power``, ``ir``
+     - pass: 124.446 mW over the peak window; drop VDD 0.957%, VSS
+       0.759% against 1.6%
+   * - ``slack``
+     - open, 62 of 63 items: output setup -0.0488 ns at ``msg_data[14]``
+       in ``shift``; setup, hold (+0.0129 ns) and recovery met in every
+       mode at both corners
+   * - ``electrical``
+     - open, 10 of 28 items: the ``u_hist_h0`` SRAM's ``A_BIST_CLK`` over
+       its slew limit at each corner (0.7453 ns against 0.5952 at slow)
+       and 1 to 3 placement buffers over 300 fF (worst ``place15312``
+       378.8 fF)
+   * - ``routing``
+     - open, 5 of 6 items: ``top_layer`` counts the 43 signal bond pads
+       on TopMetal2 (the ``tool:`` row)
+
+The project's current-density script on this run
+(``python3 scripts/current_density.py build/signoff/bdm_chip``) fails on
+Metal1 alone: 72.4% of the LEF's DC limit at 1.25 times the peak power,
+on one VSS rail segment at (2,419.99, 695.52) um, where the rail ends at
+the core ring (4 segments and 72.2% on the database before the ECO).
+Every via and every other layer stays under 14%. At 1.25 times the drop
+is 1.196% on VDD and 0.949% on VSS, against 2%.
+
+With the scan shift simulation (8 of 8 chains), ``check_gds_corner.py`` and
+``check_signal_layers.py`` on the same database (section 5), this is the
+state of the final database: every check passes but the three open items
+above and the Metal1 current density.

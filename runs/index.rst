@@ -126,3 +126,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations (DRC not run)
      - 69,748 cells in the flow's final report
      - second pass
+   * - ``eco`` on the second pass, whole sign-off run
+     - the final database, SIGNOFF OPEN (26 checks pass; open: routing,
+       slack, electrical, each a row of ``signoff/pending``)
+     - setup met; output setup -0.049 (``shift``)
+     - -0.049 (1 endpoint)
+     - +0.013 fast
+     - none
+     - DRC and LVS pass
+     - 1,251,380
+     - second pass

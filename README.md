@@ -8,26 +8,32 @@ the framed messages through a 16-bit message port. A host configures it over
 SPI. The chip is one flat level, `bdm_chip`, in IHP SG13G2 at 115 MHz: a pad
 ring of 67 pads around `bdm_core`, with ten SRAMs and 24 correlator lanes.
 
-![bdm_chip after the ECO's routing](runs/images/eco_route.png)
+![bdm_chip, final GDS of the second pass's ECO](runs/images/final_chip.png)
+
+The picture is the final GDS: the pad ring with its bond pads, the kept-out
+corner at the upper left, the ten SRAMs (the four window banks at the
+bottom right, with the lane band between their two rows) and the density
+fill over the core.
 
 The chip is **not signed off**. The RTL is frozen at commit `0f62981`. The
-frozen RTL was taken through every flow stage to a routed GDS (variant
-`base`, [first full pass](runs/2026-12-21-first-full-pass.rst)), and a
-scripted ECO stage on that routed database (`scripts/eco.sh`, `make eco`)
-wrote the final database and GDS (variant `eco`), which
-`signoff/bdm_chip.toml` names; whole sign-off runs of both are recorded in
-[ECO on the routed chip](runs/2026-12-21-eco.rst). Every stage was then run
-again from the committed files with the layout fixes that those runs
-called for (NWell keep-away rows at the SRAM edges, the rail via stacks at
-the grid step, denser fill), and the whole sign-off was run on that pass's
-routed database ([second pass](runs/2026-12-21-second-pass.rst)). The ECO
-stage on that database, the final one, has had its timing judged by
-sign-off (`--only slack,electrical,clocks`), not yet a whole run. Every
-miss stands in `signoff/pending`: timing and electrical from the ECO's
-run, the layout checks from the whole run before it. The chip is one flat
-level, so sign-off's own timing is already flat and no separate
-flat-timing script is needed. The table below gives each target against
-the latest measured figure and the run that measured it.
+final database is the one that the scripted ECO stage (`scripts/eco.sh`,
+`make eco`) wrote on the routed database of the
+[second pass](runs/2026-12-21-second-pass.rst) of the flow; its whole
+sign-off run gave `SIGNOFF OPEN`: 26 checks pass (DRC, LVS, IR drop,
+power, gate-level bench with the memory BIST of all ten SRAMs, crossings,
+equivalence among them), and three stay open, each a row of
+`signoff/pending`: output setup at `msg_data[14]` in shift mode
+(-0.0488 ns), the electrical rows (one SRAM BIST clock pin over its slew
+limit, up to three buffers over 300 fF), and the `tool:` row of the
+routing top layer. The project's current-density script fails on one
+Metal1 rail end at 72.4% against 70%. A third pass of the flow, with the
+search engine fenced in the lane band and the flow's parasitics
+correlated to sign-off's extraction, is recorded in
+[third pass](runs/2026-12-21-third-pass.rst); its database is not yet the
+final one. The chip is one flat level, so sign-off's own timing is already
+flat. The table gives each target against the latest measured figure and
+the run that measured it; the figures of the final database come from
+commit `52262ce` of the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,16 +49,16 @@ the latest measured figure and the run that measured it.
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the second pass's ECO, and on its routed netlist before the ECO | [second pass](runs/2026-12-21-second-pass.rst) |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the routed netlist of the second pass (and on the final netlist of the first pass's ECO) | [second pass](runs/2026-12-21-second-pass.rst) |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the routed netlist of the second pass | [second pass](runs/2026-12-21-second-pass.rst) |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the final netlist (8 of 8 items) | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
 | Slew and capacitance after extraction | Liberty limits | after the second pass's ECO: one SRAM BIST clock pin over its slew limit at each corner (0.7453 ns against 0.5952 at slow), 1 to 3 placement buffers over 300 fF (worst 378.8 fF) (open); 108 and 23 pins before its ECO | [second pass](runs/2026-12-21-second-pass.rst) |
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of the second pass's ECO | [second pass](runs/2026-12-21-second-pass.rst) |
-| Lane band fill | 55% to 75% | 50.3% (open) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Lane band fill | 55% to 75% | final database: 51.6% (open); the third pass's legal placement, with the search engine fenced in the band: 65.0% | [second pass](runs/2026-12-21-second-pass.rst), [third pass](runs/2026-12-21-third-pass.rst) |
 | Timing, every mode, slow and fast, extracted | no negative slack | after the second pass's ECO: setup, hold and recovery met in every mode at both corners (hold +0.0129 ns); output setup -0.0488 ns at `msg_data[14]` in `shift` (open); before its ECO setup -3.1177 ns | [second pass](runs/2026-12-21-second-pass.rst) |
 | Clock slew at register pins | 150 ps at the typical corner | met after the second pass's ECO (269.83 ps at 3 pins before it) | [second pass](runs/2026-12-21-second-pass.rst) |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | second pass: VDD 0.954%, VSS 0.758% at 124.15 mW (1.192% and 0.947% at 1.25 times) | [second pass](runs/2026-12-21-second-pass.rst) |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | second pass: Metal1 at 72.2% on 4 rail segments where a lane-band rail meets the core ring (open; 145.6% of the allowed share in the first pass); every via and other layer under 14% | [second pass](runs/2026-12-21-second-pass.rst) |
-| DRC and LVS | no violation | final GDS of the second pass's ECO: sign-off `drc` breaks no rule (main and density rules, without the kit's extra rules); LVS passes (27 of 27 items) on the second pass's database before its ECO, not yet run after it | [second pass](runs/2026-12-21-second-pass.rst) |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.957%, VSS 0.759% at 124.446 mW (1.196% and 0.949% at 1.25 times) | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 72.4% on one VSS rail segment where the rail ends at the core ring (open); every via and other layer under 14% | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
+| DRC and LVS | no violation | final database: sign-off `drc` passes (main and density rules, without the kit's extra rules) and `lvs` passes (27 of 27 items) | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF of the second pass's ECO); sign-off's item counts the bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [second pass](runs/2026-12-21-second-pass.rst) |
 
 ## Using the repository
