@@ -87,7 +87,7 @@ ci:
 # checks of the final database and of sign-off's current files.
 .PHONY: signoff signoff-run current-density scan-final check-gds check-layers test-layers
 signoff:
-	scripts/ci.sh "eco four-state" "check-gds check-layers signoff-run scan-final" current-density
+	scripts/ci.sh "eco four-state" "check-gds check-layers signoff-run scan-final" "current-density drop-map"
 
 check-gds: eco
 	$(PYTHON_EXE) scripts/check_gds_corner.py $(FINAL)/6_final.gds --odb $(FINAL)/6_final.odb
@@ -106,6 +106,12 @@ signoff-run: eco
 
 current-density:
 	python3 scripts/current_density.py build/signoff/bdm_chip
+
+# Drop maps of the whole run's voltage files
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py build/signoff/bdm_chip VDD build/signoff/bdm_chip/ir/VDD_drop.png
+	python3 scripts/drop_map.py build/signoff/bdm_chip VSS build/signoff/bdm_chip/ir/VSS_drop.png
 
 scan-final: eco
 	scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt build/scan/final

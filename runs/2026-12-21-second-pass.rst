@@ -382,3 +382,17 @@ With the scan shift simulation (8 of 8 chains), ``check_gds_corner.py`` and
 ``check_signal_layers.py`` on the same database (section 5), this is the
 state of the final database: every check passes but the three open items
 above and the Metal1 current density.
+
+The drop maps of this run (``make drop-map``) give the worst drop of the
+supply pins in each bin of about 22 um, from blue at none to red at the
+worst bin; SRAMs and the kept-out corner, which hold no cell pins, are
+black. VDD: worst 11.5 mV (0.957%) at (2,001.4, 1,462.9) um, median 9.8 mV.
+VSS: worst 9.1 mV (0.760%) at (1,407.8, 1,239.8) um, median 7.8 mV.
+
+.. image:: images/final_vdd_drop.png
+   :width: 400
+   :alt: VDD drop map of the final database
+
+.. image:: images/final_vss_drop.png
+   :width: 400
+   :alt: VSS drop map of the final database
