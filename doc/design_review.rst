@@ -114,7 +114,13 @@ and its coverage.
        "ECO on the routed chip and the second sign-off run". The second
        pass's routed database, before its ECO, meets recovery in ``shift``
        and misses output setup by 0.0256 ns, run record "Second pass of the
-       flow with the layout fixes folded in".
+       flow with the layout fixes folded in". On the final database (the
+       second pass's ECO) the whole sign-off run meets setup, hold and
+       recovery in ``shift`` at both corners, and ``gatesim`` passes; output
+       setup misses by 0.0488 ns at ``msg_data[14]``, run record "Second
+       pass of the flow with the layout fixes folded in", section 6. The
+       third pass buffers each message pad's input beside its driver, run
+       record "Third pass of the flow, closure at the cause".
    * - L2
      - The memory BIST could be entered and left with port B of the window
        read every cycle, against the SRAM rule of no access in the cycle
@@ -162,14 +168,12 @@ and its coverage.
        tree.
      - Sign-off hold in ``shift`` at both corners, and the scan shift
        simulation.
-     - open. The flow and the ECO repair hold with the ``shift`` SDC, and
-       the scan shift simulation passes on the final netlist of the ECO, but
-       sign-off hold misses by 0.049 ns at 18 endpoints at the fast corner in
-       every mode after the ECO's whole route, run record "ECO on the
-       routed chip and the second sign-off run". On the second pass's
-       routed database, before its ECO, shift hold misses by 0.0188 ns at
-       3 endpoints at the fast corner, run record "Second pass of the flow
-       with the layout fixes folded in".
+     - passed on the final database: the whole sign-off run meets hold in
+       ``shift`` at both corners (worst +0.0129 ns over the modes), and the
+       scan shift simulation passes all eight chains on its netlist, run
+       record "Second pass of the flow with the layout fixes folded in",
+       sections 5 and 6. Before that ECO, shift hold missed by 0.0188 ns at
+       3 endpoints, and after the first pass's ECO by 0.049 ns at 18.
    * - B1
      - The message clock in shift mode, found from the clock plan. It is the
        same fault as L1.
@@ -207,7 +211,12 @@ and its coverage.
        400 um at 40).
      - The band's utilization at the trial placement, measured by
        ``scripts/check_floorplan.tcl``.
-     - open (band 50.5% filled), run record "Placement at 24 lanes"
+     - open on the final database (band 51.6% filled), run record "Second
+       pass of the flow with the layout fixes folded in". The flow now
+       fences the search engine in the band during global placement and
+       sizes the band for it at 62%; the third pass's legal placement fills
+       the band to 65.0%, with no lane or search engine cell outside it,
+       run record "Third pass of the flow, closure at the cause"
 
 
 Findings of the second review
@@ -274,7 +283,10 @@ each case as it held for the plan, with its fix and its coverage.
        second pass's routed database, before its ECO, recovery is met in
        ``shift``; output setup misses by 0.0256 ns at ``msg_data[13]`` and
        hold by 0.0188 ns at 3 endpoints, run record "Second pass of the
-       flow with the layout fixes folded in".
+       flow with the layout fixes folded in". On the final database
+       ``shift`` meets setup, hold and recovery at both corners, and misses
+       only output setup, by 0.0488 ns at ``msg_data[14]`` (section 6 of
+       that record).
    * - R5
      - Metal fill could land in the kept-out corner, where the process monitor
        and the temperature sensor are added at chip assembly.
