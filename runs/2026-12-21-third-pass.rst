@@ -195,3 +195,13 @@ where the burst allocator's wires turn round C1. Two changes followed:
   0.45 and 0.10, from 0.5 and 0.15). The overflow then fell to 1 (986,
   353, 14, 6, 1 and 1 every five rounds), on Metal5 at C1's lower-left
   corner, and the router now gets 60 rounds.
+
+That global route ended without overflow after 35 rounds (4,925,916 um;
+Metal2 26.3%, Metal3 22.7%, Metal4 10.8%, Metal5 6.9% used). The flow's
+repair on it then stopped: ``repair_design`` (with the margins of 20%)
+had buffered 126 nets when its incremental route met the same corners
+again and gave up (``GRT-0232``, routing congestion too high), 34
+minutes into the stage. The corners were full before any repair, so the
+fix belongs to the floorplan: the channel between the window block and
+the banks above it (C1, M1 and H0) is now a halo wider than the others,
+120 um, and every stage from the floorplan runs again.

@@ -184,8 +184,13 @@ place_sram W2 $window_x0 $upper_row_y down
 place_sram W3 $window_x1 $upper_row_y down
 
 # Left column: channelizer banks facing each other under the kept-out
-# corner, which takes 6% of the core.
-set history_low  [expr { $block_top + $channel }]
+# corner, which takes 6% of the core. The channel between the window
+# block and the banks above it is a halo wider than the others: with the
+# search engine fenced in the band, the burst allocator fills it, and
+# the third pass's global route overflowed at the lower corners of C1
+# and M1, and again in the repair after it (GRT-0232).
+set upper_channel [expr { $channel + $halo }]
+set history_low  [expr { $block_top + $upper_channel }]
 set history_high [expr { $core_height - $keepout_height - $halo - $history_height }]
 if { $history_high - $history_low - $history_height < $channel } {
   error "channelizer banks do not fit under the kept-out corner"

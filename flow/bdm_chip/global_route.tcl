@@ -11,9 +11,9 @@
 # The horizontal layers keep a little more than before (Metal3 0.45,
 # Metal5 0.10): with the search engine fenced in the band, the third
 # pass overflowed by 16 on Metal3 and Metal5 at the corners of C1 and
-# M1, in the 80 um channel above the window block. A region adjustment
-# over that channel alone misread Metal5's capacity (48% above the
-# original) and overflowed far more.
+# M1, in the channel above the window block (80 um then, 120 um now). A
+# region adjustment over that channel alone misread Metal5's capacity
+# (48% above the original) and overflowed far more.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15

@@ -79,9 +79,14 @@ SIGNOFF PASS signs the chip off.
 | `make check-gds`, `check-layers`, `current-density`, `scan-final` | one of those checks each |
 
 A flow stage runs again only when the content of its inputs changed, so a
-fresh checkout over an old `build/` keeps the valid stages. On a fresh clone
-`make ci` took 28 minutes and passed its six steps, with the mutant and lane
-band misses reported as open.
+fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
+its steps in three groups, the steps of a group side by side: the model
+tests, the layer and pad-map checks, the four-state run and synthesis;
+then the bench and the flow to detailed placement; then the early
+sign-off run and the floorplan check. On a fresh clone of commit `c31d718`
+with an empty HOME (`.ci/run`), it passed all nine steps in 1,347 s
+(22.5 minutes), on this machine while a flow run used 8 of its 15 cores;
+it took 28 minutes with its steps one after another.
 
 ## Layout of the repository
 
