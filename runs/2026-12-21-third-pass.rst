@@ -205,3 +205,46 @@ minutes into the stage. The corners were full before any repair, so the
 fix belongs to the floorplan: the channel between the window block and
 the banks above it (C1, M1 and H0) is now a halo wider than the others,
 120 um, and every stage from the floorplan runs again.
+
+6. Global route with the wider channel
+======================================
+
+From the floorplan again, with C1, M1 and H0 40 um higher: the floorplan
+check passes every item on the legal placement (band 65.0%, scan chains
+0.25% apart), placement repair inserted 1,972 buffers in 233 nets, and
+the tree step moved the BIST clock pins of ``u_ctx_c0`` and ``u_ctx_c1``
+and buffered the 17 message pads. The global route (62 minutes for the
+stage) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the global-route stage
+     - Result
+   * - Global route
+     - no overflow after 16 rounds of rip-up (1,574, 116 and 1 marked
+       gcells after 5, 10 and 15); 4,948,718 um; Metal2 25.7%, Metal3
+       22.4%, Metal4 10.8%, Metal5 7.6% used
+   * - ``repair_design`` (margins of 20%, 300 fF)
+     - 134 slew and 254 capacitance violations on the correlated
+       parasitics; 298 buffers in 276 nets, 99 cells resized (20 minutes)
+   * - ``repair_timing``, setup
+     - 10 endpoints from -0.445 ns (``u_timebase`` ``pps_cycles``, a
+       demodulator step register) to +0.131 ns; no lane endpoint among
+       them
+   * - ``repair_timing``, hold
+     - 1,037 endpoints; the worst, ``msg_valid`` at -2.363 ns, is the
+       message clock's latency read with both corners loaded, which
+       sign-off, one corner at a time, does not see; 28 minutes
+   * - Antennas
+     - none found on the global route
+   * - Result
+     - 70,455 standard cells; the flow's report gives setup +0.304 ns
+
+Route guides of nets longer than 100 um, against their half-perimeter:
+in the search engine, 98 of 1,278 nets run over three times their span
+(160 of 1,416 in the second pass), and the worst now 3.3 times (6.4
+before). Some nets of the burst allocator, which now fills the channel
+below C1, run round C1 to the demodulator above it (``alloc_freq[9]``,
+159 um apart, 1.4 mm of guides): the same pattern at a smaller bank, and
+met in timing on the correlated parasitics.
