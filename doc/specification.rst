@@ -29,7 +29,7 @@ The chip is built in IHP SG13G2 as one flat level. The top module ``bdm_chip``
 holds the 67 pad cells and one instance of ``bdm_core``, and every other module
 sits under ``bdm_core``, one module a file. SRAMs, clock gates, clock muxes and
 synchronizers are reached only through wrapper modules. The core clock runs at
-115 MHz, and the design places about 63,700 standard cells and ten SRAMs.
+115 MHz, and the final database holds 69,748 standard cells and ten SRAMs.
 
 Data flow
 ---------
@@ -1795,8 +1795,8 @@ The right edge sets the die. Its 27 pads need 2,160 um between the two corner
 cells of 180 um, and the bond pads and the seal ring add 140 um on each side,
 so the die is at least 2,160 + 2 x 180 + 2 x 140 = 2,800 um wide. With spacing
 between pads it is about 2.8 to 2.9 mm square. The ring then leaves an opening
-of about 2,160 to 2,260 um, and the 1,800 um core, centred in it, has 180 to
-230 um on each side for the core power ring and the escape routing.
+of about 2,160 to 2,260 um, and the core of 1,981 um, centred in it, has 118
+to 121 um on each side for the core power ring and the escape routing.
 
 The two I/O supply pairs of the right edge sit among the 18 message-port
 outputs, which are the only outputs that switch at speed into 10 pF. The left
@@ -1845,15 +1845,17 @@ lanes lie in the band between them, so that the 128-bit read bus runs only
 across the band. The side channel between the two banks of each row is capped
 with a hard placement blockage and carries only routing.
 
-The band's height follows ``LANES`` so that the lanes and the search engine
-fill it to about 65%. At 32 lanes they have about 13,000 cells, which at about
-23 um² a cell after scan (an estimate) cover 0.30 mm². Across the 1,371 um of
-two banks this needs a band of about 335 um. At 40 lanes the cells grow to
-about 15,550 and the band to about 400 um. With two banks of 219.77 um and a
-40 um halo on each side of the band, the top of W2 and W3 lies at about
-y = 855 at 32 lanes and y = 920 at 40 lanes. The window block is about
-1,450 um wide, which leaves a strip of about 350 um on its left for the sample
-front end, next to the sample pads.
+The band's height follows the search engine, its ``LANES`` lanes included.
+The band is sized for the engine's cells at 62% fill, so that the buffers of
+placement repair bring it to about 65%. During global placement the engine is
+held in a fenced region over the band, because the placer otherwise spreads
+every cell to about the average fill of the core, and lane cells placed on
+the far side of W2 and W3 were joined by wires that ran round the banks. At
+24 lanes the engine has 21,733 cells of 415,987 um² after scan, which across
+the 1,450.98 um of the block needs a band of 464.9 um. With two banks of
+219.77 um and a 40 um halo on each side of the band, the top of W2 and W3
+lies at y = 984.5 um. The window block leaves a strip of 490 um on its left
+for the sample front end, next to the sample pads.
 
 Upper half
 ----------
@@ -1864,18 +1866,20 @@ which is the 416.64 um of a history bank and its 40 um halo. The context banks
 face the demodulator from above (C0) and below (C1), and the message buffers
 face the message unit in the same way at the right edge, next to the message
 port. Across the upper half a history bank, a context bank and a message bank
-with two 40 um channels take 1,698 of the 1,800 um. The SPI pads lie over the
+take 1,617.8 of the 1,981 um. The channel between the window block and the
+banks above it is 120 um, a halo wider than the other channels, because the
+burst allocator fills it and the global route overflowed at the corners of
+C1 and M1 at 80 um. The SPI pads lie over the
 channel between C0 and M0. Macros are placed only in R0, MX, MY or R180, on the
 manufacturing grid, with a 40 um halo.
 
 Figures of the floorplan
 ------------------------
 
-The flow derives every figure from the synthesized netlist, the pad list, the
-SRAM LEFs and the 53% utilization. The table gives the figures measured on the
-placed design at 24 lanes, with positions from the core's lower-left corner.
-Its standard cell area is 1.03 mm² after scan replacement, about 50% over the
-estimate above, so the core is larger than the 1,800 um of the plan.
+The flow derives every figure from the fixed core and die, the synthesized
+netlist, the pad list and the SRAM LEFs. The table gives the figures of the
+third pass of the flow at 24 lanes, with positions from the core's lower-left
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -1886,10 +1890,10 @@ estimate above, so the core is larger than the 1,800 um of the plan.
      - Value
    * - standard cell area
      - after scan flops, synthesis buffers removed
-     - 1,026,245 um²
+     - 1,032,076 um²
    * - core
-     - (cells + SRAMs) / 0.53, square, on the site grid
-     - 1,978.08 x 1,976.94 um
+     - fixed at RTL freeze: (cells + SRAMs) / 0.53, square, on the site grid
+     - 1,980.96 x 1,980.72 um
    * - die
      - 2 x (70 + 70 + 180) um + 27 x 80 um + gaps of 2 to 10 um
      - 2,860 um
@@ -1898,36 +1902,39 @@ estimate above, so the core is larger than the 1,800 um of the plan.
      - 111.0, 82.2, 185.0, 277.5 um
    * - kept-out corner
      - sqrt(0.06 x core area), on the grid
-     - 484.32 x 483.84 um (5.99%)
+     - 485.28 x 483.84 um (5.98%)
    * - window block
      - W1 and W3 flush right, W0 and W2 one 80 um channel left of them
-     - x = 527.1 to 1,978.1 um, y = 0 to 780.4 um
+     - x = 529.98 to 1,980.96 um, y = 0 to 984.48 um
    * - lane band
-     - lane cell area (243,855 um²) / (0.65 x 1,450.98 um), in whole rows
-     - 260.8 um
+     - search engine cell area (415,987 um²) / (0.62 x 1,450.98 um), in
+       whole rows
+     - 464.9 um
    * - front-end strip
      - left of W0's halo, under the window block's top
-     - 487.1 x 780.4 um
+     - 489.98 x 984.48 um
    * - H0, H1
-     - left edge, above the window block and under the keep-out's halo
-     - y = 860.4 and 1,334.3 um, 355 um apart for the channelizer
+     - left edge, 120 um above the window block and under the keep-out's
+       halo
+     - y = 1,104.48 and 1,338.10 um, 115 um apart for the channelizer
    * - C1 and C0, M1 and M0
      - C centred between the left column and the M column, M flush right
-     - x = 596.8 um (C), 1,561.4 um (M)
+     - x = 598.24 um (C), 1,564.32 um (M)
 
-After global placement about 65% of the lane area lies in the band, and the
-rest lies in the front-end strip and over the window block. The placer fills
-every free area to about the average of the core, so the band is about 50%
-full, below the 55% to 75% that the floorplan check asks for, whatever the
-band's height.
+After global placement every lane and search engine cell lies in the band
+and its halos, and the legal placement fills the band to 65.0%, within the
+55% to 75% that the floorplan check asks for. The final database, from the
+second pass of the flow, was placed before the fence and fills the band to
+51.6%.
 
 Kept-out corner
 ---------------
 
 The upper-left corner of the core, 6% of its area, is kept out on every layer
 but TopMetal2 for a process monitor and a temperature sensor added at chip
-assembly. For a 1,800 um core this is a square of sqrt(0.06) x 1,800 = 441 um,
-which fits on top of the 457 um left column. The corner carries routing
+assembly. For the core of 1,981 um this is a square of sqrt(0.06) x 1,981 =
+485 um, 485.28 x 483.84 um on the grid, which fits on top of the 457 um left
+column. The corner carries routing
 obstructions on Metal1 to TopMetal1. Its placement blockage reaches one row
 below it and five sites to its right, because the rails and wells of cells
 that abut the corner reach into it (Metal1 by 0.22 um, NWell by 0.39 um).
