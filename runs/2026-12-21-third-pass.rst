@@ -248,3 +248,16 @@ before). Some nets of the burst allocator, which now fills the channel
 below C1, run round C1 to the demodulator above it (``alloc_freq[9]``,
 159 um apart, 1.4 mm of guides): the same pattern at a smaller bank, and
 met in timing on the correlated parasitics.
+
+7. Detailed route
+=================
+
+``make route`` (12 threads) started at 23:25 on the global route of
+section 6. The first detailed route went from 19,595 violations after
+its first iteration to 4,930, 4,531, 68, 9, 9 and 0 in 53 minutes (16,723
+to 0 in eight iterations in the second pass). Antenna repair then found
+16 nets, and the route after it ended without violation; then 5 nets,
+again routed to none; then 1 net, whose route was running when this
+record was written. The routed database therefore has no sign-off run
+yet, and the setup of +0.131 ns is the flow's own figure on the
+correlated parasitics of the global route.
