@@ -257,7 +257,11 @@ section 6. The first detailed route went from 19,595 violations after
 its first iteration to 4,930, 4,531, 68, 9, 9 and 0 in 53 minutes (16,723
 to 0 in eight iterations in the second pass). Antenna repair then found
 16 nets, and the route after it ended without violation; then 5 nets,
-again routed to none; then 1 net, whose route was running when this
-record was written. The routed database therefore has no sign-off run
-yet, and the setup of +0.131 ns is the flow's own figure on the
-correlated parasitics of the global route.
+again routed to none; then 1 net, whose route (28 violations after its
+first iteration) was stopped at 01:15, unfinished, so that the work could
+land. The routed database was not written, so this pass has no routed
+database and no sign-off run yet. Its setup of +0.131 ns is the flow's
+own figure on the correlated parasitics of the global route, and the
+next step is the route again from ``5_1_grt.odb`` (``make route``, about
+1 h 50 min with three antenna rounds), then the sign-off timing run of
+the base variant and the ECO.
