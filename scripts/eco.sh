@@ -9,7 +9,10 @@
 # seal ring. Sessions, in order:
 #   func_setup  eco_repair.tcl, functional constraints, slow corner:
 #               edits (eco_func.tcl), electrical repair, setup repair
-#   func_hold   the same, fast corner: hold repair
+#   shift_setup shift constraints, slow corner: the scan enable's feed
+#               to the falling-edge registers (eco_shift.tcl), setup
+#               repair of the tester's paths
+#   func_hold   functional constraints, fast corner: hold repair
 #   shift_hold  shift constraints, fast corner: hold repair
 #   route       eco_route.tcl: incremental global and detailed routing of
 #               the changed nets, antenna repair, decap and fill
@@ -65,11 +68,13 @@ rm -f "$results"/7_*_eco_* "$results"/6_*
 
 ECO_MODE=func ECO_STEPS="$func_steps" ECO_INPUT=$src/6_final.odb \
   ECO_OUTPUT=$results/7_1_eco_func_setup.odb CORNERS=slow session func_setup eco_repair.tcl "ECO session"
-ECO_MODE=func ECO_STEPS="hold" ECO_INPUT=$results/7_1_eco_func_setup.odb \
-  ECO_OUTPUT=$results/7_2_eco_func_hold.odb CORNERS=fast session func_hold eco_repair.tcl "ECO session"
-ECO_MODE=shift ECO_STEPS="hold" ECO_INPUT=$results/7_2_eco_func_hold.odb \
-  ECO_OUTPUT=$results/7_3_eco_shift_hold.odb CORNERS=fast session shift_hold eco_repair.tcl "ECO session"
-cores=${ROUTE_CORES:-12} ECO_INPUT=$results/7_3_eco_shift_hold.odb ECO_OUTPUT=$results/6_1_fill.odb \
+ECO_MODE=shift ECO_STEPS="${ECO_SHIFT_STEPS:-scanen setup}" ECO_INPUT=$results/7_1_eco_func_setup.odb \
+  ECO_OUTPUT=$results/7_2_eco_shift_setup.odb CORNERS=slow session shift_setup eco_repair.tcl "ECO session"
+ECO_MODE=func ECO_STEPS="hold" ECO_INPUT=$results/7_2_eco_shift_setup.odb \
+  ECO_OUTPUT=$results/7_3_eco_func_hold.odb CORNERS=fast session func_hold eco_repair.tcl "ECO session"
+ECO_MODE=shift ECO_STEPS="hold" ECO_INPUT=$results/7_3_eco_func_hold.odb \
+  ECO_OUTPUT=$results/7_4_eco_shift_hold.odb CORNERS=fast session shift_hold eco_repair.tcl "ECO session"
+cores=${ROUTE_CORES:-12} ECO_INPUT=$results/7_4_eco_shift_hold.odb ECO_OUTPUT=$results/6_1_fill.odb \
   session route eco_route.tcl "ECO route written"
 
 cp "$src/6_final.sdc" "$results/6_1_fill.sdc"

@@ -4,5 +4,61 @@
 # Sourced by eco_repair.tcl with the shift constraints loaded. Shift mode
 # clocks the sample and SPI registers from clk_core as well, so the
 # crossings that the functional constraints leave without a hold check
-# are timed here, and this session repairs their hold. No edit comes
-# ahead of the repair.
+# are timed here, and this session repairs their hold. The only edit
+# ahead of the repair is the scan enable's feed (ECO_STEPS scanen).
+
+# ---------------------------------------------------------------------
+#  Scan enable to the falling-edge registers
+# ---------------------------------------------------------------------
+# In shift mode the tester's scan_en (10 ns after the rising edge) must
+# reach the falling-edge registers of the message clock's synchroniser
+# by the falling edge. The flow's hold repair at global route loaded both
+# corners, so that the divided message clock took the slow corner's
+# latency at the fast one too, and it strung delay cells on the scan
+# enable's tree for hold misses that one corner at a time does not
+# have: the third pass's routed database reached those registers
+# through 17 delay cells, 0.97 ns late. Their hold is judged against the
+# falling edge half a period earlier, so they need none of that delay:
+# each such register's scan enable pin is taken off the tree and fed by
+# a strong buffer on the pad's own net, placed at the pad net's first
+# load. The tree and its hold delay stay as they are for every other
+# register.
+proc eco_scan_enable {margin} {
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay max \
+    -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  set pins {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    lappend pins [get_full_name $pin]
+  }
+  if {[llength $pins] == 0} { puts "ECO scan enable: no late register"; return }
+  if {[llength $pins] > 40} { error "eco_scan_enable: [llength $pins] late pins, too many for an ECO" }
+  set source [[$block findInst u_pad_scan_en] findITerm p2c]
+  set source_net [$source getNet]
+  # The first load of the pad's net sits beside the pad.
+  set first ""
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set first [$iterm getInst]
+    break
+  }
+  if {$first eq ""} { error "eco_scan_enable: the scan_en pad drives nothing" }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_scan_en_buf]
+  set net [odb::dbNet_create $block eco_scan_en_net]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm X] connect $net
+  lassign [$first getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect $net
+    puts "ECO scan enable: $name fed by eco_scan_en_buf"
+  }
+}
+if {"scanen" in $steps} { eco_scan_enable $::env(ECO_SETUP_MARGIN) }
