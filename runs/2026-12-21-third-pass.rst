@@ -252,16 +252,137 @@ met in timing on the correlated parasitics.
 7. Detailed route
 =================
 
-``make route`` (12 threads) started at 23:25 on the global route of
-section 6. The first detailed route went from 19,595 violations after
-its first iteration to 4,930, 4,531, 68, 9, 9 and 0 in 53 minutes (16,723
-to 0 in eight iterations in the second pass). Antenna repair then found
-16 nets, and the route after it ended without violation; then 5 nets,
-again routed to none; then 1 net, whose route (28 violations after its
-first iteration) was stopped at 01:15, unfinished, so that the work could
-land. The routed database was not written, so this pass has no routed
-database and no sign-off run yet. Its setup of +0.131 ns is the flow's
-own figure on the correlated parasitics of the global route, and the
-next step is the route again from ``5_1_grt.odb`` (``make route``, about
-1 h 50 min with three antenna rounds), then the sign-off timing run of
-the base variant and the ECO.
+``make route`` (12 threads) ran twice on the global route of section 6.
+The first run, started at 23:25, was stopped at 01:15 in its third
+antenna round so that the work could land, and wrote no database. The
+second ran from 01:35 to 04:03 (2 h 28 min) and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - First detailed route
+     - 19,595 violations after the first iteration, then 4,930, 4,531,
+       68, 9, 9 and 0 (53 minutes; 16,723 to 0 in eight iterations in the
+       second pass)
+   * - Antenna rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT`` 5)
+     - 16 nets, then 5, then 1, 1 and 1; each routed again to no
+       violation
+   * - Left after the last round
+     - 1 net, ``u_core/u_mbist/net18852``: Metal2 ratio 290.43 against
+       200 at the pin ``u_collar_m0/_139_/B_N``; the repair found the
+       same net in its last three rounds and did not mend it. The ECO
+       routes the chip again (section 9) and judges antennas anew.
+
+.. image:: images/third_pass_route.png
+   :width: 400
+   :alt: Routed and filled third-pass chip before its ECO
+
+8. Sign-off timing of the routed database
+=========================================
+
+``signoff run signoff/bdm_chip.toml -D variant=base -D stage=5_route
+--only slack,electrical,clocks -j 6`` (``build/signoff/base3_timing``,
+about 7 minutes), against the second pass's routed database in its
+whole run (section 3 of the second pass's record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, slow corner unless named
+     - Second pass, routed
+     - Third pass, routed
+   * - Setup, ``func``
+     - -3.1177 ns at 13 lane endpoints
+     - -0.0732 ns at 2 endpoints (``u_spi`` ``read_addr[1]`` to
+       ``u_registers`` ``read_data[6]``), 0.085 ns in all; no lane
+       endpoint
+   * - Setup, ``shift``
+     - met apart from the lane endpoints
+     - -0.9669 ns at 3 endpoints: ``scan_en`` to the scan enable of the
+       message synchroniser's falling-edge registers (``msg_hold``,
+       ``msg_stage1``, ``msg_stage2``), through 17 delay cells of 0.63
+       to 1.32 ns that the flow's hold repair strung on the scan
+       enable's tree
+   * - Hold at fast
+     - -0.0188 ns at 3 endpoints in every mode
+     - met in ``func`` and ``mbist``; in ``shift`` -0.0453 ns at 30 endpoints (``u_spi`` ``write_hold_addr`` to
+       ``write_addr``)
+   * - Output setup, ``shift``
+     - -0.0256 ns at ``msg_data[13]``
+     - -0.1328 ns at ``spi_miso`` (the register's ``Q`` drives 225 fF,
+       its ``buf_2`` gives the pad a 0.47 ns edge and the pad takes 4.80
+       ns); every ``msg_data`` pad, now fed by a ``buf_8`` beside it,
+       meets by +0.1137 ns or more
+   * - Pins over their slew limit
+     - 108
+     - 39, besides the 20 output pads' board side that sign-off lists
+       apart: the ``test_mode`` pad's core net (3.19 ns at the pad)
+       and the scan multiplexer's, clock multiplexers' and reset
+       synchronisers' pins that it and its gates drive (the input stands under case analysis in the
+       flow, whose repair then leaves its net alone), and a few register
+       nets (``u_registers`` ``place14862``, ``cfg[179]``, ``cfg[187]``,
+       ``u_carrier`` ``_5767_``, ``u_demod`` ``u_timing``)
+   * - Pins over 300 fF
+     - 23
+     - 3 (``place14862/X`` 463.9 fF, ``cfg[179]`` ``Q`` 449 fF)
+   * - ``u_hist_h0`` ``A_BIST_CLK``
+     - 0.3976 ns at fast; over its limit at every corner after the ECO
+     - within its limit at every corner: the pin hangs on its clock's
+       leaf net
+   * - Register clock slew at typical
+     - 269.83 ps, 3 pins over 150 ps
+     - 238 ps at ``u_registers`` ``cfg[158]``, 2 pins over 150 ps
+
+Setup at the slow corner is within 0.1 ns of met in ``func`` and
+``mbist``, and the lane band no longer limits timing. The shift-mode
+setup miss is the price of the hold repair at global route, which loads
+both corners: the divided message clock then takes the slow corner's
+latency up to its divider at the fast corner too, and the repair pads
+paths for misses that sign-off, one corner at a time, does not see
+(section 6). The message synchroniser's registers capture on the
+falling edge, so their hold is judged half a period before and needs
+none of that delay.
+
+9. ECO stage
+============
+
+``make eco`` started at 04:23 on the routed and filled database. The ECO
+stage now has a shift-mode setup session at the slow corner, after the
+functional one: its one edit (``eco_shift.tcl``, step ``scanen``) takes
+the scan enable pins that miss setup from ``scan_en`` off the scan
+enable's tree and feeds them by a ``buf_8`` on the pad's own net, at the
+pad net's first load; the tree and its hold delay stay for every other
+register. Tried first on this database alone, that session went from
+-0.9669 ns to +0.1137 ns. Each session's figures are read on the
+ECO's own extraction, with the old wires of nets that an earlier session
+changed taken away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Edits and repair
+     - Worst slack before, after
+   * - ``func_setup``, slow
+     - ``spi_miso`` reset copy (4 cells); 2 register clock pins over 150
+       ps buffered; 243 strong buffers on 275 nets over their slew limit,
+       1.2 ns or 300 fF (the ``test_mode`` pad's net among them); setup
+       repair resized 3 cells and swapped pins on 2
+     - setup -0.0732, +0.1506 ns; 508 nets to route again
+   * - ``shift_setup``, slow
+     - the message synchroniser's three scan enable pins fed by
+       ``eco_scan_en_buf``; setup repair resized the ``spi_miso`` pad's
+       driver
+     - setup -0.9428, +0.1902 ns; 5 nets
+   * - ``func_hold``, fast
+     - 30 hold buffers at 36 endpoints
+     - hold -0.0547, +0.1002 ns; 60 nets
+   * - ``shift_hold``, fast
+     - 51 hold buffers at 52 endpoints
+     - hold -0.0343, +0.1000 ns; 102 nets
+   * - ``route``, 12 threads
+     - every signal wire taken away (69,477) and the chip routed again
+       from the global route, 662 of its nets changed; started at 04:31
+     -
