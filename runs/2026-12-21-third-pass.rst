@@ -384,5 +384,13 @@ changed taken away:
      - hold -0.0343, +0.1000 ns; 102 nets
    * - ``route``, 12 threads
      - every signal wire taken away (69,477) and the chip routed again
-       from the global route, 662 of its nets changed; started at 04:31
+       from the global route, 662 of its nets changed
      -
+
+The first run of the stage stopped at its detailed route (``DRT-0222``,
+the pin ``u_clock_reset/hold21546/X`` not visited by any guide): the
+delay cell that had driven the three scan enable pins was left driving
+nothing, and the global router lays no guide for a net of one pin. The
+scan enable step now removes a buffer or delay cell of the tree that it
+leaves without a load, with its net (one cell here), and ``make eco`` ran
+again from its first session at 04:58.

@@ -52,13 +52,37 @@ proc eco_scan_enable {margin} {
   lassign [$first getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set old_nets {}
   foreach name $pins {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    lappend old_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
     puts "ECO scan enable: $name fed by eco_scan_en_buf"
   }
+  # A buffer or delay cell of the tree left without a load goes, and so
+  # does the net that it drove: the router stops at a driver that no
+  # guide reaches (DRT-0222). Its input net is looked at in turn.
+  set removed 0
+  while {[llength $old_nets] > 0} {
+    set old_nets [lassign $old_nets old]
+    set loads 0
+    set driver ""
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength [$old getBTerms]] > 0 || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+    set input [[$driver findITerm A] getNet]
+    puts "ECO scan enable: $master [$driver getName] left without a load, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    incr removed
+    if {$input ne "NULL"} { lappend old_nets $input }
+  }
+  puts "ECO scan enable: $removed cells removed"
 }
 if {"scanen" in $steps} { eco_scan_enable $::env(ECO_SETUP_MARGIN) }
