@@ -345,6 +345,22 @@ paths for misses that sign-off, one corner at a time, does not see
 falling edge, so their hold is judged half a period before and needs
 none of that delay.
 
+Power grid on the routed database
+---------------------------------
+
+``signoff run signoff/bdm_chip.toml -D variant=base --only power,ir -j 3
+--out build/signoff/base3_ir`` on the routed and filled database (beside
+the ECO stage, 2,438 s): both pass, 122.27 mW over the peak window, drop
+VDD 0.974% (11.68 mV) and VSS 0.801% against 1.6%. The project's
+current-density script on its current files (``python3
+scripts/current_density.py build/signoff/base3_ir``) passes: Metal1 at
+64.3% of the LEF's DC limit at 1.25 times the peak power (one VSS rail at
+(1,929.91, 2,177.28) um, 0.44 um long), where the second pass's final
+database had 72.4% at a rail end on the core ring. With the Metal1 rails
+ending at the core edge, no rail end on the ring is among the worst;
+every via and every other layer stays under 15%. At 1.25 times the drop
+is 1.217% on VDD and 1.001% on VSS, against 2%.
+
 9. ECO stage
 ============
 
