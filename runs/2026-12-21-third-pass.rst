@@ -357,8 +357,8 @@ scripts/current_density.py build/signoff/base3_ir``) passes: Metal1 at
 64.3% of the LEF's DC limit at 1.25 times the peak power (one VSS rail at
 (1,929.91, 2,177.28) um, 0.44 um long), where the second pass's final
 database had 72.4% at a rail end on the core ring. With the Metal1 rails
-ending at the core edge, no rail end on the ring is among the worst;
-every via and every other layer stays under 15%. At 1.25 times the drop
+ending at the core edge, the worst segment lies inside the core, no
+longer where a rail meets the ring; every via and every other layer stays under 15%. At 1.25 times the drop
 is 1.217% on VDD and 1.001% on VSS, against 2%.
 
 9. ECO stage
