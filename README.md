@@ -17,23 +17,28 @@ fill over the core.
 
 The chip is **not signed off**. The RTL is frozen at commit `0f62981`. The
 final database is the one that the scripted ECO stage (`scripts/eco.sh`,
-`make eco`) wrote on the routed database of the
-[second pass](runs/2026-12-21-second-pass.rst) of the flow; its whole
-sign-off run gave `SIGNOFF OPEN`: 26 checks pass (DRC, LVS, IR drop,
-power, gate-level bench with the memory BIST of all ten SRAMs, crossings,
-equivalence among them), and three stay open, each a row of
-`signoff/pending`: output setup at `msg_data[14]` in shift mode
-(-0.0488 ns), the electrical rows (one SRAM BIST clock pin over its slew
-limit, up to three buffers over 300 fF), and the `tool:` row of the
-routing top layer. The project's current-density script fails on one
-Metal1 rail end at 72.4% against 70%. A third pass of the flow, with the
-search engine fenced in the lane band and the flow's parasitics
-correlated to sign-off's extraction, is recorded in
-[third pass](runs/2026-12-21-third-pass.rst); its database is not yet the
-final one. The chip is one flat level, so sign-off's own timing is already
-flat. The table gives each target against the latest measured figure and
-the run that measured it; the figures of the final database come from
-commit `52262ce` of the flow.
+`make eco`) writes on the routed database of the flow. The flow as
+committed is the [third pass](runs/2026-12-21-third-pass.rst): the search
+engine fenced in the lane band during global placement, the flow's
+parasitics correlated to sign-off's extraction, repair to 300 fF with
+margins, the SRAM BIST clocks on their clocks' leaf nets, and Metal1 rails
+that end at the core edge. Its routed database, before the ECO, has setup
+-0.0732 ns in `func` (no lane endpoint; -3.1177 ns in the second pass),
+3 pins over 300 fF (23 before), and passes power, IR and the project's
+current-density check (Metal1 64.3% against 70%). No whole sign-off run
+of the third pass's final database is recorded yet.
+
+The last whole sign-off run of a final database was that of the
+[second pass](runs/2026-12-21-second-pass.rst)'s ECO (flow at commit
+`52262ce`): `SIGNOFF OPEN`, 26 checks pass (DRC, LVS, IR drop, power,
+gate-level bench with the memory BIST of all ten SRAMs, crossings,
+equivalence among them), and three stay open: output setup at
+`msg_data[14]` in shift mode (-0.0488 ns), the electrical rows (one SRAM
+BIST clock pin over its slew limit, up to three buffers over 300 fF), and
+the `tool:` row of the routing top layer; its Metal1 current density was
+72.4% against 70%. The chip is one flat level, so sign-off's own timing
+is already flat. The table gives each target against the latest measured
+figure and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -106,14 +111,13 @@ it took 28 minutes with its steps one after another.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and its run. The
-lane band fills to 50.3% against 55 to 75%: the placer spreads cells to the
-free area's average fill, and a region holding the lanes fails in global
-placement. The floorplan now keeps the rows that turn their NWell to an
-SRAM edge free (`NW.b1`), and the fill fills the gaps between routed wires;
-Metal2 density still misses by a small margin. Sign-off's `drc` runs the
-kit's main rules and density rules without its extra rules, as its release
-run does for a design of over 10,000 cells (`[decks] extra_rules` in
-`signoff/bdm_chip.toml`).
+lane band filled to 51.6% against 55 to 75% in the second pass; the flow
+now fences the search engine in the band during global placement and
+sizes the band for it, and the third pass's legal placement fills it to
+65.0%. Sign-off's `drc` runs the kit's main rules and density rules
+without its extra rules, as its release run does for a design of over
+10,000 cells (`[decks] extra_rules` in `signoff/bdm_chip.toml`). `make
+signoff` from a clean checkout, and with it release 1.0, has not been run.
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
