@@ -136,3 +136,16 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - DRC and LVS pass
      - 1,251,380
      - second pass
+   * - ``base``, third pass (band fence, correlated parasitics, repair
+       margins), sign-off timing of the routed database
+     - every stage again from the committed files to the routed and
+       filled chip; ``--only slack,electrical,clocks``, then ``--only
+       power,ir``
+     - -0.073 (extracted); ``shift`` -0.967 at the scan enable of three
+       falling-edge registers
+     - -0.085 (2 endpoints)
+     - -0.045 fast in ``shift`` (30 endpoints); met in ``func``
+     - none
+     - 0 router violations; 1 antenna net left by the flow's repair
+     - 70,830 cells in the flow's final report
+     - third pass
