@@ -410,3 +410,46 @@ nothing, and the global router lays no guide for a net of one pin. The
 scan enable step now removes a buffer or delay cell of the tree that it
 leaves without a load, with its net (one cell here), and ``make eco`` ran
 again from its first session at 04:58.
+
+The ECO's route (four antenna rounds on 4, 1, 1 and 1 nets) wrote its
+database, and the flow's report, GDS and the project's fill followed at
+about 09:10. ``signoff run signoff/bdm_chip.toml -D stage=6_1_fill
+--only slack,electrical,clocks,antenna -j 8 --out
+build/signoff/eco3_timing`` on the ECO's routed database gave
+``SIGNOFF FAIL``; it is worse than the routed database before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result after the third pass's ECO
+   * - ``clocks``
+     - pass, 27 of 27 (register clock slew at typical now met)
+   * - ``slack``
+     - 54 of 64. Setup -1.3637 ns in ``func`` and ``mbist`` at one
+       endpoint (``u_spi`` ``read_addr[4]`` to ``u_registers``
+       ``read_data[12]``); setup -0.9759 ns in ``shift`` at 18 endpoints,
+       ``scan_en`` to the scan enable of the ``msg_data`` registers,
+       which also capture on the falling edge behind the same delay
+       cells (the scan enable step took only the three registers that
+       were late before the route); hold -0.1248 ns at fast and -0.0651
+       ns at typical in every mode (``u_peak`` ``magnitude[4]`` to
+       ``result_magnitude[4]``, 5 and 15 endpoints); output setup in
+       ``shift`` met (``spi_miso`` mended)
+   * - ``electrical``
+     - 16 of 34: 11 pins over their slew limit and 7 over 300 fF at slow,
+       all in ``u_registers`` (worst ``_2887_/Y`` 444.2 fF, 4.176 ns)
+   * - ``antenna``
+     - fail: the same net as before the ECO, ``u_core/u_mbist/net18852``,
+       Metal2 ratio 290.43 against 200 at ``u_collar_m0/_139_/B_N``
+
+The route of every wire again moves nets that the repair sessions judged
+on the old wires, as in the second pass (section 5 of its record), and
+here by more than the sessions' margins of 0.1 ns. This database is not
+better than the second pass's final one, and no whole sign-off run of it
+was made: the session ended first. ``signoff/pending`` still gives the
+second pass's rows, which do not match it. Next: mend these misses on
+this routed database without routing every wire again (the repair of
+``u_registers`` nets and of the ``msg_data`` scan enable pins, the hold
+of ``u_peak``, and the antenna net by a diode or a jumper), then the
+whole run.
