@@ -149,3 +149,12 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations; 1 antenna net left by the flow's repair
      - 70,830 cells in the flow's final report
      - third pass
+   * - ``eco`` on the third pass, sign-off timing and antenna only
+     - ECO (shift setup session added), whole route again; SIGNOFF FAIL
+     - -1.364 (extracted); ``shift`` -0.976 (18 endpoints)
+     - -1.364 (1 endpoint)
+     - -0.125 fast (5 endpoints)
+     - none
+     - 0 router violations; 1 antenna net (DRC not run)
+     - not read
+     - third pass

@@ -25,8 +25,10 @@ margins, the SRAM BIST clocks on their clocks' leaf nets, and Metal1 rails
 that end at the core edge. Its routed database, before the ECO, has setup
 -0.0732 ns in `func` (no lane endpoint; -3.1177 ns in the second pass),
 3 pins over 300 fF (23 before), and passes power, IR and the project's
-current-density check (Metal1 64.3% against 70%). No whole sign-off run
-of the third pass's final database is recorded yet.
+current-density check (Metal1 64.3% against 70%). Its ECO, which routes every wire
+again, made it worse (setup -1.3637 ns, shift-mode setup -0.9759 ns,
+hold -0.1248 ns, one antenna net; run record, section 9), and no whole
+sign-off run of it is recorded.
 
 The last whole sign-off run of a final database was that of the
 [second pass](runs/2026-12-21-second-pass.rst)'s ECO (flow at commit
