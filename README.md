@@ -90,10 +90,14 @@ fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
 its steps in three groups, the steps of a group side by side: the model
 tests, the layer and pad-map checks, the four-state run and synthesis;
 then the bench and the flow to detailed placement; then the early
-sign-off run and the floorplan check. On a fresh clone of commit `c31d718`
-with an empty HOME (`.ci/run`), it passed all nine steps in 1,347 s
-(22.5 minutes), on this machine while a flow run used 8 of its 15 cores;
-it took 28 minutes with its steps one after another.
+sign-off run and the floorplan check. On a fresh clone of commit `fbaaa1c`
+with an empty HOME (`.ci/run`), it passed all nine steps in 644 s (10.7
+minutes) on this machine on 2026-12-22, beside the flow's global-route
+stage: 49 s to synthesis, 556 s for the flow to detailed placement beside
+the bench's 328 s, then 37 s for the early run and the floorplan check.
+The flow to detailed placement is the critical path. CI's own last run of
+commit `fbaaa1c` took 1,335 s, and the same steps one after another took
+28 minutes on an earlier machine of this kind.
 
 ## Layout of the repository
 
