@@ -87,7 +87,7 @@ ci:
 # checks of the final database and of sign-off's current files.
 .PHONY: signoff signoff-run current-density scan-final check-gds check-layers test-layers
 signoff:
-	scripts/ci.sh "eco four-state" "check-gds check-layers signoff-run scan-final" "current-density drop-map"
+	CI_STOP_ON_FAILURE=1 scripts/ci.sh "eco four-state" "check-gds check-layers signoff-run scan-final" "current-density drop-map"
 
 check-gds: eco
 	$(PYTHON_EXE) scripts/check_gds_corner.py $(FINAL)/6_final.gds --odb $(FINAL)/6_final.odb

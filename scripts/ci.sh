@@ -50,6 +50,13 @@ for group in "$@"; do
     fi
   done
   unset pids
+  # make signoff stops after a group with a failed step: each step of
+  # the next group names the ECO stage as its prerequisite and would run
+  # it again, side by side in one folder.
+  if [[ ${CI_STOP_ON_FAILURE:-0} == 1 && $failed -gt 0 ]]; then
+    echo "ci: stopped after a failed group"
+    break
+  fi
 done
 
 if [[ -n $open ]]; then

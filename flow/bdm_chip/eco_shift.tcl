@@ -57,17 +57,24 @@ proc eco_scan_enable {margin} {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    lappend old_nets [$iterm getNet]
+    set old_name [[$iterm getNet] getName]
+    if {$old_name ni $old_nets} { lappend old_nets $old_name }
     $iterm disconnect
     $iterm connect $net
     puts "ECO scan enable: $name fed by eco_scan_en_buf"
   }
   # A buffer or delay cell of the tree left without a load goes, and so
   # does the net that it drove: the router stops at a driver that no
-  # guide reaches (DRT-0222). Its input net is looked at in turn.
+  # guide reaches (DRT-0222). Its input net is looked at in turn. Nets
+  # are held by name and looked up each time, since several pins may
+  # have shared one net, and a destroyed net's handle must not be read
+  # again (the second run of this step stopped on one: invalid command
+  # name "NULL").
   set removed 0
   while {[llength $old_nets] > 0} {
-    set old_nets [lassign $old_nets old]
+    set old_nets [lassign $old_nets old_name]
+    set old [$block findNet $old_name]
+    if {$old eq "NULL"} continue
     set loads 0
     set driver ""
     foreach iterm [$old getITerms] {
@@ -76,12 +83,13 @@ proc eco_scan_enable {margin} {
     if {$loads > 0 || [llength [$old getBTerms]] > 0 || $driver eq ""} continue
     set master [[$driver getMaster] getName]
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
-    set input [[$driver findITerm A] getNet]
+    set a [$driver findITerm A]
+    set input [expr {$a eq "NULL" ? "NULL" : [$a getNet]}]
     puts "ECO scan enable: $master [$driver getName] left without a load, removed"
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old
     incr removed
-    if {$input ne "NULL"} { lappend old_nets $input }
+    if {$input ne "NULL" && [$input getName] ni $old_nets} { lappend old_nets [$input getName] }
   }
   puts "ECO scan enable: $removed cells removed"
 }
