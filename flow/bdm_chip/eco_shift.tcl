@@ -31,7 +31,12 @@ proc eco_scan_enable {margin} {
   foreach path $paths {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input"} continue
-    lappend pins [get_full_name $pin]
+    # The pin is taken from the database through STA, not by its name:
+    # the names of bus registers carry escaped brackets
+    # (msg_data\[4\]$_DFF_NN0_), which a look-up by name missed.
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "eco_scan_enable: no database pin for [get_full_name $pin]" }
+    lappend pins $iterm
   }
   if {[llength $pins] == 0} { puts "ECO scan enable: no late register"; return }
   if {[llength $pins] > 40} { error "eco_scan_enable: [llength $pins] late pins, too many for an ECO" }
@@ -53,10 +58,8 @@ proc eco_scan_enable {margin} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set old_nets {}
-  foreach name $pins {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  foreach iterm $pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set old_name [[$iterm getNet] getName]
     if {$old_name ni $old_nets} { lappend old_nets $old_name }
     $iterm disconnect
