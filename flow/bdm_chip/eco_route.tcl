@@ -174,6 +174,113 @@ while {$round < 4} {
   log_cmd detailed_route {*}$route_args
   incr round
 }
+
+# A gate that the diode rounds leave over the rule gets a larger gate
+# instead. In this stage's first whole run, the diode beside
+# u_core/fanout20878 (buf_1) was joined to the gate through Metal3 and
+# so did not count on the gate's Metal2 piece (ratio 340.52 against
+# 200) after three rounds. A buffer or inverter is swapped for the
+# smallest size of its kind whose input gate area brings the ratio
+# under the rule with ECO_ANTENNA_GATE_MARGIN (1.25); the other cells
+# are locked while it is legalized, and it is routed again.
+proc eco_gate_areas {} {
+  set areas [dict create]
+  set in [open $::env(SC_LEF)]
+  set macro ""
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} { set pin ""; continue }
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+      dict set areas $macro/$pin $area
+    }
+  }
+  close $in
+  return $areas
+}
+proc eco_antenna_upsize {report room} {
+  set block [ord::get_db_block]
+  set areas [eco_gate_areas]
+  set margin [expr {[info exists ::env(ECO_ANTENNA_GATE_MARGIN)] ? $::env(ECO_ANTENNA_GATE_MARGIN) : 1.25}]
+  set worst [dict create]
+  set in [open $report]
+  set pin ""
+  set ratio 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {$pin ne "" && [regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required] && $required > 0} {
+      set need [expr {double($ratio) / $required}]
+      if {![dict exists $worst $pin] || [dict get $worst $pin] < $need} { dict set worst $pin $need }
+    }
+  }
+  close $in
+  set upsized {}
+  dict for {pin need} $worst {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$inst eq "NULL"} { puts "ECO route: antenna pin $pin not found"; continue }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
+      puts "ECO route: antenna pin $pin on $master, not a buffer or inverter, left"
+      continue
+    }
+    if {![dict exists $areas $master/$term]} { puts "ECO route: no gate area for $master/$term"; continue }
+    set target [expr {[dict get $areas $master/$term] * $need * $margin}]
+    set chosen ""
+    foreach s {1 2 4 8 16} {
+      if {$s <= $size || ![dict exists $areas ${kind}_$s/$term]} continue
+      if {[dict get $areas ${kind}_$s/$term] >= $target} { set chosen ${kind}_$s; break }
+    }
+    if {$chosen eq ""} { puts "ECO route: no $kind large enough for $pin (gate area $target um2)"; continue }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    lappend upsized $inst
+    puts "ECO route: [$inst getName] $master to $chosen, ratio [format %.2f [expr {$need * 100}]]% of the rule"
+  }
+  if {[llength $upsized] == 0} { return 0 }
+  # Room beside each: decap taken out, then only the upsized cells move.
+  set units [$block getDbUnitsPerMicron]
+  set m [expr {int($room * $units)}]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    set b [$inst getBBox]
+    foreach up $upsized {
+      set u [$up getBBox]
+      if {[$b xMax] > [$u xMin] - $m && [$b xMin] < [$u xMax] + $m && [$b yMax] > [$u yMin] - $m && [$b yMin] < [$u yMax] + $m} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $upsized || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  foreach up $upsized {
+    foreach iterm [$up getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    }
+  }
+  puts "ECO route: [llength $upsized] gates upsized, $removed decap cells taken out beside them"
+  return [llength $upsized]
+}
+set final_report $::env(REPORTS_DIR)/7_eco_antennas_upsize.log
+if {[check_antennas -report_file $final_report] > 0} {
+  if {[eco_antenna_upsize $final_report [expr {[info exists ::env(ECO_ANTENNA_ROOM)] ? $::env(ECO_ANTENNA_ROOM) : 8}]] > 0} {
+    log_cmd detailed_route {*}$route_args
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if {![design_is_routed]} { error "ECO route: the design has unrouted nets" }
 

@@ -23,6 +23,77 @@
 # a strong buffer on the pad's own net, placed at the pad net's first
 # load. The tree and its hold delay stay as they are for every other
 # register.
+# Groups of at most SIZE pins (dbITerms) by place: k-means on the
+# instances' locations from seeds chosen farthest apart, with
+# ceil(n / SIZE) + 1 groups (room for uneven clusters); a group over SIZE then gives its farthest pins
+# to the nearest group with room.
+proc eco_scan_groups {pins size} {
+  set n [llength $pins]
+  set k [expr {min($n, ($n + $size - 1) / $size + 1)}]
+  set xy {}
+  foreach iterm $pins { lappend xy [[$iterm getInst] getLocation] }
+  set dist {apply {{a b} {expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}}}}
+  set centres [list [lindex $xy 0]]
+  while {[llength $centres] < $k} {
+    set best -1
+    set far ""
+    foreach p $xy {
+      set d 1e30
+      foreach c $centres { set d [expr {min($d, [{*}$dist $p $c])}] }
+      if {$d > $best} { set best $d; set far $p }
+    }
+    lappend centres $far
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set member {}
+    for {set i 0} {$i < $n} {incr i} {
+      set bestc 0
+      set bestd 1e30
+      for {set c 0} {$c < $k} {incr c} {
+        set d [{*}$dist [lindex $xy $i] [lindex $centres $c]]
+        if {$d < $bestd} { set bestd $d; set bestc $c }
+      }
+      lappend member $bestc
+    }
+    set new {}
+    for {set c 0} {$c < $k} {incr c} {
+      set sx 0.0; set sy 0.0; set m 0
+      for {set i 0} {$i < $n} {incr i} {
+        if {[lindex $member $i] == $c} { set sx [expr {$sx + [lindex $xy $i 0]}]; set sy [expr {$sy + [lindex $xy $i 1]}]; incr m }
+      }
+      lappend new [expr {$m ? [list [expr {$sx / $m}] [expr {$sy / $m}]] : [lindex $centres $c]}]
+    }
+    set centres $new
+  }
+  # Capacity: the farthest pins of a full group move to the nearest group with room.
+  for {set c 0} {$c < $k} {incr c} {
+    while {[llength [lsearch -all $member $c]] > $size} {
+      set worst -1
+      set wi -1
+      foreach i [lsearch -all $member $c] {
+        set d [{*}$dist [lindex $xy $i] [lindex $centres $c]]
+        if {$d > $worst} { set worst $d; set wi $i }
+      }
+      set target -1
+      set td 1e30
+      for {set o 0} {$o < $k} {incr o} {
+        if {$o == $c || [llength [lsearch -all $member $o]] >= $size} continue
+        set d [{*}$dist [lindex $xy $wi] [lindex $centres $o]]
+        if {$d < $td} { set td $d; set target $o }
+      }
+      if {$target < 0} { error "eco_scan_groups: no group with room" }
+      lset member $wi $target
+    }
+  }
+  set groups {}
+  for {set c 0} {$c < $k} {incr c} {
+    set group {}
+    foreach i [lsearch -all $member $c] { lappend group [lindex $pins $i] }
+    if {[llength $group] > 0} { lappend groups $group }
+  }
+  return $groups
+}
+
 proc eco_scan_enable {margin} {
   set block [ord::get_db_block]
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay max \
@@ -57,14 +128,38 @@ proc eco_scan_enable {margin} {
   lassign [$first getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # The Liberty allows a fanout of 8: the first whole run of this step
+  # fed 21 pins from the one buffer (sign-off's electrical check, fanout
+  # in shift mode). The pins are grouped by place, at most
+  # ECO_SCANEN_FANOUT (6) to a group, and each group gets a buf_4 at
+  # its centre, fed by the buffer beside the pad.
+  set groups [eco_scan_groups $pins [expr {[info exists ::env(ECO_SCANEN_FANOUT)] ? $::env(ECO_SCANEN_FANOUT) : 6}]]
+  if {[llength $groups] > 8} { error "eco_scan_enable: [llength $groups] groups, over the trunk buffer's fanout" }
   set old_nets {}
-  foreach iterm $pins {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set old_name [[$iterm getNet] getName]
-    if {$old_name ni $old_nets} { lappend old_nets $old_name }
-    $iterm disconnect
-    $iterm connect $net
-    puts "ECO scan enable: $name fed by eco_scan_en_buf"
+  set g 0
+  foreach group $groups {
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_scan_en_buf_$g]
+    set leaf_net [odb::dbNet_create $block eco_scan_en_net_$g]
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr sx $ix
+      incr sy $iy
+    }
+    $leaf setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    foreach iterm $group {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set old_name [[$iterm getNet] getName]
+      if {$old_name ni $old_nets} { lappend old_nets $old_name }
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts "ECO scan enable: $name fed by eco_scan_en_buf_$g"
+    }
+    incr g
   }
   # A buffer or delay cell of the tree left without a load goes, and so
   # does the net that it drove: the router stops at a driver that no
