@@ -1,0 +1,191 @@
+.. ---------------------------------------------------------------------------
+..  2026-12-22-clean-build.rst   make signoff from an empty build folder
+.. ---------------------------------------------------------------------------
+
+==========================================
+make signoff from an empty build folder
+==========================================
+
+The build folder was empty at the start of this run: every flow stage,
+the ECO stage and the whole sign-off ran from the committed files and the
+installed tools. ``make signoff`` started at 16:28 on 2026-12-22 at
+commit ``fbaaa1c`` (RTL frozen at ``0f62981``). The ECO stage stopped
+twice on faults of its scan enable step and once was run again to mend
+the misses of its first whole sign-off run (sections 3 to 5); each time
+``make signoff`` was started again, and the flow stages before the ECO,
+whose inputs had not changed, were kept by ``scripts/flow_stage.sh``.
+
+1. Flow stages from the empty folder
+====================================
+
+Wall time of each stage, from the flow's logs (8 threads, 12 for
+detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis
+     - 45 s
+     -
+   * - Floorplan
+     - 35 s
+     -
+   * - Global placement and scan stitching
+     - 4 min 25 s
+     -
+   * - Placement repair and detailed placement
+     - 3 min 17 s
+     -
+   * - Clock tree, repair and the shift-mode hold session
+     - 2 min 42 s
+     - 392 hold buffers in ``func``; shift hold +0.058 ns after its
+       session
+   * - Global route and repair
+     - 29 min 4 s
+     - no overflow after 16 rounds; 134 slew and 254 capacitance
+       violations, 298 buffers in 276 nets, 99 cells resized; setup
+       repair on 10 endpoints
+   * - Detailed route with antenna rounds
+     - 57 min 20 s
+     - first route 19,595 violations after its first iteration, 0 after
+       its seventh; antenna rounds on 16, 5, 1, 1 and 1 nets; one net
+       left (``u_core/u_mbist/net18852``, Metal2 ratio 290.43 against
+       200)
+   * - Fill, final report, GDS and the project's fill and seal ring
+     - 8 min 40 s
+     -
+
+The stages from synthesis to the finished GDS of the routed database
+took 1 h 47 min (16:28 to 18:15). Every figure of the routed database
+that the logs give equals that of the third pass (runs/2026-12-21-third-pass.rst,
+sections 5 to 7): the same repair counts, the same router violation
+counts in every iteration and the same antenna net. The flow repeats
+exactly at its fixed thread counts. Detailed routing took 57 minutes
+here against 2 h 28 min in the third pass, at the same thread count, on
+another machine of the same kind.
+
+2. CI on a fresh clone
+======================
+
+``.ci/run`` on a fresh clone of ``fbaaa1c`` with an empty HOME, beside
+the flow's global-route stage: 9 of 9 steps passed in 644 s. Synthesis,
+the model tests, the layer and pad-map checks and the four-state run
+took 49 s; the flow to detailed placement 556 s beside the bench's
+328 s; the early sign-off run and the floorplan check 37 s. The
+floorplan check passes every item on this flow's legal placement.
+
+3. ECO stage: two faults of the scan enable step
+================================================
+
+- The first ECO run stopped in its shift session:
+  ``invalid command name "NULL"``. With the margin of 1.5 ns the step
+  found the 18 ``msg_data`` and ``msg_valid`` registers as well as the
+  three message synchroniser registers, and looked their pins up by the
+  name that STA gives, whose escaped brackets (``msg_data\[4\]``) the
+  database look-up missed. The step now takes the pins from the
+  database through STA (``sta::sta_to_db_pin``), and holds the old nets
+  by name, since several pins share one net.
+- Its ``make signoff`` then ran the four steps of its second group,
+  each with the ECO stage as its prerequisite, side by side in one
+  folder; each stopped on the same fault. ``make signoff`` now stops
+  after a group with a failed step (``CI_STOP_ON_FAILURE``).
+
+4. First whole ECO and its sign-off run
+=======================================
+
+The ECO stage, started at 18:50, took 48 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - ``func_setup``, slow
+     - as in the third pass: 243 strong buffers on 275 nets, setup
+       -0.0732 to +0.1506 ns; 508 nets to route again
+   * - ``shift_setup``, slow
+     - 21 scan enable pins fed by one ``buf_8`` beside the pad, one delay
+       cell left without a load removed; setup -0.9428 to +0.1902 ns
+   * - ``func_hold``, fast
+     - hold -0.0547 to +0.1002 ns
+   * - ``shift_hold``, fast
+     - hold -0.0343 to +0.1000 ns
+   * - ``route``, 12 threads
+     - 668 nets changed; the guides of 69,377 unchanged nets put back
+       after the new global route (45 nets that took a new diode kept
+       the new route); detailed route to no violation; antenna nets 7,
+       1 and 1 after rounds 0 to 2 (397 decap cells taken out beside 8
+       gates in round 1), one left: ``u_core/net20878`` at
+       ``u_core/fanout20878/A`` (``buf_1``), Metal2 ratio 340.52
+       against 200
+
+Keeping the flow's guides worked: the detour of ``u_registers/_1244_``
+round the C1 row and the ``msg_data`` scan enable miss of the third
+pass's ECO did not come back.
+
+``make signoff``'s whole sign-off run of this database started at 19:38
+and was stopped at 1,700 s, when the ECO stage was started again for the
+mends of section 5, which took its files away. What it had judged by
+then (``signoff run signoff/bdm_chip.toml``, default cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - 63 of 64: setup, hold and recovery met in every mode at every
+       corner; the one failed item is the stale pending row of the
+       second pass's output setup at ``msg_data[14]``, under which
+       nothing fails
+   * - ``electrical``
+     - 25 of 46: ``eco_scan_en_buf/X`` drives 21 pins in ``shift`` at
+       every corner (fanout at most 8); every other failed item is a
+       stale pending row of the second pass (slew and capacitance),
+       under which nothing fails
+   * - ``antenna``
+     - fail: ``u_core/net20878`` on Metal2 at ``u_core/fanout20878/A``
+       (ratio 340.52, at most 200)
+   * - ``routing``
+     - open, 5 of 6: the ``tool:`` row of the top layer (43 bond pads)
+   * - ``clocks``, ``corners``, ``parasitics``, ``grid``, ``macros``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - ``gatesim``
+     - pass, 8 of 8 (memory BIST on all ten SRAMs)
+   * - ``power``, ``ir``
+     - pass; drop VDD 0.97% (11.7 mV), VSS 0.80% (9.6 mV) against 1.6%
+   * - ``drc``
+     - pass, 3 of 3
+   * - ``lock``, ``design``, ``size``, ``bench``, ``placement``,
+       ``structure``, ``equiv``, ``crossings``, ``coverage``,
+       ``mutants``, ``rtl``
+     - pass
+   * - ``lvs`` and the rest
+     - not finished when the run was stopped
+
+The project's checks beside it passed: ``make check-gds`` (kept-out
+corner clear below TopMetal2, seal ring closed on 11 layers), ``make
+check-layers`` (no signal wiring above Metal5) and ``make scan-final``
+(all eight chains shift on the final netlist).
+
+5. Mends of the first whole ECO
+===============================
+
+- Fanout: the scan enable step groups its pins by place, at most six
+  to a group, each group fed by a ``buf_4`` at its centre from the
+  ``buf_8`` beside the pad. Tried alone on the functional session's
+  database before the run.
+- Antenna: the diode that the last round put beside
+  ``u_core/fanout20878`` joined the gate's Metal2 piece only through
+  Metal3, so it did not count. A gate that the diode rounds leave over
+  the rule is now upsized to the smallest buffer or inverter whose input
+  gate area brings the ratio under the rule with a margin of 1.25, with
+  every other cell locked while it is legalized, and routed again.
+  Tried alone on the routed database: ``buf_1`` to ``buf_8`` (0.7254
+  against 0.1807 um2), moved 15.8 um.
+- ``signoff/pending`` keeps only the ``tool:`` row of the routing top
+  layer.
