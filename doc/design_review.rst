@@ -105,22 +105,16 @@ and its coverage.
        (``scripts/scan_shift.sh``), sign-off timing in ``shift``, and
        ``test=regs``, in which ``msg_clk`` must follow ``clk_core`` with
        ``test_mode`` at 1.
-     - open. The test mode clock check of ``test=regs`` passes on RTL and
-       on the final netlist, and the scan shift simulation passes all eight
-       chains on the final netlist of the ECO. In the whole sign-off run of
-       the ECO database, ``shift`` meets setup (the message outputs'
-       -0.121 ns is closed) but misses hold by 0.049 ns at 18 endpoints at
-       the fast corner and recovery by 1.863 ns at ``spi_miso``, run record
-       "ECO on the routed chip and the second sign-off run". The second
-       pass's routed database, before its ECO, meets recovery in ``shift``
-       and misses output setup by 0.0256 ns, run record "Second pass of the
-       flow with the layout fixes folded in". On the final database (the
-       second pass's ECO) the whole sign-off run meets setup, hold and
-       recovery in ``shift`` at both corners, and ``gatesim`` passes; output
-       setup misses by 0.0488 ns at ``msg_data[14]``, run record "Second
-       pass of the flow with the layout fixes folded in", section 6. The
-       third pass buffers each message pad's input beside its driver, run
-       record "Third pass of the flow, closure at the cause".
+     - passed on the final database: the test mode clock check of
+       ``test=regs`` passes on RTL and on the final netlist (``gatesim``),
+       the scan shift simulation passes all eight chains on the final
+       netlist, and the whole sign-off run meets setup, hold, recovery and
+       output setup in ``shift`` at every corner (output setup +0.1349 ns
+       at ``spi_miso``; the second pass's -0.0488 ns at ``msg_data[14]`` is
+       closed), run record "make signoff from an empty build folder", section 7. The
+       earlier misses are in the run records "Second pass of the flow with
+       the layout fixes folded in" and "Third pass of the flow, closure at
+       the cause".
    * - L2
      - The memory BIST could be entered and left with port B of the window
        read every cycle, against the SRAM rule of no access in the cycle
@@ -169,18 +163,19 @@ and its coverage.
      - Sign-off hold in ``shift`` at both corners, and the scan shift
        simulation.
      - passed on the final database: the whole sign-off run meets hold in
-       ``shift`` at both corners (worst +0.0129 ns over the modes), and the
-       scan shift simulation passes all eight chains on its netlist, run
-       record "Second pass of the flow with the layout fixes folded in",
-       sections 5 and 6. Before that ECO, shift hold missed by 0.0188 ns at
-       3 endpoints, and after the first pass's ECO by 0.049 ns at 18.
+       every mode at both corners (worst +0.0648 ns at fast), and the scan
+       shift simulation passes all eight chains on its netlist, run record "make signoff from an empty build folder",
+       section 7. Earlier databases missed shift hold by 0.0188 and 0.049
+       ns (run records "Second pass of the flow with the layout fixes
+       folded in" and "ECO on the routed chip and the second sign-off
+       run").
    * - B1
      - The message clock in shift mode, found from the clock plan. It is the
        same fault as L1.
      - high
      - As L1.
      - As L1.
-     - open, as L1
+     - passed, as L1
    * - B2
      - With the units outside the lanes at 22,800 cells, the nearest fit to
        31,000 placed cells was 24 lanes, which left no throughput margin (O4).
@@ -211,13 +206,11 @@ and its coverage.
        400 um at 40).
      - The band's utilization at the trial placement, measured by
        ``scripts/check_floorplan.tcl``.
-     - open on the final database (band 51.6% filled), run record "Second
-       pass of the flow with the layout fixes folded in". The flow now
-       fences the search engine in the band during global placement and
-       sizes the band for it at 62%; the third pass's legal placement fills
-       the band to 65.0%, with no lane or search engine cell outside it,
-       run record "Third pass of the flow, closure at the cause"
-
+     - passed: the flow that builds the final database fences the search
+       engine in the band, and its legal placement fills the band to 65.0%
+       (55 to 75%), with no lane or search engine cell outside it, run
+       records "Third pass of the flow, closure at the cause" and run record "make signoff from an empty build folder",
+       section 2. The second pass's database had 51.6%.
 
 Findings of the second review
 =============================
@@ -275,18 +268,13 @@ each case as it held for the plan, with its fix and its coverage.
        so it times shift and capture together, and hold is repaired with it
        loaded.
      - Sign-off setup and hold in ``shift`` at both corners.
-     - open. The ``shift`` SDC is in place and the flow and the ECO repair
-       hold with it. After the ECO, ``shift`` meets setup at both corners;
-       it misses hold by 0.049 ns at 18 endpoints and recovery by 1.863 ns
-       at ``spi_miso`` (two buffers of the ECO's own design repair), run
-       record "ECO on the routed chip and the second sign-off run". On the
-       second pass's routed database, before its ECO, recovery is met in
-       ``shift``; output setup misses by 0.0256 ns at ``msg_data[13]`` and
-       hold by 0.0188 ns at 3 endpoints, run record "Second pass of the
-       flow with the layout fixes folded in". On the final database
-       ``shift`` meets setup, hold and recovery at both corners, and misses
-       only output setup, by 0.0488 ns at ``msg_data[14]`` (section 6 of
-       that record).
+     - passed on the final database: the ``shift`` SDC is loaded in the
+       flow's and the ECO's hold repair, and the whole sign-off run meets
+       setup, hold and recovery in ``shift`` at slow, typical and fast
+       (hold +0.0648 ns at fast, recovery +2.899 ns at slow), run record "make signoff from an empty build folder",
+       section 7. The misses of earlier databases are in the run records
+       "ECO on the routed chip and the second sign-off run" and "Second
+       pass of the flow with the layout fixes folded in".
    * - R5
      - Metal fill could land in the kept-out corner, where the process monitor
        and the temperature sensor are added at chip assembly.
@@ -304,5 +292,7 @@ each case as it held for the plan, with its fix and its coverage.
        "ECO on the routed chip and the second sign-off run"; passed again
        on the final GDS of the second pass's ECO, whose fill also fills the
        gaps between wires, run record "Second pass of the flow with the
-       layout fixes folded in". The check fails on a copy of a trial GDS
-       with one Metal2 fill square in the corner.
+       layout fixes folded in", and on the final GDS of the build of
+       2026-12-22, run record "make signoff from an empty build folder",
+       section 7. The check fails on a copy of a trial GDS with one Metal2
+       fill square in the corner.

@@ -75,7 +75,9 @@ the flow's global-route stage: 9 of 9 steps passed in 644 s. Synthesis,
 the model tests, the layer and pad-map checks and the four-state run
 took 49 s; the flow to detailed placement 556 s beside the bench's
 328 s; the early sign-off run and the floorplan check 37 s. The
-floorplan check passes every item on this flow's legal placement.
+floorplan check passes every item on this flow's legal placement: the
+lane band 65.0% filled (55 to 75%), 8 chains of 1,219 to 1,222 flops
+(0.25% apart).
 
 3. ECO stage: two faults of the scan enable step
 ================================================
@@ -189,3 +191,121 @@ check-layers`` (no signal wiring above Metal5) and ``make scan-final``
   against 0.1807 um2), moved 15.8 um.
 - ``signoff/pending`` keeps only the ``tool:`` row of the routing top
   layer.
+
+6. Second whole ECO
+===================
+
+``make signoff`` started again at 20:04 with the mends; the flow stages
+before the ECO were kept, and the ECO stage took 46 minutes (to 20:50):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - ``func_setup``, ``func_hold``, ``shift_hold``
+     - as in section 4
+   * - ``shift_setup``, slow
+     - the 21 scan enable pins in five groups of 3, 6, 6, 1 and 5, each
+       fed by a ``buf_4`` at its centre; setup -0.9428 to +0.1902 ns; 16
+       nets to route again
+   * - ``route``, 12 threads
+     - 673 nets changed, the guides of 69,386 unchanged nets put back (36
+       kept the new route); the first detailed route from 19,713
+       violations to none in seven iterations; antenna nets 13, 1 and 0
+       after rounds 0 to 2 (939 decap cells taken out beside 14 gates in
+       round 1); the upsizing step found nothing to do, so it has been
+       tried only alone (section 5)
+   * - Final report
+     - 70,910 standard cells besides fill (355 antenna diodes, 9,895
+       registers), 10 SRAMs and 325 pad-ring cells; 59% utilization
+
+The GDS with the project's fill and seal ring was written at 20:50.
+
+.. image:: images/final_chip.png
+   :width: 400
+   :alt: Final GDS of the second whole ECO
+
+7. Whole sign-off run of the final database
+===========================================
+
+``make signoff``'s whole run (``signoff run signoff/bdm_chip.toml``,
+default cores) started at 20:50 on the second ECO's database and ended
+after 1,727 s with ``SIGNOFF FAIL``: 28 checks passed, ``routing`` open
+on its ``tool:`` row, and ``record`` failed, because ``runs/signoff.csv``
+still held the second pass's figures (setup -0.048779 ns, 1,438 excepted
+endpoints, 3.4412e+06 um of wire). ``make signoff`` stopped after that
+group, so its current-density and drop-map steps were run by hand on the
+run's folder (below). The figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - pass, 63 of 63. Worst in each kind: setup +0.3007 ns in ``func``
+       at slow (``u_demod`` ``context_busy[0]`` to ``u_record``
+       ``context_index[0]``); output setup +0.1349 ns in ``shift``
+       (``spi_miso``), +0.9438 ns in ``func`` (``msg_data[5]``); hold
+       +0.0648 ns at fast in every mode (``u_timebase`` ``pps_count[3]``
+       to ``pps_count[2]``); recovery +2.899 ns in ``shift`` at slow
+   * - ``electrical``
+     - pass, 28 of 28: no pin over its slew or capacitance limit or 300
+       fF, largest fanout 8 of 8
+   * - ``clocks``
+     - pass, 27 of 27: register clock slew 94.8 ps at typical (at most
+       150); port skew within its bar in every mode
+   * - ``antenna``
+     - pass: no net breaks a rule
+   * - ``power``, ``ir``
+     - pass: 122.3 mW over the workload's peak window; drop VDD 0.974%
+       (11.7 mV), VSS 0.801% (9.61 mV) against 1.6%
+   * - ``drc``
+     - pass, 3 of 3 (591 KLayout rules with density)
+   * - ``lvs``
+     - pass, 27 of 27: 204,619 instances, 71,137 nets and 47 ports
+   * - ``gatesim``
+     - pass, 8 of 8: the four tests, memory BIST of all ten SRAMs among
+       them, on the synthesized and on the final netlist
+   * - ``routing``
+     - open, 5 of 6: no open, short or rule violation; ``top_layer``
+       counts the 43 signal bond pads on TopMetal2 (``tool:`` row)
+   * - the others (``lock``, ``design``, ``size``, ``bench``,
+       ``placement``, ``structure``, ``equiv``, ``crossings``,
+       ``coverage``, ``parasitics``, ``grid``, ``corners``,
+       ``constrained``, ``sdc``, ``exceptions``, ``macros``,
+       ``mutants``, ``rtl``, ``goals``)
+     - pass
+   * - ``frozen``, ``rebuilt``, ``levels``, ``faults``
+     - not applicable to this configuration
+   * - ``record``
+     - fail, 18 of 21: the stale figures above
+
+``make signoff`` took 74 min 51 s from 20:04 (the ECO stage, then the
+whole run beside the project's checks). The project's checks of the final
+database:
+
+- ``make check-gds``: the kept-out corner (439.68, 1,935.36 to 924.96,
+  2,419.2 um) has no shape below TopMetal2; the seal ring is closed on 11
+  layers. PASS.
+- ``make check-layers``: 70,223 signal and clock nets, no wiring above
+  Metal5. PASS.
+- ``make scan-final``: all eight chains (1,219 to 1,222 flops) shift on
+  the final netlist. SCAN PASS.
+- ``make four-state``: passed in the first group.
+- ``scripts/current_density.py`` on the run's current files: PASS.
+  Metal1 at 55.2% of the LEF's DC limit at 1.25 times the peak power
+  (VSS rail at 1,760.77, 2,079 um), every via under 11%, Metal4 14.2%,
+  Metal5 13.3%, TopMetal1 13.6%, TopMetal2 9.6%, against 70%; IR at 1.25
+  times 1.217% on VDD and 1.001% on VSS, against 2%.
+- ``scripts/drop_map.py``: VDD worst 11.7 mV at (1,442.6, 926.1) um,
+  median 10.1 mV; VSS worst 9.6 mV at (966.2, 1,315.4) um, median 7.8 mV.
+
+.. image:: images/final_vdd_drop.png
+   :width: 300
+   :alt: VDD drop map of the final database
+
+.. image:: images/final_vss_drop.png
+   :width: 300
+   :alt: VSS drop map of the final database

@@ -158,3 +158,35 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations; 1 antenna net (DRC not run)
      - not read
      - third pass
+   * - ``base`` from an empty build folder (``make signoff``)
+     - every stage again to the routed and filled chip in 1 h 47 min;
+       every figure equal to the third pass's
+     - as the third pass
+     - as the third pass
+     - as the third pass
+     - none
+     - 0 router violations; 1 antenna net left by the flow's repair
+     - 70,455 cells after global route, as before
+     - make signoff from an empty build folder
+   * - ``eco``, first whole ECO with the flow's guides kept, whole run
+       stopped at 1,700 s
+     - ECO; sign-off to ``drc`` (``lvs`` unfinished); SIGNOFF not given
+     - setup met in every mode; output setup met
+     - 0
+     - met (stale pending rows failed)
+     - none
+     - 0 router violations; DRC pass; 1 antenna net
+       (``u_core/net20878``); fanout 21 on the scan enable buffer
+     - not read
+     - make signoff from an empty build folder
+   * - ``eco``, second whole ECO, whole run (``make signoff``)
+     - the final database; 28 checks pass, ``routing`` open on its
+       ``tool:`` row, ``record`` failed on the stale figures of
+       ``runs/signoff.csv``
+     - +0.301 (``func``); output setup +0.135 (``shift``)
+     - 0
+     - +0.065 fast, every mode
+     - none
+     - 0 router violations, 0 antenna nets; DRC and LVS pass
+     - 70,910 standard cells besides fill
+     - make signoff from an empty build folder

@@ -8,39 +8,27 @@ the framed messages through a 16-bit message port. A host configures it over
 SPI. The chip is one flat level, `bdm_chip`, in IHP SG13G2 at 115 MHz: a pad
 ring of 67 pads around `bdm_core`, with ten SRAMs and 24 correlator lanes.
 
-![bdm_chip, final GDS of the second pass's ECO](runs/images/final_chip.png)
+![bdm_chip, final GDS](runs/images/final_chip.png)
 
 The picture is the final GDS: the pad ring with its bond pads, the kept-out
 corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The chip is **not signed off**. The RTL is frozen at commit `0f62981`. The
-final database is the one that the scripted ECO stage (`scripts/eco.sh`,
-`make eco`) writes on the routed database of the flow. The flow as
-committed is the [third pass](runs/2026-12-21-third-pass.rst): the search
-engine fenced in the lane band during global placement, the flow's
-parasitics correlated to sign-off's extraction, repair to 300 fF with
-margins, the SRAM BIST clocks on their clocks' leaf nets, and Metal1 rails
-that end at the core edge. Its routed database, before the ECO, has setup
--0.0732 ns in `func` (no lane endpoint; -3.1177 ns in the second pass),
-3 pins over 300 fF (23 before), and passes power, IR and the project's
-current-density check (Metal1 64.3% against 70%). Its ECO, which routes every wire
-again, made it worse (setup -1.3637 ns, shift-mode setup -0.9759 ns,
-hold -0.1248 ns, one antenna net; run record, section 9), and no whole
-sign-off run of it is recorded.
-
-The last whole sign-off run of a final database was that of the
-[second pass](runs/2026-12-21-second-pass.rst)'s ECO (flow at commit
-`52262ce`): `SIGNOFF OPEN`, 26 checks pass (DRC, LVS, IR drop, power,
-gate-level bench with the memory BIST of all ten SRAMs, crossings,
-equivalence among them), and three stay open: output setup at
-`msg_data[14]` in shift mode (-0.0488 ns), the electrical rows (one SRAM
-BIST clock pin over its slew limit, up to three buffers over 300 fF), and
-the `tool:` row of the routing top layer; its Metal1 current density was
-72.4% against 70%. The chip is one flat level, so sign-off's own timing
-is already flat. The table gives each target against the latest measured
-figure and the run that measured it.
+The RTL is frozen at commit `0f62981`. The final database is the one that
+the scripted ECO stage (`scripts/eco.sh`, `make eco`) writes on the routed
+database of the flow. It was built by `make signoff` from an empty build
+folder on 2026-12-22 ([run record](runs/2026-12-22-clean-build.rst));
+the ECO stage was mended during that build, at commits `daf7f58`,
+`54ba4fd` and `de9bc60`, and the figures below are from the ECO of commit
+`de9bc60`. Its whole sign-off run passes 28 checks, including timing in
+every mode at the slow, typical and fast corners, DRC, LVS, IR drop,
+antennas, and the gate-level bench with the memory BIST of all ten SRAMs.
+`routing` stays open on its `tool:` row (see below), and `record` failed
+on the figures of the second pass still held in `runs/signoff.csv`; a
+run with `--record` followed (run record, section 8). The chip is **not
+signed off**: sign-off gives SIGNOFF OPEN at best while the `tool:` row
+stands, and release 1.0 has not been cut.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,21 +40,21 @@ figure and the run that measured it.
 | Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 15 of 20 (75%) | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Placed cells | about 31,000 planned | second pass: 65,086 placed, 69,190 after global route, 69,241 routed, 69,748 after its ECO (370 antenna diodes) | [second pass](runs/2026-12-21-second-pass.rst) |
+| Placed cells | about 31,000 planned | final database: 70,910 standard cells besides fill (355 antenna diodes, 9,895 registers), 10 SRAMs | [clean build](runs/2026-12-22-clean-build.rst), section 6 |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | 8 chains of 1,220 to 1,222 flops (0.16%), 122 lockup latches | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan shift simulation | every chain shifts | 8 of 8 chains on the final netlist of the second pass's ECO, and on its routed netlist before the ECO | [second pass](runs/2026-12-21-second-pass.rst) |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the final netlist (8 of 8 items) | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
-| Slew and capacitance after extraction | Liberty limits | after the second pass's ECO: one SRAM BIST clock pin over its slew limit at each corner (0.7453 ns against 0.5952 at slow), 1 to 3 placement buffers over 300 fF (worst 378.8 fF) (open); 108 and 23 pins before its ECO | [second pass](runs/2026-12-21-second-pass.rst) |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of the second pass's ECO | [second pass](runs/2026-12-21-second-pass.rst) |
-| Lane band fill | 55% to 75% | final database: 51.6% (open); the third pass's legal placement, with the search engine fenced in the band: 65.0% | [second pass](runs/2026-12-21-second-pass.rst), [third pass](runs/2026-12-21-third-pass.rst) |
-| Timing, every mode, slow and fast, extracted | no negative slack | after the second pass's ECO: setup, hold and recovery met in every mode at both corners (hold +0.0129 ns); output setup -0.0488 ns at `msg_data[14]` in `shift` (open); before its ECO setup -3.1177 ns | [second pass](runs/2026-12-21-second-pass.rst) |
-| Clock slew at register pins | 150 ps at the typical corner | met after the second pass's ECO (269.83 ps at 3 pins before it) | [second pass](runs/2026-12-21-second-pass.rst) |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.957%, VSS 0.759% at 124.446 mW (1.196% and 0.949% at 1.25 times) | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 72.4% on one VSS rail segment where the rail ends at the core ring (open); every via and other layer under 14% | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
-| DRC and LVS | no violation | final database: sign-off `drc` passes (main and density rules, without the kit's extra rules) and `lvs` passes (27 of 27 items) | [second pass](runs/2026-12-21-second-pass.rst), section 6 |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF of the second pass's ECO); sign-off's item counts the bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [second pass](runs/2026-12-21-second-pass.rst) |
+| Scan shift simulation | every chain shifts | 8 of 8 chains (1,219 to 1,222 flops) on the final netlist (`make scan-final`) | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the synthesized and the final netlist (8 of 8 items) | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: no pin over its slew or capacitance limit or 300 fF, largest fanout 8 of 8, in every mode and corner | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Lane band fill | 55% to 75% | 65.0% on the legal placement of the flow that builds the final database (the floorplan check passes every item, also in CI) | [third pass](runs/2026-12-21-third-pass.rst), [clean build](runs/2026-12-22-clean-build.rst), section 2 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in `func`, `shift` and `mbist` at slow, typical and fast; worst setup +0.3007 ns (`func`), output setup +0.1349 ns (`shift`, `spi_miso`), hold +0.0648 ns at fast, recovery +2.899 ns | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Clock slew at register pins | 150 ps at the typical corner | 94.8 ps | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.974%, VSS 0.801% at 122.3 mW (1.217% and 1.001% at 1.25 times) | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 55.2% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| DRC and LVS | no violation | final database: sign-off `drc` passes (591 rules with density, without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [clean build](runs/2026-12-22-clean-build.rst), section 7 |
 
 ## Using the repository
 
@@ -116,21 +104,16 @@ commit `fbaaa1c` took 1,335 s, and the same steps one after another took
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and its run. The
-lane band filled to 51.6% against 55 to 75% in the second pass; the flow
-now fences the search engine in the band during global placement and
-sizes the band for it, and the third pass's legal placement fills it to
-65.0%. Sign-off's `drc` runs the kit's main rules and density rules
-without its extra rules, as its release run does for a design of over
-10,000 cells (`[decks] extra_rules` in `signoff/bdm_chip.toml`). `make
-signoff` from a clean checkout, and with it release 1.0, has not been run.
-
-The ECO stage now keeps the flow's global route of every net that its
-sessions did not change, gives antenna diodes room beside their gates and
-feeds the scan enable of every falling-edge register from the pad
-(`runs/2026-12-21-third-pass.rst`, section 10). That ECO has not been run
-yet: the final database in the figures above is still the third pass's
-ECO of section 9, which gives `SIGNOFF FAIL`.
+`signoff/pending` holds one row: the `tool:` row of sign-off's routing
+`top_layer` item (below). Sign-off's `drc` runs the kit's main rules and
+density rules without its extra rules, as its release run does for a
+design of over 10,000 cells (`[decks] extra_rules` in
+`signoff/bdm_chip.toml`). Not yet done: `make signoff` from a clean
+checkout in one pass (the build of 2026-12-22 began with an empty build
+folder, but its ECO stage was mended twice during it), `make views` on
+this final database, and release 1.0 (`signoff run --release`, tag
+`v1.0`). The ECO stage's antenna upsizing step found nothing to do in
+the final build and has been tried only alone on a routed database.
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
