@@ -263,7 +263,7 @@ from the left on the top and bottom edges.
      - ``msg_data[0]``
      - output
      - 2,755
-     - 526
+     - 525
    * - right
      - 4
      - ``u_pad_msg_data1``
@@ -271,7 +271,7 @@ from the left on the top and bottom edges.
      - ``msg_data[1]``
      - output
      - 2,755
-     - 608
+     - 607
    * - right
      - 5
      - ``u_pad_msg_data2``
@@ -279,7 +279,7 @@ from the left on the top and bottom edges.
      - ``msg_data[2]``
      - output
      - 2,755
-     - 690
+     - 689
    * - right
      - 6
      - ``u_pad_msg_data3``
@@ -287,7 +287,7 @@ from the left on the top and bottom edges.
      - ``msg_data[3]``
      - output
      - 2,755
-     - 772
+     - 771
    * - right
      - 7
      - ``u_pad_iovdd_right0``
@@ -295,7 +295,7 @@ from the left on the top and bottom edges.
      - ``IOVDD``
      - supply
      - 2,755
-     - 854
+     - 853
    * - right
      - 8
      - ``u_pad_iovss_right0``
@@ -303,7 +303,7 @@ from the left on the top and bottom edges.
      - ``IOVSS``
      - supply
      - 2,755
-     - 937
+     - 935
    * - right
      - 9
      - ``u_pad_msg_data4``
@@ -311,7 +311,7 @@ from the left on the top and bottom edges.
      - ``msg_data[4]``
      - output
      - 2,755
-     - 1,019
+     - 1,017
    * - right
      - 10
      - ``u_pad_msg_data5``
@@ -319,7 +319,7 @@ from the left on the top and bottom edges.
      - ``msg_data[5]``
      - output
      - 2,755
-     - 1,101
+     - 1,099
    * - right
      - 11
      - ``u_pad_msg_data6``
@@ -327,7 +327,7 @@ from the left on the top and bottom edges.
      - ``msg_data[6]``
      - output
      - 2,755
-     - 1,183
+     - 1,181
    * - right
      - 12
      - ``u_pad_msg_data7``
@@ -335,7 +335,7 @@ from the left on the top and bottom edges.
      - ``msg_data[7]``
      - output
      - 2,755
-     - 1,266
+     - 1,263
    * - right
      - 13
      - ``u_pad_msg_clk``
@@ -343,7 +343,7 @@ from the left on the top and bottom edges.
      - ``msg_clk``
      - output
      - 2,755
-     - 1,348
+     - 1,345
    * - right
      - 14
      - ``u_pad_msg_valid``
@@ -351,7 +351,7 @@ from the left on the top and bottom edges.
      - ``msg_valid``
      - output
      - 2,755
-     - 1,430
+     - 1,427
    * - right
      - 15
      - ``u_pad_msg_ready``
@@ -359,7 +359,7 @@ from the left on the top and bottom edges.
      - ``msg_ready``
      - input
      - 2,755
-     - 1,512
+     - 1,509
    * - right
      - 16
      - ``u_pad_msg_data8``
@@ -367,7 +367,7 @@ from the left on the top and bottom edges.
      - ``msg_data[8]``
      - output
      - 2,755
-     - 1,594
+     - 1,591
    * - right
      - 17
      - ``u_pad_msg_data9``
@@ -375,7 +375,7 @@ from the left on the top and bottom edges.
      - ``msg_data[9]``
      - output
      - 2,755
-     - 1,677
+     - 1,673
    * - right
      - 18
      - ``u_pad_msg_data10``
@@ -383,7 +383,7 @@ from the left on the top and bottom edges.
      - ``msg_data[10]``
      - output
      - 2,755
-     - 1,759
+     - 1,755
    * - right
      - 19
      - ``u_pad_msg_data11``
@@ -391,7 +391,7 @@ from the left on the top and bottom edges.
      - ``msg_data[11]``
      - output
      - 2,755
-     - 1,841
+     - 1,837
    * - right
      - 20
      - ``u_pad_iovdd_right1``
@@ -399,7 +399,7 @@ from the left on the top and bottom edges.
      - ``IOVDD``
      - supply
      - 2,755
-     - 1,923
+     - 1,919
    * - right
      - 21
      - ``u_pad_iovss_right1``
@@ -407,7 +407,7 @@ from the left on the top and bottom edges.
      - ``IOVSS``
      - supply
      - 2,755
-     - 2,006
+     - 2,001
    * - right
      - 22
      - ``u_pad_msg_data12``
@@ -415,7 +415,7 @@ from the left on the top and bottom edges.
      - ``msg_data[12]``
      - output
      - 2,755
-     - 2,088
+     - 2,083
    * - right
      - 23
      - ``u_pad_msg_data13``
@@ -423,7 +423,7 @@ from the left on the top and bottom edges.
      - ``msg_data[13]``
      - output
      - 2,755
-     - 2,170
+     - 2,165
    * - right
      - 24
      - ``u_pad_msg_data14``
@@ -431,7 +431,7 @@ from the left on the top and bottom edges.
      - ``msg_data[14]``
      - output
      - 2,755
-     - 2,252
+     - 2,247
    * - right
      - 25
      - ``u_pad_msg_data15``
@@ -439,7 +439,7 @@ from the left on the top and bottom edges.
      - ``msg_data[15]``
      - output
      - 2,755
-     - 2,334
+     - 2,329
    * - right
      - 26
      - ``u_pad_vdd_right1``
@@ -447,7 +447,7 @@ from the left on the top and bottom edges.
      - ``VDD``
      - supply
      - 2,755
-     - 2,417
+     - 2,411
    * - right
      - 27
      - ``u_pad_vss_right1``
@@ -455,7 +455,7 @@ from the left on the top and bottom edges.
      - ``VSS``
      - supply
      - 2,755
-     - 2,499
+     - 2,493
    * - top
      - 1
      - ``u_pad_vdd_top``
@@ -574,7 +574,7 @@ from the left on the top and bottom edges.
      - ``sg13g2_IOPadIn``
      - ``rst_n``
      - input
-     - 1,014
+     - 1,013
      - 105
    * - bottom
      - 4
@@ -582,7 +582,7 @@ from the left on the top and bottom edges.
      - ``sg13g2_IOPadIn``
      - ``test_mode``
      - input
-     - 1,291
+     - 1,290
      - 105
    * - bottom
      - 5
@@ -590,7 +590,7 @@ from the left on the top and bottom edges.
      - ``sg13g2_IOPadIn``
      - ``clk_core``
      - input
-     - 1,569
+     - 1,567
      - 105
    * - bottom
      - 6
@@ -598,7 +598,7 @@ from the left on the top and bottom edges.
      - ``sg13g2_IOPadIn``
      - ``scan_en``
      - input
-     - 1,846
+     - 1,844
      - 105
    * - bottom
      - 7
@@ -606,7 +606,7 @@ from the left on the top and bottom edges.
      - ``sg13g2_IOPadVdd``
      - ``VDD``
      - supply
-     - 2,124
+     - 2,121
      - 105
    * - bottom
      - 8
@@ -614,5 +614,5 @@ from the left on the top and bottom edges.
      - ``sg13g2_IOPadVss``
      - ``VSS``
      - supply
-     - 2,401
+     - 2,398
      - 105

@@ -309,3 +309,26 @@ database:
 .. image:: images/final_vss_drop.png
    :width: 300
    :alt: VSS drop map of the final database
+
+9. Hand-off views and pad map
+=============================
+
+``make views`` on the final database (started at 21:27, 222 s, one
+thread beside the run of section 8) built every view into
+``build/views``: the GDS with seal ring and fill (160 MB), the LEF
+abstract (2,860 x 2,860 um, 47 pins, 10,150 obstructions), the netlist
+with and without supply pins, SPEF and a Liberty timing model of the
+ports at the slow, typical and fast corners (one session a corner, the
+functional constraints without their 23 ``set_driving_cell`` lines), and
+the SDC of ``func``, ``shift`` and ``mbist``. Its read-back
+(``scripts/views_readback.sh``) gave ``readback: PASS``: OpenSTA read the
+netlist (71,030 instances, 70,270 nets, 43 ports), each SPEF with no
+driver unannotated without cause, and each mode's SDC (5, 1 and 5
+clocks); OpenROAD read the supply netlist (0 supply pins unconnected) and
+the abstract; each model has its 47 pins; KLayout read the GDS (one top
+cell, 2,860 x 2,860 um).
+
+``make pad-map`` on the final DEF: 67 pads (43 signal) match the
+specification's pad table, each with one bond pad. ``doc/pad_map.rst``
+was written again from this DEF; 31 bond-pad coordinates differ by 1 to
+6 um from the version generated from the second pass's database.
