@@ -310,6 +310,24 @@ database:
    :width: 300
    :alt: VSS drop map of the final database
 
+8. Whole sign-off run with the record
+=====================================
+
+``signoff run signoff/bdm_chip.toml --record -j 13`` on the same final
+database (21:24 to 21:55, 1,866 s) gave ``SIGNOFF OPEN``: 28 checks
+pass, ``routing`` is open on its one ``tool:`` row (``top_layer``, the 43
+signal bond pads on TopMetal2), and ``frozen``, ``rebuilt``, ``levels``,
+``faults`` and ``record`` do not apply to this run. Every figure equals
+that of section 7. It wrote its figures to ``runs/signoff.csv``, among
+them: 70,910 placed cells, 59.1% utilization with the macros, 3,679,467
+um of wire (Metal2 859,692, Metal3 1,357,920, Metal4 762,359, Metal5
+699,497 um), 505,065 vias, 0 router violations, 0 DRC violations,
+122.31 mW (clock 48.76 mW), setup slack +0.3007 ns in ``func`` and
+``mbist`` and +0.1349 ns in ``shift`` at slow, hold slack +0.0648 ns at
+fast, register clock slew 94.8 ps at typical, 95,783 timed endpoints.
+This is the first whole run of a final database of this chip without a
+failed check.
+
 9. Hand-off views and pad map
 =============================
 

@@ -190,3 +190,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations, 0 antenna nets; DRC and LVS pass
      - 70,910 standard cells besides fill
      - make signoff from an empty build folder
+   * - ``eco``, second whole ECO, whole run with ``--record``
+     - the final database; SIGNOFF OPEN: 28 checks pass, ``routing`` open
+       on its ``tool:`` row, no failed check
+     - +0.301 (``func``); output setup +0.135 (``shift``)
+     - 0
+     - +0.065 fast, every mode
+     - none
+     - 0 router violations, 0 antenna nets; DRC and LVS pass
+     - 1,271,100
+     - make signoff from an empty build folder

@@ -24,11 +24,13 @@ the ECO stage was mended during that build, at commits `daf7f58`,
 `de9bc60`. Its whole sign-off run passes 28 checks, including timing in
 every mode at the slow, typical and fast corners, DRC, LVS, IR drop,
 antennas, and the gate-level bench with the memory BIST of all ten SRAMs.
-`routing` stays open on its `tool:` row (see below), and `record` failed
-on the figures of the second pass still held in `runs/signoff.csv`; a
-run with `--record` followed (run record, section 8). The chip is **not
-signed off**: sign-off gives SIGNOFF OPEN at best while the `tool:` row
-stands, and release 1.0 has not been cut.
+`routing` stays open on its `tool:` row (see below). `make signoff`'s
+own run failed `record` on the second pass's figures, still held in
+`runs/signoff.csv`; the run with `--record` that followed gave
+**SIGNOFF OPEN** with no failed check (28 pass, `routing` open; run
+record, section 8). The chip is **not signed off**: sign-off gives
+SIGNOFF OPEN at best while the `tool:` row stands, and release 1.0 has
+not been cut.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
