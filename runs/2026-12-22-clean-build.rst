@@ -317,8 +317,9 @@ database:
 database (21:24 to 21:55, 1,866 s) gave ``SIGNOFF OPEN``: 28 checks
 pass, ``routing`` is open on its one ``tool:`` row (``top_layer``, the 43
 signal bond pads on TopMetal2), and ``frozen``, ``rebuilt``, ``levels``,
-``faults`` and ``record`` do not apply to this run. Every figure equals
-that of section 7. It wrote its figures to ``runs/signoff.csv``, among
+``faults`` and ``record`` do not apply to this run. Its slack, clock
+slew, IR and power figures equal those of section 7. It wrote its
+figures to ``runs/signoff.csv``, among
 them: 70,910 placed cells, 59.1% utilization with the macros, 3,679,467
 um of wire (Metal2 859,692, Metal3 1,357,920, Metal4 762,359, Metal5
 699,497 um), 505,065 vias, 0 router violations, 0 DRC violations,
