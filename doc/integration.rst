@@ -21,9 +21,10 @@ density fill. Chip assembly adds the bonding, the package, and a process
 monitor and a temperature sensor in the kept-out corner of the core.
 
 The final database is the one that the ECO stage wrote on the routed database
-of the second pass (run record "Second pass of the flow with the layout fixes
-folded in"). The chip is not yet signed off. Where an open item bears on
-integration, the section concerned gives it with its figure.
+of the build of 2026-12-22 (run record "make signoff from an empty build folder"). Its whole sign-off run
+gives SIGNOFF OPEN: every check passes but the routing item that counts the
+bond pads as wiring, which stays open as a tool row. The chip is not yet
+signed off, and release 1.0 has not been cut.
 
 
 Pad ring and bonding
@@ -172,14 +173,14 @@ it, 4 um stripes of TopMetal1 (upright) and TopMetal2 (across) at a pitch of
 straps. The pitch is halved over the window banks and the lane band, where
 the current is highest.
 
-Sign-off measures 124.15 mW over the peak window of the workload run. The static drop at that power is 0.954% on VDD and 0.758% on VSS,
-which is 1.192% and 0.947% at 1.25 times the power against a limit of 2%
-(run record "Second pass of the flow with the layout fixes folded in"). These
-figures cover the die alone, and the bond wires, the package and the board add
-their own drop. In the same run the current density on Metal1 reached 72.2% of
-the LEF's DC limit at 1.25 times the peak power, against 70%, on four rail
-segments at the core's right edge. That item is open. Every via and every
-other layer stays under 14%.
+Sign-off measures 122.3 mW over the peak window of the workload run. The
+static drop at that power is 0.974% on VDD and 0.801% on VSS, which is 1.217%
+and 1.001% at 1.25 times the power against a limit of 2% (run record "make signoff from an empty build folder",
+section 7). These figures cover the die alone, and the bond wires, the
+package and the board add their own drop. In the same run the current density
+on Metal1 reached 55.2% of the LEF's DC limit at 1.25 times the peak power,
+against 70%, on a VSS rail inside the core; every via stays under 11% and
+every other layer under 15%.
 
 
 Kept-out corner
@@ -453,9 +454,8 @@ A run lasts 5,137 ``clk_core`` cycles (44.7 us). A start while a run is active
 is ignored. During the run arriving samples are dropped and ``msg_valid`` is
 0. At its end both soft resets are pulsed, every context is freed and both
 message buffers are emptied, so records in flight are lost. Sign-off's gate
-simulation, in which the BIST passes on all ten SRAMs, passes on the routed
-netlist of the second pass. It has not yet been run on the final netlist of
-that pass's ECO.
+simulation, in which the BIST passes on all ten SRAMs, passes on the
+synthesized and on the final netlist (run record "make signoff from an empty build folder", section 7).
 
 
 Board loads and drivers
@@ -546,9 +546,9 @@ for ``spi_miso`` and gives the chip its inputs up to 45 ns after its edge.
 
 In scan test the tester takes 10 ns of the 40 ns period on each side. Every
 input but ``clk_core`` has an input delay of 0 to 10 ns and every output an
-output delay of 0 to 10 ns against ``clk_core``, each output into 10 pF. After
-the ECO of the second pass, ``msg_data[14]`` misses its output setup in this
-mode by 0.0488 ns at the slow corner. That item is open.
+output delay of 0 to 10 ns against ``clk_core``, each output into 10 pF. On
+the final database every output meets its setup in this mode, the worst
+``spi_miso`` by 0.1349 ns at the slow corner (run record "make signoff from an empty build folder", section 7).
 
 
 Hand-off views
