@@ -20,11 +20,14 @@ and runs at 115 MHz. The die is 2,860 um square and the core 1,980.96 x
 density fill. Chip assembly adds the bonding, the package, and a process
 monitor and a temperature sensor in the kept-out corner of the core.
 
-The final database is the one that the ECO stage wrote on the routed database
-of the build of 2026-12-22 (run record "make signoff from an empty build folder"). Its whole sign-off run
-gives SIGNOFF OPEN: every check passes but the routing item that counts the
-bond pads as wiring, which stays open as a tool row. The chip is not yet
-signed off, and release 1.0 has not been cut.
+The final database is the one that the ECO stage writes on the routed
+database of the flow; release 1.0 built it from a clean checkout, and it is
+the same, byte for byte, as that of the build of 2026-12-22 (run records
+"Release 1.0 of bdm_chip" and "make signoff from an empty build folder").
+Its whole sign-off run gives SIGNOFF OPEN: every check passes but the
+routing item that counts the bond pads as wiring, which stays open as a tool
+row. The release run gives SIGNOFF FAIL on that one item, since the release
+bars allow nothing open. The chip is not signed off.
 
 
 Pad ring and bonding
@@ -402,10 +405,10 @@ Scan
 
 Eight chains cover every register except the two flops of the message clock
 divider, which are held clear in test mode. Chain k enters on ``smp_data[k]``
-and leaves on ``msg_data[k]`` for k = 0 to 7. The chains hold 1,220 to 1,221
-flops each, with 156 lockup latches where a chain steps from one clock tree
-to another (run record "Second pass of the flow with the layout fixes folded
-in"). Chain 0 starts with the message port's falling-edge registers.
+and leaves on ``msg_data[k]`` for k = 0 to 7. In the final database the
+chains hold 1,219 to 1,222 flops each, with 128 lockup latches where a chain
+steps from one clock tree to another (run record "Release 1.0 of bdm_chip",
+section 3). Chain 0 starts with the message port's falling-edge registers.
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at 40 ns.
 The tester drives the scan inputs and samples the scan outputs against the
@@ -419,8 +422,8 @@ directly. ``msg_data[15:8]`` and ``msg_valid`` carry no test function, and
 the chip to functional mode.
 
 ``make scan-final`` shifts a pattern through every chain of the final netlist,
-and it passes all eight chains (run record "Second pass of the flow with the
-layout fixes folded in").
+and it passes all eight chains (run record "Release 1.0 of bdm_chip",
+section 3).
 
 Memory BIST
 -----------

@@ -200,3 +200,26 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations, 0 antenna nets; DRC and LVS pass
      - 1,271,100
      - make signoff from an empty build folder
+   * - ``eco`` from a clean checkout in one pass (``make signoff``,
+       3 h 8 min)
+     - the final database again, equal to the one above; SIGNOFF OPEN:
+       28 checks pass, ``routing`` open on its ``tool:`` row, ``record``
+       passes; the project's checks pass
+     - +0.301 (``func``); output setup +0.135 (``shift``)
+     - 0
+     - +0.065 fast, every mode
+     - none
+     - 0 router violations, 0 antenna nets; DRC and LVS pass
+     - 1,271,100
+     - release 1.0 of bdm_chip
+   * - ``signoff run --release`` on that database
+     - SIGNOFF FAIL: 29 checks pass, ``lock`` and ``record`` among them;
+       ``routing`` fails on its ``tool:`` row, since the release bars
+       allow nothing open
+     - +0.301 (``func``); output setup +0.135 (``shift``)
+     - 0
+     - +0.065 fast, every mode
+     - none
+     - 0 router violations, 0 antenna nets; DRC and LVS pass
+     - 1,271,100
+     - release 1.0 of bdm_chip
