@@ -192,9 +192,15 @@ def case_bursts():
     # I rail, so a sign lost in one column or one lane of that rail costs the detection.
     # Its peak is also larger on the group's first window than on the two after it. The
     # demodulator's code catch-up for it runs while bit 5 of the sample index is 0.
+    # The short burst has lost its first two bit-sync ones, so its frame sync comes two bits
+    # early and its time stamp moves back by two whole bits, across its pps edge. As the
+    # first record after rst_n it checks that correction with no record ahead of it. Three
+    # lost ones would reach back across the long burst's pps edge as well, which the
+    # specification leaves inexact.
     sgb_frequency = search.base + 5 * search.step
     bursts = [
-        waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 264, 12 * CHANNEL, 650.0, 0.4),
+        waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 264, 12 * CHANNEL, 650.0, 0.4,
+                       lost_ones=2),
         waveform.Burst(beacon.fgb_message(beacon.FGB_LONG, rng), 232, 20 * CHANNEL, 650.0, 2.1),
         waveform.Burst(beacon.sgb_message(rng), 1222, sgb_frequency, 550.0, 2.75),
     ]

@@ -41,12 +41,15 @@ WORD0_MASK = 0xF0FFFFFF
 
 def expected_record(number, burst, timing, tolerance):
     message = burst.message
-    length = timing.burst_length(burst.kind)
+
+    # The first frame-sync zero is bit 16, so lost ones move bit 1 ahead of the modulation
+    lost_samples = burst.lost_ones * timing.fgb_bit
+    length = timing.burst_length(burst.kind) - lost_samples
     return ExpectedRecord(
         burst_number=number,
         word0=beacon.record_word0(message),
         word0_mask=WORD0_MASK,
-        time_stamp=burst.start + timing.message_start(burst.kind),
+        time_stamp=burst.start + timing.message_start(burst.kind) - lost_samples,
         frequency=burst.frequency,
         level=int(round(burst.amplitude)),
         first_sample=burst.start,

@@ -48,6 +48,8 @@ class Burst:
     frequency: int
     amplitude: float
     phase: float = 0.0
+    # Bit-sync ones left off the front of an FGB burst
+    lost_ones: int = 0
 
     @property
     def kind(self):
@@ -84,8 +86,8 @@ def code_chips(seed, count):
 #  Baseband of one burst, from its first sample
 # ----------------------------------------------------------------------------
 
-def fgb_phase(message, timing):
-    bits = np.array(message.bits, dtype=np.int8)
+def fgb_phase(message, timing, lost_ones=0):
+    bits = np.array(message.bits[lost_ones:], dtype=np.int8)
     half = timing.fgb_bit // 2
     signs = np.where(bits == 1, 1.0, -1.0)
     per_bit = np.stack([signs, -signs], axis=1) * FGB_DEVIATION
@@ -113,14 +115,14 @@ def sgb_rails(message, timing):
 
 def burst_baseband(burst, timing):
     """Complex samples of one burst at its own frequency, from its first sample."""
-    length = timing.burst_length(burst.kind)
+    length = timing.burst_length(burst.kind) - burst.lost_ones * timing.fgb_bit
     offsets = np.arange(length)
     carrier = 2 * np.pi * burst.frequency * offsets / NCO_MODULUS + burst.phase
     if burst.kind == beacon.SGB:
         in_phase, quadrature = sgb_rails(burst.message, timing)
         signal = burst.amplitude / np.sqrt(2) * (in_phase + 1j * quadrature) * np.exp(1j * carrier)
     else:
-        signal = burst.amplitude * np.exp(1j * (carrier + fgb_phase(burst.message, timing)))
+        signal = burst.amplitude * np.exp(1j * (carrier + fgb_phase(burst.message, timing, burst.lost_ones)))
     return signal
 
 
