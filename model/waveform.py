@@ -10,6 +10,7 @@ import beacon
 
 NCO_MODULUS = 65536
 FGB_DEVIATION = 1.1
+WEAK_DEVIATION = 0.15
 SAMPLE_LIMIT = 2047
 CODE_SEED_I = 0x5D3A91
 CODE_SEED_Q = 0x26C4E7
@@ -50,6 +51,8 @@ class Burst:
     phase: float = 0.0
     # Bit-sync ones left off the front of an FGB burst
     lost_ones: int = 0
+    # FGB bits sent as zeros of small deviation, which the receiver must read as ones
+    weak_bits: tuple = ()
 
     @property
     def kind(self):
@@ -86,11 +89,14 @@ def code_chips(seed, count):
 #  Baseband of one burst, from its first sample
 # ----------------------------------------------------------------------------
 
-def fgb_phase(message, timing, lost_ones=0):
-    bits = np.array(message.bits[lost_ones:], dtype=np.int8)
+def fgb_phase(message, timing, lost_ones=0, weak_bits=()):
+    bits = np.array(message.bits, dtype=np.int8)
     half = timing.fgb_bit // 2
-    signs = np.where(bits == 1, 1.0, -1.0)
-    per_bit = np.stack([signs, -signs], axis=1) * FGB_DEVIATION
+    signs = np.where(bits == 1, 1.0, -1.0) * FGB_DEVIATION
+    for number in weak_bits:
+        signs[number - 1] = -WEAK_DEVIATION
+    signs = signs[lost_ones:]
+    per_bit = np.stack([signs, -signs], axis=1)
     modulated = np.repeat(per_bit.reshape(-1), half)
     return np.concatenate([np.zeros(timing.fgb_carrier), modulated])
 
@@ -122,7 +128,8 @@ def burst_baseband(burst, timing):
         in_phase, quadrature = sgb_rails(burst.message, timing)
         signal = burst.amplitude / np.sqrt(2) * (in_phase + 1j * quadrature) * np.exp(1j * carrier)
     else:
-        signal = burst.amplitude * np.exp(1j * (carrier + fgb_phase(burst.message, timing, burst.lost_ones)))
+        phase = fgb_phase(burst.message, timing, burst.lost_ones, burst.weak_bits)
+        signal = burst.amplitude * np.exp(1j * (carrier + phase))
     return signal
 
 
