@@ -196,14 +196,14 @@ def case_bursts():
     # early and its time stamp moves back by two whole bits, across its pps edge. As the
     # first record after rst_n it checks that correction with no record ahead of it. Three
     # lost ones would reach back across the long burst's pps edge as well, which the
-    # specification leaves inexact. Bit 12 of the long burst is sent as a zero of small
+    # specification leaves inexact. Bit 14 of the long burst is sent as a zero of small
     # deviation, which must be taken as a one read badly and not as the frame sync.
     sgb_frequency = search.base + 5 * search.step
     bursts = [
         waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 264, 12 * CHANNEL, 650.0, 0.4,
                        lost_ones=2),
         waveform.Burst(beacon.fgb_message(beacon.FGB_LONG, rng), 232, 20 * CHANNEL, 650.0, 2.1,
-                       weak_bits=(12,)),
+                       weak_bits=(14,)),
         waveform.Burst(beacon.sgb_message(rng), 1222, sgb_frequency, 550.0, 2.75),
     ]
     # FGB frequency loops end inside the SGB burst, so they get twice the lone figure
