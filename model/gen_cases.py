@@ -197,7 +197,9 @@ def case_bursts():
     # first record after rst_n it checks that correction with no record ahead of it. Three
     # lost ones would reach back across the long burst's pps edge as well, which the
     # specification leaves inexact. Bit 14 of the long burst is sent as a zero of small
-    # deviation, which must be taken as a one read badly and not as the frame sync.
+    # deviation, which must be taken as a one read badly and not as the frame sync. Bits 10
+    # to 13 or 15 would clear bit 1 of the sum of the SGB peak's first two Q columns, which a
+    # stuck bit in the peak picker's adder needs at 1.
     sgb_frequency = search.base + 5 * search.step
     bursts = [
         waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 264, 12 * CHANNEL, 650.0, 0.4,
