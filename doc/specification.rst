@@ -1683,7 +1683,10 @@ runs.
      - ``bursts``
      - FGB short, FGB long and SGB records (status, bits, frequency, level,
        time stamp) with a ``pps`` edge 3 samples after each expected time
-       stamp, the SGB detection at its exact start sample and Doppler bin
+       stamp; the FGB short burst without its first two bit-sync ones, so
+       that its frame sync and time stamp come two bits early, and bit 14
+       of the FGB long burst as a zero of 0.15 rad deviation, to be read as
+       a badly read one; the SGB detection at its exact start sample and Doppler bin
        with ``SEARCH_THRESH`` at the model's peak for the chip's ``LANES``,
        records offered within 64 cycles of ``irq``
    * - ``test=workload``

@@ -89,11 +89,27 @@ def demodulate_fgb(samples, start, frequency, timing, kind, timing_offset=0):
     cycles_per_sample = rotation / (2 * np.pi) / (timing.fgb_carrier // 2)
     frequency_estimate = frequency + cycles_per_sample * waveform.NCO_MODULUS
 
+    # Bit index: the first strong zero from bit 9 on is bit 16
+    aligned = baseband * np.exp(-1j * np.angle(carrier.sum()))
+    origin = timing.fgb_carrier + timing_offset
+    shift = 0
+    for index in range(8, 24):
+        position = origin + index * bit_samples
+        early = aligned[position:position + half].sum()
+        late = aligned[position + half:position + bit_samples].sum()
+        difference = early.imag - late.imag
+        if difference < 0 and abs(difference) >= 0.5 * (early + late).real:
+            shift = index - 15
+            break
+
+    # Bits before the modulation are bit-sync ones
     bits = []
     metrics = []
-    origin = timing.fgb_carrier + timing_offset
     for index in range(bit_count):
-        position = origin + index * bit_samples
+        position = origin + (index + shift) * bit_samples
+        if index < 15:
+            bits.append(1)
+            continue
         early = baseband[position:position + half].sum()
         late = baseband[position + half:position + bit_samples].sum()
         metric = (early * np.conj(late)).imag
