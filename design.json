@@ -88,7 +88,8 @@
    "+test=regs",
    "+test=bursts",
    "+test=workload",
-   "+test=bist_buffers_resets"
+   "+test=bist_buffers_resets",
+   "+test=timing"
   ],
   "timescale": "1ns/1ps"
  },

@@ -306,6 +306,39 @@ def case_workload():
     return case
 
 
+def case_timing():
+    """Four FGB short bursts with 96-sample bits, starts four samples apart."""
+    rng = np.random.default_rng(51)
+    # The carrier covers the detector's 560 samples and four bits
+    timing = waveform.Timing(fgb_carrier=976, fgb_bit=96, sgb_chip=4)
+    search = Search()
+
+    # At 96 samples a bit the modulation start search can leave a burst about a
+    # tenth of a bit off, which only the bit timing search's early steps of 24, 12
+    # and 6 samples bring back within the time stamp limit
+    plan = [
+        (296, 2 * CHANNEL),
+        (300, 10 * CHANNEL),
+        (304, 18 * CHANNEL),
+        (308, 26 * CHANNEL),
+    ]
+    bursts = []
+    for start, frequency in plan:
+        message = beacon.fgb_message(beacon.FGB_SHORT, rng)
+        phase = float(rng.uniform(0, 2 * np.pi))
+        bursts.append(waveform.Burst(message, start, frequency, 450.0, phase))
+
+    # Time stamp limit of 2 + FGB_BIT / 32 samples
+    stamp_tolerance = round((2 + timing.fgb_bit / 32) * 374.35)
+    tolerance = receiver.Tolerance(time_stamp=stamp_tolerance, frequency=12, level_percent=10)
+    tolerances = {beacon.FGB_SHORT: tolerance, beacon.FGB_LONG: tolerance}
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    case = Case("timing", last + 64, timing, search, bursts, 12.0, 51, tolerances=tolerances)
+    case.history_start = 64
+    search.threshold = false_alarm_threshold(case)
+    return case
+
+
 # The carrier threshold is the root of CARRIER_THRESH / 256 times 85 / 64 times the
 # floor. At 0x4000 the detect tone sits 24% over it and the quiet tone 25% under it,
 # which leaves room for the frame-to-frame spread of about 15%. The noise keeps the
@@ -346,6 +379,7 @@ CASES = {
     "fgb": case_fgb,
     "workload": case_workload,
     "carrier": case_carrier,
+    "timing": case_timing,
 }
 
 

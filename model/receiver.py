@@ -153,14 +153,15 @@ def demodulate_sgb(samples, start, frequency, timing, timing_offset=0):
     return Decoded(bits, min(metrics) / scale, level, float(frequency))
 
 
-def fgb_start_search(samples, burst, timing, lead=400):
+def fgb_start_search(samples, burst, timing, lead=384):
     """Modulation start search of the demodulator, on ideal carrier tracking.
 
     The quadrature part is summed over half-bit windows on two grids half a window
-    apart, from lead samples before the carrier ends. A window over a quarter of the
-    carrier's bit sum counts, two in a row on one grid mark the start. Returns the
-    largest window during the carrier over that quarter, and (end of the marking
-    window, grid) of the first mark.
+    apart, from lead samples before the carrier ends. The lead is a whole number of
+    half bits for every FGB_BIT of the cases, so grid A starts on the modulation. A
+    window over a quarter of the carrier's bit sum counts, two in a row on one grid
+    mark the start. Returns the largest window during the carrier over that quarter,
+    and (end of the marking window, grid) of the first mark.
     """
     half = timing.fgb_bit // 2
     length = timing.burst_length(burst.kind)

@@ -820,6 +820,35 @@ module bdm_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  //  Test: FGB bit timing at 96 samples a bit
+  // ------------------------------------------------------------------------
+
+  // Sidebands of 96-sample bits fall in other channels, which the
+  // specification gives only for 8 to 32 samples. Contexts allocated on them
+  // may still be busy at the end, so CONTEXT_BUSY is not checked here.
+  task automatic test_timing();
+    power_up();
+    read_case("timing");
+    deadline = $realtime + real'(case_samples + 300) * SAMPLE_NS + 1_000_000.0;
+    apply_case();
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+    sink.ready_mode  = READY_HIGH;
+    record_checks_on = 1'b1;
+    source.start();
+
+    wait_records(case_records, real'(case_samples + 200) * SAMPLE_NS, "timing");
+    wait_ns(10.0 * SAMPLE_NS);
+
+    expect_reg(ADDR_RECORD_COUNT, case_records, 32'hFFFF_FFFF, "records written");
+    expect_reg(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "records dropped");
+    if (sink.received_count != case_records)
+      fail($sformatf("%0d records received, %0d expected", sink.received_count, case_records));
+
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
   //  Test: dense-burst workload and its peak window
   // ------------------------------------------------------------------------
 
@@ -1230,6 +1259,7 @@ module bdm_tb;
     case (test_name)
       "regs":     test_regs();
       "bursts":   test_bursts();
+      "timing":   test_timing();
       "workload": test_workload();
       "bist_buffers_resets": test_bist_buffers_resets();
       default:    fail($sformatf("unknown test %s", test_name));
