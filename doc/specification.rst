@@ -1201,29 +1201,33 @@ starts. At the standard 8 samples a chip 24 lanes keep up with up to 70 bins,
 so the host can widen the span by writing ``DOPPLER_BINS`` and
 ``DOPPLER_BASE``.
 
-The testbench's four cases program the shortened values in the table. The
+The testbench's five cases program the shortened values in the table. The
 registers not listed, and those marked with a dash, keep their reset values.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Register
      - ``bursts``
      - ``fgb``
      - ``workload``
      - ``carrier``
+     - ``timing``
    * - ``FGB_CARRIER``
      - 928
      - 928
      - 928
      - 928
+     - 976
    * - ``FGB_BIT``
      - 16
      - 16
      - 16
      - 16
+     - 96
    * - ``CARRIER_DWELL``
+     - 8
      - 8
      - 8
      - 8
@@ -1233,13 +1237,16 @@ registers not listed, and those marked with a dash, keep their reset values.
      - \-
      - \-
      - 0x4000 (64.0)
+     - \-
    * - ``SGB_CHIP``
      - 2
      - 4
      - 8
      - 2
+     - 4
    * - ``SGB_CHIPS_BIT``
      - 4
+     - 8
      - 8
      - 8
      - 8
@@ -1248,8 +1255,10 @@ registers not listed, and those marked with a dash, keep their reset values.
      - 16
      - 16
      - 16
+     - 16
    * - ``SEARCH_DWELL``
      - 256
+     - \-
      - \-
      - \-
      - \-
@@ -1258,8 +1267,10 @@ registers not listed, and those marked with a dash, keep their reset values.
      - \-
      - \-
      - \-
+     - \-
    * - ``DOPPLER_BASE``
      - -512
+     - \-
      - \-
      - \-
      - \-
@@ -1268,11 +1279,13 @@ registers not listed, and those marked with a dash, keep their reset values.
      - \-
      - \-
      - \-
+     - \-
    * - ``SEARCH_THRESH``
-     - 0x1662F, or 0x1839E at 24 lanes
+     - 0x16E68, or 0x18C1C at 24 lanes
      - 0x29000
      - 0x28000
      - \-
+     - 0x2A000
 
 With these values a short FGB burst lasts 2,720 samples and a long one 3,232
 samples. The SGB burst of ``bursts`` starts at sample 1,222 with a carrier
@@ -1284,16 +1297,20 @@ most 560 samples after its start, and not before 320 samples after the history
 has filled. The demodulator then needs 256 samples of carrier and four bits,
 and every FGB carrier of the cases covers both.
 
-In ``bursts`` the general ``SEARCH_THRESH`` of 0x1662F is 97% of the weakest
+In ``bursts`` the general ``SEARCH_THRESH`` of 0x16E68 is 97% of the weakest
 true peak of the SGB burst over 24 to 40 lanes. The case also gives the
 threshold for the lane count that the chip is built with, which is the model's
-exact peak (0x1839E at 24 lanes), and the testbench writes it in place of the
+exact peak (0x18C1C at 24 lanes), and the testbench writes it in place of the
 general one when ``LANES`` matches, so that an error of one LSB in the lanes'
 sums loses the detection. In ``fgb`` and ``workload``, which carry no SGB
 burst, ``SEARCH_THRESH`` is twice the strongest hypothesis of the model's
 search over the whole case at any lane count, so that no SGB detection is
 made, and the two cases use chips of 4 and 8 samples so that the search runs
-at every chip length. Case ``carrier`` holds 1,152 samples of noise and two
+at every chip length. Case ``timing`` carries four short FGB bursts
+at 96 samples a bit, starting at samples 296, 300, 304 and 308 on frequencies
+16,384 NCO units apart, so that the modulation start search leaves each up to
+about a tenth of a bit off, more than eight one-sample moves of the bit timing
+search can take back. Case ``carrier`` holds 1,152 samples of noise and two
 unmodulated carriers, and no burst. Its carriers are given with the
 testbench runs.
 
@@ -1689,6 +1706,13 @@ runs.
        a badly read one; the SGB detection at its exact start sample and Doppler bin
        with ``SEARCH_THRESH`` at the model's peak for the chip's ``LANES``,
        records offered within 64 cycles of ``irq``
+   * - ``test=timing``
+     - ``timing``
+     - the four records (status, bits, frequency, level, and time stamp
+       within 2 + ``FGB_BIT`` / 32 samples), ``RECORD_COUNT``,
+       ``DROP_COUNT`` and the records received; ``CONTEXT_BUSY`` is not
+       checked, since contexts allocated on the sidebands of 96-sample bits
+       may still be busy at the end
    * - ``test=workload``
      - ``workload``
      - the peak window with all 16 contexts busy, the lanes searching and the
