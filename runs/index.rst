@@ -223,3 +223,14 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations, 0 antenna nets; DRC and LVS pass
      - 1,271,100
      - release 1.0 of bdm_chip
+   * - sign-off ``--only lock,design,bench,coverage,mutants``, sharper
+       ``bursts`` case and the ``timing`` run
+     - RTL (unchanged); bench 5 of 5 runs, mutants 26 of 30 and 19 of 20
+       in control, 5 survivors listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench cases for the surviving mutants

@@ -38,19 +38,19 @@ stands.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 4 of 4 runs pass (sign-off bench check, 9 of 9 items) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Bench run time | under 40 s together | 39.8 s one run at a time at a load of 5; 45.8 s inside a loaded sign-off run | [first full pass](runs/2026-12-21-first-full-pass.rst) |
+| Bench on the RTL | every run passes | 5 of 5 runs pass (sign-off bench check, 10 of 10 items); 4 of 4 in release 1.0 | [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
+| Bench run time | under 40 s together | 38.7 s for the five runs at a load of 2; 42.1 s beside a gate-level run | [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
 | Per-sample work | at most 374 cycles | 174 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Correlator lanes | 24 to 40 | 24 | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 15 of 20 (75%) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 19 of 20 (95%); 15 of 20 in release 1.0 | [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
 | Placed cells | about 31,000 planned | final database: 70,910 standard cells besides fill, 10 SRAMs | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
 | Scan | 8 chains within 2% | final database: 8 chains of 1,219 to 1,222 flops (0.25%), 128 lockup latches | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
 | Scan shift simulation | every chain shifts | 8 of 8 chains (1,219 to 1,222 flops) on the final netlist (`make scan-final`) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the synthesized and the final netlist (8 of 8 items) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the synthesized and the final netlist (8 of 8 items in release 1.0; 10 of 10 with the `timing` run) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2; [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 5 |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Slew and capacitance after extraction | Liberty limits, 300 fF | final database: no pin over its slew or capacitance limit or 300 fF, largest fanout 8 of 8, in every mode and corner | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
@@ -115,7 +115,12 @@ kind.
 `top_layer` item (below), which fails the release run. Sign-off's `drc`
 runs the kit's main rules and density rules without its extra rules, as
 its release run does for a design of over 10,000 cells (`[decks]
-extra_rules` in `signoff/bdm_chip.toml`). The ECO stage's antenna
+extra_rules` in `signoff/bdm_chip.toml`). Five mutants survive the
+bench (four of the general draw, one in control logic), each listed with
+what a test would need ([mutant survivors](runs/2026-12-23-mutant-survivors.rst),
+section 4). The `timing` run that catches one of them brought the five
+bench runs to 38.7 s, close to the 40 s bar, and over it on a loaded machine
+(42.1 s), where sign-off notes it. The ECO stage's antenna
 upsizing step found nothing to do in the final build and has been tried
 only alone on a routed database. A stricter copy of the kit's antenna
 deck found no marker on the final GDS; it is a probe, not one of the
