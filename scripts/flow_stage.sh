@@ -34,8 +34,10 @@ declare -A stale=([synth]="1_*" [floorplan]="2_*" [gpl]="3_1_* 3_2_* 3_3_*" [pla
 # a change reruns the flow from the first stage that reads it. The
 # constraints count from synthesis, which copies them for the later
 # stages, and the flow's own make also reruns from there by date.
+# Synthesis reads only the file list of design.json, so a change to the
+# bench's entries there reruns nothing.
 declare -A inputs_of=(
-  [synth]="design.json rtl/*.sv constraints/* flow/bdm_chip/config.mk"
+  [synth]="rtl/*.sv constraints/* flow/bdm_chip/config.mk"
   [floorplan]="flow/bdm_chip/layer_rc.tcl flow/bdm_chip/floorplan.tcl flow/bdm_chip/pdn.tcl flow/bdm_chip/tracks.tcl flow/bdm_chip/routing.tcl flow/bdm_chip/pdn_stacks.tcl flow/bdm_chip/grid_stacks.tcl flow/bdm_chip/setup.tcl flow/lib/* scripts/scan_replace.tcl"
   [gpl]="flow/bdm_chip/band_fence.tcl flow/bdm_chip/place.tcl scripts/scan_stitch.tcl"
   [place]=""
@@ -49,10 +51,14 @@ declare -A inputs_of=(
 # VARIANT_eco for any other.
 eco_variant=$([[ $variant == base ]] && echo eco || echo "${variant}_eco")
 
+design_files() {
+  python3 -c 'import json; print(json.load(open("design.json"))["files"])'
+}
+
 previous=""
 for stage in "${stages[@]}"; do
   inputs=${inputs_of[$stage]}
-  hash=$( { echo "$previous"; echo "$variant"; [[ -z $inputs ]] || sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
+  hash=$( { echo "$previous"; echo "$variant"; [[ $stage != synth ]] || design_files; [[ -z $inputs ]] || sha256sum $inputs; } | sha256sum | cut -d' ' -f1)
   stamp=$stamps/$stage.sha
   if [[ $stage == eco ]]; then
     eco_results=$work/results/ihp-sg13g2/bdm_chip/$eco_variant
