@@ -20,6 +20,7 @@ help:
 	@echo "make synth|floorplan|gpl|place|cts|grt|route|finish|eco   flow up to that stage"
 	@echo "make signoff     every stage to GDS, then the whole sign-off and own checks"
 	@echo "make views       hand-off views of the final database into build/views"
+	@echo "make drc-extra   drc of the final GDS with the kit's extra rules"
 	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
 
 # ---------------------------------------------------------------------------
@@ -106,6 +107,11 @@ signoff-run: eco
 
 current-density:
 	python3 scripts/current_density.py build/signoff/bdm_chip
+
+# The kit's extra DRC rules, which the whole run leaves out at this size
+.PHONY: drc-extra
+drc-extra: eco
+	signoff run signoff/bdm_chip_extra.toml --only drc --out build/signoff/drc_extra
 
 # Drop maps of the whole run's voltage files
 .PHONY: drop-map

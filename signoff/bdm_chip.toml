@@ -195,8 +195,7 @@ reason = "lockup latches where a scan chain steps from one clock tree to another
 # The GDS carries the project's own fill, so the kit's density rules
 # are run as well. The kit's extra rules are left out, as sign-off's
 # release run leaves them out for a design of over 10,000 cells: with
-# them, drc alone took 10,787 s of the base whole run (3 h), which
-# failed only NW.b1 and the density rules.
+# them, drc alone took 10,787 s of the base whole run (3 h).
+# signoff/bdm_chip_extra.toml (make drc-extra) runs them on their own.
 [decks]
 density     = true
-extra_rules = false
