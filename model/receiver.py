@@ -261,15 +261,17 @@ def search_offsets(timing):
     return list(range(0, 9 * half + 4, half))
 
 
-def search_scan(samples, timing, dwell, frequencies):
+def search_scan(samples, timing, dwell, frequencies, offsets=None):
     """Magnitude |I| + |Q| of every start offset over every dwell position.
 
     Returns (magnitude[N0 / 4, offset, bin], dwell starts, offsets). Offset d tests a
-    burst start s = N0 - d; the sums are the exact integers of the lanes.
+    burst start s = N0 - d; the sums are the exact integers of the lanes. The offsets
+    default to those that some lane count from 24 to 40 tests on its first windows.
     """
     terms = {name: values.astype(float) for name, values in rotator_terms(samples).items()}
     starts = np.arange(0, len(samples) - dwell + 1, 4)
-    offsets = search_offsets(timing)
+    if offsets is None:
+        offsets = search_offsets(timing)
     magnitude = np.zeros((len(starts), len(offsets), len(frequencies)))
     for index, offset in enumerate(offsets):
         for b, frequency in enumerate(frequencies):
