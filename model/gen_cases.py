@@ -103,6 +103,31 @@ def exact_threshold(case, burst, lanes=None):
     return magnitude
 
 
+def border_threshold(case, burst, lanes=BUILT_LANES):
+    """Midway, in ratio, between the start half a chip early and every start a chip away.
+
+    The burst starts a group, so the group before it tests the start half a chip early as
+    its last hypothesis, on windows up to two groups past it. Hypotheses a chip or more
+    from the burst's start are taken over the whole case and every window that a group
+    can read, up to two groups past its last start.
+    """
+    timing = case.timing
+    samples = case.complex_samples()
+    dwell = case.search.dwell
+    half = timing.sgb_chip // 2
+    group = (lanes // 4) * half
+    early = burst.start - half
+    weakest = min(receiver.search_hypothesis(samples, window, dwell, early, burst.frequency,
+                                             timing)[2]
+                  for window in range(-(-early // 4) * 4, early + 2 * group + 1, 4))
+    offsets = list(range(0, 3 * group, half))
+    magnitude, starts, _ = receiver.search_scan(samples, timing, dwell, case.search.frequencies(),
+                                                offsets)
+    tested = starts[:, None] - np.array(offsets)[None, :]
+    far = np.abs(tested - burst.start) >= timing.sgb_chip
+    return int(np.sqrt(magnitude[far].max() * weakest))
+
+
 def false_alarm_threshold(case):
     """Twice the strongest hypothesis in a case without SGB bursts, in steps of 0x1000."""
     dwell = case.search.dwell or 512
@@ -306,12 +331,22 @@ def case_workload():
     return case
 
 
+# SGB burst of the timing case: the first start of a group at 24 lanes, midway between
+# the FGB carriers of channels 2 and 10
+SGB_TIMING_START = 2140
+SGB_TIMING_FREQUENCY = 6 * CHANNEL
+
+
 def case_timing():
-    """Four FGB short bursts with 96-sample bits, starts four samples apart."""
+    """Four FGB short bursts with 96-sample bits, starts four samples apart, and one SGB burst."""
     rng = np.random.default_rng(51)
     # The carrier covers the detector's 560 samples and four bits
-    timing = waveform.Timing(fgb_carrier=976, fgb_bit=96, sgb_chip=4)
-    search = Search()
+    timing = waveform.Timing(fgb_carrier=976, fgb_bit=96, sgb_chip=8, sgb_chips_bit=4,
+                             sgb_preamble=46)
+
+    # A sweep of 36 bins of 1,000 samples lasts 9,000 cycles, longer than a group of 24
+    # samples, so every group is swept once
+    search = Search(dwell=1000, bins=36, base=SGB_TIMING_FREQUENCY - 4 * 16, step=16)
 
     # At 96 samples a bit the modulation start search can leave a burst about a
     # tenth of a bit off, which only the bit timing search's early steps of 24, 12
@@ -328,14 +363,29 @@ def case_timing():
         phase = float(rng.uniform(0, 2 * np.pi))
         bursts.append(waveform.Burst(message, start, frequency, 450.0, phase))
 
+    # The SGB burst starts a group at 24 lanes, after the FGB bit timing searches. Its
+    # frequency is 8,192 NCO units, one chip rate, from two FGB carriers and three from the
+    # others, so each lies on a null of the other's spectrum. The threshold sits under its
+    # start half a chip early, which the group before tests on its last lanes, so that
+    # group opens a candidate that the burst's own group must replace. Its dwells there
+    # read windows 24 to 28 samples past their last start, where the code preload skips
+    # three chips. The carrier phase puts the sums at 45 degrees on every window, where the
+    # start half a chip early clears the code sidelobes by the most.
+    bursts.append(waveform.Burst(beacon.sgb_message(rng), SGB_TIMING_START, SGB_TIMING_FREQUENCY,
+                                 500.0, np.pi / 4))
+
     # Time stamp limit of 2 + FGB_BIT / 32 samples
     stamp_tolerance = round((2 + timing.fgb_bit / 32) * 374.35)
     tolerance = receiver.Tolerance(time_stamp=stamp_tolerance, frequency=12, level_percent=10)
-    tolerances = {beacon.FGB_SHORT: tolerance, beacon.FGB_LONG: tolerance}
+    tolerances = {
+        beacon.FGB_SHORT: tolerance,
+        beacon.FGB_LONG: tolerance,
+        beacon.SGB: receiver.Tolerance(time_stamp=187, frequency=16, level_percent=10),
+    }
     last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
     case = Case("timing", last + 64, timing, search, bursts, 12.0, 51, tolerances=tolerances)
     case.history_start = 64
-    search.threshold = false_alarm_threshold(case)
+    search.threshold = border_threshold(case, bursts[-1])
     return case
 
 

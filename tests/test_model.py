@@ -322,6 +322,45 @@ def test_sgb_detection_needs_every_column(cases):
             assert flipped < case.search.threshold
 
 
+def test_timing_sgb_threshold_under_the_early_start(cases):
+    # The SGB burst of the timing case starts a group at the built lane count, counted from
+    # the first group, whose last start is the first window at sample 0. Its start half a
+    # chip early, the last start of the group before, clears the threshold on every window
+    # up to two groups past it, while every start a chip or more away stays under it
+    case = cases["timing"]
+    timing = case.timing
+    search = case.search
+    samples = case.complex_samples()
+    burst = [burst for burst in case.bursts if burst.kind == beacon.SGB][0]
+    half = timing.sgb_chip // 2
+    hypotheses = gen_cases.BUILT_LANES // 4
+    group = hypotheses * half
+    assert (burst.start + (hypotheses - 1) * half) % group == 0
+    early = burst.start - half
+    for window in range(early, early + 2 * group + 1, 4):
+        _, _, magnitude = receiver.search_hypothesis(samples, window, search.dwell, early,
+                                                     burst.frequency, timing)
+        assert magnitude > 1.05 * search.threshold
+        _, _, magnitude = receiver.search_hypothesis(samples, window + group, search.dwell,
+                                                     burst.start, burst.frequency, timing)
+        assert magnitude > 2 * search.threshold
+    offsets = list(range(0, 3 * group, half))
+    magnitude, starts, _ = receiver.search_scan(samples, timing, search.dwell,
+                                                search.frequencies(), offsets)
+    tested = starts[:, None] - np.array(offsets)[None, :]
+    far = np.abs(tested - burst.start) >= timing.sgb_chip
+    assert magnitude[far].max() < search.threshold / 1.05
+
+    # A sweep outlasts a group, so the group before is swept once and carries its candidate
+    # into the burst's own group
+    assert search.bins * search.dwell / 4 > group * 374.35
+    # Every FGB carrier lies a whole number of chip rates from the SGB carrier
+    for other in case.bursts:
+        if other.kind != beacon.SGB:
+            offset = (other.frequency - burst.frequency) % waveform.NCO_MODULUS
+            assert offset != 0 and offset % (waveform.NCO_MODULUS // timing.sgb_chip) == 0
+
+
 def test_carrier_case_brackets_the_threshold(cases):
     # The detect tone is reported before the case ends, with frames to spare, and would not
     # be at a threshold 1.4 times higher; the quiet tone and every other channel never are
