@@ -1243,53 +1243,54 @@ registers not listed, and those marked with a dash, keep their reset values.
      - 4
      - 8
      - 2
-     - 4
+     - 8
    * - ``SGB_CHIPS_BIT``
      - 4
      - 8
      - 8
      - 8
-     - 8
+     - 4
    * - ``SGB_PREAMBLE``
      - 48
      - 16
      - 16
      - 16
-     - 16
+     - 46
    * - ``SEARCH_DWELL``
      - 256
      - \-
      - \-
      - \-
-     - \-
+     - 1000
    * - ``DOPPLER_BINS``
      - 9
      - \-
      - \-
      - \-
-     - \-
+     - 36
    * - ``DOPPLER_BASE``
      - -512
      - \-
      - \-
      - \-
-     - \-
+     - 12224
    * - ``DOPPLER_STEP``
      - 128
      - \-
      - \-
      - \-
-     - \-
+     - 16
    * - ``SEARCH_THRESH``
      - 0x16E68, or 0x18C1C at 24 lanes
      - 0x29000
      - 0x28000
      - \-
-     - 0x2A000
+     - 0x2A8A9
 
 With these values a short FGB burst lasts 2,720 samples and a long one 3,232
-samples. The SGB burst of ``bursts`` starts at sample 1,222 with a carrier
-phase of 2.75 rad and lasts 2,385 samples. At 24 lanes its start is the third
+samples, and the SGB burst of ``timing`` lasts 9,476 samples. The SGB burst of
+``bursts`` starts at sample 1,222 with a carrier phase of 2.75 rad and lasts
+2,385 samples. At 24 lanes its start is the third
 hypothesis of its group, and its phase puts most of the correlation on the I
 rail, so a sign lost in one lane or one column of that rail costs the
 detection. At ``CARRIER_DWELL`` = 8 the carrier detector reports a burst at
@@ -1310,8 +1311,27 @@ at every chip length. Case ``timing`` carries four short FGB bursts
 at 96 samples a bit, starting at samples 296, 300, 304 and 308 on frequencies
 16,384 NCO units apart, so that the modulation start search leaves each up to
 about a tenth of a bit off, more than eight one-sample moves of the bit timing
-search can take back. Case ``carrier`` holds 1,152 samples of noise and two
-unmodulated carriers, and no burst. Its carriers are given with the
+search can take back.
+
+Case ``timing`` also carries one SGB burst of amplitude 500 at 8 samples a
+chip, from sample 2,140 at 12,288 NCO units. Its frequency lies a whole number
+of chip rates from every FGB carrier, so each lies on a null of the other's
+spectrum. At 24 lanes the burst is the first start of its group, and the
+group before tests the start half a chip early as its last hypothesis.
+``SEARCH_THRESH`` lies midway, in ratio, between that hypothesis and the
+strongest hypothesis a chip or more from the start, over the whole case (6%
+from each). The group before therefore opens a candidate half a chip early,
+which the burst's own group must replace with the exact start. A sweep of 36
+bins of 1,000 samples lasts 9,000 cycles, longer than the 24 samples of a
+group, so every group is swept once, and the candidate is carried into the
+burst's own group. In this case the search falls behind, and the dwells of the
+burst's bin read windows 24 to 28 samples past their group's last start
+(measured), where the code preload skips three chips. The carrier phase puts
+the burst's sums at 45 degrees on every window, which gives the hypothesis
+half a chip early the most room over the code sidelobes.
+
+Case ``carrier`` holds 1,152 samples of noise and two unmodulated carriers,
+and no burst. Its carriers are given with the
 testbench runs.
 
 
@@ -1708,8 +1728,10 @@ runs.
        records offered within 64 cycles of ``irq``
    * - ``test=timing``
      - ``timing``
-     - the four records (status, bits, frequency, level, and time stamp
-       within 2 + ``FGB_BIT`` / 32 samples), ``RECORD_COUNT``,
+     - the four FGB records (status, bits, frequency, level, and time stamp
+       within 2 + ``FGB_BIT`` / 32 samples), the SGB record with its
+       detection at its exact start sample and Doppler bin, after a
+       candidate half a chip early, ``RECORD_COUNT``,
        ``DROP_COUNT`` and the records received; ``CONTEXT_BUSY`` is not
        checked, since contexts allocated on the sidebands of 96-sample bits
        may still be busy at the end
