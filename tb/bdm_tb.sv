@@ -820,7 +820,7 @@ module bdm_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  //  Test: FGB bit timing at 96 samples a bit
+  //  Test: FGB bit timing at 96 samples a bit, SGB start across groups
   // ------------------------------------------------------------------------
 
   // Sidebands of 96-sample bits fall in other channels, which the
