@@ -236,10 +236,23 @@ for ix in range(int(die.width() * dbu // GAP_PITCH) + 1):
 
 def fill_gaps(number, shapes):
     room = inside - blocks_below[number].sized(um(2.0)) - shapes.sized(um(GAP_CLEAR[number]))
-    room -= flat((number, 22)).sized(um(0.44))
+    squares = flat((number, 22))
+    room -= squares.sized(um(0.44))
     pieces = room & gap_grid
     pieces = pieces.sized(-um(0.51)).sized(um(0.51)) & pieces
     pieces = pieces.merged().with_area(um(1.0) * um(1.2), None, False)
+
+    # The opening gives 1.02 um along x and y only. Across a diagonal, a
+    # piece's neck can measure under 1 um (MFil.a1), and two pieces that it
+    # split apart can stand under 0.42 um (MFil.b), which the kit's extra
+    # rules found at 3,452 places in release 1.0. Such pieces are dropped.
+    markers = pieces.width_check(um(1.0)).polygons(1)
+    markers += pieces.space_check(um(0.42)).polygons(1)
+    markers += pieces.separation_check(squares, um(0.42)).polygons(1)
+    dropped = pieces.interacting(markers)
+    pieces = pieces.not_interacting(markers)
+    print(f"finish_gds: layer {number} gap pieces {pieces.count()}, "
+          f"{dropped.count()} dropped at {markers.count()} narrow or close places")
     top.shapes(layout.layer(number, 22)).insert(pieces)
     return pieces
 
