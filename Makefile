@@ -22,6 +22,7 @@ help:
 	@echo "make views       hand-off views of the final database into build/views"
 	@echo "make drc-extra   drc of the final GDS with the kit's extra rules"
 	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
+	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins (a known miss at 17)"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -47,6 +48,16 @@ bench:
 four-state:
 	scripts/four_state.sh build/four_state +samples=120
 	! scripts/four_state.sh build/four_state_no_reset +samples=2 +skip_reset > /dev/null
+
+# A known miss: the timing run with each group swept twice (DOPPLER_BINS
+# 17) reports the SGB burst half a chip early on this RTL. The run with
+# the committed 36 bins must pass first, so that a failure of the second
+# is the design's and not the probe's. Not part of make ci while the miss
+# stands (README, open items).
+.PHONY: probe-sgb-bins
+probe-sgb-bins:
+	scripts/probe_sgb_bins.sh build/probe_sgb 36
+	scripts/probe_sgb_bins.sh build/probe_sgb 17
 
 # ---------------------------------------------------------------------------
 #  Flow
