@@ -22,7 +22,7 @@ help:
 	@echo "make views       hand-off views of the final database into build/views"
 	@echo "make drc-extra   drc of the final GDS with the kit's extra rules"
 	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
-	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins (a known miss at 17)"
+	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -49,11 +49,10 @@ four-state:
 	scripts/four_state.sh build/four_state +samples=120
 	! scripts/four_state.sh build/four_state_no_reset +samples=2 +skip_reset > /dev/null
 
-# A known miss: the timing run with each group swept twice (DOPPLER_BINS
-# 17) reports the SGB burst half a chip early on this RTL. The run with
-# the committed 36 bins must pass first, so that a failure of the second
-# is the design's and not the probe's. Not part of make ci while the miss
-# stands (README, open items).
+# The timing run at 17 Doppler bins, where each group is swept twice: the
+# SGB start must still come within a quarter chip (specification, Reports).
+# The run with the committed 36 bins comes first, so that a failure of the
+# second is the design's and not the probe's.
 .PHONY: probe-sgb-bins
 probe-sgb-bins:
 	scripts/probe_sgb_bins.sh build/probe_sgb 36
@@ -89,7 +88,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

@@ -634,11 +634,13 @@ Search order
 The search walks the start axis in groups. With half = ``SGB_CHIP``/2, a
 group starting at sample p holds the H starts p, p + half, up to
 p + (H - 1) x half. A sweep runs one group through all ``DOPPLER_BINS`` bins,
-one dwell a bin, on one window whose start N0 is the first multiple of 4 at or
-after the group's last start. When the sweep ends, the next group starts at
-p + H x half once its window has been written, and until then the same group
-is swept again on the newest written window. A group whose window has dropped
-out of the newest 1,024 samples is abandoned for the newest window. After a
+one dwell a bin, and each dwell reads the newest complete window when it is
+planned, whose start N0 is a multiple of 4 at or after the group's last start.
+When the sweep ends, the next group starts at p + H x half once the newest
+window has reached that group's last start, and until then the same group is
+swept again. The window may run at most one group and 12 samples past the
+group's last start, which bounds the code preload; beyond that the search
+skips ahead to the group whose last start is the newest window's. After a
 start or restart, the first group is placed so that its last start is the
 start of the newest complete window. Every start on the half-chip grid is
 therefore tested in every bin at least once, as long as the sweep keeps up.
@@ -706,8 +708,10 @@ candidates, where a hit is near a start s when it lies in
      - dropped, and a later sweep can take the burst up
    * - end of the sweep
      - every open candidate is reported, except one whose best hypothesis was
-       h = 0 or 1, which is carried through one more sweep so that the next
-       group can improve its start
+       h = 0 or 1 and that was opened in the group just swept: it stays open
+       while that group is swept again, and is reported at the end of the
+       first sweep of another group, so that the next group can improve its
+       start at any number of bins
 
 A report is a one-cycle ``sgb_detect`` with the start, the frequency and the
 level, which hold until the next report. A report waits until the allocator's

@@ -97,7 +97,7 @@ module bdm_search_tracker #(
   logic [15:0]           freq  [CANDIDATES];
   logic [15:0]           level [CANDIDATES];
   logic [CANDIDATES-1:0] border;
-  logic [CANDIDATES-1:0] carried;
+  logic [SHORT-1:0]      opened_group [CANDIDATES];
   logic [RECENT-1:0]     recent_valid;
   logic [RECENT-1:0]     recent_aged;
   logic [SHORT-1:0]      recent_start [RECENT];
@@ -211,7 +211,11 @@ module bdm_search_tracker #(
 
   // Candidates are reported at the end of the sweep in which they were
   // opened, when every bin has had its look at the group. A candidate at the
-  // border is carried through the next sweep once, unless the search stops.
+  // border stays open while its own group is swept again and is reported at
+  // the end of the first sweep of another group, which is the next group
+  // unless the search has skipped ahead, or when the search stops. A group
+  // that is swept twice therefore leaves the next group its look at the
+  // border, whatever the number of bins.
   logic [CANDIDATES-1:0] next_border;
 
   always_comb begin
@@ -229,7 +233,8 @@ module bdm_search_tracker #(
     logic held;
 
     assign opened = (state[candidate] == PENDING) || allocate[candidate];
-    assign held   = next_border[candidate] && !carried[candidate] && !judged_final;
+    assign held   = next_border[candidate] && !judged_final &&
+                    (last_group == (allocate[candidate] ? found_group : opened_group[candidate]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -237,8 +242,8 @@ module bdm_search_tracker #(
         start[candidate]   <= '0;
         freq[candidate]    <= '0;
         level[candidate]   <= '0;
-        border[candidate]  <= 1'b0;
-        carried[candidate] <= 1'b0;
+        border[candidate]       <= 1'b0;
+        opened_group[candidate] <= '0;
       end else begin
         if (report[candidate]) begin
           state[candidate] <= FREE;
@@ -250,13 +255,12 @@ module bdm_search_tracker #(
           border[candidate] <= found_border;
         end
         if (allocate[candidate]) begin
-          state[candidate]   <= PENDING;
-          carried[candidate] <= 1'b0;
+          state[candidate]        <= PENDING;
+          opened_group[candidate] <= found_group;
         end
         if (judged_sweep_end && opened) begin
           if (held) begin
-            state[candidate]   <= PENDING;
-            carried[candidate] <= 1'b1;
+            state[candidate] <= PENDING;
           end else begin
             state[candidate] <= DUE;
           end

@@ -13,8 +13,9 @@
 #
 # With BINS 36 (the committed case) the run must pass, which shows that
 # the probe's own build and copy are sound. With BINS 17 each group is
-# swept twice; on the RTL of this commit that run fails (a known miss, see
-# the README's open items). The script's exit status is the run's: it
+# swept twice, and the candidate that the group before opens half a chip
+# early must wait for the burst's own group. The script's exit status is
+# the run's: it
 # passes when the last line other than Verilator's own report is BENCH
 # PASS and no line says BENCH FAIL.
 set -euo pipefail
