@@ -2023,7 +2023,12 @@ Metal5 is added by ``scripts/finish_gds.py``. It is denser within 800 um of
 the corner, because the density windows there must reach the minimum with
 35% of their area empty. A macro or pad cell takes metal fill only above its
 own top metal (Metal5 over the SRAMs), and TopMetal1 and TopMetal2 get no
-fill.
+fill. On Metal2 to Metal4 the area that the fill squares leave between the
+wires is filled as it lies, cut on a 4.5 um grid into pieces of at most
+4 um; a piece whose width, measured in any direction, is under 1 um, or that
+stands under 0.42 um from another piece or a square, is dropped, as the kit's
+extra fill rules for those layers require (minimum fill width and fill
+space).
 
 The table gives the global densities that the kit's density deck measured on
 a trial GDS of the unrouted 24-lane placement with decap in the rows. The deck

@@ -234,3 +234,32 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - -
      - bench cases for the surviving mutants
+   * - ``make bench`` at ``1147778`` (SGB burst in ``timing``, tracker
+       change)
+     - RTL; bench 5 of 5 runs, mutants 28 of 30 and 19 of 20 in control,
+       3 survivors; ``make probe-sgb-bins`` passes at 12 to 36 bins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the kit's extra fill rules, the SGB timing case and the tracker
+   * - ``make drc-extra`` on release 1.0's GDS
+     - FAIL drc, 3 of 9 items: 3,447 fill markers on Metal2 to Metal4
+     - -
+     - -
+     - -
+     - -
+     - 3,447 extra-rule markers
+     - -
+     - the kit's extra fill rules, the SGB timing case and the tracker
+   * - ``make signoff`` at ``1147778`` on a new machine
+     - ECO stage, route in its antenna rounds at the time of the record
+     - +0.063 before the ECO route (``func``, slow)
+     - -
+     - +0.100 fast before the ECO route
+     - none
+     - 0 router violations before the last antenna round
+     - -
+     - the kit's extra fill rules, the SGB timing case and the tracker

@@ -15,7 +15,13 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The RTL is frozen at commit `0f62981`. The final database is the one that
+Release 1.0's RTL was frozen at commit `0f62981`. Since then, commit
+`1147778` changed the SGB tracker so that the start stays within a quarter
+chip when a group is swept twice (fewer Doppler bins), and the GDS fill drops
+the gap-fill pieces that the kit's extra rules reject
+([run record](runs/2026-12-23-fill-and-sgb-tracker.rst)). The build of that
+commit had not been signed off when this README was written: the figures
+below are release 1.0's, for release 1.0's database. The final database is the one that
 the scripted ECO stage (`scripts/eco.sh`, `make eco`) writes on the routed
 database of the flow. Release 1.0 ([release record](runs/2026-12-23-release-1.0.rst))
 was built from a clean checkout of commit `5627f5b` with no build folder:
@@ -110,6 +116,21 @@ kind.
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
+
+- The final database of commit `1147778` (tracker change and new fill) has
+  no whole sign-off run yet; release 1.0's figures do not speak for it
+  ([run record](runs/2026-12-23-fill-and-sgb-tracker.rst), sections 5
+  and 6).
+- Release 1.0's GDS fails the kit's extra fill rules on Metal2 to Metal4
+  (3,447 markers, `make drc-extra`); the fill of `scripts/finish_gds.py`
+  now drops those pieces, but no GDS with it has been judged yet.
+- With the `timing` case at 72 Doppler bins the SGB record is wrong, before
+  and after the tracker change; a sweep then lasts two groups' samples and
+  the search skips ahead, outside the specification's promise. Not analysed.
+- Three mutants survive the bench with the SGB burst in `timing`: 18, 21
+  and 97 (28 of 30 and 19 of 20 in control caught, `make bench` at commit
+  `1147778`). The five bench runs took 77 s beside two flow runs, over the
+  40 s bar on a loaded machine.
 
 `signoff/pending` holds one row: the `tool:` row of sign-off's routing
 `top_layer` item (below), which fails the release run. Sign-off's `drc`
