@@ -223,21 +223,61 @@ cores:
   ``func`` setup at slow from -0.0232 to +0.0626 ns (two clock pins over
   0.18 ns buffered), ``shift`` setup at slow from -1.3546 to +0.4211 ns,
   ``func`` hold at fast from -0.0405 to +0.1004 ns and ``shift`` hold at
-  fast from -0.0211 to +0.1003 ns. Its route reached 0 violations and was
-  in its antenna rounds (one net, ``A_DIN[4]`` of the message buffer M0)
-  when this record was written.
+  fast from -0.0211 to +0.1003 ns. Its route reached 0 violations, with
+  0 antenna nets after its second antenna round, and the ECO stage wrote
+  the final database (``6_final.odb`` sha256 ``42bea8d75eca5d3b...``) and
+  its GDS at about 12:00. The GDS fill dropped 2,645, 489 and 193 pieces
+  on Metal2, Metal3 and Metal4, at 2,734, 530 and 180 places.
 
-Sign-off of that build's final database, and ``make drc-extra`` on it, had
-not yet run. ``signoff run signoff/bdm_chip_extra.toml -D variant=base
---only drc`` on the finish stage's GDS (before the ECO) was running.
+The project's own checks inside that ``make signoff`` passed on the final
+database: ``check-gds`` (0 layers below TopMetal2 in the kept-out corner,
+seal ring closed on 11 of 11 layers), ``check-layers`` (69,691 signal and
+clock nets, 1,080,803 wire pieces and 500,943 vias, none above Metal5),
+``scan-final`` (8 of 8 chains shift, 1,223 shift cycles, ``SCAN PASS``) and
+``four-state`` (49,028 core cycles after reset, 0 with an unknown control
+output).
+
+Its whole sign-off run had given, by 12:54, with ``drc``, ``lvs``,
+``power``, ``ir``, ``gatesim``, ``mutants``, ``routing``, ``macros`` and
+``record`` still running:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, bench, structure, antenna,
+         crossings, coverage, equiv, parasitics, electrical (28 of 28),
+         grid (11 of 11), slack (63 of 63), corners (15 of 15), clocks,
+         constrained, sdc
+   FAIL  exceptions   2 of 3 items passed, 1000 s
+           fail paths: 2 of 24 exceptions match no path in any mode:
+           set_max_delay at constraints/bdm_func.sdc:161, set_false_path
+           at constraints/bdm_func.sdc:162
+
+Timing is met in every mode at every corner (``slack`` 63 of 63 items).
+The two exceptions that match no path bound the scan step from the message
+tree to the SPI tree through a lockup latch. Scan stitching follows the
+placement, and in this database chain 0 starts with the SPI tree's flop
+(``spi_miso``) and its lockup latch, then 20 flops of the message tree and
+1,203 of the core tree, so it steps from the SPI tree to the message tree
+only. The exceptions are fixed text in the SDC of ``func``, which the flow
+reads too, so their fix, written from the chain list of the stitched
+database, needs the flow again from the floorplan; it was not made in this
+session.
+
+The extra rules on the new fill: ``signoff run
+signoff/bdm_chip_extra.toml -D variant=base --only drc`` on the finish
+stage's GDS of this build (the database before the ECO, with the same
+fill script), 6,945 s beside the flow: ``PASS drc 3 of 3 items`` (896
+markers inside the kit's pad cells, where a bond pad meets its I/O cell,
+not counted, as in every run). ``make drc-extra`` on the final GDS was
+started at 12:04 and had not ended.
 
 6. Not run
 ==========
 
-- No whole sign-off run, no run of the project's own layout checks and no
-  run of the kit's extra rules has judged a final database with the fill of
-  section 2 or the tracker of section 4 at the time of this record. Release
-  1.0's figures stand for the database of release 1.0 only.
+- The whole sign-off run of section 5 had not ended when this record was
+  committed; the checks it had not reported are not claimed. ``make
+  current-density drop-map`` and ``make drc-extra`` on the final database
+  did not finish in this session.
 - The flow-stage stamp change (synthesis hashes only the design's files)
   was exercised on the previous machine, where ``make drc-extra`` no longer
   ran synthesis again after a bench change; the builds of section 5 began

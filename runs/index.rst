@@ -255,11 +255,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - the kit's extra fill rules, the SGB timing case and the tracker
    * - ``make signoff`` at ``1147778`` on a new machine
-     - ECO stage, route in its antenna rounds at the time of the record
-     - +0.063 before the ECO route (``func``, slow)
-     - -
-     - +0.100 fast before the ECO route
+     - final database; whole run partly reported: ``slack`` 63 of 63,
+       ``exceptions`` FAIL (2 scan exceptions match no path); own checks
+       pass; extra rules pass on the finish-stage GDS
+     - met (``slack`` 63 of 63)
+     - 0
+     - met
      - none
-     - 0 router violations before the last antenna round
+     - 0 router violations, 0 antenna nets
      - -
      - the kit's extra fill rules, the SGB timing case and the tracker

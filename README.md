@@ -117,13 +117,19 @@ kind.
 
 ## Open items
 
-- The final database of commit `1147778` (tracker change and new fill) has
-  no whole sign-off run yet; release 1.0's figures do not speak for it
-  ([run record](runs/2026-12-23-fill-and-sgb-tracker.rst), sections 5
-  and 6).
+- The final database of commit `1147778` (tracker change and new fill)
+  meets timing in every mode and corner (sign-off `slack` 63 of 63), but
+  sign-off `exceptions` fails: two exceptions of the `func` SDC (the scan
+  step from the message tree to the SPI tree) match no path, since scan
+  chain 0 of that database steps only from the SPI tree to the message
+  tree. The fix needs the flow again. The rest of its whole run had not
+  reported when this was written
+  ([run record](runs/2026-12-23-fill-and-sgb-tracker.rst), section 5).
 - Release 1.0's GDS fails the kit's extra fill rules on Metal2 to Metal4
-  (3,447 markers, `make drc-extra`); the fill of `scripts/finish_gds.py`
-  now drops those pieces, but no GDS with it has been judged yet.
+  (3,447 markers, `make drc-extra`). With the new fill of
+  `scripts/finish_gds.py`, sign-off's `drc` with the extra rules passed on
+  the finish-stage GDS of commit `1147778`; the run on its final GDS did not
+  finish.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong, before
   and after the tracker change; a sweep then lasts two groups' samples and
   the search skips ahead, outside the specification's promise. Not analysed.
