@@ -152,11 +152,11 @@ set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
-# Scan chain 0 steps between the SPI and message trees through lockup
-# latches, the only paths between these clocks. With scan_en at 0 they
-# carry no data, but the scan flops check setup on SCD whatever SCE
-# holds, so one core period bounds them like the other crossings.
+# Scan chain 0 steps once from the SPI tree to the message tree, through
+# a lockup latch: the stitch puts the SPI tree's falling-edge flop at the
+# head of the chain and the message tree's after it, so this is the only
+# path between these clocks and none runs back. With scan_en at 0 it
+# carries no data, but the scan flops check setup on SCD whatever SCE
+# holds, so one core period bounds it like the other crossings.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_msg]
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_msg]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_msg] -to [get_clocks clk_spi]
-set_false_path -hold -from [get_clocks clk_msg] -to [get_clocks clk_spi]

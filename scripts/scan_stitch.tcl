@@ -117,13 +117,36 @@ proc band_order { insts } {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# The falling-edge head goes tree by tree, the SPI tree first and the
+# message tree after it, each walked by location. Chain 0 then steps from
+# one falling-edge tree to the other exactly once, from the SPI tree to the
+# message tree, whatever the placement, and the func SDC bounds that step
+# and no other between these two clocks.
+proc falling_head { insts } {
+  set trees {}
+  foreach inst $insts {
+    set tree $::scan_tree($inst)
+    if { $tree ni $trees } {
+      lappend trees $tree
+    }
+  }
+  set first [lsearch -all -inline -glob $trees *u_mux_spi*]
+  set rest  [lsort [lsearch -all -inline -not -glob $trees *u_mux_spi*]]
+  set head {}
+  foreach tree [concat $first $rest] {
+    set members [lmap inst $insts { if { $::scan_tree($inst) ne $tree } { continue } ; set inst }]
+    set head [concat $head [band_order $members]]
+  }
+  return $head
+}
+
 set rising [lsort -command by_y $rising]
 set chains {}
 set start 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length [expr { $total / $chain_count + ($chain < $total % $chain_count) }]
   if { $chain == 0 } {
-    set head [band_order $falling]
+    set head [falling_head $falling]
     set length [expr { $length - [llength $falling] }]
   } else {
     set head {}
@@ -289,6 +312,29 @@ foreach order $chains {
   incr index
 }
 puts "Scan stitch: $::lockups lockup latches"
+
+# Steps between clock trees, by pair, for the crossings that the SDC bounds.
+array set steps {}
+foreach chain $description {
+  set previous ""
+  foreach element [lindex $chain 3] {
+    lassign $element name cell tree edge
+    if { $edge eq "low" } {
+      continue
+    }
+    if { $previous ne "" && $previous ne $tree } {
+      set pair "$previous -> $tree"
+      if { ![info exists steps($pair)] } {
+        set steps($pair) 0
+      }
+      incr steps($pair)
+    }
+    set previous $tree
+  }
+}
+foreach pair [lsort [array names steps]] {
+  puts "Scan stitch: $steps($pair) steps $pair"
+}
 
 # Chain description for the shift simulation: a header line per chain,
 # then its elements in shift order (instance, cell, clock root, edge).
