@@ -408,7 +408,8 @@ divider, which are held clear in test mode. Chain k enters on ``smp_data[k]``
 and leaves on ``msg_data[k]`` for k = 0 to 7. In the final database the
 chains hold 1,219 to 1,222 flops each, with 128 lockup latches where a chain
 steps from one clock tree to another (run record "Release 1.0 of bdm_chip",
-section 3). Chain 0 starts with the message port's falling-edge registers.
+section 3). Chain 0 starts with the falling-edge
+registers, the SPI output register first and the message port's after it.
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at 40 ns.
 The tester drives the scan inputs and samples the scan outputs against the

@@ -1651,8 +1651,11 @@ quarter of the period for the tester on each side.
 
 The chains follow these rules:
 
-* The message port's falling-edge registers stand at the head of their chain,
-  because a falling-edge register between rising-edge ones adds no stage.
+* The falling-edge registers stand at the head of chain 0, because a
+  falling-edge register between rising-edge ones adds no stage. The SPI
+  output register comes first and the message port's registers follow, so
+  that chain 0 steps from the SPI tree to the message tree exactly once and
+  never back, in any placement. The ``func`` SDC bounds that one step.
 * A chain that steps from one clock tree to another does so through a lockup
   latch, because the muxed trees are not balanced with each other.
 * The first stage of every synchronizer stands in its chain just ahead of

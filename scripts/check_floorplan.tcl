@@ -314,9 +314,32 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
+# Steps between trees that the func SDC bounds: to and from the core
+# tree, and chain 0's one step from the SPI tree to the message tree.
+# SCAN_STEPS narrows the list to show the check failing.
+proc tree_name { root } {
+  foreach { pattern name } { u_pad_clk_core core *u_mux_spi* spi *u_mux_msg* msg *u_mux_smp* smp } {
+    if { [string match $pattern $root] } {
+      return $name
+    }
+  }
+  return $root
+}
+set allowed_steps [expr { [info exists ::env(SCAN_STEPS)] ? $::env(SCAN_STEPS) : "core>* *>core spi>msg" }]
+proc step_allowed { from to } {
+  foreach pattern $::allowed_steps {
+    if { [string match $pattern "$from>$to"] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set lengths {}
 set seen 0
 set order_faults {}
+set step_faults {}
+array set steps {}
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set pad [$block findInst u_pad_smp_data$chain]
   set net [[$pad findITerm p2c] getNet]
@@ -343,6 +366,13 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       if { $from_tree ne $to_tree && $from_inverted == $to_inverted && $latch eq "" } {
         lappend order_faults "no lockup latch from $from_tree to $to_tree at [$inst getName]"
       }
+      if { $from_tree ne $to_tree } {
+        set step "[tree_name $from_tree]>[tree_name $to_tree]"
+        incr steps($step)
+        if { ![step_allowed {*}[split $step >]] } {
+          lappend step_faults "$step at [$inst getName]"
+        }
+      }
     }
     set previous $inst
     set net [[$inst findITerm Q] getNet]
@@ -364,6 +394,9 @@ if { $scan_flops == 0 } {
        $lengths $spread $seen $scan_flops $held]
   verdict [expr { [llength $order_faults] == 0 }] scan \
     "[llength $order_faults] order faults [lrange $order_faults 0 3]"
+  set counts [lmap step [lsort [array names steps]] { format "%s %d" $step $steps($step) }]
+  verdict [expr { [llength $step_faults] == 0 }] scan \
+    "steps between trees [join $counts {, }]; [llength $step_faults] outside the SDC's bounds ($allowed_steps) [lrange $step_faults 0 3]"
 }
 
 if { $failures } {
