@@ -1334,7 +1334,7 @@ burst's bin read windows 24 to 28 samples past their group's last start
 the burst's sums at 45 degrees on every window, which gives the hypothesis
 half a chip early the most room over the code sidelobes.
 
-Case ``carrier`` holds 1,152 samples of noise and two unmodulated carriers,
+Case ``carrier`` holds 1,152 samples of noise and three unmodulated carriers,
 and no burst. Its carriers are given with the
 testbench runs.
 
@@ -1755,11 +1755,14 @@ runs.
        with a record, an SPI frame and samples in flight
 
 The carrier threshold is checked on case ``carrier`` after a front-end
-reset. Its noise has a sigma of 16 LSB, and it carries two unmodulated
-carriers whose mean channel magnitudes lie 24% over the threshold (channel 5)
-and 25% under it (channel 21), which leaves room for their spread of about
-15% from frame to frame. At the last sample exactly one context must be
-busy.
+reset. Its noise has a sigma of 16 LSB, and it carries three unmodulated
+carriers. Two sit on channel centres, with mean channel magnitudes 24% over
+the threshold (channel 5) and 25% under it (channel 21), which leaves room
+for their spread of about 15% from frame to frame. The third sits a quarter
+channel above the centre of channel 13, at three times the threshold. On a
+channel centre a sample 32 positions back equals the newest one, so only the
+third carrier shows a tap taken from the wrong sample of the history. At the
+last sample exactly two contexts must be busy.
 
 For the test mode check the testbench holds ``test_mode`` at 1 and
 ``scan_en`` at 0 for 16 ``clk_core`` cycles, and ``msg_clk`` must be high a

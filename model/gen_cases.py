@@ -401,26 +401,37 @@ CARRIER_TONE_RATIOS = (1.24, 0.75)
 CARRIER_TONE_CHANNELS = (5, 21)
 CARRIER_SETTLE_FRAMES = 6
 
+# A third tone a quarter channel above the centre of its channel, three times over the
+# threshold. Every other tone of the bench sits on a channel centre, where a sample 32
+# positions back equals the newest one, so only this tone shows taps that come from the
+# wrong sample.
+CARRIER_OFFSET_CHANNEL = 13
+CARRIER_OFFSET = 0.25
+CARRIER_OFFSET_RATIO = 3.0
+
 
 def case_carrier():
-    """Two unmodulated carriers, one just over the carrier threshold and one just under."""
+    """Unmodulated carriers: one just over the carrier threshold, one just under, one off-centre."""
     timing = waveform.Timing(fgb_carrier=928, fgb_bit=16)
     samples = 512 + 32 * (CARRIER_SETTLE_FRAMES + CARRIER_DWELL_FRAMES + 6)
-    frequencies = [(channel if channel < 16 else channel - 32) * CHANNEL
-                   for channel in CARRIER_TONE_CHANNELS]
+    channels = CARRIER_TONE_CHANNELS + (CARRIER_OFFSET_CHANNEL,)
+    targets = CARRIER_TONE_RATIOS + (CARRIER_OFFSET_RATIO,)
+    positions = CARRIER_TONE_CHANNELS + (CARRIER_OFFSET_CHANNEL + CARRIER_OFFSET,)
+    frequencies = [round((position if position < 16 else position - 32) * CHANNEL)
+                   for position in positions]
 
-    # Amplitudes scale the ratios linearly, so one trial at amplitude 40 sets both from
+    # Amplitudes scale the ratios linearly, so one trial at amplitude 40 sets all three from
     # the ratio's mean over the frames after the floor has settled
     trial = Case("carrier", samples, timing, Search(), [], CARRIER_NOISE, 41,
                  tones=[(frequency, 40.0, 0.0) for frequency in frequencies])
     ratios = receiver.carrier_frame_ratios(trial.complex_samples(), CARRIER_TONE_THRESH)
     tones = []
-    for frequency, channel, target in zip(frequencies, CARRIER_TONE_CHANNELS, CARRIER_TONE_RATIOS):
+    for frequency, channel, target in zip(frequencies, channels, targets):
         mean = ratios[CARRIER_SETTLE_FRAMES:, channel].mean()
         tones.append((frequency, round(40.0 * target / mean, 1), 0.0))
     case = Case("carrier", samples, timing, Search(), [], CARRIER_NOISE, 41,
                 carrier_threshold=CARRIER_TONE_THRESH, tones=tones)
-    case.extra_keys = [(KEY_CARRIERS, 1)]
+    case.extra_keys = [(KEY_CARRIERS, 2)]
     return case
 
 

@@ -367,15 +367,30 @@ def test_carrier_case_brackets_the_threshold(cases):
     case = cases["carrier"]
     ratios = receiver.carrier_frame_ratios(case.complex_samples(), case.carrier_threshold)
     detect, quiet = gen_cases.CARRIER_TONE_CHANNELS
+    offset = gen_cases.CARRIER_OFFSET_CHANNEL
     dwell = case.carrier_dwell
     report = receiver.carrier_report_frame(ratios[:, detect], dwell)
     assert report is not None and report < len(ratios) - 4
     assert receiver.carrier_report_frame(ratios[:, detect], dwell, scale=1.4) is None
     for channel in range(receiver.CHANNELS):
-        if channel != detect:
+        if channel not in (detect, offset):
             assert receiver.carrier_report_frame(ratios[:, channel], dwell) is None
     assert ratios[gen_cases.CARRIER_SETTLE_FRAMES:, quiet].max() < 1.0
-    assert case.extra_keys == [(gen_cases.KEY_CARRIERS, 1)]
+    assert case.extra_keys == [(gen_cases.KEY_CARRIERS, 2)]
+
+
+def test_carrier_case_off_centre_tone(cases):
+    # The off-centre tone is reported in its own channel with frames to spare, and its
+    # neighbours stay far under the threshold
+    case = cases["carrier"]
+    ratios = receiver.carrier_frame_ratios(case.complex_samples(), case.carrier_threshold)
+    offset = gen_cases.CARRIER_OFFSET_CHANNEL
+    report = receiver.carrier_report_frame(ratios[:, offset], case.carrier_dwell, scale=2.0)
+    assert report is not None and report < len(ratios) - 4
+    settled = ratios[gen_cases.CARRIER_SETTLE_FRAMES:]
+    assert settled[:, offset - 1].max() < 0.5 and settled[:, offset + 1].max() < 0.5
+    frequency = case.tones[2][0]
+    assert frequency % gen_cases.CHANNEL == gen_cases.CHANNEL // 4
 
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
