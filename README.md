@@ -50,7 +50,7 @@ stands.
 | Correlator lanes | 24 to 40 | 24 | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 19 of 20 (95%); 15 of 20 in release 1.0 | [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 19 of 20 (95%); 26 of 30 and 15 of 20 in release 1.0 | [last three survivors](runs/2026-12-23-mutants-18-21-97.rst), section 3 |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
 | Placed cells | about 31,000 planned | final database: 70,910 standard cells besides fill, 10 SRAMs | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
@@ -133,18 +133,20 @@ kind.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong, before
   and after the tracker change; a sweep then lasts two groups' samples and
   the search skips ahead, outside the specification's promise. Not analysed.
-- Three mutants survive the bench with the SGB burst in `timing`: 18, 21
-  and 97 (28 of 30 and 19 of 20 in control caught, `make bench` at commit
-  `1147778`). The five bench runs took 77 s beside two flow runs, over the
-  40 s bar on a loaded machine.
+- Two mutants survive the bench: 18, a rounding change in the channelizer
+  that stays within the specification's accuracy, and 97, which needs
+  over 524,288 `pps` edges (29 of 30 and 19 of 20 in control caught,
+  `make bench` at commit `f67a5e0`, [last three survivors](runs/2026-12-23-mutants-18-21-97.rst)).
+  The five bench runs took 63 s beside a layout run, over the 40 s bar on a
+  loaded machine.
 
 `signoff/pending` holds one row: the `tool:` row of sign-off's routing
 `top_layer` item (below), which fails the release run. Sign-off's `drc`
 runs the kit's main rules and density rules without its extra rules, as
 its release run does for a design of over 10,000 cells (`[decks]
-extra_rules` in `signoff/bdm_chip.toml`). Five mutants survive the
-bench (four of the general draw, one in control logic), each listed with
-what a test would need ([mutant survivors](runs/2026-12-23-mutant-survivors.rst),
+extra_rules` in `signoff/bdm_chip.toml`). Two mutants survive the
+bench (one of the general draw, one in control logic), each listed with
+its cause and what a test would need ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst),
 section 4). The `timing` run that catches one of them brought the five
 bench runs to 38.7 s, close to the 40 s bar, and over it on a loaded machine
 (42.1 s), where sign-off notes it. The ECO stage's antenna
