@@ -23,6 +23,7 @@ help:
 	@echo "make drc-extra   drc of the final GDS with the kit's extra rules"
 	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
 	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins"
+	@echo "make probe-chan-accuracy  channelizer outputs against the specification's bound"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -57,6 +58,12 @@ four-state:
 probe-sgb-bins:
 	scripts/probe_sgb_bins.sh build/probe_sgb 36
 	scripts/probe_sgb_bins.sh build/probe_sgb 17
+
+# The channelizer alone on DC, tone and noise inputs, every output within
+# the specification's 12.5 LSB of its real-valued formula.
+.PHONY: probe-chan-accuracy
+probe-chan-accuracy:
+	python3 scripts/probe_chan_accuracy.py build/probe_chan
 
 # ---------------------------------------------------------------------------
 #  Flow
