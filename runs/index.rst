@@ -275,3 +275,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - -
      - the last three mutant survivors
+   * - ``make probe-chan-accuracy`` at ``25d037f`` (channelizer alone)
+     - RTL; FAIL, 20 of 34 cases over 12.5 LSB, largest 23.97 LSB; 8.44 LSB
+       with the terms at the 2^10 scale on a scratch copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - channelizer accuracy

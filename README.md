@@ -139,9 +139,17 @@ kind.
   `make bench` at commit `f67a5e0`, [last three survivors](runs/2026-12-23-mutants-18-21-97.rst)).
   The five bench runs took 63 s beside a layout run, over the 40 s bar on a
   loaded machine.
+- The channelizer misses the specification's accuracy of 12.5 LSB:
+  `make probe-chan-accuracy` finds 20 of 34 inputs over the bound, by up to
+  23.97 LSB (a DC input of 1 LSB gives 32 in channel 0 against 8), with a
+  mean offset of about +2 LSB. Its transform terms are rounded at the 2^11
+  scale. Terms at the 2^10 scale bring every input within 8.44 LSB, but the
+  change needs the layout again, so the probe stays out of `make ci`
+  ([run record](runs/2026-12-23-channelizer-accuracy.rst)).
 
-`signoff/pending` holds one row: the `tool:` row of sign-off's routing
-`top_layer` item (below), which fails the release run. Sign-off's `drc`
+`signoff/pending` holds two rows: the `tool:` row of sign-off's routing
+`top_layer` item (below), which fails the release run, and the project's
+own row of `make probe-chan-accuracy`. Sign-off's `drc`
 runs the kit's main rules and density rules without its extra rules, as
 its release run does for a design of over 10,000 cells (`[decks]
 extra_rules` in `signoff/bdm_chip.toml`). Two mutants survive the
