@@ -95,7 +95,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

@@ -522,8 +522,9 @@ channelizer's figures.
      - ``chan_re`` and ``chan_im`` are 8 times the input amplitude for a tone
        at the channel centre, saturating at +/-32,767
    * - rounding
-     - branch outputs and transform terms rounded at the 2^11 scale, within
-       12.5 LSB of a real-valued model of the same formula
+     - branch outputs rounded at the 2^11 scale, transform terms at the 2^10
+       scale and summed at 17 bits, the sum rounded once to the output,
+       within 12.5 LSB of a real-valued model of the same formula
 
 Carrier detector
 ----------------

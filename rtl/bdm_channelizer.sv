@@ -437,12 +437,21 @@ module bdm_channelizer
     end
   end
 
-  // Rounded to the 2^11 scale of the branch outputs and the transform terms
+  // Branch outputs rounded to the 2^11 scale
   logic signed [14:0] rounded_re;
   logic signed [14:0] rounded_im;
 
   assign rounded_re = 15'((accumulator_re + 24'sd1024) >>> 11);
   assign rounded_im = 15'((accumulator_im + 24'sd1024) >>> 11);
+
+  // Transform terms keep one bit more than the branch outputs. At 2^11, a
+  // twiddle of exactly 1 or j would make every odd branch output a tie, and
+  // the 32 ties of a frame would all round the same way (16 LSB).
+  logic signed [15:0] fine_re;
+  logic signed [15:0] fine_im;
+
+  assign fine_re = 16'((accumulator_re + 24'sd512) >>> 10);
+  assign fine_im = 16'((accumulator_im + 24'sd512) >>> 10);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,14 +467,16 @@ module bdm_channelizer
   //  Channel accumulators
   // ------------------------------------------------------------------------
 
-  logic signed [14:0] term_re;
-  logic signed [14:0] term_im;
-  logic signed [15:0] head_re;
-  logic signed [15:0] head_im;
-  logic signed [15:0] sum_re;
-  logic signed [15:0] sum_im;
-  logic signed [15:0] shift_in_re;
-  logic signed [15:0] shift_in_im;
+  logic signed [15:0] term_re;
+  logic signed [15:0] term_im;
+  logic signed [16:0] head_re;
+  logic signed [16:0] head_im;
+  logic signed [16:0] sum_re;
+  logic signed [16:0] sum_im;
+  logic signed [16:0] shift_in_re;
+  logic signed [16:0] shift_in_im;
+  logic signed [15:0] output_re;
+  logic signed [15:0] output_im;
   logic               update;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -474,23 +485,26 @@ module bdm_channelizer
       term_im <= '0;
     end else begin
       if (real_done_stages[3]) begin
-        term_re <= rounded_re;
+        term_re <= fine_re;
       end
       if (last_stages[3]) begin
-        term_im <= rounded_im;
+        term_im <= fine_im;
       end
     end
   end
 
   assign update      = last_stages[4];
-  assign sum_re      = saturate16(17'(head_re) + 17'(term_re));
-  assign sum_im      = saturate16(17'(head_im) + 17'(term_im));
-  assign shift_in_re = frame_end ? 16'sd0 : sum_re;
-  assign shift_in_im = frame_end ? 16'sd0 : sum_im;
+  // Sums at the 2^10 scale, rounded once at the output
+  assign sum_re      = saturate17(18'(head_re) + 18'(term_re));
+  assign sum_im      = saturate17(18'(head_im) + 18'(term_im));
+  assign shift_in_re = frame_end ? 17'sd0 : sum_re;
+  assign shift_in_im = frame_end ? 17'sd0 : sum_im;
+  assign output_re   = 16'((18'(sum_re) + 18'sd1) >>> 1);
+  assign output_im   = 16'((18'(sum_im) + 18'sd1) >>> 1);
 
   bdm_chan_accumulators #(
     .ENTRIES (32),
-    .WIDTH   (16)
+    .WIDTH   (17)
   ) u_accumulators (
     .clk         (clk),
     .scan_en     (scan_en),
@@ -522,8 +536,8 @@ module bdm_channelizer
       end
       if (update && frame_end && !first_frame) begin
         chan_index <= channel;
-        chan_re    <= sum_re;
-        chan_im    <= sum_im;
+        chan_re    <= output_re;
+        chan_im    <= output_im;
       end
     end
   end
@@ -545,13 +559,14 @@ module bdm_channelizer
   endfunction
 
 
-  function automatic logic signed [15:0] saturate16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'sd32767;
-    end else if (value < -17'sd32767) begin
-      return -16'sd32767;
+  // At +/-65,534 the rounded output stays within +/-32,767
+  function automatic logic signed [16:0] saturate17(input logic signed [17:0] value);
+    if (value > 18'sd65534) begin
+      return 17'sd65534;
+    end else if (value < -18'sd65534) begin
+      return -17'sd65534;
     end
-    return 16'(value);
+    return 17'(value);
   endfunction
 
   // A sample must never arrive during a job
