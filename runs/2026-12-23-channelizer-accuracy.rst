@@ -8,13 +8,14 @@ Channelizer accuracy
 
 The channelizer was simulated alone and every output was compared with the
 real-valued formula of the specification's Channelizer section, which holds
-the outputs to within 12.5 LSB of that formula. The design misses the bound
-in 20 of 34 cases, by up to 23.97 LSB, and its outputs are offset by about
-+2 LSB on average. The cause is the rounding of the transform terms at the
-2^11 scale. With the terms kept at the 2^10 scale every case stays within
-8.44 LSB. The RTL is unchanged, because the change needs the layout again,
-so ``make probe-chan-accuracy`` is kept out of ``make ci`` and listed as an
-open item.
+the outputs to within 12.5 LSB of that formula. The RTL of release 1.0 and
+of commit ``1147778`` misses the bound in 20 of 34 cases, by up to 23.97
+LSB, and its outputs are offset by about +2 LSB on average. The cause is the
+rounding of the transform terms at the 2^11 scale. Commit ``9f2ff12`` keeps
+the terms at the 2^10 scale, and every case then stays within 8.44 LSB, so
+``make probe-chan-accuracy`` passes and is part of ``make ci``. The layout
+of that commit had not been built to its final database when this record
+was written (section 6).
 
 1. Method
 =========
@@ -250,8 +251,8 @@ all 32 phases, which round to 0 against 16 in channel 0 (17.33 LSB), and
 I = -3, Q = +5 still misses by 23.87 LSB. The terms must be resolved to
 finer than 1 LSB.
 
-4. Proposed change
-==================
+4. Change
+=========
 
 The transform terms are rounded at the 2^10 scale into 16 bits, the channel
 sums are held in 17-bit entries and saturated at +/-65,534, and each output
@@ -271,10 +272,31 @@ Verilator as ``make probe-sgb-bins`` builds it). With the change, the
 specification's rounding row must give the terms at the 2^10 scale and the
 single rounding at the output.
 
-5. Not run
+5. With the change
+==================
+
+``make probe-chan-accuracy`` at commit ``9f2ff12`` (the change in
+``rtl/bdm_channelizer.sv``) gives the right column of the table in section 2
+for every case and ends:
+
+.. code-block:: text
+
+   dc I +2047 Q -2047           992      8.44     383   0 re     16265  -16263j 16256.56 -16256.56j     0.11    0.44
+   carrier case                1120      3.89     831  21 im       217      -5j   216.47    -8.89j     0.22    0.20
+   PROBE PASS every output within 12.5 LSB
+
+``make bench`` on the same commit (sign-off's ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants``, beside a layout run): 5 checks
+passed, ``bench`` 10 of 10 items (the runs took 67 s in all), 98.26% of
+lines and 97.11% of branches, mutants 29 of 30 (96.7%) and 19 of 20 in
+control (95%), survivors 18 and 97 as before the change.
+
+6. Not run
 ==========
 
-- The change was not synthesized or placed, so its cell count and its
-  timing on the channel adder are not known.
-- The effect of the offset on carrier detection near the threshold was not
-  measured.
+- The layout of commit ``9f2ff12`` was started from an empty build folder
+  but had not reached its final database when this record was committed;
+  the cell count and the timing of the wider channel adder are not yet
+  known from a sign-off run.
+- The effect of the former offset on carrier detection near the threshold
+  was not measured.
