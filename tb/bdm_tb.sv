@@ -374,7 +374,17 @@ module bdm_tb;
   //  Start of every run
   // ------------------------------------------------------------------------
 
+  // The pin reset starts in test mode with scan_en high, so that every
+  // register, on any tree and behind any clock gate, is cleared by clock
+  // edges. A simulator clears an asynchronous reset only on its falling
+  // edge, which a reset net that powers up low never has, while the chip
+  // clears on the level.
   task automatic power_up();
+    rst_n     = 1'b0;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    wait_cycles(4);
+    @(negedge clk_core);
     test_mode = 1'b0;
     scan_en   = 1'b0;
     pulse_reset(200.0);
