@@ -23,6 +23,7 @@ help:
 	@echo "make drc-extra   drc of the final GDS with the kit's extra rules"
 	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
 	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins"
+	@echo "make probe-rand-reset  the register run from random power-up values"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -58,6 +59,12 @@ probe-sgb-bins:
 	scripts/probe_sgb_bins.sh build/probe_sgb 36
 	scripts/probe_sgb_bins.sh build/probe_sgb 17
 
+# The register run from all zeros, all ones and eight random starts of
+# every register and memory, as on silicon after power-up.
+.PHONY: probe-rand-reset
+probe-rand-reset:
+	scripts/probe_rand_reset.sh build/probe_rand 8
+
 # ---------------------------------------------------------------------------
 #  Flow
 # ---------------------------------------------------------------------------
@@ -88,7 +95,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-rand-reset" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

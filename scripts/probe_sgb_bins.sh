@@ -33,32 +33,7 @@ grep -q '^1800000024$' "$out/tests/cases/timing.cfg" || {
 sed -i "s/^1800000024\$/$line/" "$out/tests/cases/timing.cfg"
 grep -q "^$line\$" "$out/tests/cases/timing.cfg"
 
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-# The kit's pad models drive their pad as an inout, which Verilator
-# refuses on an input port: the probe uses these function-only pads.
-cat > "$out/pads.v" <<'PADS'
-module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad, output p2c);
-  assign p2c = pad;
-endmodule
-module sg13g2_IOPadOut16mA (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);
-  assign pad = c2p;
-endmodule
-module sg13g2_IOPadIOVss (inout iovdd, inout iovss, inout vdd, inout vss); endmodule
-module sg13g2_IOPadIOVdd (inout iovdd, inout iovss, inout vdd, inout vss); endmodule
-module sg13g2_IOPadVss (inout iovdd, inout iovss, inout vdd, inout vss); endmodule
-module sg13g2_IOPadVdd (inout iovdd, inout iovss, inout vdd, inout vss); endmodule
-PADS
-models="$out/pads.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-for macro in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"); do
-  models="$models $srams/$macro.v"
-done
-files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-if [ ! -x "$out/obj/Vbdm_tb" ] || [ -n "$(find $files -newer "$out/obj/Vbdm_tb" 2>/dev/null)" ]; then
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module bdm_tb -Mdir "$out/obj" $files $models > "$out/verilator.log" 2>&1 || {
-    tail -20 "$out/verilator.log"; exit 2; }
-fi
+scripts/bench_build.sh "$out/obj"
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 cd "$out"
 rc=0
