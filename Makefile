@@ -24,6 +24,7 @@ help:
 	@echo "make pad-map     regenerates doc/pad_map.rst from the final DEF"
 	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins"
 	@echo "make probe-chan-accuracy  channelizer outputs against the specification's bound"
+	@echo "make probe-rand-reset  the register run from random power-up values"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -65,6 +66,12 @@ probe-sgb-bins:
 probe-chan-accuracy:
 	python3 scripts/probe_chan_accuracy.py build/probe_chan
 
+# The register run from all zeros, all ones and eight random starts of
+# every register and memory, as on silicon after power-up.
+.PHONY: probe-rand-reset
+probe-rand-reset:
+	scripts/probe_rand_reset.sh build/probe_rand 8
+
 # ---------------------------------------------------------------------------
 #  Flow
 # ---------------------------------------------------------------------------
@@ -95,7 +102,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off
