@@ -1778,7 +1778,7 @@ are 0 during ``rst_n``, ``msg_reset`` and BIST.
 Every run starts with the pin reset, and for its first four ``clk_core``
 cycles ``test_mode`` and ``scan_en`` are held at 1, so that every tree runs
 from ``clk_core`` and every clock gate is open. The chip clears a register
-on the level of its asynchronous reset, but a simulator clears it only at a
+on the level of its asynchronous reset, but Verilator clears it only at a
 falling edge, which a reset net that powers up low never has. Without this
 start, a register on the ``clk_spi`` tree (the bit counter, ``spi_miso`` or
 the read toggles) keeps its power-up value until the first frame ends. The

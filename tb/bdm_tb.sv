@@ -376,7 +376,7 @@ module bdm_tb;
 
   // The pin reset starts in test mode with scan_en high, so that every
   // register, on any tree and behind any clock gate, is cleared by clock
-  // edges. A simulator clears an asynchronous reset only on its falling
+  // edges. Verilator clears on an asynchronous reset only at its falling
   // edge, which a reset net that powers up low never has, while the chip
   // clears on the level.
   task automatic power_up();
