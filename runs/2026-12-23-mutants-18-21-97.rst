@@ -74,7 +74,7 @@ carrier. The mutant run of ``make bench`` fails::
 
 ``make bench`` (``signoff run signoff/bdm_chip.toml -D variant=base --only
 lock,design,bench,coverage,mutants``), confined to six cores, before the
-change (commit ``b97b534``) and after it (commit ``f67a5e0``):
+change (commit ``b97b534``) and after it (commit ``7cfe1c9``):
 
 .. code-block:: text
 

@@ -265,7 +265,7 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0 router violations, 0 antenna nets
      - -
      - the kit's extra fill rules, the SGB timing case and the tracker
-   * - ``make bench`` at ``f67a5e0`` (off-centre tone in ``carrier``)
+   * - ``make bench`` at ``7cfe1c9`` (off-centre tone in ``carrier``)
      - RTL; bench 5 of 5 runs, mutants 29 of 30 and 19 of 20 in control,
        2 survivors (18, 97)
      - -
