@@ -285,3 +285,41 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - -
      - channelizer accuracy
+   * - ``make probe-chan-accuracy`` at ``9f2ff12`` (terms at 2^10)
+     - RTL; PASS, largest error 8.44 LSB in 34 cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - channelizer accuracy
+   * - ``make probe-rand-reset`` at ``d92b450``
+     - RTL; PASS, 10 of 10 starts of the register run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench runs from random power-up values
+   * - ``make signoff`` at ``b97b534`` (scan head order)
+     - ECO repair done, ECO route running at landing; early runs pass
+       ``exceptions`` 3 of 3
+     - +0.0626 (ECO, before its route)
+     - -
+     - +0.1003 at fast (ECO, before its route)
+     - none
+     - 0 router violations before the ECO
+     - -
+     - scan step exceptions and their build
+   * - ``make bench`` at ``ec94633``
+     - RTL; bench 5 of 5 runs, 98.26% lines, 97.11% branches, mutants 29
+       of 30 and 19 of 20 in control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - scan step exceptions and their build

@@ -15,25 +15,40 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-Release 1.0's RTL was frozen at commit `0f62981`. Since then, commit
-`1147778` changed the SGB tracker so that the start stays within a quarter
-chip when a group is swept twice (fewer Doppler bins), and the GDS fill drops
-the gap-fill pieces that the kit's extra rules reject
-([run record](runs/2026-12-23-fill-and-sgb-tracker.rst)). The build of that
-commit had not been signed off when this README was written: the figures
-below are release 1.0's, for release 1.0's database. The final database is the one that
+Release 1.0's RTL was frozen at commit `0f62981`. Since then the design
+has changed in two places, and the chip built from the present RTL has not
+been through sign-off yet:
+
+- Commit `1147778` changed the SGB tracker so that the start stays within
+  a quarter chip when a group is swept twice (fewer Doppler bins), and the
+  GDS fill drops the gap-fill pieces that the kit's extra rules reject
+  ([run record](runs/2026-12-23-fill-and-sgb-tracker.rst)).
+- Commit `9f2ff12` keeps the channelizer's transform terms at the 2^10
+  scale. With terms rounded at 2^11, release 1.0's channel outputs missed
+  the specification's 12.5 LSB by up to 23.97 LSB (`make
+  probe-chan-accuracy`); they now stay within 8.44 LSB
+  ([run record](runs/2026-12-23-channelizer-accuracy.rst)).
+
+Commit `b97b534` orders the head of scan chain 0 by clock tree, so that the
+`func` SDC's scan exceptions match a path in any placement; the build of
+`1147778` had failed sign-off `exceptions` on them
+([run record](runs/2026-12-23-scan-step-build.rst)). That commit's build
+(the RTL of `1147778`) is recorded there. The bench now starts every run
+through test mode, so that it passes from random power-up values
+([run record](runs/2026-12-23-random-start.rst)).
+
+The layout figures below are release 1.0's, for release 1.0's database,
+unless their row names another run. The final database is the one that
 the scripted ECO stage (`scripts/eco.sh`, `make eco`) writes on the routed
 database of the flow. Release 1.0 ([release record](runs/2026-12-23-release-1.0.rst))
 was built from a clean checkout of commit `5627f5b` with no build folder:
 `make signoff` in one pass (3 h 8 min, every step passed), `make views`,
-and one `signoff run signoff/bdm_chip.toml --release`. Its final database
-is the same, byte for byte, as that of the build of 2026-12-22
-([run record](runs/2026-12-22-clean-build.rst)). The figures below are
-from release 1.0 unless their row names another run; the tag `v1.0` is on
+and one `signoff run signoff/bdm_chip.toml --release`. The tag `v1.0` is on
 the commit that adds its record, which changes no file that the flow or
 sign-off reads.
 
-`make signoff`'s whole sign-off run gave **SIGNOFF OPEN**: 28 checks pass,
+For release 1.0's database, `make signoff`'s whole sign-off run gave
+**SIGNOFF OPEN**: 28 checks pass,
 including timing in every mode at the slow, typical and fast corners, DRC,
 LVS, IR drop, antennas, and the gate-level bench with the memory BIST of
 all ten SRAMs; only `routing` is open, on its `tool:` row (see below). The
@@ -44,13 +59,15 @@ stands.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 5 of 5 runs pass (sign-off bench check, 10 of 10 items); 4 of 4 in release 1.0 | [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
-| Bench run time | under 40 s together | 38.7 s for the five runs at a load of 2; 42.1 s beside a gate-level run | [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
+| Bench on the RTL | every run passes | 5 of 5 runs pass (sign-off bench check, 10 of 10 items) at commit `ec94633`; 4 of 4 in release 1.0 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5 |
+| Bench run time | under 40 s together | 71 s for the five runs at commit `ec94633` beside a layout run; 38.7 s for the five runs of that time at a load of 2 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5; [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
 | Per-sample work | at most 374 cycles | 174 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Correlator lanes | 24 to 40 | 24 | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Line and branch coverage | 90% each | 98.1% of lines, 97.0% of branches | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 19 of 20 (95%); 26 of 30 and 15 of 20 in release 1.0 | [last three survivors](runs/2026-12-23-mutants-18-21-97.rst), section 3 |
+| Line and branch coverage | 90% each | 98.26% of lines, 97.11% of branches at commit `ec94633`; 98.1% and 97.0% in release 1.0 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 19 of 20 (95%) at commit `ec94633`; 26 of 30 and 15 of 20 in release 1.0 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5; [last three survivors](runs/2026-12-23-mutants-18-21-97.rst) |
+| Channel outputs against the formula | within 12.5 LSB | largest 8.44 LSB in 34 cases (`make probe-chan-accuracy` at commit `9f2ff12`); 23.97 LSB on release 1.0's RTL | [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst), sections 2 and 5 |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`) | [random power-up](runs/2026-12-23-random-start.rst) |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
 | Placed cells | about 31,000 planned | final database: 70,910 standard cells besides fill, 10 SRAMs | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
@@ -89,16 +106,19 @@ A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
 its steps in three groups, the steps of a group side by side: the model
 tests, the layer and pad-map checks, the four-state run and synthesis;
-then the bench and the flow to detailed placement; then the early
-sign-off run and the floorplan check. On a fresh clone of commit `fbaaa1c`
+then the bench, the flow to detailed placement and three probes (the
+timing run at 17 Doppler bins, the channelizer's accuracy and the
+register run from random power-up values); then the early sign-off run
+and the floorplan check. On a fresh clone of commit `fbaaa1c`
 with an empty HOME (`.ci/run`), it passed all nine steps in 644 s (10.7
 minutes) on this machine on 2026-12-22, beside the flow's global-route
 stage: 49 s to synthesis, 556 s for the flow to detailed placement beside
 the bench's 328 s, then 37 s for the early run and the floorplan check.
 The flow to detailed placement is the critical path. CI's own runs took
-1,335 s for commit `fbaaa1c` and 749 s for commit `5627f5b`; the same
-steps one after another took 28 minutes on an earlier machine of this
-kind.
+1,335 s for commit `fbaaa1c` and 749 s for commit `5627f5b`; for commit
+`e9db46f` it failed after 1,142 s in the early run's `exceptions`, which
+commit `b97b534` mends. The same steps one after another took 28 minutes
+on an earlier machine of this kind.
 
 ## Layout of the repository
 
@@ -117,47 +137,38 @@ kind.
 
 ## Open items
 
-- The final database of commit `1147778` (tracker change and new fill)
-  meets timing in every mode and corner (sign-off `slack` 63 of 63), but
-  sign-off `exceptions` fails: two exceptions of the `func` SDC (the scan
-  step from the message tree to the SPI tree) match no path, since scan
-  chain 0 of that database steps only from the SPI tree to the message
-  tree. The fix needs the flow again. The rest of its whole run had not
-  reported when this was written
-  ([run record](runs/2026-12-23-fill-and-sgb-tracker.rst), section 5).
+- The chip has not been built and judged from the present RTL (commit
+  `9f2ff12` and later, with the wider channel sums). Its layout was started
+  and had not reached its final database at the time of this README.
+- The build of commit `b97b534` (the RTL of `1147778`, the scan head order
+  and its SDC) is recorded in its [run record](runs/2026-12-23-scan-step-build.rst),
+  with the checks of its whole sign-off run that had reported.
 - Release 1.0's GDS fails the kit's extra fill rules on Metal2 to Metal4
   (3,447 markers, `make drc-extra`). With the new fill of
   `scripts/finish_gds.py`, sign-off's `drc` with the extra rules passed on
-  the finish-stage GDS of commit `1147778`; the run on its final GDS did not
-  finish.
+  the finish-stage GDS of commit `1147778`; no run on a final GDS with the
+  new fill has finished.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong, before
   and after the tracker change; a sweep then lasts two groups' samples and
   the search skips ahead, outside the specification's promise. Not analysed.
-- Two mutants survive the bench: 18, a rounding change in the channelizer
-  that stays within the specification's accuracy, and 97, which needs
-  over 524,288 `pps` edges (29 of 30 and 19 of 20 in control caught,
-  `make bench` at commit `f67a5e0`, [last three survivors](runs/2026-12-23-mutants-18-21-97.rst)).
-  The five bench runs took 63 s beside a layout run, over the 40 s bar on a
-  loaded machine.
-- The channelizer misses the specification's accuracy of 12.5 LSB:
-  `make probe-chan-accuracy` finds 20 of 34 inputs over the bound, by up to
-  23.97 LSB (a DC input of 1 LSB gives 32 in channel 0 against 8), with a
-  mean offset of about +2 LSB. Its transform terms are rounded at the 2^11
-  scale. Terms at the 2^10 scale bring every input within 8.44 LSB, but the
-  change needs the layout again, so the probe stays out of `make ci`
-  ([run record](runs/2026-12-23-channelizer-accuracy.rst)).
+- Two mutants survive the bench: 18, a rounding change in the channelizer's
+  multiplier that the bench's checks cannot tell from the design, and 97,
+  which needs over 524,288 `pps` edges, about 13% more bench time
+  ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst)). The five
+  bench runs took 71 s beside a layout run, over the 40 s bar on a loaded
+  machine.
+- `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
+  only on `clk_core` edges. The bring-up runs `clk_core` during `rst_n`
+  (integration notes, section Reset), but no document gives how many
+  cycles it needs; with `clk_core` stopped for the whole of `rst_n`, a
+  frame that spans the release could be accepted. Found by reading the
+  RTL, not simulated ([random power-up](runs/2026-12-23-random-start.rst)).
 
-`signoff/pending` holds two rows: the `tool:` row of sign-off's routing
-`top_layer` item (below), which fails the release run, and the project's
-own row of `make probe-chan-accuracy`. Sign-off's `drc`
+`signoff/pending` holds one row: the `tool:` row of sign-off's routing
+`top_layer` item (below), which fails the release run. Sign-off's `drc`
 runs the kit's main rules and density rules without its extra rules, as
 its release run does for a design of over 10,000 cells (`[decks]
-extra_rules` in `signoff/bdm_chip.toml`). Two mutants survive the
-bench (one of the general draw, one in control logic), each listed with
-its cause and what a test would need ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst),
-section 4). The `timing` run that catches one of them brought the five
-bench runs to 38.7 s, close to the 40 s bar, and over it on a loaded machine
-(42.1 s), where sign-off notes it. The ECO stage's antenna
+extra_rules` in `signoff/bdm_chip.toml`). The ECO stage's antenna
 upsizing step found nothing to do in the final build and has been tried
 only alone on a routed database. A stricter copy of the kit's antenna
 deck found no marker on the final GDS; it is a probe, not one of the
