@@ -304,13 +304,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - bench runs from random power-up values
    * - ``make signoff`` at ``b97b534`` (scan head order)
-     - ECO repair done, ECO route running at landing; early runs pass
-       ``exceptions`` 3 of 3
-     - +0.0626 (ECO, before its route)
-     - -
-     - +0.1003 at fast (ECO, before its route)
+     - final database, the same as that of ``1147778``; whole run partly
+       reported: ``exceptions`` 3 of 3, ``slack`` 63 of 63; own checks pass
+     - met (``slack`` 63 of 63)
+     - 0
+     - met
      - none
-     - 0 router violations before the ECO
+     - 0 router violations, 0 antenna nets
      - -
      - scan step exceptions and their build
    * - ``make bench`` at ``ec94633``
