@@ -130,9 +130,12 @@ second build at a lower priority:
    * - ECO repair rounds (four sessions)
      - 18:46
      - 9 min
-   * - ECO route
-     - running at 19:17
-     - -
+   * - ECO route with antenna rounds
+     - 20:13
+     - 1 h 27 min
+   * - ECO final report and GDS
+     - 20:34
+     - 21 min
 
 Global route repair inserted 350 hold buffers, as in the build of
 ``1147778``. Detailed routing reached 0 violations, and its antenna rounds
@@ -166,16 +169,39 @@ This is expected: the two exceptions that went bound no path, and the new
 head order of chain 0 is the order that the placement of ``1147778`` had,
 so placement, tree and routing see the same design. The ECO route takes
 away the signal wires of all 68,953 nets, keeps the guides of the 68,904
-unchanged ones and routes 659 changed nets again; it was in its first
-iterations at 19:17.
+unchanged ones and routes 659 changed nets again. It reached 0 router
+violations, and its antenna rounds found 9 and 1 nets, then 0. The final
+database has the SHA-256 ``42bea8d75eca5d3b...`` of the final database of
+``1147778``: the two builds are the same, byte for byte.
+
+The project's own checks on it (``make signoff``, from 20:34): ``four-state``
+passed (``FOUR-STATE PASS``), ``check-gds`` passed (0 layers below TopMetal2
+in the kept-out corner, seal ring closed on 11 of 11 layers),
+``check-layers`` passed (69,691 signal and clock nets, 1,080,803 wire
+pieces, 500,943 vias, none above Metal5) and ``scan-final`` passed (8 of 8
+chains, 1,223 shift cycles each, ``SCAN PASS``).
 
 4. Whole sign-off run
 =====================
 
 The whole run (``make signoff``'s ``signoff-run`` step, from a checkout of
-commit ``27dd249``, whose flow inputs equal those of ``b97b534``) starts
-when the ECO stage has written the final database. It had not started when
-this record was committed; a later commit adds its result here.
+commit ``27dd249``, whose flow inputs equal those of ``b97b534``, so its
+bench has the off-centre carrier) started at 20:36. By 21:15 it had
+reported:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, bench (10 of 10, runs 91 s in all),
+         structure, antenna, coverage, crossings (18 of 18), parasitics,
+         electrical (28 of 28), grid (11 of 11), equiv (6 of 6),
+         slack (63 of 63), corners (15 of 15), clocks (27 of 27),
+         constrained (26 of 26), sdc (31 of 31)
+   PASS  exceptions   3 of 3 items passed, 967 s
+   N/A   frozen, rebuilt
+
+``exceptions`` now passes on the final database. ``drc``, ``lvs``,
+``power``, ``ir``, ``gatesim``, ``mutants``, ``routing``, ``macros`` and
+``record`` were still running.
 
 5. RTL checks at commit ec94633
 ===============================
@@ -200,9 +226,9 @@ comment of the bench and a sentence of the specification.
 6. Not run
 ==========
 
-- The whole sign-off run, ``make current-density drop-map``, the project's
-  own checks of the final database and ``make drc-extra`` on the final GDS
-  of this build, when this record was committed.
+- The checks of the whole run that section 4 does not list, ``make
+  current-density drop-map`` and ``make drc-extra`` on the final GDS, when
+  this record was committed.
 - CI on a fresh clone after these commits. The three probes that ``make
   ci`` now runs passed in a checkout of commit ``7915a38`` with an empty
   ``HOME`` (``make probe-chan-accuracy probe-rand-reset``, 3 min 42 s), and
