@@ -186,7 +186,7 @@ chains, 1,223 shift cycles each, ``SCAN PASS``).
 
 The whole run (``make signoff``'s ``signoff-run`` step, from a checkout of
 commit ``27dd249``, whose flow inputs equal those of ``b97b534``, so its
-bench has the off-centre carrier) started at 20:36. By 21:15 it had
+bench has the off-centre carrier) started at 20:36. By 21:47 it had
 reported:
 
 .. code-block:: text
@@ -197,11 +197,21 @@ reported:
          slack (63 of 63), corners (15 of 15), clocks (27 of 27),
          constrained (26 of 26), sdc (31 of 31)
    PASS  exceptions   3 of 3 items passed, 967 s
+   PASS  macros       19 of 19 items passed, 2772 s
+   PASS  mutants      2 of 2 items passed, 2982 s   (survivors 18 and 97)
+   PASS  gatesim      10 of 10 items passed, 3192 s
+   OPEN  routing      5 of 6 items passed, 3211 s
+           fail top_layer: 43 nets above Metal5: clk_core on TopMetal2 at
+           1567.000 105.000 um, irq on TopMetal2 at 1338.000 2755.000 um, ...
+   PASS  rtl          6 of 6 items passed, 3530 s
+   PASS  power        5 of 5 items passed, 3596 s
+   PASS  ir           2 of 2 items passed, 4127 s
    N/A   frozen, rebuilt
 
-``exceptions`` now passes on the final database. ``drc``, ``lvs``,
-``power``, ``ir``, ``gatesim``, ``mutants``, ``routing``, ``macros`` and
-``record`` were still running.
+``exceptions`` now passes on the final database, and every check that
+had reported passes except ``routing``, which is open on its ``tool:`` row
+(the 43 bond pads, as in every run since the first full pass). ``drc``,
+``lvs`` and ``record`` were still running at 21:47.
 
 5. RTL checks at commit ec94633
 ===============================
