@@ -187,7 +187,7 @@ chains, 1,223 shift cycles each, ``SCAN PASS``).
 The whole run (``make signoff``'s ``signoff-run`` step, from a checkout of
 commit ``27dd249``, whose flow inputs equal those of ``b97b534``, so its
 bench has the off-centre carrier) started at 20:36. By 21:47 it had
-reported:
+reported (LVS at 21:53):
 
 .. code-block:: text
 
@@ -206,12 +206,14 @@ reported:
    PASS  rtl          6 of 6 items passed, 3530 s
    PASS  power        5 of 5 items passed, 3596 s
    PASS  ir           2 of 2 items passed, 4127 s
+   PASS  lvs          27 of 27 items passed, 4572 s
    N/A   frozen, rebuilt
 
 ``exceptions`` now passes on the final database, and every check that
 had reported passes except ``routing``, which is open on its ``tool:`` row
-(the 43 bond pads, as in every run since the first full pass). ``drc``,
-``lvs`` and ``record`` were still running at 21:47.
+(the 43 bond pads, as in every run since the first full pass). ``drc``
+and ``record`` were still running at 22:00, so the run has no verdict in
+this record, and ``make current-density drop-map`` had not run.
 
 5. RTL checks at commit ec94633
 ===============================
