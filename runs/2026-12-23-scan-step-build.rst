@@ -187,7 +187,7 @@ chains, 1,223 shift cycles each, ``SCAN PASS``).
 The whole run (``make signoff``'s ``signoff-run`` step, from a checkout of
 commit ``27dd249``, whose flow inputs equal those of ``b97b534``, so its
 bench has the off-centre carrier) started at 20:36. By 21:47 it had
-reported (LVS at 21:53):
+reported (LVS at 21:52):
 
 .. code-block:: text
 
