@@ -2,13 +2,17 @@
 # ---------------------------------------------------------------------------
 #  bench_build.sh    Verilator build of the RTL bench for probes
 # ---------------------------------------------------------------------------
-# usage: scripts/bench_build.sh OBJDIR
+# usage: scripts/bench_build.sh OBJDIR [TOP FILE...]
 #
 # Builds tb/bdm_tb.sv with the RTL as sign-off's bench check does
 # (Verilator --binary --timing) into OBJDIR/Vbdm_tb, and only when a
-# source is newer than the binary. BENCH_JOBS sets the compile jobs.
+# source is newer than the binary. A probe with a testbench of its own
+# gives its top and files, and gets OBJDIR/VTOP. BENCH_JOBS sets the
+# compile jobs.
 set -euo pipefail
-obj=${1:?usage: bench_build.sh OBJDIR}
+obj=${1:?usage: bench_build.sh OBJDIR [TOP FILE...]}
+top=${2:-bdm_tb}
+shift $(( $# < 2 ? $# : 2 ))
 mkdir -p "$obj"
 obj=$(cd "$obj" && pwd)
 
@@ -34,9 +38,13 @@ for macro in $(python3 -c "import json; print(' '.join(json.load(open('design.js
   models="$models $srams/$macro.v"
 done
 
-files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-if [ ! -x "$obj/Vbdm_tb" ] || [ -n "$(find $files -newer "$obj/Vbdm_tb" 2>/dev/null)" ]; then
+if [ $# -gt 0 ]; then
+  files="$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") $*"
+else
+  files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+fi
+if [ ! -x "$obj/V$top" ] || [ -n "$(find $files -newer "$obj/V$top" 2>/dev/null)" ]; then
   verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module bdm_tb -Mdir "$obj" $files $models > "$obj/verilator.log" 2>&1 || {
+    --top-module "$top" -Mdir "$obj" $files $models > "$obj/verilator.log" 2>&1 || {
     tail -20 "$obj/verilator.log"; exit 2; }
 fi
