@@ -25,6 +25,7 @@ help:
 	@echo "make probe-sgb-bins  the timing run at 36 and at 17 Doppler bins"
 	@echo "make probe-chan-accuracy  channelizer outputs against the specification's bound"
 	@echo "make probe-rand-reset  the register run from random power-up values"
+	@echo "make probe-spi-reset  an SPI frame held open across the reset release"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -71,6 +72,15 @@ probe-chan-accuracy:
 .PHONY: probe-rand-reset
 probe-rand-reset:
 	scripts/probe_rand_reset.sh build/probe_rand 8
+
+# A write frame whose spi_cs_n is low across the release of rst_n, after
+# 1, 2 or 3 clk_core edges during the reset. Every such frame must be
+# discarded. The runs with no edge are the limit that the integration
+# notes give (section Reset), and are only printed.
+SPI_RESET_EDGES ?= 1 2 3
+.PHONY: probe-spi-reset
+probe-spi-reset:
+	scripts/probe_spi_reset.sh build/probe_spi_reset $(SPI_RESET_EDGES)
 
 # ---------------------------------------------------------------------------
 #  Flow
