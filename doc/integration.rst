@@ -328,6 +328,16 @@ end and the message port, and what each reset clears and keeps, are given in
 the specification, section Resets. In test mode every synchronized reset
 follows the ``rst_n`` pin directly.
 
+``rst_n`` must stay low for at least one rising edge of ``clk_core``. The
+flag that arms the SPI logic after the reset (``spi_armed``) and the
+two-stage synchronizer of ``spi_cs_n`` in front of it have no reset, and only
+``clk_core`` edges load them. The two edges that release the core reset carry
+the synchronizer's first stage into the flag, so without an earlier edge the
+flag takes the power-up value of that stage. Where that value is 1, a frame
+that is open at the release is not discarded, and the bits clocked after the
+release are taken as a new frame. One edge during the reset is enough (run
+record "SPI frame open across the reset release").
+
 The table gives the bring-up of the chip on the board.
 
 .. list-table::
@@ -339,7 +349,8 @@ The table gives the bring-up of the chip on the board.
      - Result
    * - 1
      - Apply VDD and IOVDD with ``rst_n``, ``test_mode`` and ``scan_en`` low
-       and ``spi_cs_n`` high, and run ``clk_core`` and ``smp_clk``.
+       and ``spi_cs_n`` high, and run ``clk_core`` and ``smp_clk``. Keep
+       ``rst_n`` low for at least one rising edge of ``clk_core``.
      - The chip is held in reset.
    * - 2
      - Release ``rst_n``.
