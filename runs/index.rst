@@ -323,3 +323,14 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - -
      - scan step exceptions and their build
+   * - ``make probe-spi-reset`` at ``4c76e5a``
+     - RTL; PASS, 15 of 15 runs with 1 to 3 ``clk_core`` edges during
+       ``rst_n`` discard the open frame; with no edge it is accepted when
+       the first stage of ``u_sync_cs`` powers up at 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - SPI frame open across the reset release
