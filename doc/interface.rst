@@ -242,7 +242,8 @@ Resets
 The SPI shift register and bit counter are held in reset while ``spi_cs_n`` is
 1. After ``rst_n`` they stay in reset until ``spi_cs_n`` has been seen 1 for at
 least three ``clk_core`` cycles, so a frame that spans the release of ``rst_n``
-is discarded whole. A frame whose ``spi_cs_n`` falls in the first ``clk_core``
+is discarded whole. This holds when ``rst_n`` has been low for at least one
+rising edge of ``clk_core``. A frame whose ``spi_cs_n`` falls in the first ``clk_core``
 cycle after ``rst_n`` rises is accepted when ``spi_cs_n`` was 1 at the release.
 In test mode the ``spi_cs_n`` reset is gated off.
 
@@ -788,7 +789,8 @@ cycle, the outcome is given in the table, or the order is stated to be free.
      - The pair is discarded, and the stream restarts with the first strobe
        after release.
    * - ``rst_n`` low during an SPI frame
-     - The frame is discarded, including a write that had not completed.
+     - The frame is discarded, including a write that had not completed,
+       when ``rst_n`` spans at least one rising edge of ``clk_core``.
    * - BIST start during traffic
      - The entry sequence stops the sample intake and ``msg_valid``. Samples
        that arrive during BIST are dropped, and records in both buffers and

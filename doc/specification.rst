@@ -1475,7 +1475,9 @@ through a reset synchronizer in each clock domain. Two soft resets in
 SPI shift logic is held in reset while ``spi_cs_n`` is high, because
 ``clk_spi`` stops between transfers. After ``rst_n`` it stays in reset until
 ``spi_cs_n`` has been seen high, so a frame that spans a reset is discarded
-whole. In test mode the ``spi_cs_n`` reset is gated off, and every
+whole, provided that ``rst_n`` spans at least one rising edge of ``clk_core``.
+The ``spi_cs_n`` synchronizer has no reset, and without that edge it passes
+its power-up value at the release. In test mode the ``spi_cs_n`` reset is gated off, and every
 synchronized reset equals the ``rst_n`` pin, so that scan data in the soft
 reset bits cannot disturb shift. No port accepts a transfer while the logic
 behind it is in reset.

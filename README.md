@@ -158,11 +158,13 @@ on an earlier machine of this kind.
   bench runs took 71 s beside a layout run, over the 40 s bar on a loaded
   machine.
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
-  only on `clk_core` edges. The bring-up runs `clk_core` during `rst_n`
-  (integration notes, section Reset), but no document gives how many
-  cycles it needs; with `clk_core` stopped for the whole of `rst_n`, a
-  frame that spans the release could be accepted. Found by reading the
-  RTL, not simulated ([random power-up](runs/2026-12-23-random-start.rst)).
+  only on `clk_core` edges. With no `clk_core` edge while `rst_n` is low, a
+  frame held open across the release was accepted in simulation from the
+  power-up starts where the synchronizer's first stage is 1; with one to
+  three edges it was discarded from every start (`make probe-spi-reset`,
+  [SPI reset release](runs/2026-12-24-spi-reset-release.rst)). The
+  integration notes (section Reset) therefore ask for `rst_n` to span one
+  `clk_core` edge. The RTL is unchanged.
 
 `signoff/pending` holds one row: the `tool:` row of sign-off's routing
 `top_layer` item (below), which fails the release run. Sign-off's `drc`
