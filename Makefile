@@ -112,7 +112,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

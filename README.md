@@ -106,9 +106,10 @@ A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
 its steps in three groups, the steps of a group side by side: the model
 tests, the layer and pad-map checks, the four-state run and synthesis;
-then the bench, the flow to detailed placement and three probes (the
-timing run at 17 Doppler bins, the channelizer's accuracy and the
-register run from random power-up values); then the early sign-off run
+then the bench, the flow to detailed placement and four probes (the
+timing run at 17 Doppler bins, the channelizer's accuracy, the
+register run from random power-up values and the SPI frame open across
+the reset release); then the early sign-off run
 and the floorplan check. On a fresh clone of commit `fbaaa1c`
 with an empty HOME (`.ci/run`), it passed all nine steps in 644 s (10.7
 minutes) on this machine on 2026-12-22, beside the flow's global-route
