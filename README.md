@@ -110,16 +110,15 @@ then the bench, the flow to detailed placement and four probes (the
 timing run at 17 Doppler bins, the channelizer's accuracy, the
 register run from random power-up values and the SPI frame open across
 the reset release); then the early sign-off run
-and the floorplan check. On a fresh clone of commit `fbaaa1c`
-with an empty HOME (`.ci/run`), it passed all nine steps in 644 s (10.7
-minutes) on this machine on 2026-12-22, beside the flow's global-route
-stage: 49 s to synthesis, 556 s for the flow to detailed placement beside
-the bench's 328 s, then 37 s for the early run and the floorplan check.
-The flow to detailed placement is the critical path. CI's own runs took
-1,335 s for commit `fbaaa1c` and 749 s for commit `5627f5b`; for commit
-`e9db46f` it failed after 1,142 s in the early run's `exceptions`, which
-commit `b97b534` mends. The same steps one after another took 28 minutes
-on an earlier machine of this kind.
+and the floorplan check. On a fresh clone of commit `53abdbb` with an
+empty HOME (`.ci/run`), it passed all 13 steps in 1,388 s (23.1 minutes)
+on this machine on 2026-12-23, beside the global-route stage of a layout
+run on 12 threads: 120 s to synthesis, 1,189 s for the flow to detailed
+placement beside the bench's 644 s and the probes, then 79 s for the
+early run and the floorplan check. The flow to detailed placement is the
+critical path. CI's own run of the commit before (`79f82a7`) passed in
+1,538 s. On a fresh clone of commit `fbaaa1c`, with nine steps, beside
+global routing, the same took 644 s.
 
 ## Layout of the repository
 
