@@ -14,10 +14,17 @@
 # M1, in the channel above the window block (80 um then, 120 um now). A
 # region adjustment over that channel alone misread Metal5's capacity
 # (48% above the original) and overflowed far more.
+#
+# The netlist with the wider channel sums needed 29 rounds to clear the
+# first route (16 before), and its last overflow sat on horizontal gcells
+# at C1's lower corners again. Each repair buffer then cost a reroute of
+# those rounds (repair_design took 85 minutes), and the hold repair after
+# it stopped with GRT-0232 at the same corners. Metal3 and Metal5 keep
+# more capacity (0.35 and 0.05): they were 23% and 8% used in that route.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 
 # With them the third pass still ended its 30 rounds of rip-up with one
 # overflow at C1's lower-left corner (986, 353, 14, 6, 1 and 1 every five
