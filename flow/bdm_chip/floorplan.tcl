@@ -189,9 +189,14 @@ place_sram W3 $window_x1 $upper_row_y down
 # search engine fenced in the band, the burst allocator fills it, and
 # the third pass's global route overflowed at the lower corners of C1
 # and M1, and again in the repair after it (GRT-0232).
-set upper_channel [expr { $channel + $halo }]
-set history_low  [expr { $block_top + $upper_channel }]
+# With the wider channel sums the overflow came back at those corners,
+# so the channel also takes what the left column leaves above the
+# channel between H0 and H1, up to one more halo.
 set history_high [expr { $core_height - $keepout_height - $halo - $history_height }]
+set column_spare [expr { $history_high - $block_top - $channel - $halo - $history_height - $channel }]
+set upper_channel [expr { $channel + $halo + min($halo, floor($column_spare / $row_height) * $row_height) }]
+set history_low  [expr { $block_top + $upper_channel }]
+puts [format "Upper channel: %.2f um" $upper_channel]
 if { $history_high - $history_low - $history_height < $channel } {
   error "channelizer banks do not fit under the kept-out corner"
 }
