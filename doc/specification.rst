@@ -1939,9 +1939,12 @@ face the demodulator from above (C0) and below (C1), and the message buffers
 face the message unit in the same way at the right edge, next to the message
 port. Across the upper half a history bank, a context bank and a message bank
 take 1,617.8 of the 1,981 um. The channel between the window block and the
-banks above it is 120 um, a halo wider than the other channels, because the
-burst allocator fills it and the global route overflowed at the corners of
-C1 and M1 at 80 um. The SPI pads lie over the
+banks above it is wider than the other channels, because the burst allocator
+fills it and the global route overflowed at the corners of C1 and M1 at
+80 um. It is 80 um plus one halo, plus whatever the left column leaves above
+the 80 um channel between H0 and H1, up to one more halo. With the present
+netlist that gives 150.24 um (H0 and H1 then 80.8 um apart), since at 120 um
+the global route and its repair overflowed at C1's lower corners again. The SPI pads lie over the
 channel between C0 and M0. Macros are placed only in R0, MX, MY or R180, on the
 manufacturing grid, with a 40 um halo.
 
@@ -1987,7 +1990,7 @@ corner.
      - 489.98 x 984.48 um
    * - H0, H1
      - left edge, 120 um above the window block and under the keep-out's
-       halo
+       halo (150.24 um since the wider channel sums, see above)
      - y = 1,104.48 and 1,338.10 um, 115 um apart for the channelizer
    * - C1 and C0, M1 and M0
      - C centred between the left column and the M column, M flush right
