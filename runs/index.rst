@@ -334,3 +334,24 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - -
      - SPI frame open across the reset release
+   * - build of ``79f82a7`` (channel-sum RTL, 120 um upper channel)
+     - global route; repair stopped with GRT-0232 after 2 h 4 min (29
+       rounds to clear the first route), then with GRT-0183 at Metal3 and
+       Metal5 adjustments of 0.35 and 0.05
+     - +0.026 (after setup repair)
+     - 0
+     - -
+     - 0 before repair
+     - -
+     - -
+     - build of the channel-sum RTL
+   * - build of ``3d1e31b`` (150.24 um upper channel)
+     - global route passed in 26 min 36 s (13 rounds, 157 repair buffers,
+       277 hold endpoints); detailed route and after: see the record
+     - +0.244 (after setup repair)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - build of the channel-sum RTL
