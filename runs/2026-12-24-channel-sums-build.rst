@@ -135,3 +135,24 @@ Stage end times on 2026-12-24 (8 threads; detailed routing on 12):
    * - global route and repair
      - 02:12
      - 26 min 36 s
+
+Global route's repair met setup on its own parasitics (+0.244 ns), and
+the stage's closing report read -0.152 ns after the 310 antenna diodes.
+Detailed routing started at 02:15 on 12 threads and reached 0 violations
+at about 03:06 (19,088, 5,479, 4,961, 188 and 3 after its first five
+iterations). Its antenna rounds then found 25, 6 and 3 nets, each round
+routing again to 0 violations, about 12 minutes a round; the round after
+the third was running at 03:50.
+
+4. Not run
+==========
+
+At the time of this record the build had not reached the end of detailed
+routing, so none of these has run on the channel-sum RTL's layout: the
+finish stage and its GDS, the ECO stage, the whole sign-off run, ``make
+check-gds``, ``check-layers``, ``scan-final``, ``current-density``,
+``drop-map`` and ``drc-extra``. The figures of the README's layout rows
+remain those of release 1.0's database. The bench and probes of the
+present RTL ran in CI on a fresh clone of commit ``53abdbb`` (13 of 13
+steps, 1,388 s): sign-off ``bench`` 10 of 10 (64 s of runs beside a layout
+run), lines 98.26%, branches 97.11%, mutants 96.7% and 95% in control.

@@ -17,7 +17,7 @@ fill over the core.
 
 Release 1.0's RTL was frozen at commit `0f62981`. Since then the design
 has changed in two places, and the chip built from the present RTL has not
-been through sign-off yet:
+been through a whole sign-off run yet:
 
 - Commit `1147778` changed the SGB tracker so that the start stays within
   a quarter chip when a group is swept twice (fewer Doppler bins), and the
@@ -137,9 +137,14 @@ global routing, the same took 644 s.
 
 ## Open items
 
-- The chip has not been built and judged from the present RTL (commit
-  `9f2ff12` and later, with the wider channel sums). Its layout was started
-  and had not reached its final database at the time of this README.
+- The chip has not been judged by a whole sign-off run from the present
+  RTL (commit `9f2ff12` and later, with the wider channel sums). Its first
+  build stopped in the repair after global route (GRT-0232 at C1's lower
+  corners, then the router's GRT-0183); with the channel above the window
+  block at 150.24 um and more Metal3 and Metal5 capacity (commit
+  `3d1e31b`) global route passed, and detailed routing reached 0
+  violations and was in its antenna rounds when this README was written
+  ([run record](runs/2026-12-24-channel-sums-build.rst)).
 - The build of commit `b97b534` (the RTL of `1147778`, the scan head order
   and its SDC) is recorded in its [run record](runs/2026-12-23-scan-step-build.rst),
   with the checks of its whole sign-off run that had reported.
