@@ -140,15 +140,21 @@ Global route's repair met setup on its own parasitics (+0.244 ns), and
 the stage's closing report read -0.152 ns after the 310 antenna diodes.
 Detailed routing started at 02:15 on 12 threads and reached 0 violations
 at about 03:06 (19,088, 5,479, 4,961, 188 and 3 after its first five
-iterations). Its antenna rounds then found 25, 6 and 3 nets, each round
-routing again to 0 violations, about 12 minutes a round; the round after
-the third was running at 03:50.
+iterations). Its antenna rounds then found 25, 6, 3, 3 and 3 nets, each round
+routing again to 0 violations, about 12 minutes a round, and a sixth round
+was running at 04:30. The last three rounds found the same count, and
+each legalized exactly three new cells while the log warned
+``DPL-0037 Use remove_fillers before detailed placement``: the fill and
+decap cells are placed ahead of detailed routing, so a diode for those
+nets may land away from the pin it protects. The three nets were not yet
+named when this record was written. The build of ``b97b534`` converged
+with the same settings (22, 2, 2, 2 and 1 nets, then 0).
 
 4. Not run
 ==========
 
-At the time of this record the build had not reached the end of detailed
-routing, so none of these has run on the channel-sum RTL's layout: the
+At the time of this record the build was still in detailed routing's
+antenna rounds, so none of these has run on the channel-sum RTL's layout: the
 finish stage and its GDS, the ECO stage, the whole sign-off run, ``make
 check-gds``, ``check-layers``, ``scan-final``, ``current-density``,
 ``drop-map`` and ``drc-extra``. The figures of the README's layout rows
