@@ -146,16 +146,27 @@ was running at 04:30. The last three rounds found the same count, and
 each legalized exactly three new cells while the log warned
 ``DPL-0037 Use remove_fillers before detailed placement``: the fill and
 decap cells are placed ahead of detailed routing, so a diode for those
-nets may land away from the pin it protects. The three nets were not yet
-named when this record was written. The build of ``b97b534`` converged
+nets may land away from the pin it protects. The stage ended at 04:42 (2 h 27 min) with 0 router violations and two
+nets still over the antenna rule, both into flops of the memory BIST's
+collar of M0 (``drt_antennas.log``):
+
+.. code-block:: text
+
+   Net: u_core/u_mbist/net18940
+     Pin:   u_core/u_mbist/u_collar_m0/bist_en$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+     Layer: Metal2   Cumulative area ratio:  337.48   Required ratio:  200.00 (VIOLATED)
+   Net: u_core/u_mbist/net18962
+     Pin:   u_core/u_mbist/u_collar_m0/bist_addr\[5\]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+The finish stage started after it; the ECO stage's own antenna rounds come
+after that. The build of ``b97b534`` converged
 with the same settings (22, 2, 2, 2 and 1 nets, then 0).
 
 4. Not run
 ==========
 
-At the time of this record the build was still in detailed routing's
-antenna rounds, so none of these has run on the channel-sum RTL's layout: the
-finish stage and its GDS, the ECO stage, the whole sign-off run, ``make
+At the time of this record the build was in its finish stage, so none of
+these has run on the channel-sum RTL's layout: the ECO stage, the whole sign-off run, ``make
 check-gds``, ``check-layers``, ``scan-final``, ``current-density``,
 ``drop-map`` and ``drc-extra``. The figures of the README's layout rows
 remain those of release 1.0's database. The bench and probes of the

@@ -143,9 +143,9 @@ global routing, the same took 644 s.
   corners, then the router's GRT-0183); with the channel above the window
   block at 150.24 um and more Metal3 and Metal5 capacity (commit
   `3d1e31b`) global route passed, and detailed routing reached 0
-  violations; its antenna rounds found 25, 6, 3, 3 and 3 nets and were
-  still running when this README was written, the last three not
-  converging
+  violations; its antenna rounds (25, 6, 3, 3 and 3 nets) left two nets
+  of the memory BIST's M0 collar over the rule, and the finish stage was
+  running when this README was written
   ([run record](runs/2026-12-24-channel-sums-build.rst)).
 - The build of commit `b97b534` (the RTL of `1147778`, the scan head order
   and its SDC) is recorded in its [run record](runs/2026-12-23-scan-step-build.rst),
