@@ -89,9 +89,17 @@ set_input_delay -clock clk_msg_out -max 15.0 [get_ports msg_ready]
 #  SPI port
 # ---------------------------------------------------------------------------
 
+# A mode 0 host changes spi_mosi and spi_cs_n after the falling edge of
+# spi_sclk, so the rising edge that samples them comes 50 ns later at
+# 10 MHz, and they hold until the next falling edge.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -min 0.0  $spi_inputs
-set_input_delay -clock clk_spi -max 45.0 $spi_inputs
+set_input_delay -clock clk_spi -clock_fall -min 0.0  $spi_inputs
+set_input_delay -clock clk_spi -clock_fall -max 45.0 $spi_inputs
+
+# spi_cs_n may also rise up to 45 ns after the last rising edge. Only the
+# recovery at the falling-edge spi_miso register binds then, and such a
+# change gives no hold requirement, so it has no minimum.
+set_input_delay -clock clk_spi -max 45.0 -add_delay [get_ports spi_cs_n]
 
 set_output_delay -clock clk_spi -min 0.0  [get_ports spi_miso]
 set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
