@@ -27,6 +27,11 @@ export POST_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/grt_antenna.tcl
 # The router's own iteration count is capped; what it leaves is
 # reported as markers and mended by the ECO stage.
 export DETAILED_ROUTE_END_ITERATION = 20
+# Two antenna rounds after the first route. In the build of the channel
+# sums the third to fifth rounds each found the same three nets again,
+# since their diodes were legalized away from the gates beside the decap;
+# the ECO stage clears room beside such gates before its own rounds.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Decap and fill cells go in ahead of detailed routing; the fill step
 # after it then finds no gap, and holds no decap.
