@@ -478,7 +478,7 @@ Board loads and drivers
 
 The timing assumes that every input is driven as by an ``sg13g2_buf_4`` and
 that every output drives 10 pF. The 10 pF lies above the output pads' Liberty
-limit but inside their delay tables, which reach 30 pF. The table gives the
+limit but inside their delay tables, which reach 15 pF. The table gives the
 delays at the pads in the ``func`` and ``mbist`` modes, as the SDC sets them.
 
 .. list-table::
@@ -511,8 +511,14 @@ delays at the pads in the ``func`` and ``mbist`` modes, as the SDC sets them.
      -
    * - ``spi_mosi``, ``spi_cs_n``
      - in
-     - ``spi_sclk``
+     - falling ``spi_sclk``
      - 0 ns
+     - 45 ns
+     -
+   * - ``spi_cs_n``
+     - in
+     - rising ``spi_sclk``
+     -
      - 45 ns
      -
    * - ``spi_miso``
@@ -556,7 +562,11 @@ The output delays of the message port mean that ``msg_data`` and
 ``msg_valid`` are valid at the pads from 14 ns before to 3 ns after each rising
 edge of ``msg_clk``. ``msg_ready`` may arrive up to 15 ns after that edge and is
 sampled at the next one. The SPI host takes 40 ns of the ``spi_sclk`` period
-for ``spi_miso`` and gives the chip its inputs up to 45 ns after its edge.
+for ``spi_miso``. It changes ``spi_mosi`` and ``spi_cs_n`` after a falling edge
+of ``spi_sclk``, at most 45 ns after it, and holds them until the next falling
+edge, so at 10 MHz they reach the pads 5 ns before the rising edge that samples
+them. ``spi_cs_n`` may also rise up to 45 ns after the last rising edge of a
+frame.
 ``pps`` must stay high and low for at least three ``clk_core`` cycles each.
 
 In scan test the tester takes 10 ns of the 40 ns period on each side. Every

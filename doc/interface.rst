@@ -92,12 +92,12 @@ table gives each port with its edge and its timing in the functional modes
      - in
      - top
      - SPI data in, sampled on the rising edge of ``spi_sclk``. Arrives up to
-       45 ns after the falling edge.
+       45 ns after the falling edge and holds until the next falling edge.
    * - ``spi_miso``
      - out
      - top
      - SPI data out, changed on the falling edge of ``spi_sclk``, valid at the
-       pad within 40 ns of it.
+       pad within 10 ns of it.
    * - ``irq``
      - out
      - top
@@ -252,8 +252,9 @@ Interrupt and 1PPS
 ==================
 
 ``irq`` is the OR of the bits of ``IRQ_STATUS`` that are enabled in
-``IRQ_ENABLE``, registered once, so it follows an event or a write by two
-``clk_core`` cycles. It is a level that stays 1 until the host clears the
+``IRQ_ENABLE``, registered once. It follows an event by two ``clk_core``
+cycles, and after a write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` it changes 4 to
+5 ``clk_core`` cycles after the 40th rising edge. It is a level that stays 1 until the host clears the
 pending bits or disables them.
 
 ``pps`` is synchronized to ``clk_core``, and each rising edge increments
@@ -618,8 +619,8 @@ Configuration
 
 The configuration registers are given in the table with their fields and
 their ranges. A value written outside its range is limited as the table
-states, and the register reads back the limited value. Other fields are
-truncated to their width. The meaning of each value is given in the
+states, and the register reads back the limited value. A range limit compares
+the whole 32-bit word written. Other fields are truncated to their width. The meaning of each value is given in the
 specification, sections on signals and timing parameters. NCO units are
 4.6875 Hz, signed where stated.
 
@@ -661,7 +662,7 @@ specification, sections on signals and timing parameters. NCO units are
      - chips per bit on each rail (300 bit/s at reset)
    * - ``SGB_PREAMBLE``
      - [7:0]
-     - 1 to 255
+     - 1 to 255, 0 must not be written
      - preamble bits (166.7 ms at reset)
    * - ``SEARCH_DWELL``
      - [10:0]

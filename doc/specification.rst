@@ -984,8 +984,8 @@ format must respect and the accuracy of the record.
    * - SGB preamble after the code catch-up
      - at least 8 segments of 2^s samples
    * - SGB time stamp
-     - exact, the ``pps`` counts in the ``sample_valid`` cycle of the first
-       message sample
+     - the ``pps`` counts in the ``sample_valid`` cycle of the first message
+       sample, exact at ``SGB_CHIP`` = 2 and within a quarter chip at 4 and 8
    * - FGB time stamp
      - within 2 + ``FGB_BIT`` / 32 samples of the true start (14 measured at
        768), unless the first frame-sync zero is misread, which moves it by
@@ -2186,8 +2186,9 @@ the paths that set the design's structure.
        next rising edge at 101.725 ns
      - 56.7 ns setup, 10 ns hold less the ``clk_smp`` insertion delay
    * - SPI inputs
-     - 45 ns after the launching edge in a 100 ns period
-     - 55 ns
+     - 45 ns after the falling edge of ``spi_sclk``, sampled at the rising
+       edge 50 ns after it at 10 MHz
+     - 5 ns for the input pad and wire less the ``clk_spi`` insertion delay
    * - ``spi_cs_n`` release at the falling-edge ``spi_miso`` register
      - 45 ns after the rising edge, recovery checked at the falling edge
        50 ns after it

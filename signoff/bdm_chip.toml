@@ -82,7 +82,7 @@ name   = ["*"]
 driver = "sg13g2_buf_4"
 
 # The board's 10 pF lies above the output pads' Liberty limit but inside
-# their delay tables, which reach 30 pF.
+# their delay tables, which reach 15 pF.
 [[timing.macro_pin]]
 name   = ["u_pad_msg_data*/pad", "u_pad_msg_valid/pad", "u_pad_msg_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "10 pF board load specified for every output, inside the pad's delay tables"
