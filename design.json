@@ -89,6 +89,9 @@
    "+test=bursts",
    "+test=workload",
    "+test=bist_buffers_resets",
+   "+test=message_reset_late",
+   "+test=bist_soft_resets",
+   "+test=load_after_front_end_reset",
    "+test=timing"
   ],
   "timescale": "1ns/1ps"

@@ -1756,6 +1756,23 @@ runs.
        ``msg_ready`` low (lone record offered, one record dropped), front-end
        soft resets over the I and Q pair, ``msg_reset`` in a record, ``rst_n``
        with a record, an SPI frame and samples in flight
+   * - ``test=message_reset_late``
+     - ``fgb``
+     - ``BUFFER_DEPTH`` 16 with ``msg_ready`` low until three records are
+       written, then exactly 12 transfers of the first, ``msg_reset`` while
+       word 6 is offered and held until the fourth record has ended; records
+       1, 2 and 3 in that order after the release, ``DROP_COUNT`` 0 and
+       ``RECORD_COUNT`` 4 (``test=message_reset_early`` takes 9 transfers)
+   * - ``test=bist_soft_resets``
+     - none
+     - ``BIST_STATUS`` 0x003 after ``CONTROL`` 0x2, 0x6 or 0x4 written at
+       cycles of the run drawn from ``+seed`` (22 by default), six runs with
+       the reset held to the end and three with it released within the run
+   * - ``test=load_after_front_end_reset``
+     - ``fgb`` (noise only)
+     - ``LOAD_MAX`` at most 374 four sample periods after a front-end reset
+       that takes effect at eight points of the sample period, and after one
+       held for ten sample periods
 
 The carrier threshold is checked on case ``carrier`` after a front-end
 reset. Its noise has a sigma of 16 LSB, and it carries three unmodulated

@@ -1251,6 +1251,261 @@ module bdm_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  //  Test: message port reset late in a record
+  // ------------------------------------------------------------------------
+
+  // Expected record whose message words equal those of received record
+  // index, else -1
+  function automatic int received_as(input int index);
+    for (int record = 0; record < case_records; record++) begin
+      bit same;
+      same = sink.received[index * RECORD_SLOT][31:28] == expected.field(record, SLOT_HEADER)[31:28];
+      for (int word = 4; same && word < expected.length_of(record); word++)
+        same = sink.received[index * RECORD_SLOT + word] == expected.field(record, SLOT_MESSAGE + word - 4);
+      if (same)
+        return record;
+    end
+    return -1;
+  endfunction
+
+  // Records 1 and 2 wait in the filling buffer while record 0 drains, and
+  // the host takes exactly allowed transfers of record 0 before the reset.
+  // Record 3 ends while the reset is held, so it finds the filling buffer
+  // full and the draining one empty.
+  task automatic test_message_reset_late(input int allowed);
+    logic [31:0] status;
+    logic [31:0] drops;
+    logic [31:0] records;
+    realtime     limit;
+    string       order;
+    bit          wrong;
+
+    power_up();
+    read_case("fgb");
+    deadline = $realtime + real'(case_samples + 200) * SAMPLE_NS;
+    apply_case();
+    reg_write(ADDR_BUFFER_DEPTH, 32'd16);
+    reg_write(ADDR_IRQ_ENABLE, (32'h1 << IRQ_RECORD_READY) | (32'h1 << IRQ_RECORD_DROPPED));
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+    sink.ready_mode  = READY_LOW;
+    record_checks_on = 1'b1;
+    source.start();
+
+    // Three records committed with msg_ready low
+    while (1) begin
+      wait_interrupt(status);
+      if (status[IRQ_RECORD_DROPPED])
+        fail("a record dropped before three were written");
+      reg_read(ADDR_RECORD_COUNT, records);
+      if (records >= 3)
+        break;
+    end
+    if (records != 3)
+      fail($sformatf("RECORD_COUNT %0d where three records were expected", records));
+    if (msg_valid !== 1'b1 || sink.transfers != 0)
+      fail("first record not presented with msg_ready low");
+    note("three records written, the first presented");
+
+    // Exactly allowed transfers. msg_ready set at the rising edge counts at
+    // the next one, so the mode drops half a period after the last but one.
+    sink.ready_mode = READY_HIGH;
+    wait (sink.transfers >= allowed - 1);
+    @(negedge msg_clk);
+    sink.ready_mode = READY_LOW;
+    wait_cycles(16);
+    if (sink.transfers != allowed || msg_valid !== 1'b1)
+      fail($sformatf("bench took %0d transfers, msg_valid %b, where %0d were to be taken with the next offered",
+                     sink.transfers, msg_valid, allowed));
+
+    // Reset held until the fourth record has ended
+    sink.interrupt = 1'b1;
+    reg_write(ADDR_CONTROL, (32'h1 << CONTROL_RUN) | (32'h1 << CONTROL_MSG_RESET));
+    wait_ns(300.0);
+    sink.forbid_valid = 1'b1;
+    sink.discard();
+    expect_reg(ADDR_STATUS, 32'h1 << STATUS_MSG_IN_RESET, 32'h0000_0018, "message port in reset");
+    wait_sample(expected.field(3, SLOT_LAST_SAMPLE) + 40);
+    reg_read(ADDR_RECORD_COUNT, records);
+    note($sformatf("message port reset after %0d transfers, RECORD_COUNT %0d at its end", allowed, records));
+
+    // Release with msg_ready high
+    sink.ready_mode = READY_HIGH;
+    fork
+      reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+      begin
+        @(spi.final_edge);
+        sink.forbid_valid = 1'b0;
+        sink.interrupt    = 1'b0;
+      end
+    join
+    limit = $realtime + 100_000.0;
+    while (sink.received_count < 3 && $realtime < limit)
+      wait_ns(1000.0);
+    wait_ns(20_000.0);
+
+    // Records 1, 2 and 3 in order, none dropped
+    reg_read(ADDR_DROP_COUNT, drops);
+    reg_read(ADDR_RECORD_COUNT, records);
+    order = "";
+    wrong = sink.received_count != 3;
+    for (int index = 0; index < sink.received_count; index++) begin
+      order = {order, $sformatf(" %0d", received_as(index))};
+      if (received_as(index) != index + 1)
+        wrong = 1'b1;
+    end
+    if (order == "")
+      order = " none";
+    if (wrong) begin
+      fail($sformatf("message port reset after %0d transfers of record 0: records%s after the release, expected 1 2 3 (DROP_COUNT %0d, RECORD_COUNT %0d)",
+                     allowed, order, drops, records));
+      return;
+    end
+    if (drops != 0 || records != 4) begin
+      fail($sformatf("message port reset after %0d transfers of record 0: DROP_COUNT %0d and RECORD_COUNT %0d, expected 0 and 4",
+                     allowed, drops, records));
+      return;
+    end
+
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Test: soft resets written during the memory BIST
+  // ------------------------------------------------------------------------
+
+  // Fixed linear congruential sequence, so that every run uses the same
+  // points for a given seed
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state * 32'd1664525 + 32'd1013904223;
+    return state >> 8;
+  endfunction
+
+  // Each CONTROL value is written at cycles drawn from the seed, and held
+  // to the end of the run. In the last three runs the reset is released
+  // again within the run. A write cannot land in the first 500 cycles,
+  // because the BIST start frame is still ending.
+  task automatic test_bist_soft_resets();
+    logic [31:0]  values [3];
+    logic [31:0]  result;
+    int unsigned  state;
+    int           cycle;
+    int           wrong;
+    realtime      started;
+    realtime      limit;
+    string        written;
+    string        first;
+
+    power_up();
+    if (!$value$plusargs("seed=%d", state))
+      state = 22;
+    values = '{32'h2, 32'h6, 32'h4};
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_BIST_DONE);
+    sink.interrupt    = 1'b1;
+    sink.forbid_valid = 1'b1;
+    wrong             = 0;
+
+    for (int point = 0; point < 9; point++) begin
+      cycle = 500 + int'(next_random(state) % ((point < 6) ? 4600 : 4000));
+      reg_write(ADDR_BIST_CONTROL, 32'h1);
+      started = spi.last_edge_time;
+      wait_ns(started + real'(cycle) * period_ns - $realtime - (SPI_HALF_NS + 39.0 * 2.0 * SPI_HALF_NS));
+      reg_write(ADDR_CONTROL, values[point % 3]);
+      written = $sformatf("CONTROL %0h written at cycle %0d", values[point % 3], cycle);
+      if (point >= 6) begin
+        reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+        written = {written, " and released"};
+      end
+
+      limit = started + 200_000.0;
+      while (irq !== 1'b1) begin
+        if ($realtime > limit)
+          fail($sformatf("BIST not done after 200 us with %s", written));
+        @(posedge clk_core);
+      end
+      reg_read(ADDR_BIST_STATUS, result);
+      note($sformatf("BIST with %s: BIST_STATUS %03h", written, result));
+      if (result != 32'h3) begin
+        if (wrong == 0)
+          first = $sformatf("%s gives BIST_STATUS %03h, expected 003", written, result);
+        wrong++;
+      end
+      reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+      reg_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_BIST_DONE);
+
+      if ((point == 5 || point == 8) && wrong != 0) begin
+        fail($sformatf("soft reset during BIST: %s (%0d of %0d runs wrong)", first, wrong, point + 1));
+        return;
+      end
+    end
+
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Test: LOAD_MAX after front-end resets
+  // ------------------------------------------------------------------------
+
+  // Cycles of one sample period
+  localparam int LOAD_LIMIT = 374;
+
+  // The reset takes effect at points spread over the sample period, counted
+  // from the strobe two frames after the point is chosen. The last point
+  // holds the reset for ten sample periods.
+  task automatic test_load_after_front_end_reset();
+    logic [31:0] value;
+    realtime     target;
+    int          offset;
+    int          wrong;
+    string       reset;
+    string       first;
+
+    power_up();
+    read_case("fgb");
+    deadline = $realtime + 200.0 * SAMPLE_NS;
+    apply_case();
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+    source.start();
+    wait_sample(8);
+    wrong = 0;
+
+    for (int point = 0; point < 9; point++) begin
+      offset = (point < 8) ? point * 47 : 94;
+      reset  = $sformatf("reset at cycle %0d of the sample period", offset);
+      reg_write(ADDR_LOAD_MAX, 32'h0);
+      @(source.frame_start);
+      target = source.frame_time + 2.0 * SAMPLE_NS + real'(offset) * period_ns;
+      wait_ns(target - $realtime - (SPI_HALF_NS + 39.0 * 2.0 * SPI_HALF_NS));
+      reg_write(ADDR_CONTROL, (32'h1 << CONTROL_RUN) | (32'h1 << CONTROL_FE_RESET));
+      if (point == 8) begin
+        wait_ns(10.0 * SAMPLE_NS);
+        reset = {reset, ", held 10 periods"};
+      end
+      reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+      wait_ns(4.0 * SAMPLE_NS);
+      reg_read(ADDR_LOAD_MAX, value);
+      note($sformatf("front-end %s: LOAD_MAX %0d", reset, value));
+      if (value == 0)
+        fail($sformatf("LOAD_MAX reads 0 four sample periods after a front-end %s", reset));
+      if (value > LOAD_LIMIT) begin
+        if (wrong == 0)
+          first = $sformatf("%s gives %0d", reset, value);
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("LOAD_MAX four sample periods after a front-end reset: %s, expected at most %0d (%0d of 9 points wrong)",
+                     first, LOAD_LIMIT, wrong));
+      return;
+    end
+
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
   //  Run selection and watchdog
   // ------------------------------------------------------------------------
 
@@ -1272,6 +1527,10 @@ module bdm_tb;
       "timing":   test_timing();
       "workload": test_workload();
       "bist_buffers_resets": test_bist_buffers_resets();
+      "message_reset_late":  test_message_reset_late(12);
+      "message_reset_early": test_message_reset_late(9);
+      "bist_soft_resets":    test_bist_soft_resets();
+      "load_after_front_end_reset": test_load_after_front_end_reset();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
