@@ -1417,6 +1417,7 @@ module bdm_tb;
         reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
         written = {written, " and released"};
       end
+      note($sformatf("BIST with %s", written));
 
       limit = started + 200_000.0;
       while (irq !== 1'b1) begin
@@ -1425,7 +1426,7 @@ module bdm_tb;
         @(posedge clk_core);
       end
       reg_read(ADDR_BIST_STATUS, result);
-      note($sformatf("BIST with %s: BIST_STATUS %03h", written, result));
+      note($sformatf("BIST done: BIST_STATUS %03h", result));
       if (result != 32'h3) begin
         if (wrong == 0)
           first = $sformatf("%s gives BIST_STATUS %03h, expected 003", written, result);
