@@ -1322,6 +1322,7 @@ module bdm_tb;
     reg_write(ADDR_CONTROL, (32'h1 << CONTROL_RUN) | (32'h1 << CONTROL_MSG_RESET));
     wait_ns(300.0);
     sink.forbid_valid = 1'b1;
+    check_partial(0, "message port reset late in a record");
     sink.discard();
     expect_reg(ADDR_STATUS, 32'h1 << STATUS_MSG_IN_RESET, 32'h0000_0018, "message port in reset");
     wait_sample(expected.field(3, SLOT_LAST_SAMPLE) + 40);
@@ -1393,6 +1394,7 @@ module bdm_tb;
     int           wrong;
     realtime      started;
     realtime      limit;
+    real          lead;
     string        written;
     string        first;
 
@@ -1410,7 +1412,10 @@ module bdm_tb;
       cycle = 500 + int'(next_random(state) % ((point < 6) ? 4600 : 4000));
       reg_write(ADDR_BIST_CONTROL, 32'h1);
       started = spi.last_edge_time;
-      wait_ns(started + real'(cycle) * period_ns - $realtime - (SPI_HALF_NS + 39.0 * 2.0 * SPI_HALF_NS));
+      lead    = started + real'(cycle) * period_ns - $realtime - (SPI_HALF_NS + 39.0 * 2.0 * SPI_HALF_NS);
+      if (lead < 0.0)
+        fail($sformatf("CONTROL write for cycle %0d of the BIST run cannot start in time", cycle));
+      wait_ns(lead);
       reg_write(ADDR_CONTROL, values[point % 3]);
       written = $sformatf("CONTROL %0h written at cycle %0d", values[point % 3], cycle);
       if (point >= 6) begin
