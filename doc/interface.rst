@@ -798,8 +798,9 @@ cycle, the outcome is given in the table, or the order is stated to be free.
    * - BIST start while BIST runs
      - The write is ignored.
    * - ``CONTROL.fe_reset`` or ``CONTROL.msg_reset`` written during BIST
-     - The write takes effect at once. A soft reset bit that is still 1 at
-       BIST exit keeps its domain in reset after the exit pulse.
+     - The write takes effect at once and does not change the BIST result.
+       A soft reset bit that is still 1 at BIST exit keeps its domain in
+       reset after the exit pulse.
    * - SPI read of a register while the hardware updates it
      - The read returns the value before or after the update. The order is
        free.

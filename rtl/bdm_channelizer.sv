@@ -7,6 +7,7 @@ module bdm_channelizer
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           rst_core_n,
   input  logic                           scan_en,
   input  logic                           bist_mode,
 
@@ -219,7 +220,7 @@ module bdm_channelizer
 
   bdm_sram_sp #(.DEPTH(256), .WIDTH(32)) u_hist_h0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_core_n),
     .en        (h0_en & ~bist_mode),
     .we        (bank_we),
     .addr      (h0_addr),
@@ -235,7 +236,7 @@ module bdm_channelizer
 
   bdm_sram_sp #(.DEPTH(256), .WIDTH(32)) u_hist_h1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_core_n),
     .en        (h1_en & ~bist_mode),
     .we        (bank_we),
     .addr      (h1_addr),

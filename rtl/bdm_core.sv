@@ -264,6 +264,7 @@ module bdm_core
   bdm_channelizer u_channelizer (
     .clk           (clk_core),
     .rst_n         (rst_fe_core_n),
+    .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
     .bist_mode     (bist_mode),
     .sample_valid  (sample_valid),
@@ -315,6 +316,7 @@ module bdm_core
   ) u_search (
     .clk              (clk_core),
     .rst_n            (rst_fe_core_n),
+    .rst_core_n       (rst_core_n),
     .cfg              (cfg),
     .bist_mode        (bist_mode),
     .sample_valid     (sample_valid),

@@ -9,6 +9,7 @@ module bdm_search_engine
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_core_n,
   input  config_t           cfg,
   input  logic              bist_mode,
   input  logic              sample_valid,
@@ -438,7 +439,7 @@ module bdm_search_engine
     .WIDTH (32)
   ) u_bank_w0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_core_n),
     .a_en        (bank_write[0]),
     .a_addr      (write_address),
     .a_wdata     (write_word),
@@ -458,7 +459,7 @@ module bdm_search_engine
     .WIDTH (32)
   ) u_bank_w1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_core_n),
     .a_en        (bank_write[1]),
     .a_addr      (write_address),
     .a_wdata     (write_word),
@@ -478,7 +479,7 @@ module bdm_search_engine
     .WIDTH (32)
   ) u_bank_w2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_core_n),
     .a_en        (bank_write[2]),
     .a_addr      (write_address),
     .a_wdata     (write_word),
@@ -498,7 +499,7 @@ module bdm_search_engine
     .WIDTH (32)
   ) u_bank_w3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_core_n),
     .a_en        (bank_write[3]),
     .a_addr      (write_address),
     .a_wdata     (write_word),

@@ -100,7 +100,9 @@ module bdm_sram_sp #(
     $error("bdm_sram_sp: no single-port macro of %0d x %0d", DEPTH, WIDTH);
   end
 
-  // Output register at the macro pins
+  // Output register at the macro pins. rst_n must be the core reset, not a
+  // unit's soft reset: the BIST collar compares this register, and a soft
+  // reset can be written during BIST.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;

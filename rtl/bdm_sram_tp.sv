@@ -80,7 +80,9 @@ module bdm_sram_tp #(
     $error("bdm_sram_tp: no two-port macro of %0d x %0d", DEPTH, WIDTH);
   end
 
-  // Output register at the macro pins
+  // Output register at the macro pins. rst_n must be the core reset, not a
+  // unit's soft reset: the BIST collar compares this register, and a soft
+  // reset can be written during BIST.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_rdata <= '0;

@@ -31,6 +31,7 @@ module bdm_chan_accuracy_tb;
   bdm_channelizer dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_core_n    (rst_n),
     .scan_en       (1'b0),
     .bist_mode     (1'b0),
     .sample_valid  (sample_valid),
