@@ -584,7 +584,7 @@ the end of their range.
      - [15:0]
      - largest number of ``clk_core`` cycles from a sample's arrival at the
        FIFO output to the end of its window write, channelizer step and
-       context steps
+       context steps. A sample cut by ``CONTROL.fe_reset`` is not counted.
    * - ``SEARCH_STEPS``
      - [31:0]
      - adds the number of lanes that accumulated in each cycle, wraps

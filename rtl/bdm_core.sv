@@ -566,6 +566,7 @@ module bdm_core
   bdm_load_monitor u_load_monitor (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .rst_fe_n       (rst_fe_core_n),
     .sample_valid   (sample_valid),
     .window_done    (window_done),
     .chan_done      (chan_done),

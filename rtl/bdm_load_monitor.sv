@@ -5,6 +5,7 @@
 module bdm_load_monitor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_fe_n,
   input  logic        sample_valid,
   input  logic        window_done,
   input  logic        chan_done,
@@ -19,8 +20,8 @@ module bdm_load_monitor (
   logic chan_seen;
   logic demod_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
       sample_seen <= 1'b0;
       window_seen <= 1'b0;
       chan_seen   <= 1'b0;
@@ -36,7 +37,8 @@ module bdm_load_monitor (
   // A done pulse in the cycle of sample_valid still belongs to the previous
   // sample. A sample that arrives before all three units have finished
   // closes the measurement at the full count, which is then at least one
-  // sample period.
+  // sample period. The front-end reset ends a measurement without storing
+  // it, because the channelizer's done pulse of that sample never comes.
   logic        measuring;
   logic [15:0] count;
   logic [2:0]  done_seen;
@@ -48,8 +50,8 @@ module bdm_load_monitor (
   assign all_done = (done_now == 3'b111);
   assign closing  = measuring & (all_done | sample_seen);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
       measuring <= 1'b0;
       count     <= 16'd0;
       done_seen <= 3'd0;
