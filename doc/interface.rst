@@ -491,7 +491,8 @@ The fields of ``CONTROL`` are given in the table.
        the search in reset.
    * - 2
      - ``msg_reset``
-     - 1 holds the message port in reset and discards the draining buffer.
+     - 1 holds the message port in reset and discards the rest of the
+       record in transfer.
 
 The fields of ``STATUS`` are given in the table. They follow the hardware and
 have no reset value of their own.
@@ -779,12 +780,12 @@ cycle, the outcome is given in the table, or the order is stated to be free.
    * - ``CONTROL.msg_reset`` set during a transfer
      - The reset is asserted just after a falling edge of ``msg_clk``, so
        ``msg_valid`` falls in its normal launch window and a transfer at the
-       preceding rising edge is complete. The word in progress, including a
-       32-bit word of which one half has been sent, and the rest of the
-       draining buffer are discarded. The filling buffer keeps its records.
-       The next transfer after the reset is the high half of word 0 of a
-       record, and the host must tell the receiver to drop its partial
-       record.
+       preceding rising edge is complete. The rest of the record in
+       transfer, including a 32-bit word of which one half has been sent,
+       is discarded. Every record of which no half word has been transferred
+       is kept, in either buffer. The next transfer after the reset is the
+       high half of word 0 of a record, and the host must tell the receiver
+       to drop its partial record.
    * - ``CONTROL.fe_reset`` set during a sample pair
      - The pair is discarded, and the stream restarts with the first strobe
        after release.

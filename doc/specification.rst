@@ -1519,7 +1519,8 @@ the message buffers are reset by the core reset only. Busy contexts keep
 running on their own counts through a front-end reset, but an SGB context
 whose code catch-up is in progress takes its target from the restarted sample
 count and may start wrong or be dropped. The message port's reset discards the
-draining buffer, and the buffers do not swap until it ends.
+rest of the record in transfer and keeps every record of which no half word
+has been transferred. The buffers do not swap until it ends.
 
 The table gives what each reset clears and keeps.
 
@@ -1539,8 +1540,8 @@ The table gives what each reset clears and keeps.
        state
      - registers, ``OVERRUN_COUNT``, contexts, message buffers
    * - ``CONTROL.msg_reset``
-     - message port state, the draining buffer
-     - filling buffer, registers
+     - message port state, the rest of the record in transfer
+     - records of which nothing has been transferred, registers
    * - ``spi_cs_n`` high
      - SPI shift register and bit counter
      - write holding register and its toggle, register file
@@ -1575,7 +1576,7 @@ The next table gives what each port does during each reset and right after it.
    * - ``CONTROL.msg_reset``
      - ``msg_valid`` 0, ``msg_clk`` running, ``STATUS.msg_in_reset`` 1
      - ``msg_valid`` stays 0 until a new word is ready. The port starts with
-       the high half of the first word of the next drained buffer.
+       the high half of word 0 of the first record kept.
    * - ``spi_cs_n`` high
      - ``spi_miso`` 0
      - the next falling edge of ``spi_cs_n`` starts a frame

@@ -121,6 +121,7 @@ module bdm_core
   logic        drain_ready;
   logic [31:0] drain_data;
   logic        drain_flush;
+  logic        drain_sent;
   logic        record_count_clear;
   logic        drop_count_clear;
   logic [15:0] record_count;
@@ -461,6 +462,7 @@ module bdm_core
     .drain_ready        (drain_ready),
     .drain_data         (drain_data),
     .drain_flush        (drain_flush),
+    .drain_sent         (drain_sent),
     .record_count_clear (record_count_clear),
     .drop_count_clear   (drop_count_clear),
     .record_count       (record_count),
@@ -494,6 +496,7 @@ module bdm_core
     .drain_ready (drain_ready),
     .drain_data  (drain_data),
     .drain_flush (drain_flush),
+    .drain_sent (drain_sent),
     .msg_data    (msg_data_functional),
     .msg_valid   (msg_valid),
     .msg_ready   (msg_ready)

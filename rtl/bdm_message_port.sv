@@ -12,6 +12,7 @@ module bdm_message_port (
   output logic        drain_ready,
   input  logic [31:0] drain_data,
   output logic        drain_flush,
+  output logic        drain_sent,
 
   output logic [15:0] msg_data,
   output logic        msg_valid,
@@ -53,6 +54,9 @@ module bdm_message_port (
   assign transfer    = msg_valid & ready_sampled;
   assign need_word   = msg_edge & (transfer | ~next_valid);
   assign drain_ready = need_word & ~low_pending;
+
+  // High half of the held word transferred
+  assign drain_sent = msg_edge & transfer & low_pending;
 
   always_ff @(posedge clk or negedge rst_msg_n) begin
     if (!rst_msg_n) begin

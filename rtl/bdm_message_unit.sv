@@ -20,6 +20,7 @@ module bdm_message_unit
   input  logic        drain_ready,
   output logic [31:0] drain_data,
   input  logic        drain_flush,
+  input  logic        drain_sent,
 
   input  logic        record_count_clear,
   input  logic        drop_count_clear,
@@ -55,6 +56,7 @@ module bdm_message_unit
   logic [9:0] fill_words;
   logic [9:0] drain_words;
   logic [9:0] drain_pointer;
+  logic [9:0] keep_pointer;
   logic [9:0] depth;
   logic       drain_read_done;
   logic       swap;
@@ -338,8 +340,7 @@ module bdm_message_unit
         fill_words <= fill_words + 10'(stored_words);
       end
       if (drain_flush) begin
-        drain_words   <= '0;
-        drain_pointer <= '0;
+        drain_pointer <= keep_pointer;
       end else if (read_issue) begin
         drain_pointer <= drain_pointer + 10'd1;
       end
@@ -382,6 +383,7 @@ module bdm_message_unit
 
   logic [1:0] read_flight;
   logic [1:0] read_bank;
+  logic       drain_bank;
 
   assign read_issue = ~drain_valid & (read_flight == 2'b00) & ~drain_read_done
                     & ~drain_flush & ~bist_mode & ~bist_clear;
@@ -390,6 +392,7 @@ module bdm_message_unit
     if (!rst_n) begin
       read_flight <= '0;
       read_bank   <= '0;
+      drain_bank  <= 1'b0;
       drain_valid <= 1'b0;
       drain_data  <= '0;
     end else if (drain_flush || bist_clear) begin
@@ -400,6 +403,7 @@ module bdm_message_unit
       read_bank   <= {read_bank[0], ~filling};
       if (read_flight[1]) begin
         drain_valid <= 1'b1;
+        drain_bank  <= read_bank[1];
         drain_data  <= read_bank[1] ? m1_rdata : m0_rdata;
       end else if (drain_ready) begin
         drain_valid <= 1'b0;
@@ -408,6 +412,61 @@ module bdm_message_unit
   end
 
   assign drain_pending = ~drain_read_done | (read_flight != 2'b00) | drain_valid;
+
+  // ------------------------------------------------------------------------
+  //  Transferred words
+  // ------------------------------------------------------------------------
+  //  The port's reset discards the rest of the record in transfer and keeps
+  //  every record of which nothing has been transferred. Up to two words read
+  //  from the SRAM are not transferred yet: one held by the port and one in
+  //  the drain. A word read before a swap belongs to the filling buffer by
+  //  then and cannot be read again, but it can only end the record in
+  //  transfer, since every record is at least seven words long.
+
+  logic       take;
+  logic       take_pending;
+  logic       take_bank;
+  logic [4:0] take_length;
+  logic [4:0] sent_left;
+  logic       held_busy;
+  logic       held_bank;
+  logic       take_old;
+  logic       held_old;
+  logic [1:0] unsent_new;
+
+  assign take = drain_valid & drain_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_pending <= 1'b0;
+      take_bank    <= 1'b0;
+      take_length  <= '0;
+      sent_left    <= '0;
+    end else if (drain_flush || bist_clear) begin
+      take_pending <= 1'b0;
+      sent_left    <= '0;
+    end else begin
+      if (drain_sent && take_pending) begin
+        sent_left <= (sent_left == 5'd0) ? take_length - 5'd1 : sent_left - 5'd1;
+      end
+      if (take) begin
+        take_pending <= 1'b1;
+        take_bank    <= drain_bank;
+        take_length  <= drain_data[4:0];
+      end else if (drain_sent) begin
+        take_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign held_busy = (read_flight != 2'b00) | drain_valid;
+  assign held_bank = read_flight[1] ? read_bank[1] : (read_flight[0] ? read_bank[0] : drain_bank);
+  assign take_old  = take_pending & (take_bank == filling);
+  assign held_old  = held_busy & (held_bank == filling);
+
+  assign unsent_new   = 2'(take_pending & ~take_old) + 2'(held_busy & ~held_old);
+  assign keep_pointer = drain_pointer - 10'(unsent_new)
+                      + ((take_old | held_old) ? 10'd0 : 10'(sent_left));
 
   // ------------------------------------------------------------------------
   //  Buffers
