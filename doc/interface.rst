@@ -492,7 +492,8 @@ The fields of ``CONTROL`` are given in the table.
        the search in reset.
    * - 2
      - ``msg_reset``
-     - 1 holds the message port in reset and discards the draining buffer.
+     - 1 holds the message port in reset and discards the rest of the
+       record in transfer.
 
 The fields of ``STATUS`` are given in the table. They follow the hardware and
 have no reset value of their own.
@@ -585,7 +586,7 @@ the end of their range.
      - [15:0]
      - largest number of ``clk_core`` cycles from a sample's arrival at the
        FIFO output to the end of its window write, channelizer step and
-       context steps
+       context steps. A sample cut by ``CONTROL.fe_reset`` is not counted.
    * - ``SEARCH_STEPS``
      - [31:0]
      - adds the number of lanes that accumulated in each cycle, wraps
@@ -780,12 +781,12 @@ cycle, the outcome is given in the table, or the order is stated to be free.
    * - ``CONTROL.msg_reset`` set during a transfer
      - The reset is asserted just after a falling edge of ``msg_clk``, so
        ``msg_valid`` falls in its normal launch window and a transfer at the
-       preceding rising edge is complete. The word in progress, including a
-       32-bit word of which one half has been sent, and the rest of the
-       draining buffer are discarded. The filling buffer keeps its records.
-       The next transfer after the reset is the high half of word 0 of a
-       record, and the host must tell the receiver to drop its partial
-       record.
+       preceding rising edge is complete. The rest of the record in
+       transfer, including a 32-bit word of which one half has been sent,
+       is discarded. Every record of which no half word has been transferred
+       is kept, in either buffer. The next transfer after the reset is the
+       high half of word 0 of a record, and the host must tell the receiver
+       to drop its partial record.
    * - ``CONTROL.fe_reset`` set during a sample pair
      - The pair is discarded, and the stream restarts with the first strobe
        after release.
@@ -799,8 +800,9 @@ cycle, the outcome is given in the table, or the order is stated to be free.
    * - BIST start while BIST runs
      - The write is ignored.
    * - ``CONTROL.fe_reset`` or ``CONTROL.msg_reset`` written during BIST
-     - The write takes effect at once. A soft reset bit that is still 1 at
-       BIST exit keeps its domain in reset after the exit pulse.
+     - The write takes effect at once and does not change the BIST result.
+       A soft reset bit that is still 1 at BIST exit keeps its domain in
+       reset after the exit pulse.
    * - SPI read of a register while the hardware updates it
      - The read returns the value before or after the update. The order is
        free.

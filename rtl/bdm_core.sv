@@ -121,6 +121,7 @@ module bdm_core
   logic        drain_ready;
   logic [31:0] drain_data;
   logic        drain_flush;
+  logic        drain_sent;
   logic        record_count_clear;
   logic        drop_count_clear;
   logic [15:0] record_count;
@@ -264,6 +265,7 @@ module bdm_core
   bdm_channelizer u_channelizer (
     .clk           (clk_core),
     .rst_n         (rst_fe_core_n),
+    .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
     .bist_mode     (bist_mode),
     .sample_valid  (sample_valid),
@@ -315,6 +317,7 @@ module bdm_core
   ) u_search (
     .clk              (clk_core),
     .rst_n            (rst_fe_core_n),
+    .rst_core_n       (rst_core_n),
     .cfg              (cfg),
     .bist_mode        (bist_mode),
     .sample_valid     (sample_valid),
@@ -459,6 +462,7 @@ module bdm_core
     .drain_ready        (drain_ready),
     .drain_data         (drain_data),
     .drain_flush        (drain_flush),
+    .drain_sent         (drain_sent),
     .record_count_clear (record_count_clear),
     .drop_count_clear   (drop_count_clear),
     .record_count       (record_count),
@@ -492,6 +496,7 @@ module bdm_core
     .drain_ready (drain_ready),
     .drain_data  (drain_data),
     .drain_flush (drain_flush),
+    .drain_sent (drain_sent),
     .msg_data    (msg_data_functional),
     .msg_valid   (msg_valid),
     .msg_ready   (msg_ready)
@@ -564,6 +569,7 @@ module bdm_core
   bdm_load_monitor u_load_monitor (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .rst_fe_n       (rst_fe_core_n),
     .sample_valid   (sample_valid),
     .window_done    (window_done),
     .chan_done      (chan_done),
