@@ -586,22 +586,43 @@ respect.
    * - weakest carrier
      - about 9 dB over the noise in its channel
 
-Shortened bits put lines into other channels. With ``FGB_BIT`` at 16 or 32
-samples the bit rate is two or one channel spacings, and the bit-sync and
-frame-sync bits of each burst put steady spectral lines at k +/- 2, 6, 10, 14
-or k +/- 1, 3, 5 channels for about 16 + 15 x ``FGB_BIT`` / 32 frames after
-the message starts. No phase test tells them from carriers, and the burst's
-own channel keeps a steady residual carrier, so the detector cannot see the
-message start itself. The demodulator therefore marks it (``fgb_message_start``
-with the context's channel k, up to one bit late), and the detector then holds
-back reports on the line channels of k for 18 + ``CARRIER_DWELL`` +
-``FGB_BIT`` frames while their counts go on. The line channels are
-j - k = +/-(32 / ``FGB_BIT``) x odd for ``FGB_BIT`` of 8, 16 or 32, every
-j other than k for other values up to 64, and none above 64. A new carrier on
-a line channel that starts inside that window is reported only after it, and
-is lost if its carrier ends first (the window is 42 frames, 1,344 samples, at
-``FGB_BIT`` = 16 and ``CARRIER_DWELL`` = 8). At 400 bit/s the sidebands stay
-inside the burst's own channel and no report is held back.
+Regular bit patterns of an FGB message (runs of equal bits, the 15 bit-sync
+ones among them, alternating bits and other repeats) put steady spectral lines
+around the burst's frequency for as long as the message lasts. No phase test
+tells them from carriers. Lines over 0.23 of the burst's amplitude lie within
+1.25 bit rates (40 / ``FGB_BIT`` channels) of its frequency, and the 0-12%
+error of the magnitude estimate and the noise keep weaker lines under 3/8 of
+the amplitude as measured. The demodulator therefore marks each message start
+(``fgb_message_start`` with the channel m of the burst's frequency, up to one
+bit late). From then until the burst's own channel (m or a neighbour of m) is
+no longer held off, no channel within D of m is reported, and a new carrier in
+any channel is reported only if its magnitude is at least 3/8 of that of the
+strongest carrier reported since no channel was last held off. Counts go on
+while a report is held back. A new carrier that starts within D of a modulated
+burst, or more than 8.5 dB under the strongest held carrier while a burst is
+modulated, is therefore reported only once that burst's channel is released,
+and is lost if its own carrier ends first.
+
+The span D = floor(40 / ``FGB_BIT`` + 1) takes these values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``FGB_BIT``
+     - D, channels on each side of m
+   * - 8
+     - 6
+   * - 10
+     - 5
+   * - 12
+     - 4
+   * - 14 to 20
+     - 3
+   * - 22 to 40
+     - 2
+   * - 42 and more
+     - 1, which the neighbour rule already holds off
 
 Search engine and correlator lanes
 ----------------------------------

@@ -106,14 +106,13 @@ module bdm_carrier_detector
   // Per-channel state, kept in a rotating register further down
   typedef struct packed {
     logic       reported;
+    logic       modulated;
     logic [7:0] count;
     logic [3:0] phase;
     logic [3:0] step;
   } channel_state_t;
 
   channel_state_t states [32];
-
-  logic [31:0] blank_mask;
 
   // Comparisons of the magnitude get a stage of their own; channels come at
   // least four cycles apart, so the values they use are settled by then
@@ -126,11 +125,12 @@ module bdm_carrier_detector
   logic        steady;
   logic        dwell_reached;
   logic        neighbour_reported;
-  logic        blanked;
+  logic        line_held;
   logic        above_next;
   logic        strong_next;
   logic        steady_next;
   logic        dwell_next;
+  logic        line_held_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,7 +143,7 @@ module bdm_carrier_detector
       steady             <= 1'b0;
       dwell_reached      <= 1'b0;
       neighbour_reported <= 1'b0;
-      blanked            <= 1'b0;
+      line_held          <= 1'b0;
     end else begin
       stage_valid <= measured_valid;
       if (measured_valid) begin
@@ -155,7 +155,7 @@ module bdm_carrier_detector
         steady             <= steady_next;
         dwell_reached      <= dwell_next;
         neighbour_reported <= states[1].reported | states[31].reported;
-        blanked            <= blank_mask[measured_index];
+        line_held          <= line_held_next;
       end
     end
   end
@@ -380,89 +380,91 @@ module bdm_carrier_detector
   assign steady_next = (step_change <= 4'd2) | (step_change >= 4'd14);
 
   // ------------------------------------------------------------------------
-  //  Bit-sync lines
+  //  Modulation lines
   // ------------------------------------------------------------------------
-  //  With FGB_BIT of 64 or less the 15 bit-sync ones of a burst put steady
-  //  lines at +-(32 / FGB_BIT) x odd channels around it as its message
-  //  starts, which no phase test tells from a carrier. The demodulator marks
-  //  that start; reports on those channels are then held back for the filter
-  //  length, the bit sync and the dwell, while their counts go on.
+  //  Runs, alternations and other regular patterns of FGB bits put steady
+  //  lines around a burst for as long as its message lasts, which no phase
+  //  test tells from a carrier. Lines over 0.23 A lie within 1.25 bit rates
+  //  (40 / FGB_BIT channels) of the burst's frequency. The demodulator marks
+  //  the message start with the channel m of that frequency, and channels
+  //  within floor(40 / FGB_BIT + 1) of m are held back until the burst's own
+  //  channel (m or a neighbour) is released. Weaker lines elsewhere fall
+  //  under the level rule of the detection below.
 
-  logic [31:0] line_mask;
-  logic [11:0] blank_length;
-  logic [7:0]  blank_frames;
-  logic [7:0]  blank_count;
-
-  // Channels j with (j - k) mod P = P / 2 for P = 64 / FGB_BIT, or all but k
-  logic [2:0] line_phase8;
-  logic [1:0] line_phase16;
-  logic       line_phase32;
-  logic       fgb_bit8;
-  logic       fgb_bit16;
-  logic       fgb_bit32;
-  logic       fgb_bit_short;
-
-  // The message start and the FGB_BIT classes are registered first: the
-  // start comes from another unit and FGB_BIT changes only by a register write
   logic       message_start;
   logic [4:0] message_channel;
+  logic       line_span2;
+  logic       line_span3;
+  logic       line_span4;
+  logic       line_span5;
+  logic       line_span6;
 
+  // Registered first: the start comes from another unit and FGB_BIT changes
+  // only by a register write. FGB_BIT is even and at least 8.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       message_start   <= 1'b0;
       message_channel <= '0;
-      fgb_bit8        <= 1'b0;
-      fgb_bit16       <= 1'b0;
-      fgb_bit32       <= 1'b0;
-      fgb_bit_short   <= 1'b0;
+      line_span2      <= 1'b0;
+      line_span3      <= 1'b0;
+      line_span4      <= 1'b0;
+      line_span5      <= 1'b0;
+      line_span6      <= 1'b0;
     end else begin
       message_start   <= fgb_message_start;
       message_channel <= fgb_message_channel;
-      fgb_bit8        <= (cfg.fgb_bit == 12'd8);
-      fgb_bit16       <= (cfg.fgb_bit == 12'd16);
-      fgb_bit32       <= (cfg.fgb_bit == 12'd32);
-      fgb_bit_short   <= (cfg.fgb_bit <= 12'd64);
+      line_span2      <= (cfg.fgb_bit <= 12'd40);
+      line_span3      <= (cfg.fgb_bit <= 12'd20);
+      line_span4      <= (cfg.fgb_bit <= 12'd12);
+      line_span5      <= (cfg.fgb_bit <= 12'd10);
+      line_span6      <= (cfg.fgb_bit <= 12'd8);
     end
   end
 
-  assign line_phase8  = message_channel[2:0] + 3'd4;
-  assign line_phase16 = message_channel[1:0] + 2'd2;
-  assign line_phase32 = ~message_channel[0];
+  // Message starts wait for their channel to come round
+  logic [31:0] start_pending;
 
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      if (fgb_bit8) begin
-        line_mask[j] = (3'(j) == line_phase8);
-      end else if (fgb_bit16) begin
-        line_mask[j] = (2'(j) == line_phase16);
-      end else if (fgb_bit32) begin
-        line_mask[j] = (1'(j) == line_phase32);
-      end else begin
-        line_mask[j] = fgb_bit_short & (5'(j) != message_channel);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= '0;
+    end else if (!active) begin
+      start_pending <= '0;
+    end else begin
+      if (stage_valid) begin
+        start_pending[stage_index] <= 1'b0;
+      end
+      if (message_start) begin
+        start_pending[message_channel] <= 1'b1;
       end
     end
   end
 
-  // Bit sync and frame sync keep the square wave going, with a few phase
-  // jumps, for about 24 bits, 24 x FGB_BIT / 32 frames, taken as FGB_BIT.
-  // Only FGB_BIT of 64 or less blanks anything, so FGB_BIT[6:0] is enough.
-  assign blank_length = 12'd18 + 12'(cfg.carrier_dwell) + 12'(cfg.fgb_bit[6:0]);
-  assign blank_frames = (blank_length > 12'd255) ? 8'd255 : 8'(blank_length);
+  // Entries d and 32 - d hold the channels d away from the coming one
+  logic [6:1] line_span;
+  logic [6:1] line_near;
+
+  assign line_span = {line_span6, line_span5, line_span4, line_span3, line_span2, 1'b1};
+
+  always_comb begin
+    for (int d = 1; d <= 6; d++) begin
+      line_near[d] = line_span[d] & (states[d].modulated | states[32-d].modulated);
+    end
+  end
+
+  assign line_held_next = state_head.modulated | (|line_near);
+
+  // Level rule only while some burst is modulated
+  logic any_modulated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      blank_mask  <= '0;
-      blank_count <= '0;
-    end else if (!active) begin
-      blank_mask  <= '0;
-      blank_count <= '0;
-    end else if (message_start) begin
-      blank_mask  <= blank_mask | line_mask;
-      blank_count <= blank_frames;
-    end else if (frame_last && blank_count != 8'd0) begin
-      blank_count <= blank_count - 8'd1;
-      if (blank_count == 8'd1) begin
-        blank_mask <= '0;
+      any_modulated <= 1'b0;
+    end else begin
+      any_modulated <= 1'b0;
+      for (int i = 0; i < 32; i++) begin
+        if (states[i].modulated) begin
+          any_modulated <= 1'b1;
+        end
       end
     end
   end
@@ -487,13 +489,22 @@ module bdm_carrier_detector
   assign dwell_next         = (count_next >= dwell);
   assign releasing          = state_head.reported & ~above & dwell_reached;
   assign report             = detecting & ~state_head.reported & above & steady & dwell_reached & ~neighbour_reported
-                            & ~blanked & strong_enough & fgb_ready;
+                            & ~line_held & strong_enough & fgb_ready;
 
-  // With the same short bits, runs and alternations in the message data put
-  // weaker lines (3rd and 5th harmonics, -14 dB and below) anywhere around a
-  // burst. A new report then needs at least a quarter of the strongest
-  // carrier held since the held set was last empty.
-  assign strong_next = ~fgb_bit_short | (measured_magnitude >= (held_strongest >> 2));
+  // Lines further out are 0.23 A and weaker, up to 0.31 A as measured over
+  // noise. While a burst is modulated a new report needs at least 3/8 of the
+  // strongest carrier held since the held set was last empty.
+  logic [15:0] held_bar;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_bar <= '0;
+    end else begin
+      held_bar <= (held_strongest >> 2) + (held_strongest >> 3);
+    end
+  end
+
+  assign strong_next = ~any_modulated | (measured_magnitude >= held_bar);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -546,6 +557,10 @@ module bdm_carrier_detector
         state_next.count = count_next;
       end
     end
+
+    // A start marks the burst's frequency channel while it or a neighbour is held
+    state_next.modulated = detecting & (state_head.modulated | start_pending[stage_index])
+                         & (state_next.reported | states[1].reported | states[31].reported);
   end
 
   // ------------------------------------------------------------------------
