@@ -547,7 +547,7 @@ threshold and its phase step from the previous frame equals the previous step
 within two sixteenths of a turn. A carrier turns by a fixed step a frame,
 while the sidebands of a modulated FGB burst turn at random and fail this
 test. A counter for each channel goes up by one on a frame that counts and
-down by two on one that does not, and when it reaches ``CARRIER_DWELL`` (0 is
+down by three on one that does not, and when it reaches ``CARRIER_DWELL`` (0 is
 taken as 1) the carrier is qualified. It is reported once, in a cycle in
 which the allocator's FGB slot is empty (``fgb_ready``), and otherwise it
 stays qualified and is reported when its channel comes round again in the
@@ -563,8 +563,8 @@ one time.
 
 Detection runs only while ``CONTROL.run`` and ``history_ready`` are 1, and it
 starts one frame later, with the first noise floor. Otherwise all state of the
-channels is cleared. The table gives the limits that the burst format must
-respect.
+channels is cleared. The table gives the detector's latency and hold-off and
+the limits that the burst format must respect.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +576,12 @@ respect.
      - about 256 + 32 x (``CARRIER_DWELL`` + 1) samples from the carrier's
        start with the history full (1,287 to 1,319 measured at
        ``CARRIER_DWELL`` = 32)
+   * - hold-off after a report
+     - until the channel has counted ``CARRIER_DWELL`` frames below the
+       threshold, about 16 + ``CARRIER_DWELL`` frames after the burst ends. A
+       carrier that starts on the channel before then keeps it above the
+       threshold and is not reported, and one on a neighbour is reported after
+       the hold-off ends
    * - ``CARRIER_DWELL``
      - at least 8, because at 4 to 7 the detector reports the decaying filter
        tails that the end of a burst leaves in the channels around it for
