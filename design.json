@@ -89,7 +89,11 @@
    "+test=bursts",
    "+test=workload",
    "+test=bist_buffers_resets",
-   "+test=timing"
+   "+test=timing",
+   "+test=isolated",
+   "+test=pairs",
+   "+test=lines_slow",
+   "+test=lines_quiet"
   ],
   "timescale": "1ns/1ps"
  },

@@ -435,12 +435,127 @@ def case_carrier():
     return case
 
 
+# ----------------------------------------------------------------------------
+#  Short-bit FGB bursts and line channels
+# ----------------------------------------------------------------------------
+
+# Written values equal the reset values of the SGB timing registers, and the search
+# threshold is out of reach, so that no SGB detection takes a context
+RESET_SGB = dict(sgb_chip=8, sgb_chips_bit=128, sgb_preamble=50)
+SEARCH_OFF = 0xFFFFFF
+
+
+def fgb_tolerances(timing, overlapping):
+    """Accuracy table: stamp within 2 + FGB_BIT / 32 samples, frequency and level."""
+    stamp = round((2 + timing.fgb_bit / 32) * 374.35)
+    if overlapping:
+        tolerance = receiver.Tolerance(time_stamp=stamp, frequency=64, level_percent=25)
+    else:
+        tolerance = receiver.Tolerance(time_stamp=stamp, frequency=12, level_percent=10)
+    return {beacon.FGB_SHORT: tolerance, beacon.FGB_LONG: tolerance}
+
+
+def case_isolated(seed=130, amplitudes=(200.0, 300.0)):
+    """Three FGB bursts of 8-sample bits one after another, each alone on the air."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+
+    # Each burst draws its channel, offset from the channel centre, amplitude, format and
+    # phase. A channel is two or more from the one before, whose hold-off outlasts it,
+    # and off its line channels (a multiple of 4 away). Starts are multiples of four.
+    bursts = []
+    start = 288 + 4 * int(rng.integers(0, 2))
+    previous = None
+    for _ in range(3):
+        while True:
+            channel = int(rng.integers(0, 32))
+            if previous is None:
+                break
+            distance = min((channel - previous) % 32, (previous - channel) % 32)
+            if distance >= 2 and (channel - previous) % 4 != 0:
+                break
+        previous = channel
+        offset = int(rng.integers(-300, 301))
+        frequency = (channel if channel < 16 else channel - 32) * CHANNEL + offset
+        amplitude = float(rng.uniform(*amplitudes))
+        kind = beacon.FGB_LONG if rng.uniform() < 0.3 else beacon.FGB_SHORT
+        phase = float(rng.uniform(0, 2 * np.pi))
+        bursts.append(waveform.Burst(beacon.fgb_message(kind, rng), start, frequency, amplitude,
+                                     phase))
+        start += timing.burst_length(kind) + 24 + 4 * int(rng.integers(0, 2))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("isolated", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
+                tolerances=fgb_tolerances(timing, overlapping=False))
+
+
+def case_pairs():
+    """Three pairs of FGB bursts of 8-sample bits, 16384 NCO units apart and overlapping."""
+    rng = np.random.default_rng(71)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+
+    # Every burst lies on a channel of 4 mod 8, so that all bursts on the air at one
+    # time are a multiple of 16384 apart, and every start is a multiple of four. The
+    # middle pair (-8192 and 8192) overlaps both others. The third pair takes the
+    # channels of the first 576 samples after it ended, when their hold-off is over.
+    plan = [
+        (288, 12 * CHANNEL),
+        (388, -12 * CHANNEL),
+        (1488, -4 * CHANNEL),
+        (1688, 4 * CHANNEL),
+        (2688, 12 * CHANNEL),
+        (2988, -12 * CHANNEL),
+    ]
+    bursts = []
+    for start, frequency in plan:
+        phase = float(rng.uniform(0, 2 * np.pi))
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start, frequency,
+                                     600.0, phase))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("pairs", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 60.0, 71,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+
+def case_lines_slow():
+    """One FGB burst of 72-sample bits, whose sidebands reach the channels around it."""
+    rng = np.random.default_rng(81)
+    timing = waveform.Timing(fgb_carrier=1184, fgb_bit=72, **RESET_SGB)
+    bursts = [waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 600, 7996, 580.0,
+                             float(rng.uniform(0, 2 * np.pi)))]
+    last = bursts[0].start + timing.burst_length(beacon.FGB_SHORT)
+    return Case("lines_slow", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, 81,
+                tolerances=fgb_tolerances(timing, overlapping=False))
+
+
+def case_lines_quiet():
+    """Four FGB bursts of 16-sample bits in little noise, each start 400 samples on."""
+    rng = np.random.default_rng(91)
+    timing = waveform.Timing(fgb_carrier=960, fgb_bit=16, **RESET_SGB)
+
+    # Channels 0, 8, 16 and 24 at one offset, a multiple of 16384 apart, with starts on
+    # multiples of eight; none is a line channel (+/-2, 6, 10, 14) of another
+    bursts = []
+    for index in range(4):
+        frequency = index * 8 * CHANNEL - 438
+        if frequency >= 32768:
+            frequency -= 65536
+        phase = float(rng.uniform(0, 2 * np.pi))
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), 600 + 400 * index,
+                                     frequency, 446.0, phase))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("lines_quiet", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 5.0, 91,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
     "workload": case_workload,
     "carrier": case_carrier,
     "timing": case_timing,
+    "isolated": case_isolated,
+    "pairs": case_pairs,
+    "lines_slow": case_lines_slow,
+    "lines_quiet": case_lines_quiet,
 }
 
 

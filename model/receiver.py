@@ -153,17 +153,19 @@ def demodulate_sgb(samples, start, frequency, timing, timing_offset=0):
     return Decoded(bits, min(metrics) / scale, level, float(frequency))
 
 
-def fgb_start_search(samples, burst, timing, lead=384):
+def fgb_start_search(samples, burst, timing, lead=384, grids=None):
     """Modulation start search of the demodulator, on ideal carrier tracking.
 
     The quadrature part is summed over half-bit windows on two grids half a window
-    apart, from lead samples before the carrier ends. The lead is a whole number of
-    half bits for every FGB_BIT of the cases, so grid A starts on the modulation. A
+    apart, from lead samples before the carrier ends. The lead is cut to a whole
+    number of half bits, so that grid A starts on the modulation. A
     window over a quarter of the carrier's bit sum counts, two in a row on one grid
     mark the start. Returns the largest window during the carrier over that quarter,
-    and (end of the marking window, grid) of the first mark.
+    and (end of the marking window, grid) of the first mark. grids limits the search
+    to some grid offsets.
     """
     half = timing.fgb_bit // 2
+    lead -= lead % half
     length = timing.burst_length(burst.kind)
     baseband = mix(samples, burst.start, length, burst.frequency)
     reference = baseband[:timing.fgb_carrier].mean()
@@ -172,7 +174,7 @@ def fgb_start_search(samples, burst, timing, lead=384):
     carrier_end = timing.fgb_carrier
     worst = 0.0
     mark = None
-    for grid in (0, half // 2):
+    for grid in grids or (0, half // 2):
         count = 0
         for first in range(carrier_end - lead + grid, carrier_end + 4 * half, half):
             window = abs(aligned[first:first + half].imag.sum())

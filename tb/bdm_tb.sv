@@ -1251,6 +1251,84 @@ module bdm_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  //  Tests: FGB bursts of short bits, and the line channels of FGB bursts
+  // ------------------------------------------------------------------------
+
+  // A context is freed once its record has been written, well within this
+  // many samples of the burst's last sample
+  localparam int CONTEXT_RELEASE_SAMPLES = 64;
+  localparam int CONTEXT_POLL_SAMPLES    = 16;
+
+  // Bursts that may hold a context at a sample. A report needs the frame
+  // that sets the phase step and CARRIER_DWELL frames that count after it,
+  // so no burst is reported sooner after its first sample.
+  function automatic int bursts_on_air(input int sample);
+    int dwell;
+    int count;
+    dwell = case_setting(ADDR_CARRIER_DWELL, 32);
+    count = 0;
+    for (int record = 0; record < case_records; record++)
+      if (sample >= int'(expected.field(record, SLOT_FIRST_SAMPLE)) + 32 * (dwell + 1)
+          && sample <= int'(expected.field(record, SLOT_LAST_SAMPLE)) + CONTEXT_RELEASE_SAMPLES)
+        count++;
+    return count;
+  endfunction
+
+  // No carrier is reported off the bursts: CONTEXT_BUSY never counts more
+  // contexts than there are bursts that can hold one
+  task automatic watch_contexts(input int last_sample);
+    logic [31:0] value;
+    int          polled;
+    int          allowed;
+    while (source.next_sample < last_sample) begin
+      polled = source.next_sample;
+      reg_read(ADDR_CONTEXT_BUSY, value);
+      allowed = bursts_on_air(polled);
+      if (bursts_on_air(source.next_sample) > allowed)
+        allowed = bursts_on_air(source.next_sample);
+      if ($countones(value[15:0]) > allowed)
+        fail($sformatf("%s: CONTEXT_BUSY %04h at sample %0d, where %0d burst(s) can hold a context: a carrier reported off the bursts",
+                       expected.case_name, value[15:0], polled, allowed));
+      wait_ns(real'(CONTEXT_POLL_SAMPLES) * SAMPLE_NS);
+    end
+  endtask
+
+  // Every burst of the case gives its exact record, and no other record
+  // comes. With watch set, no context is opened off the bursts either.
+  task automatic run_fgb_case(input string name, input bit watch);
+    logic [31:0] value;
+
+    power_up();
+    read_case(name);
+    deadline = $realtime + real'(case_samples + 300) * SAMPLE_NS + 1_000_000.0;
+    apply_case();
+    reg_write(ADDR_CONTROL, 32'h1 << CONTROL_RUN);
+    sink.ready_mode  = READY_HIGH;
+    record_checks_on = 1'b1;
+    source.start();
+
+    fork
+      if (watch)
+        watch_contexts(case_samples + 32);
+      wait_records(case_records, real'(case_samples + 200) * SAMPLE_NS, name);
+    join
+    wait_ns(32.0 * SAMPLE_NS);
+
+    expect_reg(ADDR_RECORD_COUNT, case_records, 32'hFFFF_FFFF, {name, ": records written"});
+    expect_reg(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, {name, ": records dropped"});
+    if (sink.received_count != case_records)
+      fail($sformatf("%s: %0d records received, %0d expected", name, sink.received_count, case_records));
+    if (watch) begin
+      reg_read(ADDR_CONTEXT_BUSY, value);
+      if (value != 32'h0)
+        fail($sformatf("%s: CONTEXT_BUSY %04h after the bursts", name, value));
+    end
+
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
   //  Run selection and watchdog
   // ------------------------------------------------------------------------
 
@@ -1272,6 +1350,10 @@ module bdm_tb;
       "timing":   test_timing();
       "workload": test_workload();
       "bist_buffers_resets": test_bist_buffers_resets();
+      "isolated":    run_fgb_case("isolated", 1'b0);
+      "pairs":       run_fgb_case("pairs", 1'b0);
+      "lines_slow":  run_fgb_case("lines_slow", 1'b1);
+      "lines_quiet": run_fgb_case("lines_quiet", 1'b1);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end

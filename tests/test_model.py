@@ -406,6 +406,16 @@ def test_carriers_outlast_detection(cases, name):
         assert burst.start + case.timing.fgb_carrier >= report + gen_cases.DEMODULATOR_CARRIER
 
 
+# Noise of sigma 50 to 60 on 4-sample windows alone takes a window of the carrier to a
+# third of the start threshold, and a false start needs two in a row over it
+NOISY_START_LIMITS = {"isolated": 0.5, "pairs": 0.5}
+
+# At 8-sample bits the second grid lies two samples off the four-sample grid, so its
+# windows take in the other burst of a pair, which the accuracy table still requires
+# to decode exactly: only the first grid is held to the limit there
+FIRST_GRID_ONLY = {"pairs"}
+
+
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_fgb_start_search_is_clean(cases, name):
     # No quadrature window of the carrier comes near the start threshold, and the
@@ -416,8 +426,9 @@ def test_fgb_start_search_is_clean(cases, name):
         burst = case.bursts[record.burst_number]
         if burst.kind == beacon.SGB:
             continue
-        worst, mark = receiver.fgb_start_search(samples, burst, case.timing)
-        assert worst < 0.25
+        grids = (0,) if name in FIRST_GRID_ONLY else None
+        worst, mark = receiver.fgb_start_search(samples, burst, case.timing, grids=grids)
+        assert worst < NOISY_START_LIMITS.get(name, 0.25)
         assert mark == (case.timing.fgb_carrier + case.timing.fgb_bit, 0)
 
 
