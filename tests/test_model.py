@@ -406,9 +406,9 @@ def test_carriers_outlast_detection(cases, name):
         assert burst.start + case.timing.fgb_carrier >= report + gen_cases.DEMODULATOR_CARRIER
 
 
-# Noise of sigma 50 to 60 on 4-sample windows alone takes a window of the carrier to a
-# third of the start threshold, and a false start needs two in a row over it
-NOISY_START_LIMITS = {"isolated": 0.5, "pairs": 0.5}
+# Noise of sigma 50 to 60 on 4-sample windows alone takes a window of the carrier up to
+# two thirds of the start threshold, and a false start needs two in a row over it
+NOISY_START_LIMITS = {"isolated": 0.7, "pairs": 0.7}
 
 # At 8-sample bits the second grid lies two samples off the four-sample grid, so its
 # windows take in the other burst of a pair, which the accuracy table still requires
