@@ -92,7 +92,11 @@
    "+test=message_reset_late",
    "+test=bist_soft_resets",
    "+test=load_after_front_end_reset",
-   "+test=timing"
+   "+test=timing",
+   "+test=isolated",
+   "+test=pairs",
+   "+test=lines_slow",
+   "+test=lines_quiet"
   ],
   "timescale": "1ns/1ps"
  },
