@@ -89,17 +89,23 @@ set_input_delay -clock clk_msg_out -max 15.0 [get_ports msg_ready]
 #  SPI port
 # ---------------------------------------------------------------------------
 
-# A mode 0 host changes spi_mosi and spi_cs_n after the falling edge of
-# spi_sclk, so the rising edge that samples them comes 50 ns later at
-# 10 MHz, and they hold until the next falling edge.
-set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -clock_fall -min 0.0  $spi_inputs
-set_input_delay -clock clk_spi -clock_fall -max 45.0 $spi_inputs
+# A mode 0 host changes spi_mosi after the falling edge of spi_sclk, so
+# the rising edge that samples it comes 50 ns later at 10 MHz, and it
+# holds until the next falling edge. spi_cs_n rises after the last falling
+# edge of a frame and is timed the same way.
+set_input_delay -clock clk_spi -clock_fall -min 0.0  [get_ports spi_mosi]
+set_input_delay -clock clk_spi -clock_fall -max 45.0 [get_ports spi_mosi]
+set_input_delay -clock clk_spi -clock_fall -rise -min 0.0  [get_ports spi_cs_n]
+set_input_delay -clock clk_spi -clock_fall -rise -max 45.0 [get_ports spi_cs_n]
 
-# spi_cs_n may also rise up to 45 ns after the last rising edge. Only the
-# recovery at the falling-edge spi_miso register binds then, and such a
-# change gives no hold requirement, so it has no minimum.
-set_input_delay -clock clk_spi -max 45.0 -add_delay [get_ports spi_cs_n]
+# spi_cs_n falls with spi_sclk idle, before the first rising edge, and so
+# releases the SPI reset with no edge near it. Timed as up to 45 ns after
+# a rising edge, its recovery at the falling-edge spi_miso register keeps
+# 5 ns. Timed from a falling edge instead, that register's removal check
+# at the same edge made hold repair pad the release path by 3.3 ns, out of
+# the 5 ns left to the rising edge.
+set_input_delay -clock clk_spi -fall -min 0.0  -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk_spi -fall -max 45.0 -add_delay [get_ports spi_cs_n]
 
 set_output_delay -clock clk_spi -min 0.0  [get_ports spi_miso]
 set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
