@@ -911,9 +911,9 @@ The algorithms are as follows.
   frequency from the angle step between two segments (capture range
   +/-2,048 NCO units). A narrow stage is a second-order loop on the same
   segments (gains 1/4 and 1/32 a segment) that averages the level, for eight
-  segments and until the angle is under 0.35 rad. Carrier tracking then runs
-  on whole bits and ignores angles over 0.35 rad, because modulation steps are
-  1.1 rad.
+  segments and until the angle is under 0.35 rad. Carrier tracking then starts
+  from a cleared sum and runs on whole bits, and it takes angles over 0.35 rad
+  as 0.35 rad, because modulation steps are 1.1 rad.
 * FGB start. When carrier tracking starts, the bit counter is set from
   ``sample_index`` so that the edges of the half-bit windows fall on
   multiples of four of ``sample_index``, which needs ``FGB_BIT`` to be a

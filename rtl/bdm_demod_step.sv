@@ -84,7 +84,7 @@ module bdm_demod_step (
   localparam logic [21:0] PHASE_HALF_STEP = 22'h020000;
   localparam logic [3:0] CORDIC_IDLE = 4'd15;
 
-  // Modulation steps are 1.1 rad, so carrier tracking ignores errors above 0.35 rad
+  // Modulation steps are 1.1 rad, so carrier tracking limits errors to 0.35 rad
   localparam logic signed [15:0] TRACK_LIMIT = 16'sd3640;
 
   localparam logic [8:0] FGB_MESSAGE_FIRST = 9'd24;
@@ -430,6 +430,7 @@ module bdm_demod_step (
   // -------------------------------------------------------------------------
 
   logic signed [15:0] theta;
+  logic signed [15:0] theta_loop;
   logic signed [15:0] theta_step;
   logic signed [15:0] wide_step;
   logic               theta_small;
@@ -447,9 +448,17 @@ module bdm_demod_step (
   assign theta_step  = wide_step;
   assign theta_small = (theta < TRACK_LIMIT) && (theta > -TRACK_LIMIT);
   assign wide_gain   = (mode == MODE_WIDE);
-  assign accept      = (mode == MODE_NARROW) || (mode == MODE_DATA)
-                       || ((mode == MODE_WIDE) && segment_count[0])
-                       || ((mode == MODE_TRACK) && theta_small);
+  assign accept      = (mode == MODE_NARROW) || (mode == MODE_DATA) || (mode == MODE_TRACK)
+                       || ((mode == MODE_WIDE) && segment_count[0]);
+
+  // A larger angle in carrier tracking is taken at the limit, so that the
+  // loop keeps pulling a carrier that the narrow stage left drifting
+  always_comb begin
+    theta_loop = theta;
+    if ((mode == MODE_TRACK) && !theta_small) begin
+      theta_loop = theta[15] ? -TRACK_LIMIT : TRACK_LIMIT;
+    end
+  end
 
   // Loop shift taken in t2 from word A
   logic [2:0] first_mode;
@@ -477,7 +486,7 @@ module bdm_demod_step (
   // segment, because a correction lands in the middle of the segment after it.
   // Its last angle also sets the phase. Narrow loops: proportional gain 1/4,
   // integral gain 1/32 per segment.
-  assign loop_term   = wide_gain ? {theta_step, 6'b000000} : {theta, 6'b000000};
+  assign loop_term   = wide_gain ? {theta_step, 6'b000000} : {theta_loop, 6'b000000};
   assign loop_scaled = loop_term >>> loop_shift;
   assign loop_round  = (loop_shift != 5'd0) && loop_term[loop_shift - 5'd1];
 
@@ -494,7 +503,7 @@ module bdm_demod_step (
     end else if (!burst_type && (mode == MODE_DATA)) begin
       phase_term = 22'($signed({theta, 3'b000}));
     end else if (!wide_gain) begin
-      phase_term = 22'($signed({theta, 4'b0000}));
+      phase_term = 22'($signed({theta_loop, 4'b0000}));
     end else if (segment_count == 4'd7) begin
       phase_term = 22'($signed({theta, 6'b000000}));
     end else begin
@@ -700,8 +709,12 @@ module bdm_demod_step (
         end else if (burst_type || !settled || (count_b < FGB_NARROW_BITS)) begin
           segment_next = 4'd7;
         end else begin
+
+          // The angle lands a few samples into the next segment, whose
+          // partial sum must not reach the first bit's carrier reference
           mode_next          = MODE_TRACK;
           aux_update[64:0]   = '0;
+          acc_clear          = 1'b1;
           count_clear        = 1'b1;
         end
       end
