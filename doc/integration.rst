@@ -509,16 +509,16 @@ delays at the pads in the ``func`` and ``mbist`` modes, as the SDC sets them.
      - 0 ns
      - 15 ns
      -
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``, ``spi_cs_n`` rising
      - in
      - falling ``spi_sclk``
      - 0 ns
      - 45 ns
      -
-   * - ``spi_cs_n``
+   * - ``spi_cs_n`` falling
      - in
      - rising ``spi_sclk``
-     -
+     - 0 ns
      - 45 ns
      -
    * - ``spi_miso``
@@ -562,11 +562,11 @@ The output delays of the message port mean that ``msg_data`` and
 ``msg_valid`` are valid at the pads from 14 ns before to 3 ns after each rising
 edge of ``msg_clk``. ``msg_ready`` may arrive up to 15 ns after that edge and is
 sampled at the next one. The SPI host takes 40 ns of the ``spi_sclk`` period
-for ``spi_miso``. It changes ``spi_mosi`` and ``spi_cs_n`` after a falling edge
-of ``spi_sclk``, at most 45 ns after it, and holds them until the next falling
-edge, so at 10 MHz they reach the pads 5 ns before the rising edge that samples
-them. ``spi_cs_n`` may also rise up to 45 ns after the last rising edge of a
-frame.
+for ``spi_miso``. It changes ``spi_mosi`` after a falling edge of ``spi_sclk``,
+at most 45 ns after it, and holds it until the next falling edge, so at 10 MHz
+it reaches the pad 5 ns before the rising edge that samples it. ``spi_cs_n``
+rises after the last falling edge of a frame in the same way, and falls while
+``spi_sclk`` is idle, which the SDC times as up to 45 ns after a rising edge.
 ``pps`` must stay high and low for at least three ``clk_core`` cycles each.
 
 In scan test the tester takes 10 ns of the 40 ns period on each side. Every
