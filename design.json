@@ -94,7 +94,9 @@
    "+test=load_after_front_end_reset",
    "+test=timing",
    "+test=isolated",
+   "+test=isolated_wide",
    "+test=pairs",
+   "+test=pairs_wide",
    "+test=lines_slow",
    "+test=lines_quiet"
   ],

@@ -455,7 +455,7 @@ def fgb_tolerances(timing, overlapping):
     return {beacon.FGB_SHORT: tolerance, beacon.FGB_LONG: tolerance}
 
 
-def case_isolated(seed=130, amplitudes=(200.0, 300.0)):
+def case_isolated(seed=130, amplitudes=(200.0, 300.0), name="isolated"):
     """Three FGB bursts of 8-sample bits one after another, each alone on the air."""
     rng = np.random.default_rng(seed)
     timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
@@ -484,7 +484,7 @@ def case_isolated(seed=130, amplitudes=(200.0, 300.0)):
                                      phase))
         start += timing.burst_length(kind) + 24 + 4 * int(rng.integers(0, 2))
     last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
-    return Case("isolated", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
+    return Case(name, last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
                 tolerances=fgb_tolerances(timing, overlapping=False))
 
 
@@ -512,6 +512,44 @@ def case_pairs():
                                      600.0, phase))
     last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
     return Case("pairs", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 60.0, 71,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+
+# Seeds chosen, not drawn: each is the first from 1 on whose case came out wrong
+# from a demodulator whose second-grid half-bit windows end two samples off the
+# four-sample grid at 8-sample bits, and whose bit timing search moves the grid by
+# single samples. In pairs_wide burst 1 was misread with burst 0 of its pair on the
+# air and exact without it (seed 1 passed). In isolated_wide lone burst 1 was
+# misread (seeds 1 to 5 gave no wrong record; seed 4 a frequency 13 units off).
+ISOLATED_WIDE_SEED = 6
+PAIRS_WIDE_SEED = 2
+PAIRS_WIDE_OFFSET = 0
+
+
+def case_pairs_wide(seed=PAIRS_WIDE_SEED, offset=PAIRS_WIDE_OFFSET):
+    """The pairs layout from sample 2,524 at one common offset, with another seed."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+
+    # Channels of 4 mod 8 at one common offset, so every two bursts are a multiple
+    # of 16384 apart; starts are multiples of four. The middle pair starts at 3,724
+    # on -8192 and 3,924 on 8192 and overlaps both others. Starts are those of
+    # pairs plus 2,236, so hold-offs end as there.
+    plan = [
+        (2524, 12 * CHANNEL),
+        (2624, -12 * CHANNEL),
+        (3724, -4 * CHANNEL),
+        (3924, 4 * CHANNEL),
+        (4924, 12 * CHANNEL),
+        (5224, -12 * CHANNEL),
+    ]
+    bursts = []
+    for start, frequency in plan:
+        phase = float(rng.uniform(0, 2 * np.pi))
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start,
+                                     frequency + offset, 600.0, phase))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("pairs_wide", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 60.0, seed,
                 tolerances=fgb_tolerances(timing, overlapping=True))
 
 
@@ -554,6 +592,8 @@ CASES = {
     "timing": case_timing,
     "isolated": case_isolated,
     "pairs": case_pairs,
+    "pairs_wide": case_pairs_wide,
+    "isolated_wide": lambda: case_isolated(ISOLATED_WIDE_SEED, name="isolated_wide"),
     "lines_slow": case_lines_slow,
     "lines_quiet": case_lines_quiet,
 }
