@@ -89,9 +89,7 @@
    "+test=bursts",
    "+test=workload",
    "+test=bist_buffers_resets",
-   "+test=message_reset_late",
-   "+test=bist_soft_resets",
-   "+test=load_after_front_end_reset",
+   "+test=soft_resets",
    "+test=timing",
    "+test=isolated",
    "+test=isolated_wide",

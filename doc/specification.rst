@@ -1784,23 +1784,38 @@ runs.
        ``msg_ready`` low (lone record offered, one record dropped), front-end
        soft resets over the I and Q pair, ``msg_reset`` in a record, ``rst_n``
        with a record, an SPI frame and samples in flight
-   * - ``test=message_reset_late``
+   * - ``test=soft_resets``
      - ``fgb``
-     - ``BUFFER_DEPTH`` 16 with ``msg_ready`` low until three records are
-       written, then exactly 12 transfers of the first, ``msg_reset`` while
-       word 6 is offered and held until the fourth record has ended; records
-       1, 2 and 3 in that order after the release, ``DROP_COUNT`` 0 and
-       ``RECORD_COUNT`` 4 (``test=message_reset_early`` takes 9 transfers)
-   * - ``test=bist_soft_resets``
-     - none
-     - ``BIST_STATUS`` 0x003 after ``CONTROL`` 0x2, 0x6 or 0x4 written at
-       cycles of the run drawn from ``+seed`` (22 by default), six runs with
-       the reset held to the end and three with it released within the run
-   * - ``test=load_after_front_end_reset``
-     - ``fgb`` (noise only)
-     - ``LOAD_MAX`` at most 374 four sample periods after a front-end reset
-       that takes effect at eight points of the sample period, and after one
-       held for ten sample periods
+     - in one run, each part from a pin reset: ``BIST_STATUS`` 0x003 after
+       ``CONTROL`` 0x2, 0x6 or 0x4 written at cycles of the BIST run drawn
+       from ``+seed`` (22 by default), six runs with the reset held to the
+       end and three with it released within the run; ``LOAD_MAX`` at most
+       374 four sample periods after a front-end reset that takes effect at
+       eight points of the sample period, and after one held for ten sample
+       periods (noise of ``fgb`` only); ``BUFFER_DEPTH`` 16 with
+       ``msg_ready`` low until three records are written, then exactly 12
+       transfers of the first, ``msg_reset`` while word 6 is offered and
+       held until the fourth record has ended, and records 1, 2 and 3 in
+       that order after the release, ``DROP_COUNT`` 0 and ``RECORD_COUNT`` 4
+       (``test=message_reset_early``, outside the sign-off list, takes 9
+       transfers)
+   * - ``test=isolated``, ``test=isolated_wide``
+     - ``isolated``, ``isolated_wide``
+     - three lone FGB bursts each at ``FGB_BIT`` 8, A of 200 to 300 and
+       sigma 50: every record exact in status and bits, frequency within 12
+       NCO units, level within 10%, time stamp within 2 + ``FGB_BIT`` / 32
+       samples, and no other record
+   * - ``test=pairs``, ``test=pairs_wide``
+     - ``pairs``, ``pairs_wide``
+     - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
+       600, sigma 60, starts on multiples of four: six exact records with
+       frequency within 64 NCO units and level within 25%, and no other
+       record
+   * - ``test=lines_slow``, ``test=lines_quiet``
+     - ``lines_slow``, ``lines_quiet``
+     - one FGB burst at ``FGB_BIT`` 72 (sigma 50), and four at ``FGB_BIT`` 16
+       (sigma 5): exact records, and ``CONTEXT_BUSY`` polled every 16
+       samples never holds more contexts than bursts on the air
 
 The carrier threshold is checked on case ``carrier`` after a front-end
 reset. Its noise has a sigma of 16 LSB, and it carries three unmodulated

@@ -1272,7 +1272,7 @@ module bdm_tb;
   // the host takes exactly allowed transfers of record 0 before the reset.
   // Record 3 ends while the reset is held, so it finds the filling buffer
   // full and the draining one empty.
-  task automatic test_message_reset_late(input int allowed);
+  task automatic test_message_reset_late(input int allowed, input bit finish_run = 1'b1);
     logic [31:0] status;
     logic [31:0] drops;
     logic [31:0] records;
@@ -1367,8 +1367,10 @@ module bdm_tb;
       return;
     end
 
-    $display("BENCH PASS");
-    $finish;
+    if (finish_run) begin
+      $display("BENCH PASS");
+      $finish;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1386,7 +1388,7 @@ module bdm_tb;
   // to the end of the run. In the last three runs the reset is released
   // again within the run. A write cannot land in the first 500 cycles,
   // because the BIST start frame is still ending.
-  task automatic test_bist_soft_resets();
+  task automatic test_bist_soft_resets(input bit finish_run = 1'b1);
     logic [31:0]  values [3];
     logic [31:0]  result;
     int unsigned  state;
@@ -1446,8 +1448,10 @@ module bdm_tb;
       end
     end
 
-    $display("BENCH PASS");
-    $finish;
+    if (finish_run) begin
+      $display("BENCH PASS");
+      $finish;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1460,7 +1464,7 @@ module bdm_tb;
   // The reset takes effect at points spread over the sample period, counted
   // from the strobe two frames after the point is chosen. The last point
   // holds the reset for ten sample periods.
-  task automatic test_load_after_front_end_reset();
+  task automatic test_load_after_front_end_reset(input bit finish_run = 1'b1);
     logic [31:0] value;
     realtime     target;
     int          offset;
@@ -1507,8 +1511,10 @@ module bdm_tb;
       return;
     end
 
-    $display("BENCH PASS");
-    $finish;
+    if (finish_run) begin
+      $display("BENCH PASS");
+      $finish;
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1612,6 +1618,13 @@ module bdm_tb;
       "workload": test_workload();
       "bist_buffers_resets": test_bist_buffers_resets();
       "message_reset_late":  test_message_reset_late(12);
+      "soft_resets": begin
+        test_bist_soft_resets(1'b0);
+        sink.interrupt = 1'b1;
+        test_load_after_front_end_reset(1'b0);
+        sink.interrupt = 1'b1;
+        test_message_reset_late(12);
+      end
       "message_reset_early": test_message_reset_late(9);
       "bist_soft_resets":    test_bist_soft_resets();
       "load_after_front_end_reset": test_load_after_front_end_reset();
