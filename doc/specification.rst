@@ -1018,10 +1018,97 @@ format must respect and the accuracy of the record.
        768), unless the first frame-sync zero is misread, which moves it by
        whole bits
    * - frequency (W3)
-     - FGB within 64 NCO units (12 without other bursts), SGB within 16
+     - the carrier loop's frequency at the end of the burst, with the errors
+       of the next table
    * - level (W3)
-     - amplitude A of the burst in sample LSBs, within 10% alone and 25% with
-       overlapping bursts
+     - amplitude A of the burst in sample LSBs, with the errors of the next
+       table
+
+Under Gaussian noise no estimate stays within a bound in every record, so
+the accuracy is given as the rms error and the share of records within a
+bound, measured on the RTL at the conditions listed. Each burst had its own
+message and carrier phase, and A was drawn uniformly over the range given.
+SGB frequencies were drawn over three Doppler bins (``DOPPLER_STEP`` 64, or
+16 at ``SEARCH_DWELL`` 1000) and FGB frequencies up to 300 NCO units from a
+channel centre. The noise sigma applies to I and to Q, and the per-sample SNR
+is A^2 / (2 sigma^2). Lone bursts followed each other without overlap.
+Overlapping FGB bursts lay a multiple of 16,384 NCO units apart with their
+starts on multiples of four samples. Frequency errors are in NCO units and
+level errors in percent of A. Every burst gave one record, except in the row
+of two to four overlapping bursts, and the runs of the row with an SGB burst
+stopped before their last few bursts ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 23 15 9 22 18
+
+   * - Bursts
+     - Settings
+     - A, sigma (SNR)
+     - Records
+     - Frequency error
+     - Level error
+   * - SGB alone
+     - ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4, ``SGB_PREAMBLE`` 100,
+       ``SEARCH_DWELL`` 512
+     - 800 to 1,200, 50 LSB (21 to 25 dB)
+     - 400
+     - rms 11.8, within 16 in 327, 24 in 387 and 32 in 399, worst 35
+     - rms 1.8, mean -1.5, within 5 in 399, worst 5.1
+   * - SGB alone
+     - ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4, ``SGB_PREAMBLE`` 48,
+       ``SEARCH_DWELL`` 256
+     - 400 to 600, 12 LSB (27 to 31 dB)
+     - 200
+     - rms 11.1, within 16 in 169, 24 in 197 and 32 in all, worst 30
+     - rms 2.0, mean -1.9, within 4 in all, worst 3.7
+   * - SGB alone
+     - ``SGB_CHIP`` 8, ``SGB_CHIPS_BIT`` 4, ``SGB_PREAMBLE`` 46,
+       ``SEARCH_DWELL`` 1000
+     - 400 to 600, 12 LSB (27 to 31 dB)
+     - 30
+     - rms 4.9, within 8 in 28, worst 9
+     - -2.6 to -1.2 at the exact start (6 of 30), -25 to -11 with the start
+       1 or 2 samples off
+   * - FGB alone
+     - ``FGB_BIT`` 8
+     - 200 to 300, 50 LSB (9 to 13 dB)
+     - 300
+     - rms 3.9, within 8 in 291 and 12 in 299, worst 13
+     - rms 3.3, within 10 in all, worst 9.9
+   * - FGB alone
+     - ``FGB_BIT`` 16
+     - 400 to 500, 12 LSB (27 to 29 dB)
+     - 55
+     - rms 0.4, worst 2
+     - rms 0.9, worst 1.8
+   * - FGB, two to four overlapping
+     - ``FGB_BIT`` 8
+     - 600, 60 LSB (17 dB)
+     - 117 of 120 bursts
+     - within 12 in 111 and 64 in 115, worst 439 (six records of the long
+       type), rms 3.2 without those six
+     - rms 1.9, worst 7.0
+   * - FGB, four overlapping
+     - ``FGB_BIT`` 16
+     - 400 to 500, 12 LSB (27 to 29 dB)
+     - 160
+     - rms 0.7, worst 2
+     - rms 1.4, worst 4.1
+   * - FGB short and long on channels 12 and 20, with an SGB burst from
+       the start of their modulation
+     - ``FGB_BIT`` 16, ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4,
+       ``SGB_PREAMBLE`` 48, ``SEARCH_DWELL`` 256
+     - FGB 650, SGB 550, 8 LSB (35 and 34 dB)
+     - 59 FGB, 28 SGB
+     - FGB rms 2.0, worst 6. SGB rms 9.4, within 16 in 25, worst 23
+     - FGB rms 1.2, worst 1.8. SGB rms 13.8, within 10 in 18, worst 34.4
+
+The SGB frequency error at ``SGB_CHIP`` 2 was about the same at 27 to 31 dB
+as at 21 to 25 dB. At ``SGB_CHIP`` 8 the search's start was 1 or 2 samples
+off in 24 of 30 records, and the level falls by about 12% of A for each
+sample. Of the 120 overlapping FGB bursts, 3 gave no record and 6 a record
+of the long type.
 
 Time base
 ---------
@@ -1836,12 +1923,16 @@ Tolerances
 ----------
 
 The testbench compares the estimates of each record with the model's values
-within the allowances in the table, which follow from the demodulator's
-accuracy.
+within the allowances in the table. Under noise an allowance is not a bound
+on every record, so each case passes on its own fixed noise draw. The
+reasons give the share of records that met each allowance in the accuracy
+measurement of the Demodulator section at the conditions nearest to the
+cases. The cases run at per-sample SNRs of 28 to 36 dB, except ``isolated``
+(9 to 13 dB), ``pairs`` (17 dB) and ``lines_slow`` (18 dB).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 26 30
+   :widths: 18 22 18 42
 
    * - Field
      - FGB
@@ -1853,15 +1944,27 @@ accuracy.
      - FGB timing comes from the start of the modulation, SGB timing from
        the code alignment, which is exact at ``SGB_CHIP`` = 2
    * - frequency
-     - 12 NCO units (24 in ``bursts``)
+     - 12 NCO units, 24 in ``bursts``, 64 in ``pairs`` and ``lines_quiet``
      - 16 NCO units
-     - the loop state at the end of the burst, with the FGB loops of
-       ``bursts`` ending inside the SGB burst
+     - FGB: 12 was met by 299 of 300 lone records at 9 to 13 dB
+       (``isolated``) and by every record at 27 dB and more, alone or four
+       overlapping (``fgb``, ``workload``), and 64 by 115 of 117 overlapping
+       records at 17 dB (``pairs``). 24 was met by all 59 FGB records that
+       overlap an SGB burst as in ``bursts`` (worst 6). ``FGB_BIT`` 72 and
+       96 (``lines_slow``, ``timing``) were not measured. SGB: 16 was met
+       by 169 of 200 lone records at ``SGB_CHIP`` 2 and 27 to 31 dB, by 25
+       of 28 as in ``bursts`` and by all 30 at ``SGB_CHIP`` 8, so the SGB
+       record of ``bursts`` passes on its draw
    * - level
+     - 10% of A, at least 8, and 25% in ``pairs`` and ``lines_quiet``
      - 10% of A, at least 8
-     - 10% of A, at least 8
-     - measured on the carrier or the preamble, where no other burst adds to
-       the windows
+     - FGB: every measured record was within 10% (worst 9.9% alone at 9 to
+       13 dB, 7.0% overlapping at 17 dB, 1.8% with an SGB burst). SGB:
+       every lone record within 5.1% at ``SGB_CHIP`` 2, but only 18 of 28
+       within 10% as in ``bursts`` (worst 34.4%), so that case passes on
+       its draw. At ``SGB_CHIP`` 8 (``timing``) the level is within 10%
+       only when the search finds the exact start sample, which that case
+       checks
 
 The time stamp is compared with the ``smp_clk`` edge that captures the Q word
 of the stamp sample, with an allowance of 6 cycles before it for the ``pps``
