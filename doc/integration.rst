@@ -417,15 +417,16 @@ Scan
 Eight chains cover every register except the two flops of the message clock
 divider, which are held clear in test mode. Chain k enters on ``smp_data[k]``
 and leaves on ``msg_data[k]`` for k = 0 to 7. In the final database the
-chains hold 1,219 to 1,222 flops each, with 128 lockup latches where a chain
-steps from one clock tree to another (run record "Release 1.0 of bdm_chip",
-section 3). Chain 0 starts with the falling-edge
+chains hold 1,238 to 1,239 flops each, with 123 lockup latches where a chain
+steps from one clock tree to another (run record "Build of the port-defect
+mends"). Chain 0 starts with the falling-edge
 registers, the SPI output register first and the message port's after it.
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at 40 ns.
 The tester drives the scan inputs and samples the scan outputs against the
 ``clk_core`` pad, with 10 ns of the period on each side. Loading or unloading
-the longest chain takes 1,221 shift cycles (48.8 us). Capture sets ``scan_en``
+the longest chain takes 1,239 shift cycles (49.6 us), one for each of its
+flops. Capture sets ``scan_en``
 to 0 and pulses ``clk_core`` at the same 40 ns period, so every tree again
 runs from ``clk_core``. Capture is not at speed. ``rst_n`` must stay high
 through shift and capture, because in test mode it resets every register

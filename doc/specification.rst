@@ -29,7 +29,8 @@ The chip is built in IHP SG13G2 as one flat level. The top module ``bdm_chip``
 holds the 67 pad cells and one instance of ``bdm_core``, and every other module
 sits under ``bdm_core``, one module a file. SRAMs, clock gates, clock muxes and
 synchronizers are reached only through wrapper modules. The core clock runs at
-115 MHz, and the final database holds 69,748 standard cells and ten SRAMs.
+115 MHz, and the final database holds 71,466 standard cells besides fill and
+decap, and ten SRAMs.
 
 Data flow
 ---------

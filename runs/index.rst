@@ -355,3 +355,23 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - -
      - build of the channel-sum RTL
+   * - build of ``9310ecf`` (port mends without the demodulator's, first
+       SPI SDC)
+     - global route (39 min beside other runs); stopped at detailed
+       routing
+     - -0.89 (``spi_cs_n`` release at the SPI registers)
+     - -3.50
+     - -
+     - 0
+     - -
+     - -
+     - build of the port-defect mends
+   * - build of ``4a2c061`` (port mends)
+     - whole sign-off run of the final database: every check but ``drc`` reported by 23:12: ``clocks`` fails on one clock pin, ``routing`` open on its ``tool:`` row, the rest pass
+     - +0.192
+     - 0
+     - +0.338
+     - 0
+     - running
+     - 1,281,509
+     - build of the port-defect mends

@@ -15,75 +15,50 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-Release 1.0's RTL was frozen at commit `0f62981`. Since then the design
-has changed in two places, and the chip built from the present RTL has not
-been through a whole sign-off run yet:
+The present RTL and constraints (commit `4a2c061` for the layout) mend
+defects seen at the chip's ports: a message-port reset that lost complete
+records, SRAM read registers cleared by a soft reset during BIST,
+`LOAD_MAX` after a front-end reset, contexts opened on the spectral lines
+of modulated FGB bursts and false FGB modulation starts from carrier
+tracking; and the SPI inputs are timed from the falling edge of
+`spi_sclk`. Overlapping FGB bursts 16,384 NCO units apart at 8-sample bits
+are still misread (bench run `pairs_wide`), as is one lone burst at 8-sample
+bits (`isolated_wide`); both are open items below
+([run record](runs/2026-12-24-port-mends-build.rst)).
 
-- Commit `1147778` changed the SGB tracker so that the start stays within
-  a quarter chip when a group is swept twice (fewer Doppler bins), and the
-  GDS fill drops the gap-fill pieces that the kit's extra rules reject
-  ([run record](runs/2026-12-23-fill-and-sgb-tracker.rst)).
-- Commit `9f2ff12` keeps the channelizer's transform terms at the 2^10
-  scale. With terms rounded at 2^11, release 1.0's channel outputs missed
-  the specification's 12.5 LSB by up to 23.97 LSB (`make
-  probe-chan-accuracy`); they now stay within 8.44 LSB
-  ([run record](runs/2026-12-23-channelizer-accuracy.rst)).
-
-Commit `b97b534` orders the head of scan chain 0 by clock tree, so that the
-`func` SDC's scan exceptions match a path in any placement; the build of
-`1147778` had failed sign-off `exceptions` on them
-([run record](runs/2026-12-23-scan-step-build.rst)). That commit's build
-(the RTL of `1147778`) is recorded there. The bench now starts every run
-through test mode, so that it passes from random power-up values
-([run record](runs/2026-12-23-random-start.rst)).
-
-The layout figures below are release 1.0's, for release 1.0's database,
-unless their row names another run. The final database is the one that
-the scripted ECO stage (`scripts/eco.sh`, `make eco`) writes on the routed
-database of the flow. Release 1.0 ([release record](runs/2026-12-23-release-1.0.rst))
-was built from a clean checkout of commit `5627f5b` with no build folder:
-`make signoff` in one pass (3 h 8 min, every step passed), `make views`,
-and one `signoff run signoff/bdm_chip.toml --release`. The tag `v1.0` is on
-the commit that adds its record, which changes no file that the flow or
-sign-off reads.
-
-For release 1.0's database, `make signoff`'s whole sign-off run gave
-**SIGNOFF OPEN**: 28 checks pass,
-including timing in every mode at the slow, typical and fast corners, DRC,
-LVS, IR drop, antennas, and the gate-level bench with the memory BIST of
-all ten SRAMs; only `routing` is open, on its `tool:` row (see below). The
-release run gave **SIGNOFF FAIL**: 29 checks pass, and `routing` fails on
-the same `tool:` row, since the release bars allow nothing open. The chip
-is **not signed off**: sign-off gives SIGNOFF OPEN at best while that row
-stands.
+The layout figures below are those of the build of commit `4a2c061`
+from an empty build folder (`make signoff` from 19:28 on 2026-12-24, the ECO stage ending at 21:55), unless their row
+names another run. Its final database is the one that the scripted ECO
+stage (`scripts/eco.sh`, `make eco`) writes on the routed database of the
+flow. The build's whole sign-off run had not ended when this README was written: its `drc` was still running at 23:12. Of its other checks every one passed except `clocks`, which fails on one register clock pin (189.25 ps against 150 ps), and `routing`, open on its `tool:` row (see below). The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 5 of 5 runs pass (sign-off bench check, 10 of 10 items) at commit `ec94633`; 4 of 4 in release 1.0 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5 |
-| Bench run time | under 40 s together | 71 s for the five runs at commit `ec94633` beside a layout run; 38.7 s for the five runs of that time at a load of 2 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5; [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 3 |
-| Per-sample work | at most 374 cycles | 174 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Correlator lanes | 24 to 40 | 24 | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Line and branch coverage | 90% each | 98.26% of lines, 97.11% of branches at commit `ec94633`; 98.1% and 97.0% in release 1.0 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 19 of 20 (95%) at commit `ec94633`; 26 of 30 and 15 of 20 in release 1.0 | [scan step build](runs/2026-12-23-scan-step-build.rst), section 5; [last three survivors](runs/2026-12-23-mutants-18-21-97.rst) |
-| Channel outputs against the formula | within 12.5 LSB | largest 8.44 LSB in 34 cases (`make probe-chan-accuracy` at commit `9f2ff12`); 23.97 LSB on release 1.0's RTL | [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst), sections 2 and 5 |
-| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`) | [random power-up](runs/2026-12-23-random-start.rst) |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| Placed cells | about 31,000 planned | final database: 70,910 standard cells besides fill, 10 SRAMs | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
+| Bench on the RTL | every run passes | 10 of 12 runs pass at commit `7c2d0a3` (sign-off bench 15 of 17 items, OPEN on the two rows of `signoff/pending`: `pairs_wide`, `isolated_wide`); the twelve runs of commit `4a2c061` pass in the build's whole run (sign-off bench 17 of 17) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 1 and 4 |
+| Bench run time | under 40 s together | 122 s for the twelve runs at commit `7c2d0a3` (CI on a fresh clone, beside a layout run) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Per-sample work | at most 374 cycles | 174 cycles (sign-off bench figure, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Correlator lanes | 24 to 40 | 24 | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Line and branch coverage | 90% each | sign-off `coverage` 3 of 3 items on the bench of commit `4a2c061`; not measured on the present bench, whose two failing runs stop it | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 18 of 20 (90%) on the bench of commit `4a2c061`, 2 of each equivalent; not run on the present bench | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `7c2d0a3`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Placed cells | about 31,000 planned | final database: 71,466 standard cells besides fill and decap (cell area 1,281,509 um2), 10 SRAMs | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan | 8 chains within 2% | final database: 8 chains of 1,219 to 1,222 flops (0.25%), 128 lockup latches | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| Scan shift simulation | every chain shifts | 8 of 8 chains (1,219 to 1,222 flops) on the final netlist (`make scan-final`) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` passes on the synthesized and the final netlist (8 of 8 items in release 1.0; 10 of 10 with the `timing` run) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2; [mutant survivors](runs/2026-12-23-mutant-survivors.rst), section 5 |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: no pin over its slew or capacitance limit or 300 fF, largest fanout 8 of 8, in every mode and corner | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| Lane band fill | 55% to 75% | 65.0% on the legal placement of the flow that builds the final database (the floorplan check passes every item, also in CI) | [third pass](runs/2026-12-21-third-pass.rst), [clean build](runs/2026-12-22-clean-build.rst), section 2 |
-| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in `func`, `shift` and `mbist` at slow, typical and fast; worst setup +0.3007 ns (`func`), output setup +0.1349 ns (`shift`, `spi_miso`), hold +0.0648 ns at fast, recovery +1.2006 ns, removal +0.2515 ns | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Clock slew at register pins | 150 ps at the typical corner | 94.8 ps | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.974%, VSS 0.8005% at 122.3 mW (1.217% and 1.001% at 1.25 times) | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 55.2% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| DRC and LVS | no violation | final database: sign-off `drc` passes (591 rules with density, without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [release 1.0](runs/2026-12-23-release-1.0.rst), section 2 |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [release 1.0](runs/2026-12-23-release-1.0.rst), sections 2 and 3 |
+| Scan | 8 chains within 2% | 8 chains of 1,238 to 1,239 flops (0.08%), 123 lockup latches | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 3 |
+| Scan shift simulation | every chain shifts | 8 of 8 chains (1,238 to 1,239 flops) on the final netlist (`make scan-final`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist (the twelve runs of commit `4a2c061`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check, every item passes, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in `func`, `shift` and `mbist` at slow, typical and fast (sign-off `slack` 63 of 63); worst setup +0.192 ns (`func`, slow, `spi_mosi` to the SPI write register, in the 5 ns from the falling edge), hold +0.083 ns at fast, recovery +1.068 ns, removal +0.181 ns | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Clock slew at register pins | 150 ps at the typical corner | **missed**: 189.25 ps at one pin of 10,032 (`u_core/u_carrier/states[0][14]`, behind an ECO clock buffer that drives two flops 250 um apart); every other pin within 150 ps | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.98%, VSS 0.75% (sign-off `ir`, 2 of 2); the check at 1.25 times (`make current-density`) waits for the end of the whole run | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | not yet run on this database (`make current-density` reads the whole run's report); 55.2% on release 1.0's | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5; [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
+| DRC and LVS | no violation | final database: `lvs` passes (27 of 27 items), `antenna` passes; `drc` was still running at the time of writing, with no marker in the parts that had ended | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 4 and 5 |
 
 ## Using the repository
 
@@ -110,15 +85,11 @@ then the bench, the flow to detailed placement and four probes (the
 timing run at 17 Doppler bins, the channelizer's accuracy, the
 register run from random power-up values and the SPI frame open across
 the reset release); then the early sign-off run
-and the floorplan check. On a fresh clone of commit `53abdbb` with an
-empty HOME (`.ci/run`), it passed all 13 steps in 1,388 s (23.1 minutes)
-on this machine on 2026-12-23, beside the global-route stage of a layout
-run on 12 threads: 120 s to synthesis, 1,189 s for the flow to detailed
-placement beside the bench's 644 s and the probes, then 79 s for the
-early run and the floorplan check. The flow to detailed placement is the
-critical path. CI's own run of the commit before (`79f82a7`) passed in
-1,538 s. On a fresh clone of commit `fbaaa1c`, with nine steps, beside
-global routing, the same took 644 s.
+and the floorplan check. On a fresh clone of commit `7c2d0a3` with an
+empty HOME (`.ci/run`), it passed all 13 steps in 984 s on this machine on
+2026-12-24, beside the ECO stage of a layout run; its bench step reads
+SIGNOFF PARTIAL, open only on the rows of `signoff/pending`, and the flow
+to detailed placement is the critical path.
 
 ## Layout of the repository
 
@@ -137,51 +108,59 @@ global routing, the same took 644 s.
 
 ## Open items
 
-- The chip has not been judged by a whole sign-off run from the present
-  RTL (commit `9f2ff12` and later, with the wider channel sums). Its first
-  build stopped in the repair after global route (GRT-0232 at C1's lower
-  corners, then the router's GRT-0183); with the channel above the window
-  block at 150.24 um and more Metal3 and Metal5 capacity (commit
-  `3d1e31b`) global route passed, and detailed routing reached 0
-  violations; its antenna rounds (25, 6, 3, 3 and 3 nets) left two nets
-  of the memory BIST's M0 collar over the rule, and the finish stage was
-  running when this README was written
-  ([run record](runs/2026-12-24-channel-sums-build.rst)).
-- The build of commit `b97b534` (the RTL of `1147778`, the scan head order
-  and its SDC) is recorded in its [run record](runs/2026-12-23-scan-step-build.rst),
-  with the checks of its whole sign-off run that had reported.
-- Release 1.0's GDS fails the kit's extra fill rules on Metal2 to Metal4
-  (3,447 markers, `make drc-extra`). With the new fill of
-  `scripts/finish_gds.py`, sign-off's `drc` with the extra rules passed on
-  the finish-stage GDS of commit `1147778`; no run on a final GDS with the
-  new fill has finished.
-- With the `timing` case at 72 Doppler bins the SGB record is wrong, before
-  and after the tracker change; a sweep then lasts two groups' samples and
-  the search skips ahead, outside the specification's promise. Not analysed.
-- Two mutants survive the bench: 18, a rounding change in the channelizer's
-  multiplier that the bench's checks cannot tell from the design, and 97,
-  which needs over 524,288 `pps` edges, about 13% more bench time
-  ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst)). The five
-  bench runs took 71 s beside a layout run, over the 40 s bar on a loaded
-  machine.
+- One register clock pin misses sign-off's clock slew bar: 189.25 ps
+  against 150 ps at the typical corner (`u_core/u_carrier/states[0][14]`).
+  The ECO's clock-pin step placed one buffer at the centroid of two pins
+  about 250 um apart; a buffer for each pin or near cluster is the next
+  change, not yet made or run (pending row `clocks:slew/*`).
+- Two bench runs fail and stand in `signoff/pending`. `pairs_wide`: two
+  overlapping FGB bursts 16,384 NCO units apart at `FGB_BIT` 8 give a
+  record with 39 message bits wrong. At that bit length the second grid's
+  half-bit windows and the timing search's middle window end two samples
+  off the four-sample grid, and the search moves the grid by single
+  samples, so the other burst's phase steps do not cancel; not mended in
+  the RTL. `isolated_wide`: a lone FGB burst of A 236 at `FGB_BIT` 8 and
+  sigma 50 gives a record with 43 message bits wrong; not traced. Both
+  cases are the first failing seeds of a search, not a random draw. While
+  they fail, sign-off measures no coverage and runs no mutants on the
+  present bench; the same RTL's coverage and mutants come from the whole
+  run of the build, whose bench (commit `4a2c061`) holds the other checks.
+- The carrier detector holds back a new carrier within floor(40 /
+  `FGB_BIT` + 1) channels of a modulated FGB burst, and one more than
+  8.5 dB under the strongest held carrier, until that burst's channel is
+  released; such a carrier is lost if it ends first (specification,
+  Carrier detector).
+- The W3 estimates are given as measured shares (specification,
+  Demodulator). SGB frequency errors at `SGB_CHIP` 2 have an rms of about
+  11 NCO units, and 15 to 18% of lone records miss 16; in the layout of
+  the `bursts` case 10 of 28 SGB levels missed 10%. The bench's fixed
+  draws pass its 16 NCO units and 10%. Measurements with the same RTL also
+  saw false SGB detections on off-peak code correlations at a
+  `SEARCH_THRESH` under about a third of the true peak, false FGB records
+  on SGB bursts (12 in 400 at sigma 50), and wrong SGB records beside two
+  FGB bursts 8,192 NCO units away. None of these was analysed.
+- With the `timing` case at 72 Doppler bins the SGB record is wrong; a
+  sweep then lasts two groups' samples and the search skips ahead,
+  outside the specification's promise. Not analysed.
+- Two mutants survived the bench of release 1.0's time: 18, a rounding
+  change in the channelizer's multiplier that the bench's checks cannot
+  tell from the design, and 97, which needs over 524,288 `pps` edges
+  ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst)).
+  The build's whole run, on the same RTL, left 1 and 17 (all) and 97 and
+  103 (control) alive; not analysed.
+- The twelve bench runs take about 120 s, against the 40 s that sign-off
+  asks for, which makes its gate-level and mutant runs slow.
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
-  only on `clk_core` edges. With no `clk_core` edge while `rst_n` is low, a
-  frame held open across the release was accepted in simulation from the
-  power-up starts where the synchronizer's first stage is 1; with one to
-  three edges it was discarded from every start (`make probe-spi-reset`,
-  [SPI reset release](runs/2026-12-24-spi-reset-release.rst)). The
-  integration notes (section Reset) therefore ask for `rst_n` to span one
-  `clk_core` edge. The RTL is unchanged.
+  only on `clk_core` edges, so the integration notes (section Reset) ask
+  for `rst_n` to span one `clk_core` edge (`make probe-spi-reset`,
+  [SPI reset release](runs/2026-12-24-spi-reset-release.rst)).
 
-`signoff/pending` holds one row: the `tool:` row of sign-off's routing
-`top_layer` item (below), which fails the release run. Sign-off's `drc`
-runs the kit's main rules and density rules without its extra rules, as
-its release run does for a design of over 10,000 cells (`[decks]
-extra_rules` in `signoff/bdm_chip.toml`). The ECO stage's antenna
-upsizing step found nothing to do in the final build and has been tried
-only alone on a routed database. A stricter copy of the kit's antenna
-deck found no marker on the final GDS; it is a probe, not one of the
-project's checks (release record, section 6).
+`signoff/pending` holds the `tool:` row of sign-off's routing `top_layer`
+item (below), the two failing bench runs, and coverage and mutants, which
+sign-off runs only when every bench run passes. Sign-off's `drc` runs the
+kit's main rules and density rules without its extra rules, as its release
+run does for a design of over 10,000 cells (`[decks] extra_rules` in
+`signoff/bdm_chip.toml`); `make drc-extra` runs them. On this build's final GDS they were started beside the whole run and stopped unfinished to give it the machine.
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
