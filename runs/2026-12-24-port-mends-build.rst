@@ -171,7 +171,7 @@ none, with 284 and 29 decap cells taken out beside the gates first.
 signoff/bdm_chip.toml``, signoff 1.6d) ran on the final database from the
 checkout of ``4a2c061``, from 21:55. Its bench is that commit's: twelve
 runs, the three port-reset checks as three runs, without ``pairs_wide`` and
-``isolated_wide``. At 23:12 every check had reported but ``drc``, which was still running on its last part, and the run had no verdict yet. The lines of the checks that decide, from the run's output:
+``isolated_wide``. It ended at 23:22 with ``SIGNOFF FAIL bdm_chip (not signed off): 27 passed; failed: clocks, record; open: routing``. ``record`` fails because ``runs/signoff.csv`` holds release 1.0's figures (exceptions 22 against 24, excepted endpoints 1,286 against 1,322, wire length 3,562,200 against 3,679,470 um); it was not rewritten in this session. The lines of the checks that decide, from the run's output:
 
 .. code-block:: text
 
@@ -187,6 +187,8 @@ runs, the three port-reset checks as three runs, without ``pairs_wide`` and
    PASS  ir           2 of 2 items passed, 3226 s
    PASS  mutants      2 of 2 items passed, 3430 s
    PASS  gatesim      24 of 24 items passed, 3504 s
+   PASS  drc          3 of 3 items passed, 5076 s
+   FAIL  record       18 of 21 items passed, 0 s
 
 
 The table gives the main figures.
@@ -207,7 +209,7 @@ The table gives the main figures.
    * - SPI release recovery (``spi_cs_n`` to ``spi_miso``'s register)
      - +4.443 ns at fast
    * - static IR drop
-     - VDD 0.98%, VSS 0.75%
+     - VDD 0.982%, VSS 0.753% at 123.28 mW
    * - mutants caught
      - 28 of 30 (93.3%), control 18 of 20 (90%); 2 of each equivalent
    * - crossings, equivalence, structure, electrical, corners, grid, lvs,
@@ -237,7 +239,7 @@ control 97 (bit 19 of the record counter's decrement) and 103
 
 On the final database, ``make check-gds`` (corner and seal ring),
 ``make check-layers`` (no signal wire above Metal5) and ``make
-scan-final`` (8 of 8 chains shift) passed. ``make current-density`` and ``make drop-map`` read the whole run's report and wait for its end. The kit's extra
+scan-final`` (8 of 8 chains shift) passed. ``make signoff`` stopped after the whole run's failure, so ``make current-density`` was run by hand on its report: PASS, Metal1 at 53.7% of 70% of the DC limit at 1.25 times the power, every via under 11%, IR drop 1.227% (VDD) and 0.942% (VSS) at 1.25 times. ``make drop-map`` was not run. The kit's extra
 rules (``make drc-extra``) were started on the final GDS beside the whole
 run and stopped after 35 minutes, unfinished, to give the run the
 machine; they have not been judged on this GDS.
@@ -260,4 +262,5 @@ Doppler bins), the four-state run saw no unknown control output in
 - ``pairs_wide`` and ``isolated_wide`` fail (section 1); the cause of the
   first is known and not mended, the second is not traced.
 - The clock slew miss of section 4 is not mended.
-- The kit's extra DRC rules have not been judged on this GDS.
+- The kit's extra DRC rules have not been judged on this GDS, and ``make drop-map`` was not run.
+- ``runs/signoff.csv`` was not rewritten with this run's figures, so sign-off's ``record`` fails.

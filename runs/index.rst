@@ -367,11 +367,11 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - build of the port-defect mends
    * - build of ``4a2c061`` (port mends)
-     - whole sign-off run of the final database: every check but ``drc`` reported by 23:12: ``clocks`` fails on one clock pin, ``routing`` open on its ``tool:`` row, the rest pass
+     - whole sign-off run of the final database: whole sign-off run: SIGNOFF FAIL, 27 pass; ``clocks`` (one clock pin at 189.25 ps) and ``record`` (figures file not rewritten) fail, ``routing`` open on its ``tool:`` row
      - +0.192
      - 0
      - +0.338
      - 0
-     - running
+     - 0
      - 1,281,509
      - build of the port-defect mends

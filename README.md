@@ -30,7 +30,7 @@ The layout figures below are those of the build of commit `4a2c061`
 from an empty build folder (`make signoff` from 19:28 on 2026-12-24, the ECO stage ending at 21:55), unless their row
 names another run. Its final database is the one that the scripted ECO
 stage (`scripts/eco.sh`, `make eco`) writes on the routed database of the
-flow. The build's whole sign-off run had not ended when this README was written: its `drc` was still running at 23:12. Of its other checks every one passed except `clocks`, which fails on one register clock pin (189.25 ps against 150 ps), and `routing`, open on its `tool:` row (see below). The chip is **not signed off**.
+flow. The build's whole sign-off run gave **SIGNOFF FAIL**: 27 checks pass, including DRC, LVS, IR drop, antennas, timing in every mode and corner and the gate-level bench; `clocks` fails on one register clock pin (189.25 ps against 150 ps), `record` fails because `runs/signoff.csv` still holds release 1.0's figures (exceptions 22 against 24, excepted endpoints 1,286 against 1,322, wire length 3,562,200 um against 3,679,470 um), and `routing` is open on its `tool:` row (see below). The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,9 +55,9 @@ flow. The build's whole sign-off run had not ended when this README was written:
 | Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check, every item passes, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
 | Timing, every mode, slow and fast, extracted | no negative slack | final database: met in `func`, `shift` and `mbist` at slow, typical and fast (sign-off `slack` 63 of 63); worst setup +0.192 ns (`func`, slow, `spi_mosi` to the SPI write register, in the 5 ns from the falling edge), hold +0.083 ns at fast, recovery +1.068 ns, removal +0.181 ns | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Clock slew at register pins | 150 ps at the typical corner | **missed**: 189.25 ps at one pin of 10,032 (`u_core/u_carrier/states[0][14]`, behind an ECO clock buffer that drives two flops 250 um apart); every other pin within 150 ps | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.98%, VSS 0.75% (sign-off `ir`, 2 of 2); the check at 1.25 times (`make current-density`) waits for the end of the whole run | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | not yet run on this database (`make current-density` reads the whole run's report); 55.2% on release 1.0's | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5; [release 1.0](runs/2026-12-23-release-1.0.rst), section 3 |
-| DRC and LVS | no violation | final database: `lvs` passes (27 of 27 items), `antenna` passes; `drc` was still running at the time of writing, with no marker in the parts that had ended | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.982%, VSS 0.753% at 123.28 mW (1.227% and 0.942% at 1.25 times, `make current-density`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 4 and 5 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 53.7% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 4 and 5 |
 
 ## Using the repository
@@ -156,7 +156,8 @@ to detailed placement is the critical path.
   [SPI reset release](runs/2026-12-24-spi-reset-release.rst)).
 
 `signoff/pending` holds the `tool:` row of sign-off's routing `top_layer`
-item (below), the two failing bench runs, and coverage and mutants, which
+item (below), the two failing bench runs, the clock slew pin, the figures
+file of `record`, and coverage and mutants, which
 sign-off runs only when every bench run passes. Sign-off's `drc` runs the
 kit's main rules and density rules without its extra rules, as its release
 run does for a design of over 10,000 cells (`[decks] extra_rules` in
