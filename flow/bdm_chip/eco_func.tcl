@@ -147,9 +147,15 @@ if {"outputs" in $steps} {
 # A few register clock pins hang on long tree wires that the router
 # took round the lane band. Sign-off's bar is 150 ps at the typical
 # corner; this session has the slow one, whose edges are slower, so
-# every register clock pin over 150 ps here gets a buffer beside it,
-# one for each net, driving those pins only.
-proc eco_clock_pins {limit} {
+# every register clock pin over 150 ps here gets a buffer beside it.
+# Pins of one net within 40 um of the first pin of a cluster share a
+# buffer at the cluster's centroid. One buffer for pins far apart would
+# itself drive a long wire and leave a slow edge at the far pin.
+proc eco_clock_pins {limit radius} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$radius * $dbu}]
+
+  # Slow pins by net, then clusters of near pins
   set groups [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
@@ -157,27 +163,50 @@ proc eco_clock_pins {limit} {
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend groups $net $pin
   }
-  if {[dict size $groups] > 40} { error "eco_clock_pins: [dict size $groups] clock nets, too many for an ECO" }
-  set index 0
+  set clusters {}
   dict for {net pins} $groups {
+    set seeds {}
+    set members {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set found -1
+      for {set i 0} {$i < [llength $seeds]} {incr i} {
+        lassign [lindex $seeds $i] sx sy
+        if {abs($x - $sx) + abs($y - $sy) <= $reach} { set found $i; break }
+      }
+      if {$found < 0} {
+        lappend seeds [list $x $y]
+        lappend members [list [list $pin $x $y]]
+      } else {
+        lset members $found [concat [lindex $members $found] [list [list $pin $x $y]]]
+      }
+    }
+    foreach cluster $members { lappend clusters [list $net $cluster] }
+  }
+  if {[llength $clusters] > 40} { error "eco_clock_pins: [llength $clusters] pin clusters, too many for an ECO" }
+
+  # One buffer per cluster
+  set index 0
+  foreach entry $clusters {
+    lassign $entry net cluster
     set xs 0
     set ys 0
-    foreach pin $pins {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      lassign [$inst getLocation] x y
+    set pins {}
+    foreach member $cluster {
+      lassign $member pin x y
+      lappend pins $pin
       set xs [expr {$xs + $x}]
       set ys [expr {$ys + $y}]
     }
     set n [llength $pins]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [list [expr {$xs / $n / double($dbu)}] [expr {$ys / $n / double($dbu)}]]
     log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins \
       -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-    puts "ECO clock pins: eco_clkbuf_$index drives [llength $pins] pins of $net"
+    puts "ECO clock pins: eco_clkbuf_$index drives $n pins of $net at $location"
     incr index
   }
 }
-if {"clockpins" in $steps} { eco_clock_pins 0.15 }
+if {"clockpins" in $steps} { eco_clock_pins 0.15 40 }
 
 # ---------------------------------------------------------------------
 #  Weak drivers on long wires
