@@ -136,8 +136,10 @@ test-layers:
 	python3 scripts/check_signal_layers.py tests/layers/good.def
 	! python3 scripts/check_signal_layers.py tests/layers/bad.def > /dev/null
 
+# SIGNOFF_ARGS=--record rewrites runs/signoff.csv from the run's figures.
+SIGNOFF_ARGS ?=
 signoff-run: eco
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
 current-density:
 	python3 scripts/current_density.py build/signoff/bdm_chip
