@@ -183,7 +183,7 @@ proc eco_clock_pins {limit radius} {
     }
     foreach cluster $members { lappend clusters [list $net $cluster] }
   }
-  if {[llength $clusters] > 40} { error "eco_clock_pins: [llength $clusters] pin clusters, too many for an ECO" }
+  if {[llength $clusters] > 100} { error "eco_clock_pins: [llength $clusters] pin clusters, too many for an ECO" }
 
   # One buffer per cluster
   set index 0
