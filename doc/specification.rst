@@ -597,18 +597,17 @@ Regular bit patterns of an FGB message (runs of equal bits, the 15 bit-sync
 ones among them, alternating bits and other repeats) put steady spectral lines
 around the burst's frequency for as long as the message lasts. No phase test
 tells them from carriers. Lines over 0.23 of the burst's amplitude lie within
-1.25 bit rates (40 / ``FGB_BIT`` channels) of its frequency, and the 0-12%
-error of the magnitude estimate and the noise keep weaker lines under 3/8 of
-the amplitude as measured. The demodulator therefore marks each message start
-(``fgb_message_start`` with the channel m of the burst's frequency, up to one
-bit late). From then until the burst's own channel (m or a neighbour of m) is
-no longer held off, no channel within D of m is reported, and a new carrier in
-any channel is reported only if its magnitude is at least 3/8 of that of the
-strongest carrier reported since no channel was last held off. Counts go on
-while a report is held back. A new carrier that starts within D of a modulated
-burst, or more than 8.5 dB under the strongest held carrier while a burst is
-modulated, is therefore reported only once that burst's channel is released,
-and is lost if its own carrier ends first.
+1.25 bit rates (40 / ``FGB_BIT`` channels) of its frequency. The demodulator
+therefore marks each message start (``fgb_message_start`` with the channel m
+of the burst's frequency, up to one bit late). From then until the burst's own
+channel (m or a neighbour of m) is no longer held off, no channel within D of
+m is reported, and a new carrier in any channel is reported only if its
+magnitude is at least a share S of that of the strongest carrier reported
+since no channel was last held off. Counts go on while a report is held back.
+A new carrier that starts within D of a modulated burst, or under S of the
+strongest held carrier while a burst is modulated, is therefore reported only
+once that burst's channel is released, and is lost if its own carrier ends
+first.
 
 The span D = floor(40 / ``FGB_BIT`` + 1) takes these values.
 
@@ -630,6 +629,39 @@ The span D = floor(40 / ``FGB_BIT`` + 1) takes these values.
      - 2
    * - 42 and more
      - 1, which the neighbour rule already holds off
+
+The share S is set by ``FGB_BIT`` as the table below gives. It lies above the
+largest line that a message puts outside D in a frame that could give a
+report (phase test passed, dwell reached), for runs of equal bits, alternating
+bits, other short repeats and random messages, with the burst up to 0.4
+channel from its channel centre. The table gives the worst such line over each
+range as its exact magnitude plus the 12% of the estimate, relative to the
+smallest estimate of the burst's own carrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - ``FGB_BIT``
+     - S
+     - carrier held back
+     - largest line outside D
+   * - 8 to 78
+     - 3/8
+     - more than 8.5 dB under
+     - 0.32 (at 78)
+   * - 80 to 254
+     - 1/4
+     - more than 12.0 dB under
+     - 0.24 (at 144)
+   * - 256 and more
+     - 1/8
+     - more than 18.1 dB under
+     - none
+
+A burst within 0.1 channel of a channel edge is reported at down to half its
+amplitude. At ``FGB_BIT`` 24 to 128 its lines outside D can then reach 0.53 of
+its held magnitude, above S, and may be reported as carriers.
 
 Search engine and correlator lanes
 ----------------------------------

@@ -491,16 +491,33 @@ module bdm_carrier_detector
   assign report             = detecting & ~state_head.reported & above & steady & dwell_reached & ~neighbour_reported
                             & ~line_held & strong_enough & fgb_ready;
 
-  // Lines further out are 0.23 A and weaker, up to 0.31 A as measured over
-  // noise. While a burst is modulated a new report needs at least 3/8 of the
-  // strongest carrier held since the held set was last empty.
+  // While a burst is modulated a new report needs a share of the strongest
+  // carrier held since the held set was last empty. The share follows the
+  // lines that FGB_BIT leaves outside the held span: 3/8 under 80 samples a
+  // bit, 1/4 under 256 and 1/8 from 256, where no steady line is left.
+  logic        bar_high;
+  logic        bar_low;
   logic [15:0] held_bar;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_bar <= '0;
+      bar_high <= 1'b1;
+      bar_low  <= 1'b0;
     end else begin
+      bar_high <= (cfg.fgb_bit < 12'd80);
+      bar_low  <= (cfg.fgb_bit >= 12'd256);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_bar <= '0;
+    end else if (bar_high) begin
       held_bar <= (held_strongest >> 2) + (held_strongest >> 3);
+    end else if (bar_low) begin
+      held_bar <= held_strongest >> 3;
+    end else begin
+      held_bar <= held_strongest >> 2;
     end
   end
 

@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+#  line_levels.py  FGB modulation lines that the carrier detector can report
+# ----------------------------------------------------------------------------
+
+import argparse
+
+import numpy as np
+
+import beacon
+import receiver
+import waveform
+
+FGB_BITS = (8, 16, 24, 32, 40, 48, 56, 64, 72, 74, 76, 78, 80, 88, 96, 104, 112, 128, 144,
+            160, 192, 224, 256, 384, 512, 768, 1024, 2048)
+OFFSETS = (0.0, 0.125, 0.25, 0.375, 0.4)
+EDGE = 0.5
+PATTERNS = ("ones", "alternating", "pairs", "threes", "one_in_three", "triples", "random")
+DWELL = 8
+CARRIER = 1600
+AMPLITUDE = 1000.0
+
+
+def channel_frames(samples):
+    """Channel outputs of every frame, as receiver.channelize gives them, by folding and FFT."""
+    taps = receiver.channel_prototype()[::-1]
+    windows = np.lib.stride_tricks.sliding_window_view(samples, receiver.PROTOTYPE_TAPS)[::32]
+    folded = (windows * taps).reshape(len(windows), -1, 32).sum(axis=1)
+    return np.fft.fft(folded, axis=1) / 4096
+
+
+def measure(values):
+    """Magnitude estimate and phase in sixteenths of a turn, as the detector takes them."""
+    real = np.rint(values.real).astype(np.int64)
+    imag = np.rint(values.imag).astype(np.int64)
+    absolute_re = np.where(real < 0, -real - 1, real)
+    absolute_im = np.where(imag < 0, -imag - 1, imag)
+    larger = np.maximum(absolute_re, absolute_im)
+    smaller = np.minimum(absolute_re, absolute_im)
+    real_larger = absolute_re > absolute_im
+    sign_re = (real < 0).astype(np.int64)
+    sign_im = (imag < 0).astype(np.int64)
+    quadrant = 2 * sign_im + (sign_im ^ sign_re)
+    low = np.where(quadrant & 1, real_larger, ~real_larger).astype(np.int64)
+    octant = 2 * quadrant + low
+    limit = (larger >> 2) + (larger >> 3) + (larger >> 5)
+    outer = (smaller > limit).astype(np.int64)
+    phase = 2 * octant + (outer ^ (octant & 1))
+    return larger + (smaller >> 1), phase
+
+
+def candidates(magnitude, phase, threshold):
+    """Per frame and channel, True where a report could be made: above, steady, dwell reached."""
+    frames, channels = magnitude.shape
+    allowed = np.zeros(magnitude.shape, dtype=bool)
+    count = np.zeros(channels, dtype=np.int64)
+    last_phase = phase[0]
+    last_step = np.zeros(channels, dtype=np.int64)
+    for frame in range(1, frames):
+        step = (phase[frame] - last_phase) % 16
+        change = (step - last_step) % 16
+        steady = (change <= 2) | (change >= 14)
+        counts = steady & (magnitude[frame] > threshold)
+        allowed[frame] = counts & (count + 1 >= DWELL)
+        count = np.where(counts, np.minimum(count + 1, 255), np.maximum(count - 3, 0))
+        last_phase = phase[frame]
+        last_step = step
+    return allowed
+
+
+def held_magnitude(frequency):
+    """Smallest magnitude estimate of a steady carrier in its stronger channel, and that channel."""
+    samples = AMPLITUDE * np.exp(2j * np.pi * frequency * np.arange(2048) / waveform.NCO_MODULUS)
+    magnitude, _ = measure(channel_frames(samples))
+    channel = int(np.argmax(magnitude.mean(axis=0)))
+    return magnitude[:, channel].min(), channel
+
+
+def message_bits(pattern, rng):
+    head = beacon.FGB_BIT_SYNC + beacon.FGB_FRAME_SYNC
+    rest = beacon.MESSAGE_BITS[beacon.FGB_LONG] - len(head)
+    if pattern == "random":
+        return beacon.fgb_message(beacon.FGB_LONG, rng).bits
+    unit = {"ones": [1], "alternating": [1, 0], "pairs": [1, 1, 0, 0], "threes": [1, 1, 0],
+            "one_in_three": [1, 0, 0], "triples": [1, 1, 1, 0, 0, 0]}[pattern]
+    return head + (unit * rest)[:rest]
+
+
+def line_levels(fgb_bit, offset, bits, threshold):
+    """Largest reportable line outside the held span, as estimated and as exact |y|."""
+    span = int(40 / fgb_bit + 1)
+    frequency = round(offset * 2048) + 2048 * 8
+    timing = waveform.Timing(fgb_carrier=CARRIER, fgb_bit=fgb_bit)
+    message = beacon.Message(beacon.FGB_LONG, list(bits))
+    burst = waveform.Burst(message, 1024, frequency, AMPLITUDE)
+    signal = waveform.burst_baseband(burst, timing)
+    samples = np.zeros(1024 + len(signal) + 1024, dtype=complex)
+    samples[1024:1024 + len(signal)] = signal
+    values = channel_frames(samples)
+    magnitude, phase = measure(values)
+    allowed = candidates(magnitude, phase, threshold)
+
+    # Frames from the message start on, channels more than D from m
+    first = (1024 + CARRIER) // 32 - 16
+    centre = int(np.floor(frequency / 2048 + 0.5))
+    distance = np.abs((np.arange(32) - centre + 16) % 32 - 16)
+    outside = distance > span
+    reportable = allowed[first:][:, outside]
+    estimated = np.where(reportable, magnitude[first:][:, outside], 0).max()
+    exact = np.where(reportable, np.abs(values[first:][:, outside]), 0).max()
+    return estimated, exact
+
+
+def bar(fgb_bit):
+    if fgb_bit < 80:
+        return 3 / 8
+    if fgb_bit < 256:
+        return 1 / 4
+    return 1 / 8
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure FGB line levels outside the held span.")
+    parser.add_argument("--bits", type=int, nargs="*", default=list(FGB_BITS))
+    parser.add_argument("--random", type=int, default=8, help="random messages per FGB_BIT")
+    parser.add_argument("--threshold", type=float, default=0.01,
+                        help="carrier threshold as a share of the burst's amplitude")
+    arguments = parser.parse_args()
+    threshold = arguments.threshold * AMPLITUDE * 8
+    rng = np.random.default_rng(5)
+    held = {offset: held_magnitude(round(offset * 2048) + 2048 * 8)[0]
+            for offset in OFFSETS + (EDGE,)}
+
+    # Ratios to the smallest estimate of the burst's own carrier; exact |y| gets the
+    # estimate's 12% on top
+    print(f"burst 0 to {OFFSETS[-1]} channel off centre; edge column at {EDGE} "
+          f"(carrier held at {held[EDGE] / 8 / AMPLITUDE:.2f} A)")
+    print("FGB_BIT   D  estimated  exact x 1.12    bar   edge  worst pattern")
+    for fgb_bit in arguments.bits:
+        worst_estimated = 0.0
+        worst_exact = 0.0
+        worst_pattern = "none"
+        edge = 0.0
+        for pattern in PATTERNS:
+            trials = arguments.random if pattern == "random" else 1
+            for _ in range(trials):
+                bits = message_bits(pattern, rng)
+                for offset in OFFSETS:
+                    estimated, exact = line_levels(fgb_bit, offset, bits, threshold)
+                    worst_estimated = max(worst_estimated, estimated / held[offset])
+                    if exact * 1.12 / held[offset] > worst_exact:
+                        worst_exact = exact * 1.12 / held[offset]
+                        worst_pattern = pattern
+                estimated, _ = line_levels(fgb_bit, EDGE, bits, threshold)
+                edge = max(edge, estimated / held[EDGE])
+        print(f"{fgb_bit:7d} {int(40 / fgb_bit + 1):3d} {worst_estimated:10.3f} "
+              f"{worst_exact:13.3f} {bar(fgb_bit):6.3f} {edge:6.3f}  {worst_pattern}", flush=True)
+
+
+if __name__ == "__main__":
+    main()

@@ -126,10 +126,10 @@ to detailed placement is the critical path.
   present bench; the same RTL's coverage and mutants come from the whole
   run of the build, whose bench (commit `4a2c061`) holds the other checks.
 - The carrier detector holds back a new carrier within floor(40 /
-  `FGB_BIT` + 1) channels of a modulated FGB burst, and one more than
-  8.5 dB under the strongest held carrier, until that burst's channel is
-  released; such a carrier is lost if it ends first (specification,
-  Carrier detector).
+  `FGB_BIT` + 1) channels of a modulated FGB burst, and one under 3/8,
+  1/4 or 1/8 of the strongest held carrier (by `FGB_BIT`), until that
+  burst's channel is released; such a carrier is lost if it ends first
+  (specification, Carrier detector).
 - The W3 estimates are given as measured shares (specification,
   Demodulator). SGB frequency errors at `SGB_CHIP` 2 have an rms of about
   11 NCO units, and 15 to 18% of lone records miss 16; in the layout of
