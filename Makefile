@@ -26,6 +26,7 @@ help:
 	@echo "make probe-chan-accuracy  channelizer outputs against the specification's bound"
 	@echo "make probe-rand-reset  the register run from random power-up values"
 	@echo "make probe-spi-reset  an SPI frame held open across the reset release"
+	@echo "make probe-weak-burst  a weak burst beside a strong one at 768-sample bits"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -82,6 +83,13 @@ SPI_RESET_EDGES ?= 1 2 3
 probe-spi-reset:
 	scripts/probe_spi_reset.sh build/probe_spi_reset $(SPI_RESET_EDGES)
 
+# A burst 10.5 dB under a modulated one, 16 channels away, at the
+# standard 768-sample bits: both must hold a context within the carrier
+# detector's latency after the weak burst's first sample.
+.PHONY: probe-weak-burst
+probe-weak-burst:
+	scripts/probe_weak_burst.sh build/probe_weak_burst
+
 # ---------------------------------------------------------------------------
 #  Flow
 # ---------------------------------------------------------------------------
@@ -112,7 +120,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

@@ -1888,11 +1888,16 @@ runs.
        (``test=message_reset_early``, outside the sign-off list, takes 9
        transfers)
    * - ``test=isolated``, ``test=isolated_wide``
-     - ``isolated``, ``isolated_wide``
+     - ``isolated``; ``isolated_wide``, then ``isolated_half_bit``
      - three lone FGB bursts each at ``FGB_BIT`` 8, A of 200 to 300 and
        sigma 50: every record exact in status and bits, frequency within 12
        NCO units, level within 10%, time stamp within 2 + ``FGB_BIT`` / 32
-       samples, and no other record
+       samples, and no other record. In ``isolated_half_bit`` the second and
+       third bursts are short messages from samples 2,440 and 4,288, at
+       16,113 and -30,997 NCO units, with A of 445 and 225. At ``FGB_BIT`` 8
+       the grid of carrier tracking fixes only multiples of four, so a grid
+       bit can begin half a bit before the message, and the modulation start
+       must then be found although the first modulated bit is half carrier
    * - ``test=pairs``, ``test=pairs_wide``
      - ``pairs``, ``pairs_wide``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
@@ -1900,10 +1905,28 @@ runs.
        frequency within 64 NCO units and level within 25%, and no other
        record
    * - ``test=lines_slow``, ``test=lines_quiet``
-     - ``lines_slow``, ``lines_quiet``
+     - ``lines_slow``, then ``weak_burst``; ``lines_quiet``
      - one FGB burst at ``FGB_BIT`` 72 (sigma 50), and four at ``FGB_BIT`` 16
        (sigma 5): exact records, and ``CONTEXT_BUSY`` polled every 16
-       samples never holds more contexts than bursts on the air
+       samples never holds more contexts than bursts on the air. In
+       ``weak_burst`` (``FGB_BIT`` 128, ``FGB_CARRIER`` 1,444, sigma 20) a
+       short burst of A 1,000 at -18,705 NCO units starts at sample 600, and
+       one of A 300 (10.5 dB under it, 16 channels away) at 14,448 NCO units
+       starts at sample 3,044, while the first is modulated: the same checks,
+       and both bursts holding a context at sample 3,604, 560 samples after
+       the weak burst's start
+
+A run that names two cases plays them one after the other, each from the
+pin reset. A failure ends only its own case, each case's verdict is printed
+by name (``CASE PASS`` or ``CASE FAIL``), and the run fails if either case
+fails.
+
+The standard bit length is checked outside the sign-off runs by
+``make probe-weak-burst``, which runs ``test=weak_burst_slow``. It is
+``weak_burst`` at ``FGB_BIT`` 768 with ``FGB_CARRIER`` 4,004 and the weak
+burst from sample 5,604. Its samples end 624 samples after the weak burst's
+start, because whole messages would take minutes, and both bursts must hold
+a context 560 samples after that start.
 
 The carrier threshold is checked on case ``carrier`` after a front-end
 reset. Its noise has a sigma of 16 LSB, and it carries three unmodulated
@@ -1944,7 +1967,8 @@ on every record, so each case passes on its own fixed noise draw. The
 reasons give the share of records that met each allowance in the accuracy
 measurement of the Demodulator section at the conditions nearest to the
 cases. The cases run at per-sample SNRs of 28 to 36 dB, except ``isolated``
-(9 to 13 dB), ``pairs`` (17 dB) and ``lines_slow`` (18 dB).
+and ``isolated_half_bit`` (9 to 16 dB), ``pairs`` (17 dB), ``lines_slow``
+(18 dB) and the weak burst of ``weak_burst`` (20.5 dB).
 
 .. list-table::
    :header-rows: 1
@@ -1960,7 +1984,8 @@ cases. The cases run at per-sample SNRs of 28 to 36 dB, except ``isolated``
      - FGB timing comes from the start of the modulation, SGB timing from
        the code alignment, which is exact at ``SGB_CHIP`` = 2
    * - frequency
-     - 12 NCO units, 24 in ``bursts``, 64 in ``pairs`` and ``lines_quiet``
+     - 12 NCO units, 24 in ``bursts``, 64 in ``pairs``, ``lines_quiet`` and
+       ``weak_burst``
      - 16 NCO units
      - FGB: 12 was met by 299 of 300 lone records at 9 to 13 dB
        (``isolated``) and by every record at 27 dB and more, alone or four
@@ -1972,7 +1997,8 @@ cases. The cases run at per-sample SNRs of 28 to 36 dB, except ``isolated``
        of 28 as in ``bursts`` and by all 30 at ``SGB_CHIP`` 8, so the SGB
        record of ``bursts`` passes on its draw
    * - level
-     - 10% of A, at least 8, and 25% in ``pairs`` and ``lines_quiet``
+     - 10% of A, at least 8, and 25% in ``pairs``, ``lines_quiet`` and
+       ``weak_burst``
      - 10% of A, at least 8
      - FGB: every measured record was within 10% (worst 9.9% alone at 9 to
        13 dB, 7.0% overlapping at 17 dB, 1.8% with an SGB burst). SGB:

@@ -40,6 +40,7 @@ KEY_BUSY_FIRST = 0x82
 KEY_BUSY_END = 0x83
 KEY_CARRIERS = 0x84
 KEY_LANE_THRESH = 0x85
+KEY_CONTEXTS_AT = 0x86
 KEY_END = 0xFF
 
 CHANNEL = 2048
@@ -584,6 +585,90 @@ def case_lines_quiet():
                 tolerances=fgb_tolerances(timing, overlapping=True))
 
 
+# Seed chosen, not drawn: the first from 1 on whose case had a modulation start
+# missed, from a demodulator that arms the start only on a bit sum under 3/4 of
+# the one just before it. The third burst's sums fell by 0.76 and then 0.86 a
+# bit, and its start was marked 84 samples late. Seed 92 before it gave only the
+# first burst's frequency 16 NCO units off.
+ISOLATED_HALF_BIT_SEED = 112
+
+
+def case_isolated_half_bit(seed=ISOLATED_HALF_BIT_SEED):
+    """Three lone FGB bursts of 8-sample bits, two of them with fixed starts and channels."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+
+    # The first burst draws its channel off channel 8 and its line channels, its
+    # amplitude, format and phase. The second and third start at 2,440 and 4,288, at
+    # 16,113 and -30,997 NCO units (channels 8 and 17). At 8-sample bits the grid that
+    # carrier tracking sets fixes only multiples of four, and for these two it has been
+    # seen half a bit off the message. Their first modulated bit is then half carrier,
+    # the real bit sum falls over two or more bits, and the modulation start must
+    # still be found at the message for every record to be exact.
+    while True:
+        channel = int(rng.integers(0, 32))
+        distance = min((channel - 8) % 32, (8 - channel) % 32)
+        if distance >= 2 and (channel - 8) % 4 != 0:
+            break
+    frequency = (channel if channel < 16 else channel - 32) * CHANNEL + int(rng.integers(-300, 301))
+    kind = beacon.FGB_LONG if rng.uniform() < 0.3 else beacon.FGB_SHORT
+    bursts = [waveform.Burst(beacon.fgb_message(kind, rng), 288, frequency,
+                             float(rng.uniform(200.0, 300.0)), float(rng.uniform(0, 2 * np.pi)))]
+    for start, frequency, amplitude in ((2440, 16113, 445.0), (4288, -30997, 225.0)):
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start, frequency,
+                                     amplitude, float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("isolated_half_bit", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0,
+                seed, tolerances=fgb_tolerances(timing, overlapping=False))
+
+
+# A burst 10.5 dB under a modulated one, 16 channels from it
+WEAK_STRONG = (600, -18705, 1000.0)
+WEAK_AMPLITUDE = 300.0
+WEAK_FREQUENCY = 14448
+
+
+def weak_burst_case(name, timing, weak_start, samples=None):
+    """A weak FGB burst that starts while a strong one far off in the band is modulated.
+
+    No spectral line of the strong burst reaches 16 channels from it, so the weak burst
+    must be reported within the carrier detector's latency and decoded exactly.
+    """
+    rng = np.random.default_rng(101)
+    strong_start, strong_frequency, strong_amplitude = WEAK_STRONG
+    bursts = [
+        waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), strong_start, strong_frequency,
+                       strong_amplitude, float(rng.uniform(0, 2 * np.pi))),
+        waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), weak_start, WEAK_FREQUENCY,
+                       WEAK_AMPLITUDE, float(rng.uniform(0, 2 * np.pi))),
+    ]
+    if samples is None:
+        samples = max(burst.start + timing.burst_length(burst.kind) for burst in bursts) + 64
+    case = Case(name, samples, timing, Search(threshold=SEARCH_OFF), bursts, 20.0, 101,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+    # Both bursts hold a context once the detector has had its latency after the
+    # weak burst's first sample, while its carrier still lasts
+    check = weak_start + DETECTION_LATENCY
+    assert check < weak_start + timing.fgb_carrier
+    case.extra_keys = [(KEY_CONTEXTS_AT, (2 << 24) | check)]
+    return case
+
+
+def case_weak_burst():
+    """A weak FGB burst of 128-sample bits beside a strong modulated one."""
+    timing = waveform.Timing(fgb_carrier=1444, fgb_bit=128, **RESET_SGB)
+    return weak_burst_case("weak_burst", timing, 3044)
+
+
+def case_weak_burst_slow():
+    """The weak burst case at 768-sample bits, up to the weak burst's report."""
+    timing = waveform.Timing(fgb_carrier=4004, fgb_bit=768, **RESET_SGB)
+    weak_start = 5604
+    return weak_burst_case("weak_burst_slow", timing, weak_start,
+                           samples=weak_start + DETECTION_LATENCY + 64)
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
@@ -596,6 +681,9 @@ CASES = {
     "isolated_wide": lambda: case_isolated(ISOLATED_WIDE_SEED, name="isolated_wide"),
     "lines_slow": case_lines_slow,
     "lines_quiet": case_lines_quiet,
+    "isolated_half_bit": case_isolated_half_bit,
+    "weak_burst": case_weak_burst,
+    "weak_burst_slow": case_weak_burst_slow,
 }
 
 

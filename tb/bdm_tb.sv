@@ -88,6 +88,9 @@ module bdm_tb;
   int          peak_from_sample;
   int          peak_to_sample;
   int          case_carriers;
+  int          contexts_at_sample;
+  int          contexts_at_count;
+  int          case_first_record;
   int          checked_records;
   bit          record_checks_on;
   logic [31:0] lanes;
@@ -239,6 +242,8 @@ module bdm_tb;
     peak_from_sample = 0;
     peak_to_sample   = 0;
     case_carriers    = 0;
+    contexts_at_sample = 0;
+    contexts_at_count  = 0;
     for (int index = 0; index < CASE_MAX_SETTINGS; index++) begin
       logic [7:0]  key;
       logic [31:0] value;
@@ -252,6 +257,10 @@ module bdm_tb;
         KEY_PEAK_FROM: peak_from_sample = value;
         KEY_PEAK_TO:   peak_to_sample   = value;
         KEY_CARRIERS:  case_carriers    = value;
+        KEY_CONTEXTS_AT: begin
+          contexts_at_sample = value[23:0];
+          contexts_at_count  = value[31:24];
+        end
         default:       ;
       endcase
     end
@@ -261,7 +270,8 @@ module bdm_tb;
       fail($sformatf("case %s gives %0d records", name, case_records));
     source.load(name, case_samples);
     expected.load(name, case_records);
-    checked_records = sink.received_count;
+    checked_records   = sink.received_count;
+    case_first_record = checked_records;
   endtask
 
   // Register writes of the case, each read back. A SEARCH_THRESH given for
@@ -1560,9 +1570,22 @@ module bdm_tb;
     end
   endtask
 
+  // At least the given number of contexts busy once the sample has been
+  // sent, which a burst reported within the carrier detector's latency
+  // after its first sample has
+  task automatic expect_contexts_at(input int sample, input int count);
+    logic [31:0] value;
+    wait_sample(sample);
+    reg_read(ADDR_CONTEXT_BUSY, value);
+    note($sformatf("%s: CONTEXT_BUSY %04h at sample %0d", expected.case_name, value[15:0], sample));
+    if ($countones(value[15:0]) < count)
+      fail($sformatf("%s: CONTEXT_BUSY %04h at sample %0d, where %0d bursts must hold a context: a burst not reported within the carrier detector's latency",
+                     expected.case_name, value[15:0], sample, count));
+  endtask
+
   // Every burst of the case gives its exact record, and no other record
   // comes. With watch set, no context is opened off the bursts either.
-  task automatic run_fgb_case(input string name, input bit watch);
+  task automatic run_fgb_case(input string name, input bit watch, input bit finish_run = 1'b1);
     logic [31:0] value;
 
     power_up();
@@ -1577,21 +1600,68 @@ module bdm_tb;
     fork
       if (watch)
         watch_contexts(case_samples + 32);
+      if (contexts_at_count != 0)
+        expect_contexts_at(contexts_at_sample, contexts_at_count);
       wait_records(case_records, real'(case_samples + 200) * SAMPLE_NS, name);
     join
     wait_ns(32.0 * SAMPLE_NS);
 
     expect_reg(ADDR_RECORD_COUNT, case_records, 32'hFFFF_FFFF, {name, ": records written"});
     expect_reg(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, {name, ": records dropped"});
-    if (sink.received_count != case_records)
-      fail($sformatf("%s: %0d records received, %0d expected", name, sink.received_count, case_records));
+    if (sink.received_count - case_first_record != case_records)
+      fail($sformatf("%s: %0d records received, %0d expected", name, sink.received_count - case_first_record, case_records));
     if (watch) begin
       reg_read(ADDR_CONTEXT_BUSY, value);
       if (value != 32'h0)
         fail($sformatf("%s: CONTEXT_BUSY %04h after the bursts", name, value));
     end
 
-    $display("BENCH PASS");
+    if (finish_run) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Two cases in one run, each from the pin reset. A failure ends its own
+  // case only, so that both verdicts are printed by name, and the run fails
+  // if either case failed.
+  task automatic run_fgb_cases(input string first, input bit first_watch,
+                               input string second, input bit second_watch);
+    string names [2];
+    bit    watches [2];
+    string failures;
+
+    names       = '{first, second};
+    watches     = '{first_watch, second_watch};
+    failures    = "";
+    case_series = 1'b1;
+    foreach (names[index]) begin
+      failed         = 1'b0;
+      deadline       = $realtime + 3_000_000.0;
+      sink.interrupt = 1'b1;
+      fork
+        run_fgb_case(names[index], watches[index], 1'b0);
+        wait (failed);
+      join_any
+      disable fork;
+      record_checks_on = 1'b0;
+
+      // The next case's sample 0 must be the first sample after its reset,
+      // as in a run of that case alone, because the bit grid and the carrier
+      // detector's frames follow sample_index
+      source.stop();
+      if (failed) begin
+        $display("CASE FAIL %s", names[index]);
+        failures = {failures, " ", names[index]};
+      end else begin
+        $display("CASE PASS %s", names[index]);
+      end
+    end
+
+    if (failures != "")
+      $display("BENCH FAIL in case(s)%s", failures);
+    else
+      $display("BENCH PASS");
     $finish;
   endtask
 
@@ -1629,11 +1699,16 @@ module bdm_tb;
       "bist_soft_resets":    test_bist_soft_resets();
       "load_after_front_end_reset": test_load_after_front_end_reset();
       "isolated":    run_fgb_case("isolated", 1'b0);
-      "isolated_wide": run_fgb_case("isolated_wide", 1'b0);
+      // Lone bursts whose first modulated bit may be half carrier on the grid
+      "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       "pairs":       run_fgb_case("pairs", 1'b0);
       "pairs_wide":  run_fgb_case("pairs_wide", 1'b0);
-      "lines_slow":  run_fgb_case("lines_slow", 1'b1);
+      // A burst 10.5 dB under a modulated one reported within the latency
+      "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       "lines_quiet": run_fgb_case("lines_quiet", 1'b1);
+      "isolated_half_bit": run_fgb_case("isolated_half_bit", 1'b0);
+      "weak_burst":  run_fgb_case("weak_burst", 1'b1);
+      "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end

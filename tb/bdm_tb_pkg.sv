@@ -98,7 +98,7 @@ package bdm_tb_pkg;
   // ------------------------------------------------------------------------
 
   localparam string CASE_FOLDER             = "tests/cases/";
-  localparam int    CASE_MAX_SAMPLES        = 16384;
+  localparam int    CASE_MAX_SAMPLES        = 20480;
   localparam int    CASE_MAX_RECORDS        = 64;
   localparam int    CASE_MAX_SETTINGS       = 64;
   localparam int    RECORD_SLOT             = 16;
@@ -109,6 +109,7 @@ package bdm_tb_pkg;
   localparam logic [7:0] KEY_PEAK_TO        = 8'h83;
   localparam logic [7:0] KEY_CARRIERS       = 8'h84;
   localparam logic [7:0] KEY_LANE_THRESH    = 8'h85;
+  localparam logic [7:0] KEY_CONTEXTS_AT    = 8'h86;
   localparam logic [7:0] KEY_END            = 8'hFF;
 
   // Expected record slot
@@ -132,14 +133,18 @@ package bdm_tb_pkg;
   // ------------------------------------------------------------------------
 
   // Only the first failure is printed, because the rest of the time step
-  // still runs after $finish.
-  bit failed = 1'b0;
+  // still runs after $finish. In a run of several cases the failure ends
+  // only its own case, which the run then stops, and the next case clears
+  // failed again.
+  bit failed       = 1'b0;
+  bit case_series  = 1'b0;
 
   task automatic fail(input string reason);
     if (!failed)
       $display("BENCH FAIL %s at %0.3f ns", reason, $realtime);
     failed = 1'b1;
-    $finish;
+    if (!case_series)
+      $finish;
   endtask
 
   function automatic int record_length(input logic [3:0] kind);

@@ -211,7 +211,9 @@ def test_receiver_decodes_every_record(cases, name):
     case = cases[name]
     samples = case.complex_samples()
     records = case.expected_records()
-    assert records or case.tones
+    # A case cut short before its bursts end checks their contexts instead
+    contexts = any(key == gen_cases.KEY_CONTEXTS_AT for key, _ in case.extra_keys)
+    assert records or case.tones or contexts
     for record in records:
         burst = case.bursts[record.burst_number]
         decoded, detail = receiver.record_from_samples(samples, burst, case.timing,
@@ -408,7 +410,8 @@ def test_carriers_outlast_detection(cases, name):
 
 # Noise of sigma 50 to 60 on 4-sample windows alone takes a window of the carrier up to
 # two thirds of the start threshold, and a false start needs two in a row over it
-NOISY_START_LIMITS = {"isolated": 0.7, "isolated_wide": 0.7, "pairs": 0.7, "pairs_wide": 0.7}
+NOISY_START_LIMITS = {"isolated": 0.7, "isolated_wide": 0.7, "isolated_half_bit": 0.7, "pairs": 0.7,
+                      "pairs_wide": 0.7}
 
 # At 8-sample bits the second grid lies two samples off the four-sample grid, so its
 # windows take in the other burst of a pair, which the accuracy table still requires

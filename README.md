@@ -113,15 +113,23 @@ to detailed placement is the critical path.
   The ECO's clock-pin step placed one buffer at the centroid of two pins
   about 250 um apart; a buffer for each pin or near cluster is the next
   change, not yet made or run (pending row `clocks:slew/*`).
-- Two bench runs fail and stand in `signoff/pending`. `pairs_wide`: two
+- Three bench runs fail and stand in `signoff/pending`. `pairs_wide`: two
   overlapping FGB bursts 16,384 NCO units apart at `FGB_BIT` 8 give a
   record with 39 message bits wrong. At that bit length the second grid's
   half-bit windows and the timing search's middle window end two samples
   off the four-sample grid, and the search moves the grid by single
   samples, so the other burst's phase steps do not cancel; not mended in
   the RTL. `isolated_wide`: a lone FGB burst of A 236 at `FGB_BIT` 8 and
-  sigma 50 gives a record with 43 message bits wrong; not traced. Both
-  cases are the first failing seeds of a search, not a random draw. While
+  sigma 50 gives a record with 43 message bits wrong, and in the run's
+  second case, `isolated_half_bit`, one of A 225 gives 48 wrong. In both
+  the bit grid of carrier tracking lies half a bit off the message, the
+  real bit sums fall by less than a quarter a bit across the message
+  start, and the start is marked 68 and 84 samples late; not mended in
+  the RTL. `pairs_wide`, `isolated_wide` and `isolated_half_bit` are the
+  first failing seeds of a search, not a random draw. `lines_slow`: in the run's second case, `weak_burst`, a
+  burst 10.5 dB under a modulated one 16 channels away at `FGB_BIT` 128
+  gets no context and no record (as does the same layout at `FGB_BIT` 768
+  in `make probe-weak-burst`); see the carrier detector item below. While
   they fail, sign-off measures no coverage and runs no mutants on the
   present bench; the same RTL's coverage and mutants come from the whole
   run of the build, whose bench (commit `4a2c061`) holds the other checks.
@@ -149,16 +157,18 @@ to detailed placement is the critical path.
   The build's whole run, on the same RTL, left 1 and 17 (all) and 97 and
   103 (control) alive; not analysed.
 - The twelve bench runs take about 120 s, against the 40 s that sign-off
-  asks for, which makes its gate-level and mutant runs slow.
+  asks for, which makes its gate-level and mutant runs slow. The second
+  cases of `lines_slow` and `isolated_wide` add about 43 s once they run
+  to their end (18,888 and 6,176 samples at about 1.7 ms a sample).
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
   only on `clk_core` edges, so the integration notes (section Reset) ask
   for `rst_n` to span one `clk_core` edge (`make probe-spi-reset`,
   [SPI reset release](runs/2026-12-24-spi-reset-release.rst)).
 
 `signoff/pending` holds the `tool:` row of sign-off's routing `top_layer`
-item (below), the two failing bench runs, the clock slew pin, the figures
-file of `record`, and coverage and mutants, which
-sign-off runs only when every bench run passes. Sign-off's `drc` runs the
+item (below), the three failing bench runs, the failing weak-burst probe,
+the clock slew pin, the figures file of `record`, and coverage and
+mutants, which sign-off runs only when every bench run passes. Sign-off's `drc` runs the
 kit's main rules and density rules without its extra rules, as its release
 run does for a design of over 10,000 cells (`[decks] extra_rules` in
 `signoff/bdm_chip.toml`); `make drc-extra` runs them. On this build's final GDS they were started beside the whole run and stopped unfinished to give it the machine.
