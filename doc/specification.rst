@@ -946,21 +946,30 @@ The algorithms are as follows.
   ``sample_index`` so that the edges of the half-bit windows fall on
   multiples of four of ``sample_index``, which needs ``FGB_BIT`` to be a
   multiple of 8. The quadrature rail is summed over half-bit windows on two
-  grids half a window apart. Once the real part of a bit sum has fallen under
-  3/4 of the one before, a window whose magnitude exceeds a quarter of the
-  real part of the last bit sum, twice in a row on one grid, marks the
-  modulation start, sets the bit grid and pulses ``fgb_message_start`` to the
-  carrier detector.
+  grids, the second a quarter bit later with the quarter rounded down to a
+  multiple of four samples, so every window edge falls on a multiple of four
+  and at ``FGB_BIT`` 8 the two grids coincide. The carrier reference is the
+  larger of the real part of the last bit sum and the reference before it
+  less an eighth. Once the real part of a bit sum has fallen under 3/4 of the
+  reference, a window whose magnitude exceeds a quarter of the reference,
+  twice in a row on one grid, marks the modulation start, sets the bit grid
+  and pulses ``fgb_message_start`` to the carrier detector.
 * FGB bit timing. Bits 1 to 8 are ones, and a binary search on the middle
   window of each bit moves the grid. The sum of the quadrature rail from a
-  quarter to three quarters of a bit, less half the bit's sum, measures the
-  timing error, and after bit k the grid moves by max(H / 2^k, 1) samples
-  (H the half bit) when the estimated error is at least that step. Each move
-  adds to the start offset. The phase error is taken out once, from the angle
-  of the first whole bit from bit 5 on with no move before it. The first zero
-  decided from bit 9 on is taken as bit 16, which fixes the bit index, a zero
-  whose half-bit difference is under half the real part of its bit sum is
-  taken as a badly read one, and no zero by bit 20 drops the context.
+  quarter to three quarters of a bit, with the quarter rounded down to a
+  multiple of four samples, less half the bit's sum, measures the timing
+  error. After bit k the grid moves by H / 2^k samples (H the half bit),
+  rounded down to a multiple of four, when the estimated error is at least
+  that step, and the search ends when the step falls under four samples.
+  From ``FGB_BIT`` 16 on, a bit whose half-bit difference is under 1.5 times
+  the real part of its sum lies a sample or more off the grid, and the step
+  after it is max(H / 2^k, 1) samples. Otherwise the grid stays on multiples
+  of four of ``sample_index``. Each move adds to the start offset. The phase
+  error is taken out once, from the angle of the first whole bit from bit 5
+  on with no move before it. The first zero decided from bit 9 on is taken
+  as bit 16, which fixes the bit index, a zero whose half-bit difference is
+  under half the real part of its bit sum is taken as a badly read one, and
+  no zero by bit 20 drops the context.
 * FGB bits. A bit is 1 when the quadrature sum over its first half minus that
   over its second half is positive. From bit 9 on the message loop tracks the
   angle of the whole-bit sum with gains of 1/8 and 1/128. Bits 25 to 112 or 144 are stored, bit 25
@@ -1001,7 +1010,8 @@ format must respect and the accuracy of the record.
      - 256 samples and at least four bits
    * - ``FGB_BIT``
      - a half bit of at least 4 samples, and a multiple of 8 for the grid's
-       alignment to ``sample_index``
+       alignment to ``sample_index``. At 8 the grid keeps to multiples of
+       four of ``sample_index``, so a burst must start on one to be read.
    * - overlapping FGB bursts
      - bursts a multiple of 16,384 NCO units apart leave nothing in each
        other's windows only when their phase steps fall on the grid, so they

@@ -24,6 +24,7 @@ module bdm_demod_step (
   input  logic [11:0]      fgb_half_last,
   input  logic [11:0]      fgb_quarter_last,
   input  logic [11:0]      fgb_three_quarter_last,
+  input  logic [11:0]      fgb_window_b_last,
   input  logic [3:0]       fgb_bit_log,
   input  logic [1:0]       fgb_data_shift,
   input  logic [2:0]       fgb_data_load,
@@ -337,6 +338,7 @@ module bdm_demod_step (
   logic signed [21:0] middle_outside;
   logic [20:0]        middle_size;
   logic [20:0]        difference_now;
+  logic [21:0]        real_now;
   logic [3:0]         climb_shift;
 
   assign fgb_age           = aux_now[84:65];
@@ -351,7 +353,7 @@ module bdm_demod_step (
   assign fgb_window_a      = $signed(aux_now[21:0]) + addend_q + 22'(mixed_negate_q);
   assign fgb_window_b      = $signed(aux_now[43:22]) + addend_q + 22'(mixed_negate_q);
   assign fgb_window_a_end  = (count_a_now == fgb_half_last) || fgb_last_sample;
-  assign fgb_window_b_end  = (count_a_now == fgb_quarter_last) || (count_a_now == fgb_three_quarter_last);
+  assign fgb_window_b_end  = (count_a_now == fgb_quarter_last) || (count_a_now == fgb_window_b_last);
   assign fgb_middle_window = (count_a_now > fgb_quarter_last) && (count_a_now <= fgb_three_quarter_last);
   // The middle window carries half the bit sum's quadrature part when the
   // phase is off. On whole bits after bit 1 the sum takes that out as it
@@ -364,15 +366,22 @@ module bdm_demod_step (
   assign middle_corrected  = $signed(aux_now[21:0]);
   assign middle_size       = middle_corrected[21] ? ~middle_corrected[20:0] : middle_corrected[20:0];
   assign difference_now    = aux_now[53] ? 21'd0 : aux_now[52:32];
+  assign real_now          = acc_i_now[21] ? 22'd0 : {1'b0, acc_i_now[20:0]};
   assign climb_shift       = (aux_now[25:22] >= fgb_bit_log - 4'd1) ? fgb_bit_log - 4'd1 : aux_now[25:22];
 
   // The modulation takes the carrier's real sum down to cos(1.1) of it; the
   // windows of other bursts do not. A start needs a bit sum under 3/4 of the
-  // one before.
+  // held reference, the larger of the last bit sum and the reference before
+  // it less an eighth. A bit grid half a bit off the message lowers the sum
+  // over two or more bits, none of them under 3/4 of the bit before.
   logic [15:0] carrier_reference;
+  logic [15:0] carrier_decayed;
+  logic [15:0] carrier_held;
   logic        carrier_drop;
 
   assign carrier_reference = acc_i_now[21] ? 16'd0 : acc_i_now[20:5];
+  assign carrier_decayed   = aux_now[59:44] - {3'b000, aux_now[59:47]};
+  assign carrier_held      = (carrier_reference > carrier_decayed) ? carrier_reference : carrier_decayed;
   assign carrier_drop      = (aux_now[59:44] != 16'd0)
                              && (carrier_reference < aux_now[59:44] - {2'b00, aux_now[59:46]});
 
@@ -554,7 +563,7 @@ module bdm_demod_step (
         aux_second[43:22] = fgb_window_b;
 
         if (fgb_last_sample) begin
-          aux_second[59:44] = carrier_reference;
+          aux_second[59:44] = carrier_held;
           aux_second[62]    = aux_now[62] || carrier_drop;
         end
       end
@@ -629,7 +638,12 @@ module bdm_demod_step (
   assign difference_size = aux[53] ? ~aux[53:32] : aux[53:32];
   assign zero_weak       = !acc_i[21] && (difference_size < {1'b0, acc_i[21:1]});
 
-  // Grid search over the first bits after the start
+  // Grid search over the first bits after the start. Steps are whole
+  // multiples of four samples, so that the windows stay on the grid where a
+  // burst 16384 NCO units away cancels, and the search ends under four. From
+  // 16-sample bits on, a bit whose half-bit difference is under 1.5 times its
+  // real sum lies a sample or more off the grid, and there the search goes
+  // on to one sample.
   logic [15:0] start_offset;
   logic [11:0] climb_base;
   logic        climb_flip;
@@ -638,14 +652,17 @@ module bdm_demod_step (
   logic        climb_retard;
   logic [3:0]  climb_exponent;
   logic [11:0] climb_step;
+  logic        climb_off;
 
   assign start_offset   = aux[84:69];
   assign climb_retard   = climb_flip || climb_late;
   assign climb_exponent = (climb_flip || (aux[25:22] == 4'hF)) ? aux[25:22] : aux[25:22] + 4'd1;
   assign climb_step     = climb_flip ? fgb_half
-                                     : (!climb_fine ? 12'd0 : ((climb_base != 12'd0) ? climb_base : 12'd1));
+                                     : (!climb_fine ? 12'd0
+                                                    : (!climb_off ? {climb_base[11:2], 2'b00}
+                                                                  : ((climb_base != 12'd0) ? climb_base : 12'd1)));
 
-  // A finished half-bit window against a quarter of the last bit's real sum
+  // A finished half-bit window against a quarter of the held carrier reference
   logic signed [21:0] window_sum;
   logic [18:0]        window_size;
   logic               window_over;
@@ -1040,7 +1057,9 @@ module bdm_demod_step (
       climb_flip <= 1'b0;
       climb_fine <= 1'b0;
       climb_late <= 1'b0;
+      climb_off  <= 1'b0;
     end else if (capture_second) begin
+      climb_off  <= (fgb_half[11:3] != 9'd0) && ({1'b0, difference_now} < real_now + {1'b0, real_now[21:1]});
       climb_late <= !middle_corrected[21] && (middle_corrected != 22'sd0);
       climb_base <= fgb_half >> (aux_now[25:22] + 4'd1);
       climb_flip <= (count_b_now == 9'd1) && aux_now[53];

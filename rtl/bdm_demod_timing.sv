@@ -14,6 +14,7 @@ module bdm_demod_timing
   output logic [11:0] fgb_half_last,
   output logic [11:0] fgb_quarter_last,
   output logic [11:0] fgb_three_quarter_last,
+  output logic [11:0] fgb_window_b_last,
   output logic [1:0]  fgb_data_shift,
   output logic [2:0]  fgb_data_load,
   output logic [19:0] fgb_timeout,
@@ -44,6 +45,14 @@ module bdm_demod_timing
 
   assign fgb_log     = floor_log2(cfg.fgb_bit);
   assign fgb_ceiling = floor_log2(cfg.fgb_bit - 12'd1) + 4'd1;
+
+  // The quarter bit is rounded down to a multiple of four samples, so that
+  // every window edge stays on the four-sample grid of sample_index, where a
+  // burst 16384 NCO units away cancels. At 8-sample bits it is zero: the
+  // second grid then ends with the first, and the middle window is empty.
+  logic [11:0] fgb_quarter;
+
+  assign fgb_quarter = {2'b0, cfg.fgb_bit[11:4], 2'b00};
 
   // SGB
   logic [3:0]  chip_samples;
@@ -77,6 +86,7 @@ module bdm_demod_timing
       fgb_half_last          <= '0;
       fgb_quarter_last       <= '0;
       fgb_three_quarter_last <= '0;
+      fgb_window_b_last      <= '0;
       fgb_data_shift    <= '0;
       fgb_data_load     <= '0;
       fgb_timeout       <= '0;
@@ -95,8 +105,9 @@ module bdm_demod_timing
       fgb_half          <= {1'b0, cfg.fgb_bit[11:1]};
       fgb_bit_log       <= fgb_log;
       fgb_half_last          <= {1'b0, cfg.fgb_bit[11:1]} - 12'd1;
-      fgb_quarter_last       <= {2'b0, cfg.fgb_bit[11:2]} - 12'd1;
-      fgb_three_quarter_last <= {1'b0, cfg.fgb_bit[11:1]} + {2'b0, cfg.fgb_bit[11:2]} - 12'd1;
+      fgb_quarter_last       <= (fgb_quarter == 12'd0) ? cfg.fgb_bit - 12'd1 : fgb_quarter - 12'd1;
+      fgb_three_quarter_last <= cfg.fgb_bit - fgb_quarter - 12'd1;
+      fgb_window_b_last      <= {1'b0, cfg.fgb_bit[11:1]} + fgb_quarter - 12'd1;
       fgb_data_shift    <= (fgb_ceiling > 4'd8) ? 2'(fgb_ceiling - 4'd8) : 2'd0;
       fgb_data_load     <= (fgb_ceiling > 4'd8) ? 3'd7 : 3'(fgb_ceiling - 4'd1);
       fgb_timeout       <= {2'b00, cfg.fgb_carrier} + {4'd0, cfg.fgb_bit, 4'd0};

@@ -125,6 +125,7 @@ module bdm_demodulator
   logic [11:0] fgb_half_last;
   logic [11:0] fgb_quarter_last;
   logic [11:0] fgb_three_quarter_last;
+  logic [11:0] fgb_window_b_last;
   logic [1:0]  fgb_data_shift;
   logic [2:0]  fgb_data_load;
   logic [19:0] fgb_timeout;
@@ -149,6 +150,7 @@ module bdm_demodulator
     .fgb_half_last          (fgb_half_last),
     .fgb_quarter_last       (fgb_quarter_last),
     .fgb_three_quarter_last (fgb_three_quarter_last),
+    .fgb_window_b_last      (fgb_window_b_last),
     .fgb_data_shift    (fgb_data_shift),
     .fgb_data_load     (fgb_data_load),
     .fgb_timeout       (fgb_timeout),
@@ -380,6 +382,7 @@ module bdm_demodulator
     .fgb_half_last          (fgb_half_last),
     .fgb_quarter_last       (fgb_quarter_last),
     .fgb_three_quarter_last (fgb_three_quarter_last),
+    .fgb_window_b_last      (fgb_window_b_last),
     .fgb_data_shift    (fgb_data_shift),
     .fgb_data_load     (fgb_data_load),
     .fgb_timeout       (fgb_timeout),
