@@ -638,12 +638,14 @@ module bdm_demod_step (
   assign difference_size = aux[53] ? ~aux[53:32] : aux[53:32];
   assign zero_weak       = !acc_i[21] && (difference_size < {1'b0, acc_i[21:1]});
 
-  // Grid search over the first bits after the start. Steps are whole
-  // multiples of four samples, so that the windows stay on the grid where a
-  // burst 16384 NCO units away cancels, and the search ends under four. From
-  // 16-sample bits on, a bit whose half-bit difference is under 1.5 times its
-  // real sum lies a sample or more off the grid, and there the search goes
-  // on to one sample.
+  // Grid search over the first bits after the start. Under 64-sample bits
+  // steps are whole multiples of four samples, so that the windows stay on
+  // the grid where a burst 16384 NCO units away cancels, and the search ends
+  // under four. From 16-sample bits on, a bit whose half-bit difference is
+  // under 1.5 times its real sum lies a sample or more off the grid, and
+  // there the search goes on to one sample. From 64-sample bits on, two
+  // stray samples are under a sixteenth of a window and the search always
+  // goes on to one sample, which keeps the time stamp's resolution.
   logic [15:0] start_offset;
   logic [11:0] climb_base;
   logic        climb_flip;
@@ -1059,7 +1061,8 @@ module bdm_demod_step (
       climb_late <= 1'b0;
       climb_off  <= 1'b0;
     end else if (capture_second) begin
-      climb_off  <= (fgb_half[11:3] != 9'd0) && ({1'b0, difference_now} < real_now + {1'b0, real_now[21:1]});
+      climb_off  <= (fgb_half[11:5] != 7'd0)
+                    || ((fgb_half[11:3] != 9'd0) && ({1'b0, difference_now} < real_now + {1'b0, real_now[21:1]}));
       climb_late <= !middle_corrected[21] && (middle_corrected != 22'sd0);
       climb_base <= fgb_half >> (aux_now[25:22] + 4'd1);
       climb_flip <= (count_b_now == 9'd1) && aux_now[53];
