@@ -990,13 +990,15 @@ The algorithms are as follows.
   window of each bit moves the grid. The sum of the quadrature rail from a
   quarter to three quarters of a bit, with the quarter rounded down to a
   multiple of four samples, less half the bit's sum, measures the timing
-  error. After bit k the grid moves by H / 2^k samples (H the half bit),
-  rounded down to a multiple of four, when the estimated error is at least
-  that step, and the search ends when the step falls under four samples.
-  From ``FGB_BIT`` 16 on, a bit whose half-bit difference is under 1.5 times
-  the real part of its sum lies a sample or more off the grid, and the step
-  after it is max(H / 2^k, 1) samples. Otherwise the grid stays on multiples
-  of four of ``sample_index``. Each move adds to the start offset. The phase
+  error. After bit k the grid moves by max(H / 2^k, 1) samples (H the half
+  bit) when the estimated error is at least that step. Under ``FGB_BIT`` 64
+  the step is rounded down to a multiple of four and the search ends when it
+  falls under four samples, so that the grid stays on multiples of four of
+  ``sample_index``, unless a bit's half-bit difference is under 1.5 times
+  the real part of its sum from ``FGB_BIT`` 16 on. Such a bit lies a sample
+  or more off the grid, and the step after it is not rounded. From
+  ``FGB_BIT`` 64 on, two samples off the grid are under a sixteenth of a
+  window and no step is rounded. Each move adds to the start offset. The phase
   error is taken out once, from the angle of the first whole bit from bit 5
   on with no move before it. The first zero decided from bit 9 on is taken
   as bit 16, which fixes the bit index, a zero whose half-bit difference is
