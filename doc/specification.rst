@@ -1057,9 +1057,12 @@ format must respect and the accuracy of the record.
      - the ``pps`` counts in the ``sample_valid`` cycle of the first message
        sample, exact at ``SGB_CHIP`` = 2 and within a quarter chip at 4 and 8
    * - FGB time stamp
-     - within 2 + ``FGB_BIT`` / 32 samples of the true start (14 measured at
-       768), unless the first frame-sync zero is misread, which moves it by
-       whole bits
+     - within 2 + ``FGB_BIT`` / 32 samples of the true start, unless the
+       first frame-sync zero is misread, which moves it by whole bits. At
+       768, lone short bursts starting on any sample were stamped 15 to 25
+       samples early at A 400 to 500 and sigma 12 (three bursts), and 18 to
+       52 samples early at A 200 to 300 and sigma 50 (five records, two of
+       them beyond the bound). A sixth burst at sigma 50 gave no record.
    * - frequency (W3)
      - the carrier loop's frequency at the end of the burst, with the errors
        of the next table
@@ -1075,11 +1078,11 @@ SGB frequencies were drawn over three Doppler bins (``DOPPLER_STEP`` 64, or
 16 at ``SEARCH_DWELL`` 1000) and FGB frequencies up to 300 NCO units from a
 channel centre. The noise sigma applies to I and to Q, and the per-sample SNR
 is A^2 / (2 sigma^2). Lone bursts followed each other without overlap.
-Overlapping FGB bursts lay a multiple of 16,384 NCO units apart with their
-starts on multiples of four samples. Frequency errors are in NCO units and
-level errors in percent of A. Every burst gave one record, except in the row
-of two to four overlapping bursts, and the runs of the row with an SGB burst
-stopped before their last few bursts ended.
+Every FGB burst started on a multiple of four of ``sample_index``, as
+``FGB_BIT`` 8 requires, and overlapping FGB bursts lay a multiple of 16,384
+NCO units apart. Frequency errors are in NCO units and level errors in
+percent of A. Every burst gave one record, but the runs of the row with an
+SGB burst stopped before their last few bursts ended.
 
 .. list-table::
    :header-rows: 1
@@ -1117,7 +1120,7 @@ stopped before their last few bursts ended.
      - ``FGB_BIT`` 8
      - 200 to 300, 50 LSB (9 to 13 dB)
      - 300
-     - rms 3.9, within 8 in 291 and 12 in 299, worst 13
+     - rms 3.8, within 8 in 292 and 12 in all, worst 12
      - rms 3.3, within 10 in all, worst 9.9
    * - FGB alone
      - ``FGB_BIT`` 16
@@ -1128,9 +1131,9 @@ stopped before their last few bursts ended.
    * - FGB, two to four overlapping
      - ``FGB_BIT`` 8
      - 600, 60 LSB (17 dB)
-     - 117 of 120 bursts
-     - within 12 in 111 and 64 in 115, worst 439 (six records of the long
-       type), rms 3.2 without those six
+     - 120
+     - within 12 in 117 and 64 in 119, worst 442 (a record of the long
+       type), rms 3.8 without the two records of the long type
      - rms 1.9, worst 7.0
    * - FGB, four overlapping
      - ``FGB_BIT`` 16
@@ -1150,8 +1153,12 @@ stopped before their last few bursts ended.
 The SGB frequency error at ``SGB_CHIP`` 2 was about the same at 27 to 31 dB
 as at 21 to 25 dB. At ``SGB_CHIP`` 8 the search's start was 1 or 2 samples
 off in 24 of 30 records, and the level falls by about 12% of A for each
-sample. Of the 120 overlapping FGB bursts, 3 gave no record and 6 a record
-of the long type.
+sample. Of the 120 overlapping FGB bursts, 117 gave an exact record, 2 a
+record of the long type and 1 a record with 43 message bits wrong and its
+time stamp 14 bits late. Every other FGB record of the table carried its
+message exactly, with its time stamp on the true start or one sample early
+(5 of the 160 records of four overlapping bursts and 1 of the 59 with an SGB
+burst).
 
 Time base
 ---------
