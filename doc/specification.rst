@@ -1061,9 +1061,9 @@ format must respect and the accuracy of the record.
    * - FGB time stamp
      - within 2 + ``FGB_BIT`` / 32 samples of the true start, unless the
        first frame-sync zero is misread, which moves it by whole bits. At
-       768, lone short bursts starting on any sample were stamped 15 to 25
-       samples early at A 400 to 500 and sigma 12 (three bursts), and 18 to
-       52 samples early at A 200 to 300 and sigma 50 (five records, two of
+       768, lone short bursts starting on any sample were stamped 9 to 23
+       samples early at A 400 to 500 and sigma 12 (three bursts), and 12 to
+       59 samples early at A 200 to 300 and sigma 50 (five records, two of
        them beyond the bound). A sixth burst at sigma 50 gave no record.
    * - frequency (W3)
      - the carrier loop's frequency at the end of the burst, with the errors
