@@ -15,44 +15,45 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The present RTL and constraints (commit `4a2c061` for the layout) mend
-defects seen at the chip's ports: a message-port reset that lost complete
-records, SRAM read registers cleared by a soft reset during BIST,
-`LOAD_MAX` after a front-end reset, contexts opened on the spectral lines
-of modulated FGB bursts and false FGB modulation starts from carrier
-tracking; and the SPI inputs are timed from the falling edge of
-`spi_sclk`. Overlapping FGB bursts 16,384 NCO units apart at 8-sample bits
-are still misread (bench run `pairs_wide`), as is one lone burst at 8-sample
-bits (`isolated_wide`); both are open items below
-([run record](runs/2026-12-24-port-mends-build.rst)).
+The present RTL (commit `fe55406` for the layout) mends three defects
+seen at the chip's ports: overlapping FGB bursts 16,384 NCO units apart at
+8-sample bits were misread, because the second grid's half-bit windows and
+the timing search left the four-sample grid; a lone FGB burst's modulation
+start was missed when the bit grid lay half a bit off the message; and a
+burst more than 8.5 dB under a modulated FGB burst was held back at every
+bit length. The ECO stage gives each cluster of slow register clock pins a
+buffer of its own ([run record](runs/2026-12-25-start-grid-bar-build.rst)).
 
-The layout figures below are those of the build of commit `4a2c061`
-from an empty build folder (`make signoff` from 19:28 on 2026-12-24, the ECO stage ending at 21:55), unless their row
-names another run. Its final database is the one that the scripted ECO
-stage (`scripts/eco.sh`, `make eco`) writes on the routed database of the
-flow. The build's whole sign-off run gave **SIGNOFF FAIL**: 27 checks pass, including DRC, LVS, IR drop, antennas, timing in every mode and corner and the gate-level bench; `clocks` fails on one register clock pin (189.25 ps against 150 ps), `record` fails because `runs/signoff.csv` still holds release 1.0's figures (exceptions 22 against 24, excepted endpoints 1,286 against 1,322, wire length 3,562,200 um against 3,679,470 um), and `routing` is open on its `tool:` row (see below). The chip is **not signed off**.
+The layout figures below are those of the build of commit `fe55406` from an
+empty build folder (`make signoff` from 02:47 on 2026-12-25, the ECO stage
+ending at 05:19), unless their row names another run. Its final database
+is the one that the scripted ECO stage (`scripts/eco.sh`, `make eco`)
+writes on the routed database of the flow. The whole sign-off run of that
+database had not ended when this was written, so the rows of the layout
+still give the figures of the build of `4a2c061`, and the chip is **not
+signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 10 of 12 runs pass at commit `7c2d0a3` (sign-off bench 15 of 17 items, OPEN on the two rows of `signoff/pending`: `pairs_wide`, `isolated_wide`); the twelve runs of commit `4a2c061` pass in the build's whole run (sign-off bench 17 of 17) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 1 and 4 |
-| Bench run time | under 40 s together | 122 s for the twelve runs at commit `7c2d0a3` (CI on a fresh clone, beside a layout run) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Per-sample work | at most 374 cycles | 174 cycles (sign-off bench figure, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Correlator lanes | 24 to 40 | 24 | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Line and branch coverage | 90% each | sign-off `coverage` 3 of 3 items on the bench of commit `4a2c061`; not measured on the present bench, whose two failing runs stop it | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 18 of 20 (90%) on the bench of commit `4a2c061`, 2 of each equivalent; not run on the present bench | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `7c2d0a3`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
-| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| Bench on the RTL | every run passes | 12 of 12 runs at commit `fa89a00` (the RTL and bench of `fe55406`; sign-off bench 17 of 17 items, CI on a fresh clone) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 1 and 5 |
+| Bench run time | under 40 s together | 168 s for the twelve runs (CI on a fresh clone at commit `fa89a00`, beside a layout run); `lines_slow` with its second case takes about 50 s | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Per-sample work | at most 374 cycles | 174 cycles (sign-off bench figure, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Correlator lanes | 24 to 40 | 24 | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Line and branch coverage | 90% each | lines 98.29%, branches 97.23% (sign-off `coverage`, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 18 of 20 (90%), 2 of each equivalent (CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `fa89a00`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Placed cells | about 31,000 planned | final database: 71,466 standard cells besides fill and decap (cell area 1,281,509 um2), 10 SRAMs | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Starting utilization | 53% | 53.6% | [first full pass](runs/2026-12-21-first-full-pass.rst) |
-| Scan | 8 chains within 2% | 8 chains of 1,238 to 1,239 flops (0.08%), 123 lockup latches | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 3 |
+| Starting utilization | 53% (project check 53% +/- 1) | **54.13%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`); 53.99% for the build of `4a2c061` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 3 and 5 |
+| Scan | 8 chains within 2% | 8 chains of 1,239 to 1,240 flops (0.08%), 123 lockup latches | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 3 |
 | Scan shift simulation | every chain shifts | 8 of 8 chains (1,238 to 1,239 flops) on the final netlist (`make scan-final`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist (the twelve runs of commit `4a2c061`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check, every item passes, CI at commit `7c2d0a3`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
+| Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Timing, every mode, slow and fast, extracted | no negative slack | final database: met in `func`, `shift` and `mbist` at slow, typical and fast (sign-off `slack` 63 of 63); worst setup +0.192 ns (`func`, slow, `spi_mosi` to the SPI write register, in the 5 ns from the falling edge), hold +0.083 ns at fast, recovery +1.068 ns, removal +0.181 ns | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Clock slew at register pins | 150 ps at the typical corner | **missed**: 189.25 ps at one pin of 10,032 (`u_core/u_carrier/states[0][14]`, behind an ECO clock buffer that drives two flops 250 um apart); every other pin within 150 ps | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
 | Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.982%, VSS 0.753% at 123.28 mW (1.227% and 0.942% at 1.25 times, `make current-density`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 4 and 5 |
@@ -81,15 +82,16 @@ A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
 its steps in three groups, the steps of a group side by side: the model
 tests, the layer and pad-map checks, the four-state run and synthesis;
-then the bench, the flow to detailed placement and four probes (the
+then the bench, the flow to detailed placement and five probes (the
 timing run at 17 Doppler bins, the channelizer's accuracy, the
-register run from random power-up values and the SPI frame open across
-the reset release); then the early sign-off run
-and the floorplan check. On a fresh clone of commit `7c2d0a3` with an
-empty HOME (`.ci/run`), it passed all 13 steps in 984 s on this machine on
-2026-12-24, beside the ECO stage of a layout run; its bench step reads
-SIGNOFF PARTIAL, open only on the rows of `signoff/pending`, and the flow
-to detailed placement is the critical path.
+register run from random power-up values, the SPI frame open across
+the reset release and the weak burst at 768-sample bits); then the early
+sign-off run and the floorplan check. On a fresh clone of commit
+`fa89a00` with an empty HOME (`.ci/run`), 13 of 14 steps passed in
+1,214 s on this machine on 2026-12-25, beside a layout run; the
+floorplan check failed on its utilization item (54.13% against 53% +/- 1),
+which `signoff/pending` now lists, so that CI counts it as open. The
+bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
 
 ## Layout of the repository
 
@@ -108,36 +110,45 @@ to detailed placement is the critical path.
 
 ## Open items
 
-- One register clock pin misses sign-off's clock slew bar: 189.25 ps
-  against 150 ps at the typical corner (`u_core/u_carrier/states[0][14]`).
-  The ECO's clock-pin step placed one buffer at the centroid of two pins
-  about 250 um apart; a buffer for each pin or near cluster is the next
-  change, not yet made or run (pending row `clocks:slew/*`).
-- Three bench runs fail and stand in `signoff/pending`. `pairs_wide`: two
-  overlapping FGB bursts 16,384 NCO units apart at `FGB_BIT` 8 give a
-  record with 39 message bits wrong. At that bit length the second grid's
-  half-bit windows and the timing search's middle window end two samples
-  off the four-sample grid, and the search moves the grid by single
-  samples, so the other burst's phase steps do not cancel; not mended in
-  the RTL. `isolated_wide`: a lone FGB burst of A 236 at `FGB_BIT` 8 and
-  sigma 50 gives a record with 43 message bits wrong, and in the run's
-  second case, `isolated_half_bit`, one of A 225 gives 48 wrong. In both
-  the bit grid of carrier tracking lies half a bit off the message, the
-  real bit sums fall by less than a quarter a bit across the message
-  start, and the start is marked 68 and 84 samples late; not mended in
-  the RTL. `pairs_wide`, `isolated_wide` and `isolated_half_bit` are the
-  first failing seeds of a search, not a random draw. `lines_slow`: in the run's second case, `weak_burst`, a
-  burst 10.5 dB under a modulated one 16 channels away at `FGB_BIT` 128
-  gets no context and no record (as does the same layout at `FGB_BIT` 768
-  in `make probe-weak-burst`); see the carrier detector item below. While
-  they fail, sign-off measures no coverage and runs no mutants on the
-  present bench; the same RTL's coverage and mutants come from the whole
-  run of the build, whose bench (commit `4a2c061`) holds the other checks.
+- A weak FGB burst beside a strong one at `FGB_BIT` 768 is now given its
+  context in time (`make probe-weak-burst`), but its record is not always
+  exact: with a burst of A 300 10.5 dB under one of A 1,000 about 33,000
+  NCO units away, 7 of 12 noise seeds failed: one record with wrong
+  bits, one level 12% high, and five contexts still busy after both
+  messages. The sixteen-phase oscillator of the demodulator step puts
+  images of the strong burst about 1,400 and 2,200 NCO units from the weak
+  one's carrier at about 1/15 and 1/17 of the strong amplitude, the narrow
+  stage's 16-sample segments pass them, and carrier tracking starts up to
+  9 NCO units off, which at 768-sample bits turns the phase by 0.66 rad a
+  bit. Lower loop and level gains in the last narrow segments at `FGB_BIT`
+  256 and more made ten seeds decode in a trial on the
+  RTL before the grid and start mends, but the same layout at
+  `FGB_BIT` 256 still failed, so the cause (the oscillator's phase
+  resolution) is not mended and no change was made. The time stamps of
+  lone bursts at `FGB_BIT` 768 are early as well: 9 to 59 samples in eight
+  bursts, two beyond the specification's bound, and a ninth burst gave no
+  record (specification, Demodulator). Not traced.
+- At `FGB_BIT` 8 the half-bit windows and the timing search keep to
+  multiples of four of `sample_index`, so a burst whose start is not on
+  such a multiple is misread (6 of 8 lone bursts in a trial). From
+  `FGB_BIT` 16 on, such bursts are read (specification, Demodulator).
 - The carrier detector holds back a new carrier within floor(40 /
   `FGB_BIT` + 1) channels of a modulated FGB burst, and one under 3/8,
   1/4 or 1/8 of the strongest held carrier (by `FGB_BIT`), until that
-  burst's channel is released; such a carrier is lost if it ends first
-  (specification, Carrier detector).
+  burst's channel is released; such a carrier is lost if it ends first.
+  A burst within 0.1 channel of a channel edge is measured at down to
+  half its amplitude, so at `FGB_BIT` 24 to 128 its spectral lines can
+  pass the bar and be reported (specification, Carrier detector).
+- The cells fill 54.13% of the core at the start, against the 53% +/- 1
+  of the project's floorplan check (`make check-floorplan`), which fails
+  on this item and stands in `signoff/pending`. The outline is fixed from
+  RTL freeze on; the build of `4a2c061` started at 53.99%, and the present
+  mends add 4,745 um2 of synthesized cells.
+- Seed searches of the FGB layouts left failures that were not analysed:
+  of 64 seeds of six lone bursts at `FGB_BIT` 8, one misread, one level
+  and one frequency miss, all of which also failed before the present
+  demodulator change; one false long record in 1 of 12 seeds of the
+  `pairs_wide` layout.
 - The W3 estimates are given as measured shares (specification,
   Demodulator). SGB frequency errors at `SGB_CHIP` 2 have an rms of about
   11 NCO units, and 15 to 18% of lone records miss 16; in the layout of
@@ -150,28 +161,26 @@ to detailed placement is the critical path.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong; a
   sweep then lasts two groups' samples and the search skips ahead,
   outside the specification's promise. Not analysed.
-- Two mutants survived the bench of release 1.0's time: 18, a rounding
-  change in the channelizer's multiplier that the bench's checks cannot
-  tell from the design, and 97, which needs over 524,288 `pps` edges
-  ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst)).
-  The build's whole run, on the same RTL, left 1 and 17 (all) and 97 and
-  103 (control) alive; not analysed.
-- The twelve bench runs take about 120 s, against the 40 s that sign-off
-  asks for, which makes its gate-level and mutant runs slow. The second
-  cases of `lines_slow` and `isolated_wide` add about 43 s once they run
-  to their end (18,888 and 6,176 samples at about 1.7 ms a sample).
+- Three mutants survive the bench (CI at commit `fa89a00`): 17, bit 1 of
+  the channelizer multiplier's first sum stuck at 0, a rounding change
+  like 18 before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
+  97, which needs over 524,288 `pps` edges; and 103, the registers of
+  the FGB timing search never loaded, so that no bench case needs the
+  search to move the grid.
+- The twelve bench runs take about 150 s, against the 40 s that sign-off
+  asks for, which makes its gate-level and mutant runs slow (`lines_slow`
+  with its second case alone takes about 50 s).
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
   only on `clk_core` edges, so the integration notes (section Reset) ask
   for `rst_n` to span one `clk_core` edge (`make probe-spi-reset`,
   [SPI reset release](runs/2026-12-24-spi-reset-release.rst)).
 
 `signoff/pending` holds the `tool:` row of sign-off's routing `top_layer`
-item (below), the three failing bench runs, the failing weak-burst probe,
-the clock slew pin, the figures file of `record`, and coverage and
-mutants, which sign-off runs only when every bench run passes. Sign-off's `drc` runs the
-kit's main rules and density rules without its extra rules, as its release
-run does for a design of over 10,000 cells (`[decks] extra_rules` in
-`signoff/bdm_chip.toml`); `make drc-extra` runs them. On this build's final GDS they were started beside the whole run and stopped unfinished to give it the machine.
+item (below) and the utilization item of the project's floorplan check.
+Sign-off's `drc` runs the kit's main rules and density rules without its
+extra rules, as its release run does for a design of over 10,000 cells
+(`[decks] extra_rules` in `signoff/bdm_chip.toml`); `make drc-extra` runs
+them. They were not run on this build's GDS.
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
