@@ -375,3 +375,22 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0
      - 1,281,509
      - build of the port-defect mends
+   * - build of ``b30eac3`` (FGB mends, search steps rounded at every
+       ``FGB_BIT``)
+     - ECO stage; stopped in its routing once the RTL had changed
+     - +0.08 (global route), +0.190 (ECO setup repair)
+     - 0
+     - -
+     - 0
+     - 0 (detailed route)
+     - -
+     - build of the FGB start, grid and bar mends
+   * - build of ``fe55406`` (FGB start, grid and bar mends)
+     - final database; whole sign-off run started
+     - +0.168 (ECO setup repair)
+     - 0
+     - +0.279 (ECO)
+     - 0
+     - 0 (detailed route)
+     - -
+     - build of the FGB start, grid and bar mends
