@@ -1950,11 +1950,17 @@ runs.
        bit can begin half a bit before the message, and the modulation start
        must then be found although the first modulated bit is half carrier
    * - ``test=pairs``, ``test=pairs_wide``
-     - ``pairs``, ``pairs_wide``
+     - ``pairs``, then ``isolated_off_grid``; ``pairs_wide``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
        600, sigma 60, starts on multiples of four: six exact records with
        frequency within 64 NCO units and level within 25%, and no other
-       record
+       record. In ``isolated_off_grid`` four lone short FGB bursts at
+       ``FGB_BIT`` 24 (A 400 to 500, sigma 12) have their message starts at
+       samples 1,220, 4,869, 8,518 and 12,163, on a multiple of four and 1,
+       2 and 3 samples past one, and give records checked as in
+       ``isolated``. The start detection leaves the first burst's grid four
+       samples off and the second's three, so only the bit timing search
+       brings their time stamps within 2 + ``FGB_BIT`` / 32 samples
    * - ``test=lines_slow``, ``test=lines_quiet``
      - ``lines_slow``, then ``weak_burst``; ``lines_quiet``
      - one FGB burst at ``FGB_BIT`` 72 (sigma 50), and four at ``FGB_BIT`` 16
@@ -2019,7 +2025,8 @@ reasons give the share of records that met each allowance in the accuracy
 measurement of the Demodulator section at the conditions nearest to the
 cases. The cases run at per-sample SNRs of 28 to 36 dB, except ``isolated``
 and ``isolated_half_bit`` (9 to 16 dB), ``pairs`` (17 dB), ``lines_slow``
-(18 dB) and the weak burst of ``weak_burst`` (20.5 dB).
+(18 dB), the weak burst of ``weak_burst`` (20.5 dB) and
+``isolated_off_grid`` (27 to 29 dB).
 
 .. list-table::
    :header-rows: 1
@@ -2042,8 +2049,9 @@ and ``isolated_half_bit`` (9 to 16 dB), ``pairs`` (17 dB), ``lines_slow``
        (``isolated``) and by every record at 27 dB and more, alone or four
        overlapping (``fgb``, ``workload``), and 64 by 115 of 117 overlapping
        records at 17 dB (``pairs``). 24 was met by all 59 FGB records that
-       overlap an SGB burst as in ``bursts`` (worst 6). ``FGB_BIT`` 72 and
-       96 (``lines_slow``, ``timing``) were not measured. SGB: 16 was met
+       overlap an SGB burst as in ``bursts`` (worst 6). ``FGB_BIT`` 24, 72
+       and 96 (``isolated_off_grid``, ``lines_slow``, ``timing``) were not
+       measured. SGB: 16 was met
        by 169 of 200 lone records at ``SGB_CHIP`` 2 and 27 to 31 dB, by 25
        of 28 as in ``bursts`` and by all 30 at ``SGB_CHIP`` 8, so the SGB
        record of ``bursts`` passes on its draw

@@ -622,6 +622,46 @@ def case_isolated_half_bit(seed=ISOLATED_HALF_BIT_SEED):
                 seed, tolerances=fgb_tolerances(timing, overlapping=False))
 
 
+# Message starts of the off-grid case, the first sample after the carrier
+OFF_GRID_STARTS = (1220, 1221, 1222, 1219)
+OFF_GRID_SPACING = 3648
+
+
+def case_isolated_off_grid(seed=141):
+    """Four lone FGB bursts of 24-sample bits, three of them starting off the four-sample grid."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=24, **RESET_SGB)
+
+    # At 24-sample bits the windows of both grids end on only two of the three
+    # multiples of four in a half bit, so the start detection can leave the grid
+    # up to four samples off the message, and only the bit timing search brings
+    # it within the stamp's bound of 2.75 samples. Message starts lie 0, 1, 2 and
+    # 3 samples past a multiple of four. With the grid left where the start
+    # detection puts it, the first burst is stamped four samples early and the
+    # second three samples late. Each burst starts 3,648 samples after the one
+    # before plus its own offset, about 32 samples after that one ends, on a
+    # channel drawn as in the isolated case.
+    bursts = []
+    previous = None
+    for index, message_start in enumerate(OFF_GRID_STARTS):
+        while True:
+            channel = int(rng.integers(0, 32))
+            if previous is None:
+                break
+            distance = min((channel - previous) % 32, (previous - channel) % 32)
+            if distance >= 2 and (channel - previous) % 4 != 0:
+                break
+        previous = channel
+        frequency = (channel if channel < 16 else channel - 32) * CHANNEL + int(rng.integers(-300, 301))
+        start = message_start - timing.fgb_carrier + index * OFF_GRID_SPACING
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start, frequency,
+                                     float(rng.uniform(400.0, 500.0)),
+                                     float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("isolated_off_grid", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 12.0,
+                seed, tolerances=fgb_tolerances(timing, overlapping=False))
+
+
 # A burst 10.5 dB under a modulated one, 16 channels from it
 WEAK_STRONG = (600, -18705, 1000.0)
 WEAK_AMPLITUDE = 300.0
@@ -682,6 +722,7 @@ CASES = {
     "lines_slow": case_lines_slow,
     "lines_quiet": case_lines_quiet,
     "isolated_half_bit": case_isolated_half_bit,
+    "isolated_off_grid": case_isolated_off_grid,
     "weak_burst": case_weak_burst,
     "weak_burst_slow": case_weak_burst_slow,
 }

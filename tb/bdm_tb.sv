@@ -1701,12 +1701,14 @@ module bdm_tb;
       "isolated":    run_fgb_case("isolated", 1'b0);
       // Lone bursts whose first modulated bit may be half carrier on the grid
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
-      "pairs":       run_fgb_case("pairs", 1'b0);
+      // Lone bursts whose bit grid only the timing search puts on the message
+      "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0);
       "pairs_wide":  run_fgb_case("pairs_wide", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       "lines_quiet": run_fgb_case("lines_quiet", 1'b1);
       "isolated_half_bit": run_fgb_case("isolated_half_bit", 1'b0);
+      "isolated_off_grid": run_fgb_case("isolated_off_grid", 1'b0);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));
