@@ -196,15 +196,96 @@ beside the 8 gates first.
 =====================
 
 ``make signoff``'s ``signoff-run`` step (``signoff run
-signoff/bdm_chip.toml --record``, signoff 1.6d) started at 05:19 on the
-final database, from the checkout of ``fe55406``, whose
-``signoff/pending`` holds only the ``tool:`` row of the routing
-``top_layer`` item. It had not ended when this record was written.
-``make check-gds`` (corner and seal ring) and ``make check-layers`` (no
-signal wire above Metal5) passed on the final database.
+signoff/bdm_chip.toml --record``, signoff 1.6d) ran on the final database
+from the checkout of ``fe55406``, whose ``signoff/pending`` holds only the
+``tool:`` row of the routing ``top_layer`` item, from 05:19 to 06:28. Its
+bench is that commit's twelve runs (without ``isolated_off_grid``, added
+later, section 5). It ended with ``SIGNOFF FAIL bdm_chip (not signed off):
+27 passed; failed: slack; open: routing; not applicable: frozen, rebuilt,
+levels, faults, record`` and rewrote ``runs/signoff.csv``. The lines of
+the checks that decide:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 138 s
+   FAIL  slack        61 of 63 items passed, 234 s
+           fail setup/func/slow_1p08V_125C: -0.38899 ns (at least 0), spi_mosi to
+             u_core/u_spi/write_hold_data[0]$_DFFE_PN0P_/D; 2 of 20998 endpoints miss,
+             by 0.7544 ns in all
+           fail setup/mbist/slow_1p08V_125C: the same
+   PASS  clocks       27 of 27 items passed, 365 s
+   PASS  lvs          27 of 27 items passed, 2515 s
+   OPEN  routing      5 of 6 items passed, 2850 s
+   PASS  ir           2 of 2 items passed, 2952 s
+   PASS  mutants      2 of 2 items passed, 3524 s
+   PASS  gatesim      24 of 24 items passed, 3874 s
+   PASS  drc          3 of 3 items passed, 4134 s
+
+The setup miss is on the path from ``spi_mosi``, in the 5 ns that the
+input has from the falling edge of ``spi_sclk``. Sign-off's report shows
+six ``sg13g2_dlygate4sd3_1`` on it (4.2 ns at slow):
+
+.. code-block:: text
+
+   45.0000   95.0000 v input external delay
+    0.7967   96.0430 v u_pad_spi_mosi/p2c (sg13g2_IOPadIn)
+    0.6741   96.7171 v u_core/u_spi/hold23817/X (sg13g2_dlygate4sd3_1)
+    0.6875   97.4046 v u_core/u_spi/hold22524/X (sg13g2_dlygate4sd3_1)
+    ...
+   -0.3890   slack (VIOLATED)
+
+Five of them come from the flow's hold repair at global route, as in the
+build of ``4a2c061`` (+0.192 ns on the same path). The sixth,
+``hold23817``, is not in the routed database and is in the output of the
+ECO stage's ``shift`` hold session, which repairs every endpoint under its
+0.1 ns margin at the fast corner (62 endpoints, worst -0.006 ns before)
+and sees neither the functional mode nor the slow corner. Without its
+0.674 ns the path would have about +0.28 ns. The mend belongs in that
+session (hold steps on the SPI inputs of a size that leaves their
+functional setup, or buffers instead of four-stage delay cells), followed
+by the ECO stage and a whole run; neither was made in this session.
+
+The table gives the main figures of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Final database of ``fe55406``
+   * - worst setup, slow
+     - -0.389 ns (``func`` and ``mbist``, ``spi_mosi``); ``shift``
+       +0.189 ns
+   * - worst hold, fast
+     - +0.100 ns; +0.313 ns at slow
+   * - recovery and removal
+     - +1.145 ns (slow), +0.215 ns (``shift``, fast)
+   * - clock slew at register pins
+     - 104.46 ps at the typical corner, 0 of 10,044 pins over 150 ps
+   * - static IR drop
+     - VDD 0.960%, VSS 0.760% at 123.94 mW
+   * - cells
+     - 72,219 placed, 1,289,246 um2 (59.6% of the core with the SRAMs)
+   * - wire length
+     - 3,588,918 um
+   * - mutants caught
+     - 29 of 30 (96.7%), control 18 of 20 (90%); survivors 17, 97 and 103
+   * - coverage
+     - lines 98.29%, branches 97.23%
+   * - crossings, equivalence, structure, electrical, corners, grid,
+       power, antenna, LVS, DRC, gatesim
+     - pass
 
 5. Own checks and CI
 ====================
+
+On the final database ``make check-gds`` (corner and seal ring), ``make
+check-layers`` (no signal wire above Metal5) and ``make scan-final`` (8 of
+8 chains shift, 1,239 to 1,240 cycles) passed. ``make current-density``
+and ``make drop-map``, run by hand after ``make signoff`` stopped on the
+failed run, passed: Metal1 at 57.9% of 70% of the DC limit at 1.25 times
+the power, every via under 11%, IR drop 1.200% (VDD) and 0.950% (VSS) at
+1.25 times. The drop maps are ``runs/images/final_vdd_drop.png`` and
+``final_vss_drop.png``.
 
 CI on a fresh clone of ``fa89a00`` (the RTL, bench and flow of
 ``fe55406``) with an empty HOME ran 14 steps in 1,214 s beside the
@@ -225,7 +306,24 @@ twelve runs), ``coverage`` 3 of 3 (lines 98.29%, branches 97.23%) and
 survivors 17 (bit 1 of the channelizer multiplier's first sum stuck at
 0, a rounding change), 97 (bit 19 of the record counter's decrement) and
 103 (``capture_second`` stuck at 0 as the condition of the timing
-search's registers, so that the grid never moves). Every probe passed:
+search's registers, so that the grid never moves). The whole run's
+mutants left the same three. For 103 the bench's ``pairs`` run now plays
+a second case, ``isolated_off_grid``: four lone short bursts at
+``FGB_BIT`` 24 whose windows end on only two of the three multiples of four
+in a half bit, so that only the timing search puts the grid on the
+message. On the present RTL the twelve runs pass (``pairs`` 35.6 s, about
+199 s in all, three side by side); with 103 applied to a copy of the RTL,
+``pairs`` fails:
+
+.. code-block:: text
+
+   CASE PASS pairs
+   BENCH FAIL isolated_off_grid record 0: time stamp (W1 0, W2 466870) -12786.9 ns
+     from sample 1220, allowed -8999.3 to 9468.9 ns
+   CASE FAIL isolated_off_grid
+
+This case came after the whole run and CI, and no sign-off run has played
+it. No case was found that needs the search's half-bit flip. Every probe passed:
 channel outputs within 12.5 LSB, 10 of 10 random starts, the SPI reset
 release, the timing run at 17 Doppler bins and the weak burst at
 768-sample bits. The four-state run saw no unknown control output in
@@ -240,4 +338,8 @@ release, the timing run at 17 Doppler bins and the weak burst at
   (section 2); neither is mended.
 - At ``FGB_BIT`` 8 a burst must start on a multiple of four samples to be
   read (specification, Demodulator).
+- ``func`` and ``mbist`` setup miss by 0.389 ns on ``spi_mosi`` (section
+  4); the ECO's shift hold session is to be mended and the ECO stage and
+  whole run repeated.
+- The floorplan check's utilization item fails at 54.13% (section 5).
 - The kit's extra DRC rules (``make drc-extra``) were not run on this GDS.

@@ -386,11 +386,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - -
      - build of the FGB start, grid and bar mends
    * - build of ``fe55406`` (FGB start, grid and bar mends)
-     - final database; whole sign-off run started
-     - +0.168 (ECO setup repair)
+     - whole sign-off run of the final database: SIGNOFF FAIL, 27 pass;
+       ``slack`` fails (``spi_mosi`` setup, 2 endpoints), ``routing``
+       open on its ``tool:`` row
+     - -0.389
+     - -0.754
+     - +0.313
      - 0
-     - +0.279 (ECO)
      - 0
-     - 0 (detailed route)
-     - -
+     - 1,289,246
      - build of the FGB start, grid and bar mends

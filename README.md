@@ -28,38 +28,41 @@ The layout figures below are those of the build of commit `fe55406` from an
 empty build folder (`make signoff` from 02:47 on 2026-12-25, the ECO stage
 ending at 05:19), unless their row names another run. Its final database
 is the one that the scripted ECO stage (`scripts/eco.sh`, `make eco`)
-writes on the routed database of the flow. The whole sign-off run of that
-database had not ended when this was written, so the rows of the layout
-still give the figures of the build of `4a2c061`, and the chip is **not
-signed off**.
+writes on the routed database of the flow. The build's whole sign-off run
+gave **SIGNOFF FAIL**: 27 checks pass, including DRC, LVS, IR drop, clock
+slew, antennas, the gate-level bench and timing in `shift` and at the
+typical and fast corners; `slack` fails on two functional endpoints at the
+slow corner (-0.389 ns from `spi_mosi`, behind a delay cell that the ECO's
+shift hold session added), and `routing` is open on its `tool:` row (see
+below). The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs at commit `fa89a00` (the RTL and bench of `fe55406`; sign-off bench 17 of 17 items, CI on a fresh clone) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 1 and 5 |
-| Bench run time | under 40 s together | 168 s for the twelve runs (CI on a fresh clone at commit `fa89a00`, beside a layout run); `lines_slow` with its second case takes about 50 s | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Bench on the RTL | every run passes | 12 of 12 runs at commit `fa89a00` (the RTL and bench of `fe55406`; sign-off bench 17 of 17 items in CI on a fresh clone and in the whole run); 12 of 12 with the second case of `pairs` at commit `c470d2f` (three side by side, outside sign-off) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 1, 4 and 5 |
+| Bench run time | under 40 s together | 168 s for the twelve runs (CI on a fresh clone at commit `fa89a00`, beside a layout run); about 199 s with the second case of `pairs` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Per-sample work | at most 374 cycles | 174 cycles (sign-off bench figure, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Correlator lanes | 24 to 40 | 24 | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Line and branch coverage | 90% each | lines 98.29%, branches 97.23% (sign-off `coverage`, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 18 of 20 (90%), 2 of each equivalent (CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 18 of 20 (90%), 2 of each equivalent (whole run and CI at commit `fa89a00`, before `isolated_off_grid`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 4 and 5 |
 | Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `fa89a00`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
 | Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Placed cells | about 31,000 planned | final database: 71,466 standard cells besides fill and decap (cell area 1,281,509 um2), 10 SRAMs | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Placed cells | about 31,000 planned | final database: 72,219 placed cells (cell area 1,289,246 um2), 10 SRAMs | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
 | Starting utilization | 53% (project check 53% +/- 1) | **54.13%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`); 53.99% for the build of `4a2c061` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 3 and 5 |
 | Scan | 8 chains within 2% | 8 chains of 1,239 to 1,240 flops (0.08%), 123 lockup latches | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 3 |
-| Scan shift simulation | every chain shifts | 8 of 8 chains (1,238 to 1,239 flops) on the final netlist (`make scan-final`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist (the twelve runs of commit `4a2c061`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
+| Scan shift simulation | every chain shifts | 8 of 8 chains (1,239 to 1,240 flops) on the final netlist (`make scan-final`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist (the twelve runs of commit `fe55406`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
+| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
 | Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in `func`, `shift` and `mbist` at slow, typical and fast (sign-off `slack` 63 of 63); worst setup +0.192 ns (`func`, slow, `spi_mosi` to the SPI write register, in the 5 ns from the falling edge), hold +0.083 ns at fast, recovery +1.068 ns, removal +0.181 ns | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Clock slew at register pins | 150 ps at the typical corner | **missed**: 189.25 ps at one pin of 10,032 (`u_core/u_carrier/states[0][14]`, behind an ECO clock buffer that drives two flops 250 um apart); every other pin within 150 ps | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.982%, VSS 0.753% at 123.28 mW (1.227% and 0.942% at 1.25 times, `make current-density`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 4 and 5 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 53.7% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 5 |
-| DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [port-defect build](runs/2026-12-24-port-mends-build.rst), section 4 |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [port-defect build](runs/2026-12-24-port-mends-build.rst), sections 4 and 5 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database: **missed** in `func` and `mbist` at slow, -0.389 ns on 2 of 20,998 endpoints (`spi_mosi` to the SPI write and address registers, in the 5 ns from the falling edge); met in `shift` (+0.189 ns) and at typical and fast; hold +0.100 ns at fast, recovery +1.145 ns, removal +0.215 ns | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
+| Clock slew at register pins | 150 ps at the typical corner | 104.46 ps, 0 of 10,044 pins over (the ECO gave three slow pins a buffer each) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 3 and 4 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.960%, VSS 0.760% at 123.94 mW (1.200% and 0.950% at 1.25 times, `make current-density`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 4 and 5 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 57.9% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 4 and 5 |
 
 ## Using the repository
 
@@ -110,6 +113,12 @@ bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
 
 ## Open items
 
+- `func` and `mbist` setup at the slow corner miss by 0.389 ns on two
+  registers fed by `spi_mosi`. Five hold delay cells from global route and
+  one (0.674 ns) from the ECO stage's `shift` hold session, which repairs
+  to a 0.1 ns margin at the fast corner without the functional mode, sit
+  on the path. That session is to be mended and the ECO stage and whole
+  run repeated.
 - A weak FGB burst beside a strong one at `FGB_BIT` 768 is now given its
   context in time (`make probe-weak-burst`), but its record is not always
   exact: with a burst of A 300 10.5 dB under one of A 1,000 about 33,000
@@ -165,11 +174,12 @@ bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
   the channelizer multiplier's first sum stuck at 0, a rounding change
   like 18 before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
   97, which needs over 524,288 `pps` edges; and 103, the registers of
-  the FGB timing search never loaded, so that no bench case needs the
-  search to move the grid.
-- The twelve bench runs take about 150 s, against the 40 s that sign-off
+  the FGB timing search never loaded. For 103 the `pairs` run now plays
+  `isolated_off_grid` second, which fails on the mutant; no sign-off run
+  has played it yet, and no case needs the search's half-bit flip.
+- The twelve bench runs take about 200 s, against the 40 s that sign-off
   asks for, which makes its gate-level and mutant runs slow (`lines_slow`
-  with its second case alone takes about 50 s).
+  with its second case takes about 50 s, `pairs` with its second 36 s).
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
   only on `clk_core` edges, so the integration notes (section Reset) ask
   for `rst_n` to span one `clk_core` edge (`make probe-spi-reset`,
