@@ -299,7 +299,10 @@ layout run: 13 passed and ``check-floorplan`` failed on one item,
 
 The same check passes on the database of the build of ``4a2c061`` at
 53.99%, and synthesis gives 4,745 um2 more for ``fe55406``. The core is
-fixed, so the item stands in ``signoff/pending`` and the README lists it.
+fixed, so the item stands in ``signoff/pending`` and the README lists it. With that row, the
+CI step ``check-floorplan`` run again in the same clone at ``4e40b43``
+counts as open (``ci: 1 passed, 0 failed``). CI has not run the bench with
+``isolated_off_grid``.
 The bench step gave sign-off ``bench`` 17 of 17 items (168 s for the
 twelve runs), ``coverage`` 3 of 3 (lines 98.29%, branches 97.23%) and
 ``mutants`` 2 of 2: 29 of 30 caught and 18 of 20 in control, with
