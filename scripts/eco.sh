@@ -13,7 +13,8 @@
 #               to the falling-edge registers (eco_shift.tcl), setup
 #               repair of the tester's paths
 #   func_hold   functional constraints, fast corner: hold repair
-#   shift_hold  shift constraints, fast corner: hold repair
+#   shift_hold  shift constraints, fast corner: hold repair, with the
+#               functional constraints at the slow corner guarding setup
 #   route       eco_route.tcl: global route again, the unchanged nets'
 #               global route put back, detailed route of the whole chip
 #               along it, antenna repair, decap and fill
@@ -40,7 +41,7 @@ orfs() {
 # success is read from the log's last line.
 session() {
   local name=$1 script=$2 marker=$3
-  orfs run CORNERS="${CORNERS:-slow fast}" RUN_SCRIPT="$PWD/flow/bdm_chip/$script" RUN_LOG_NAME_STEM="7_eco_$name"
+  orfs run CORNERS="${CORNERS-slow fast}" RUN_SCRIPT="$PWD/flow/bdm_chip/$script" RUN_LOG_NAME_STEM="7_eco_$name"
   grep -q "^$marker" "$logs/7_eco_$name.log" || {
     echo "eco: session $name failed, see $logs/7_eco_$name.log"; exit 1; }
 }
@@ -77,8 +78,8 @@ ECO_MODE=shift ECO_STEPS="${ECO_SHIFT_STEPS:-scanen setup}" ECO_INPUT=$results/7
   ECO_OUTPUT=$results/7_2_eco_shift_setup.odb CORNERS=slow session shift_setup eco_repair.tcl "ECO session"
 ECO_MODE=func ECO_STEPS="hold" ECO_INPUT=$results/7_2_eco_shift_setup.odb \
   ECO_OUTPUT=$results/7_3_eco_func_hold.odb CORNERS=fast session func_hold eco_repair.tcl "ECO session"
-ECO_MODE=shift ECO_STEPS="hold" ECO_INPUT=$results/7_3_eco_func_hold.odb \
-  ECO_OUTPUT=$results/7_4_eco_shift_hold.odb CORNERS=fast session shift_hold eco_repair.tcl "ECO session"
+ECO_MODE=shift ECO_STEPS="hold" ECO_GUARD=func ECO_INPUT=$results/7_3_eco_func_hold.odb \
+  ECO_OUTPUT=$results/7_4_eco_shift_hold.odb CORNERS= session shift_hold eco_repair.tcl "ECO session"
 cores=${ROUTE_CORES:-12} ECO_INPUT=$results/7_4_eco_shift_hold.odb ECO_OUTPUT=$results/6_1_fill.odb \
   session route eco_route.tcl "ECO route written"
 

@@ -10,7 +10,14 @@
 proc eco_open {odb} {
   source $::env(SCRIPTS_DIR)/load.tcl
   source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  if {[info exists ::env(ECO_GUARD)]} {
+    # Libraries for eco_guard_scenes, read without corners
+    foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+      log_cmd read_liberty $file
+    }
+  } else {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  }
   log_cmd read_db $odb
   source $::env(LAYER_PARASITICS_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
@@ -26,7 +33,9 @@ proc eco_extract {tag} {
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $dir/$tag.spef
-  foreach corner $::env(CORNERS) {
+  set corners $::env(CORNERS)
+  if {[info exists ::env(ECO_GUARD)]} { set corners {slow fast} }
+  foreach corner $corners {
     set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
     set in [open $dir/$tag.spef]
     set out [open $dir/${tag}_$corner.spef w]
@@ -40,25 +49,58 @@ proc eco_extract {tag} {
     }
     close $in
     close $out
-    log_cmd read_spef -corner $corner $dir/${tag}_$corner.spef
+    if {[info exists ::env(ECO_GUARD)]} {
+      log_cmd read_spef -name parasitics_$corner $dir/${tag}_$corner.spef
+    } else {
+      log_cmd read_spef -corner $corner $dir/${tag}_$corner.spef
+    }
   }
 }
 
 # Mode constraints, read as sign-off reads them: the clock tree is built.
 proc eco_constraints {mode} {
   set ::clock_tree_built 1
+  if {[info exists ::env(ECO_GUARD)]} {
+    eco_guard_scenes $mode $::env(ECO_GUARD)
+    return
+  }
   uplevel #0 [list source [file join $::env(BDM_ROOT) constraints bdm_$mode.sdc]]
+}
+
+# Hold repair of one mode at the fast corner beside the setup of another
+# at the slow corner. The shift mode's tester inputs need hold delay into
+# registers that the functional mode's SPI inputs reach with 5 ns of
+# setup, and a repair that sees the shift mode alone puts that delay on
+# the shared net. Each scene holds one corner of one mode: two corners of
+# one mode in a session give the divided message clock the other
+# corner's latency.
+proc eco_guard_scenes {mode guard} {
+  set ::eco_scenes [list ${guard}_slow ${mode}_fast]
+  foreach name [list $guard $mode] {
+    log_cmd read_sdc -mode $name [file join $::env(BDM_ROOT) constraints bdm_$name.sdc]
+  }
+  log_cmd define_scene ${guard}_slow -mode $guard -liberty $::env(SLOW_LIB_FILES) -spef parasitics_slow
+  log_cmd define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef parasitics_fast
 }
 
 # Worst slack by corner and the electrical checks, one line each, so
 # that the log can be compared between sessions.
 proc eco_summary {tag} {
-  foreach corner $::env(CORNERS) {
+  if {[info exists ::eco_scenes]} {
+    set views $::eco_scenes
+  } else {
+    set views $::env(CORNERS)
+  }
+  foreach view $views {
     foreach {side label} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+      if {[info exists ::eco_scenes]} {
+        set paths [find_timing_paths -path_delay $side -scenes [get_scenes $view] -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -path_delay $side -corner $view -group_path_count 1]
+      }
       set worst 1e9
       foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
-      puts [format "ECO %s %s %s worst %.4f ns" $tag $corner $label $worst]
+      puts [format "ECO %s %s %s worst %.4f ns" $tag $view $label $worst]
     }
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators

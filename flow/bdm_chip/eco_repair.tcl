@@ -12,7 +12,9 @@
 # corner in one session, the divided message clock takes the other
 # corner's latency up to its divider, and its paths read up to 5 ns
 # wrong. Setup and electrical repair run at the slow corner, hold repair
-# at the fast one.
+# at the fast one. With ECO_GUARD set, the session loads the slow corner
+# of that mode beside the fast corner of its own (eco_guard_scenes), and
+# hold repair keeps both modes' setup.
 source [file join $::env(BDM_FLOW) eco_lib.tcl]
 eco_open $::env(ECO_INPUT)
 set mode $::env(ECO_MODE)
@@ -57,7 +59,7 @@ if {"setup" in $steps} {
   eco_summary "$tag after setup repair"
 }
 if {"hold" in $steps} {
-  log_cmd repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN)
+  log_cmd repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
   eco_summary "$tag after hold repair"
 }
 
