@@ -11,10 +11,9 @@ import beacon
 import receiver
 import waveform
 
-FGB_BITS = (8, 16, 24, 32, 40, 48, 56, 64, 72, 74, 76, 78, 80, 88, 96, 104, 112, 128, 144,
-            160, 192, 224, 256, 384, 512, 768, 1024, 2048)
-OFFSETS = (0.0, 0.125, 0.25, 0.375, 0.4)
-EDGE = 0.5
+FGB_BITS = (8, 16, 24, 32, 40, 48, 56, 64, 72, 78, 80, 82, 84, 88, 96, 104, 112, 128, 144,
+            160, 192, 224, 256, 384, 512, 576, 608, 640, 704, 768, 1024, 2048)
+OFFSETS = (0.0, 0.125, 0.25, 0.375, 0.4, 0.45, 0.5)
 PATTERNS = ("ones", "alternating", "pairs", "threes", "one_in_three", "triples", "random")
 DWELL = 8
 CARRIER = 1600
@@ -68,12 +67,18 @@ def candidates(magnitude, phase, threshold):
     return allowed
 
 
-def held_magnitude(frequency):
-    """Smallest magnitude estimate of a steady carrier in its stronger channel, and that channel."""
+def held_strength(frequency):
+    """Smallest held strength of a steady carrier: its channel plus the larger neighbour.
+
+    The two channels around a carrier add up to its amplitude wherever it lies between
+    their centres, so the strength does not fall at a channel edge.
+    """
     samples = AMPLITUDE * np.exp(2j * np.pi * frequency * np.arange(2048) / waveform.NCO_MODULUS)
     magnitude, _ = measure(channel_frames(samples))
+    magnitude = magnitude[16:]
     channel = int(np.argmax(magnitude.mean(axis=0)))
-    return magnitude[:, channel].min(), channel
+    neighbours = np.maximum(magnitude[:, (channel - 1) % 32], magnitude[:, (channel + 1) % 32])
+    return (magnitude[:, channel] + neighbours).min()
 
 
 def message_bits(pattern, rng):
@@ -87,7 +92,10 @@ def message_bits(pattern, rng):
 
 
 def line_levels(fgb_bit, offset, bits, threshold):
-    """Largest reportable line outside the held span, as estimated and as exact |y|."""
+    """Largest reportable line outside the held span, as estimated and as exact |y|.
+
+    A burst on a channel edge may be marked on either channel, so both are taken.
+    """
     span = int(40 / fgb_bit + 1)
     frequency = round(offset * 2048) + 2048 * 8
     timing = waveform.Timing(fgb_carrier=CARRIER, fgb_bit=fgb_bit)
@@ -102,45 +110,48 @@ def line_levels(fgb_bit, offset, bits, threshold):
 
     # Frames from the message start on, channels more than D from m
     first = (1024 + CARRIER) // 32 - 16
-    centre = int(np.floor(frequency / 2048 + 0.5))
-    distance = np.abs((np.arange(32) - centre + 16) % 32 - 16)
-    outside = distance > span
-    reportable = allowed[first:][:, outside]
-    estimated = np.where(reportable, magnitude[first:][:, outside], 0).max()
-    exact = np.where(reportable, np.abs(values[first:][:, outside]), 0).max()
+    estimated = 0.0
+    exact = 0.0
+    for centre in {int(np.floor(frequency / 2048 + 0.5)), int(np.ceil(frequency / 2048 - 0.5))}:
+        distance = np.abs((np.arange(32) - centre + 16) % 32 - 16)
+        outside = distance > span
+        reportable = allowed[first:][:, outside]
+        estimated = max(estimated, np.where(reportable, magnitude[first:][:, outside], 0).max())
+        exact = max(exact, np.where(reportable, np.abs(values[first:][:, outside]), 0).max())
     return estimated, exact
 
 
 def bar(fgb_bit):
-    if fgb_bit < 80:
+    """The detector's share S of the held strength."""
+    if fgb_bit < 84:
         return 3 / 8
-    if fgb_bit < 256:
+    if fgb_bit < 640:
         return 1 / 4
-    return 1 / 8
+    return 0.0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Measure FGB line levels outside the held span.")
     parser.add_argument("--bits", type=int, nargs="*", default=list(FGB_BITS))
     parser.add_argument("--random", type=int, default=8, help="random messages per FGB_BIT")
-    parser.add_argument("--threshold", type=float, default=0.01,
-                        help="carrier threshold as a share of the burst's amplitude")
+    parser.add_argument("--threshold", type=float, default=0.002,
+                        help="carrier threshold as a share of the burst's amplitude, "
+                             "0.74 sigma / A at the reset CARRIER_THRESH")
     arguments = parser.parse_args()
     threshold = arguments.threshold * AMPLITUDE * 8
     rng = np.random.default_rng(5)
-    held = {offset: held_magnitude(round(offset * 2048) + 2048 * 8)[0]
-            for offset in OFFSETS + (EDGE,)}
+    held = {offset: held_strength(round(offset * 2048) + 2048 * 8) for offset in OFFSETS}
 
-    # Ratios to the smallest estimate of the burst's own carrier; exact |y| gets the
+    # Ratios to the smallest held strength of the burst's own carrier; exact |y| gets the
     # estimate's 12% on top
-    print(f"burst 0 to {OFFSETS[-1]} channel off centre; edge column at {EDGE} "
-          f"(carrier held at {held[EDGE] / 8 / AMPLITUDE:.2f} A)")
-    print("FGB_BIT   D  estimated  exact x 1.12    bar   edge  worst pattern")
+    print(f"burst 0 to {OFFSETS[-1]} channel off centre (held strength "
+          f"{min(held.values()) / 8 / AMPLITUDE:.3f} to {max(held.values()) / 8 / AMPLITUDE:.3f} A)")
+    print("FGB_BIT   D  estimated  exact x 1.12    bar  offset  worst pattern")
     for fgb_bit in arguments.bits:
         worst_estimated = 0.0
         worst_exact = 0.0
         worst_pattern = "none"
-        edge = 0.0
+        worst_offset = 0.0
         for pattern in PATTERNS:
             trials = arguments.random if pattern == "random" else 1
             for _ in range(trials):
@@ -151,11 +162,10 @@ def main():
                     if exact * 1.12 / held[offset] > worst_exact:
                         worst_exact = exact * 1.12 / held[offset]
                         worst_pattern = pattern
-                estimated, _ = line_levels(fgb_bit, EDGE, bits, threshold)
-                edge = max(edge, estimated / held[EDGE])
+                        worst_offset = offset
         print(f"{fgb_bit:7d} {int(40 / fgb_bit + 1):3d} {worst_estimated:10.3f} "
-              f"{worst_exact:13.3f} {bar(fgb_bit):6.3f} {edge:6.3f}  {worst_pattern}", flush=True)
-
+              f"{worst_exact:13.3f} {bar(fgb_bit):6.3f} {worst_offset:7.3f}  {worst_pattern}",
+              flush=True)
 
 if __name__ == "__main__":
     main()

@@ -472,7 +472,7 @@ module bdm_carrier_detector
   // Detection rule
   logic        detecting;
   logic [5:0]  held_count;
-  logic [15:0] held_strongest;
+  logic [16:0] held_strongest;
   logic        releasing;
   logic [7:0]  dwell;
   logic [7:0]  count_next;
@@ -491,37 +491,80 @@ module bdm_carrier_detector
   assign report             = detecting & ~state_head.reported & above & steady & dwell_reached & ~neighbour_reported
                             & ~line_held & strong_enough & fgb_ready;
 
-  // While a burst is modulated a new report needs a share of the strongest
-  // carrier held since the held set was last empty. The share follows the
-  // lines that FGB_BIT leaves outside the held span: 3/8 under 80 samples a
-  // bit, 1/4 under 256 and 1/8 from 256, where no steady line is left.
+  // ------------------------------------------------------------------------
+  //  Held strength
+  // ------------------------------------------------------------------------
+  //  The magnitudes of two adjacent channels add up to the amplitude of a
+  //  carrier that lies between their centres, so a reported carrier is held
+  //  at its own magnitude plus the larger of its two neighbours. A carrier on
+  //  a channel edge then counts at its whole amplitude, as its lines in other
+  //  channels do. The neighbour above comes through the stage after the
+  //  report, so the sum is taken there. That stage never reports or
+  //  releases, because its channel is the reported one's neighbour.
+
+  logic [15:0] previous_magnitude;
+  logic        strength_pending;
+  logic [15:0] report_magnitude;
+  logic [15:0] report_below;
+  logic [15:0] report_neighbour;
+  logic [16:0] report_strength;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_magnitude <= '0;
+      strength_pending   <= 1'b0;
+      report_magnitude   <= '0;
+      report_below       <= '0;
+    end else begin
+      if (stage_valid) begin
+        previous_magnitude <= magnitude;
+      end
+      if (!detecting) begin
+        strength_pending <= 1'b0;
+      end else if (stage_valid) begin
+        strength_pending <= report;
+      end
+      if (stage_valid && report) begin
+        report_magnitude <= magnitude;
+        report_below     <= previous_magnitude;
+      end
+    end
+  end
+
+  assign report_neighbour = (magnitude > report_below) ? magnitude : report_below;
+  assign report_strength  = 17'(report_magnitude) + 17'(report_neighbour);
+
+  // While a burst is modulated a new report needs a share S of the strongest
+  // held strength since the held set was last empty. S lies over the lines
+  // that FGB_BIT leaves outside the held span: 3/8 under 84 samples a bit,
+  // 1/4 under 640, and none from 640, where no steady line is left there.
   logic        bar_high;
-  logic        bar_low;
-  logic [15:0] held_bar;
+  logic        bar_none;
+  logic [16:0] held_bar;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bar_high <= 1'b1;
-      bar_low  <= 1'b0;
+      bar_none <= 1'b0;
     end else begin
-      bar_high <= (cfg.fgb_bit < 12'd80);
-      bar_low  <= (cfg.fgb_bit >= 12'd256);
+      bar_high <= (cfg.fgb_bit < 12'd84);
+      bar_none <= (cfg.fgb_bit >= 12'd640);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_bar <= '0;
+    end else if (bar_none) begin
+      held_bar <= '0;
     end else if (bar_high) begin
       held_bar <= (held_strongest >> 2) + (held_strongest >> 3);
-    end else if (bar_low) begin
-      held_bar <= held_strongest >> 3;
     end else begin
       held_bar <= held_strongest >> 2;
     end
   end
 
-  assign strong_next = ~any_modulated | (measured_magnitude >= held_bar);
+  assign strong_next = ~any_modulated | (17'(measured_magnitude) >= held_bar);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -531,8 +574,9 @@ module bdm_carrier_detector
       held_count     <= '0;
       held_strongest <= '0;
     end else if (stage_valid && report) begin
-      held_count     <= held_count + 6'd1;
-      held_strongest <= (magnitude > held_strongest) ? magnitude : held_strongest;
+      held_count <= held_count + 6'd1;
+    end else if (stage_valid && strength_pending) begin
+      held_strongest <= (report_strength > held_strongest) ? report_strength : held_strongest;
     end else if (stage_valid && releasing) begin
       held_count <= held_count - 6'd1;
       if (held_count == 6'd1) begin
