@@ -602,12 +602,19 @@ therefore marks each message start (``fgb_message_start`` with the channel m
 of the burst's frequency, up to one bit late). From then until the burst's own
 channel (m or a neighbour of m) is no longer held off, no channel within D of
 m is reported, and a new carrier in any channel is reported only if its
-magnitude is at least a share S of that of the strongest carrier reported
-since no channel was last held off. Counts go on while a report is held back.
-A new carrier that starts within D of a modulated burst, or under S of the
-strongest held carrier while a burst is modulated, is therefore reported only
+magnitude is at least a share S of the largest held strength of the carriers
+reported since no channel was last held off. Counts go on while a report is
+held back. A new carrier that starts within D of a modulated burst, or under S
+of the held strength while a burst is modulated, is therefore reported only
 once that burst's channel is released, and is lost if its own carrier ends
 first.
+
+The held strength of a reported carrier is its magnitude in the frame of the
+report plus the larger magnitude of its two neighbours in that frame. The
+magnitudes of two adjacent channels add up to the amplitude of a carrier that
+lies between their centres, so the held strength is 1.00 to 1.03 times 8 A
+(the smallest estimate over a frame) wherever the burst lies in its channel,
+also on a channel edge, where its own channel gives only half of it.
 
 The span D = floor(40 / ``FGB_BIT`` + 1) takes these values.
 
@@ -633,10 +640,15 @@ The span D = floor(40 / ``FGB_BIT`` + 1) takes these values.
 The share S is set by ``FGB_BIT`` as the table below gives. It lies above the
 largest line that a message puts outside D in a frame that could give a
 report (phase test passed, dwell reached), for runs of equal bits, alternating
-bits, other short repeats and random messages, with the burst up to 0.4
-channel from its channel centre. The table gives the worst such line over each
-range as its exact magnitude plus the 12% of the estimate, relative to the
-smallest estimate of the burst's own carrier.
+bits, other short repeats and random messages, with the burst anywhere in its
+channel (up to 0.5 channel from its centre, where m may be either channel).
+The lines are taken for a threshold down to 0.002 of the burst's amplitude,
+which is noise sigma down to A / 370 at the reset ``CARRIER_THRESH``. The table
+gives the worst such line over each range as its exact magnitude plus the 12%
+of the estimate, relative to the smallest held strength of the burst's own
+carrier. A new carrier is compared by its magnitude in its own channel, which
+is half its amplitude on a channel edge, so such a carrier is held back from
+6 dB less under the burst than the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -646,22 +658,22 @@ smallest estimate of the burst's own carrier.
      - S
      - carrier held back
      - largest line outside D
-   * - 8 to 78
+   * - 8 to 82
      - 3/8
      - more than 8.5 dB under
-     - 0.32 (at 78)
-   * - 80 to 254
+     - 0.33 (at 82)
+   * - 84 to 638
      - 1/4
      - more than 12.0 dB under
-     - 0.24 (at 144)
-   * - 256 and more
-     - 1/8
-     - more than 18.1 dB under
+     - 0.23 (at 144)
+   * - 640 and more
+     - none
+     - never
      - none
 
-A burst within 0.1 channel of a channel edge is reported at down to half its
-amplitude. At ``FGB_BIT`` 24 to 128 its lines outside D can then reach 0.53 of
-its held magnitude, above S, and may be reported as carriers.
+From 640 on, lines outside D appear only for a threshold under 0.002 of the
+burst's amplitude: 0.22 at 640 and 0.004 at 768 and 1,024 for a threshold of
+0.001.
 
 Search engine and correlator lanes
 ----------------------------------
