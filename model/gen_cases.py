@@ -709,6 +709,37 @@ def case_weak_burst_slow():
                            samples=weak_start + DETECTION_LATENCY + 64)
 
 
+# ----------------------------------------------------------------------------
+#  Port-level FGB cases at 8, 72 and 768-sample bits
+# ----------------------------------------------------------------------------
+
+# Lone bursts of 8-sample bits: start, format, NCO units and amplitude. Starts lie
+# 1, 2, 3, 1, 2 and 3 samples past a multiple of four, and each burst starts after
+# the one before has ended.
+ISOLATED_STARTS_PLAN = (
+    (601, beacon.FGB_LONG, 8468, 529.0),
+    (2718, beacon.FGB_SHORT, 24321, 591.0),
+    (4559, beacon.FGB_LONG, -24726, 762.0),
+    (6641, beacon.FGB_SHORT, -8345, 685.0),
+    (8490, beacon.FGB_LONG, 8211, 714.0),
+    (10611, beacon.FGB_SHORT, 24765, 761.0),
+)
+ISOLATED_STARTS_SEED = 151
+
+
+def case_isolated_starts(seed=ISOLATED_STARTS_SEED):
+    """Six lone FGB bursts of 8-sample bits, their starts off the four-sample grid."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+    bursts = []
+    for start, kind, frequency, amplitude in ISOLATED_STARTS_PLAN:
+        bursts.append(waveform.Burst(beacon.fgb_message(kind, rng), start, frequency, amplitude,
+                                     float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("isolated_starts", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0,
+                seed, tolerances=fgb_tolerances(timing, overlapping=False))
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
@@ -725,6 +756,7 @@ CASES = {
     "isolated_off_grid": case_isolated_off_grid,
     "weak_burst": case_weak_burst,
     "weak_burst_slow": case_weak_burst_slow,
+    "isolated_starts": case_isolated_starts,
 }
 
 

@@ -1706,9 +1706,11 @@ module bdm_tb;
       "pairs_wide":  run_fgb_case("pairs_wide", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
-      "lines_quiet": run_fgb_case("lines_quiet", 1'b1);
+      // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
+      "lines_quiet": run_fgb_cases("lines_quiet", 1'b1, "isolated_starts", 1'b0);
       "isolated_half_bit": run_fgb_case("isolated_half_bit", 1'b0);
       "isolated_off_grid": run_fgb_case("isolated_off_grid", 1'b0);
+      "isolated_starts": run_fgb_case("isolated_starts", 1'b0);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));

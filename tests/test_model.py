@@ -411,7 +411,7 @@ def test_carriers_outlast_detection(cases, name):
 # Noise of sigma 50 to 60 on 4-sample windows alone takes a window of the carrier up to
 # two thirds of the start threshold, and a false start needs two in a row over it
 NOISY_START_LIMITS = {"isolated": 0.7, "isolated_wide": 0.7, "isolated_half_bit": 0.7, "pairs": 0.7,
-                      "pairs_wide": 0.7}
+                      "pairs_wide": 0.7, "isolated_starts": 0.7}
 
 # At 8-sample bits the second grid lies two samples off the four-sample grid, so its
 # windows take in the other burst of a pair, which the accuracy table still requires
