@@ -740,6 +740,31 @@ def case_isolated_starts(seed=ISOLATED_STARTS_SEED):
                 seed, tolerances=fgb_tolerances(timing, overlapping=False))
 
 
+# Two groups of four bursts of 8-sample bits, each group 16,384 NCO units apart and
+# starting in one sample, a multiple of four: format, NCO units and amplitude
+GROUPS_PLAN = (
+    (600, ((beacon.FGB_SHORT, 30272, 217.0), (beacon.FGB_SHORT, -18880, 246.0),
+           (beacon.FGB_LONG, -2496, 283.0), (beacon.FGB_SHORT, 13888, 262.0))),
+    (3880, ((beacon.FGB_SHORT, 6389, 203.0), (beacon.FGB_SHORT, 22773, 201.0),
+            (beacon.FGB_LONG, -26379, 292.0), (beacon.FGB_SHORT, -9995, 271.0))),
+)
+GROUPS_SEED = 164
+
+
+def case_groups(seed=GROUPS_SEED):
+    """Two groups of four overlapping FGB bursts of 8-sample bits, 16384 NCO units apart."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+    bursts = []
+    for start, group in GROUPS_PLAN:
+        for kind, frequency, amplitude in group:
+            bursts.append(waveform.Burst(beacon.fgb_message(kind, rng), start, frequency,
+                                         amplitude, float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("groups", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
@@ -757,6 +782,7 @@ CASES = {
     "weak_burst": case_weak_burst,
     "weak_burst_slow": case_weak_burst_slow,
     "isolated_starts": case_isolated_starts,
+    "groups": case_groups,
 }
 
 

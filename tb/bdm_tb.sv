@@ -1703,7 +1703,8 @@ module bdm_tb;
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       // Lone bursts whose bit grid only the timing search puts on the message
       "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0);
-      "pairs_wide":  run_fgb_case("pairs_wide", 1'b0);
+      // Two groups of four bursts 16384 NCO units apart, each group in one sample
+      "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
@@ -1711,6 +1712,7 @@ module bdm_tb;
       "isolated_half_bit": run_fgb_case("isolated_half_bit", 1'b0);
       "isolated_off_grid": run_fgb_case("isolated_off_grid", 1'b0);
       "isolated_starts": run_fgb_case("isolated_starts", 1'b0);
+      "groups":      run_fgb_case("groups", 1'b0);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));

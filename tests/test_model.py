@@ -413,10 +413,13 @@ def test_carriers_outlast_detection(cases, name):
 NOISY_START_LIMITS = {"isolated": 0.7, "isolated_wide": 0.7, "isolated_half_bit": 0.7, "pairs": 0.7,
                       "pairs_wide": 0.7, "isolated_starts": 0.7}
 
+# Bursts of A 200 to 300 under sigma 50 take a window up to 0.83 of the threshold
+NOISY_START_LIMITS["groups"] = 0.85
+
 # At 8-sample bits the second grid lies two samples off the four-sample grid, so its
 # windows take in the other burst of a pair, which the accuracy table still requires
 # to decode exactly: only the first grid is held to the limit there
-FIRST_GRID_ONLY = {"pairs", "pairs_wide"}
+FIRST_GRID_ONLY = {"pairs", "pairs_wide", "groups"}
 
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
