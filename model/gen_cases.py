@@ -765,6 +765,23 @@ def case_groups(seed=GROUPS_SEED):
                 tolerances=fgb_tolerances(timing, overlapping=True))
 
 
+# A burst 905 NCO units below the centre of channel 25, 0.06 channel from its edge
+LINES_EDGE_BURST = (600, -15241, 574.0)
+LINES_EDGE_SEED = 173
+
+
+def case_lines_edge(seed=LINES_EDGE_SEED):
+    """One FGB burst of 72-sample bits near a channel edge, whose lines must not be reported."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=1184, fgb_bit=72, **RESET_SGB)
+    start, frequency, amplitude = LINES_EDGE_BURST
+    bursts = [waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start, frequency,
+                             amplitude, float(rng.uniform(0, 2 * np.pi)))]
+    last = start + timing.burst_length(beacon.FGB_SHORT)
+    return Case("lines_edge", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
+                tolerances=fgb_tolerances(timing, overlapping=False))
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
@@ -783,6 +800,7 @@ CASES = {
     "weak_burst_slow": case_weak_burst_slow,
     "isolated_starts": case_isolated_starts,
     "groups": case_groups,
+    "lines_edge": case_lines_edge,
 }
 
 

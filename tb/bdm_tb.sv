@@ -1698,7 +1698,8 @@ module bdm_tb;
       "message_reset_early": test_message_reset_late(9);
       "bist_soft_resets":    test_bist_soft_resets();
       "load_after_front_end_reset": test_load_after_front_end_reset();
-      "isolated":    run_fgb_case("isolated", 1'b0);
+      // A burst near a channel edge whose lines in other channels take no context
+      "isolated":    run_fgb_cases("isolated", 1'b0, "lines_edge", 1'b1);
       // Lone bursts whose first modulated bit may be half carrier on the grid
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       // Lone bursts whose bit grid only the timing search puts on the message
@@ -1713,6 +1714,7 @@ module bdm_tb;
       "isolated_off_grid": run_fgb_case("isolated_off_grid", 1'b0);
       "isolated_starts": run_fgb_case("isolated_starts", 1'b0);
       "groups":      run_fgb_case("groups", 1'b0);
+      "lines_edge":  run_fgb_case("lines_edge", 1'b1);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));
