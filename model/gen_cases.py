@@ -748,6 +748,10 @@ GROUPS_PLAN = (
     (3880, ((beacon.FGB_SHORT, 6389, 203.0), (beacon.FGB_SHORT, 22773, 201.0),
             (beacon.FGB_LONG, -26379, 292.0), (beacon.FGB_SHORT, -9995, 271.0))),
 )
+# Seed chosen, not drawn: the first from 161 on whose case came out wrong from a
+# demodulator whose other bursts' share of a context's sums does not cancel on the
+# four-sample grid. The long burst at -2,496 was read as a short record, and alone
+# with the same noise it was exact. Seeds 161 to 167 gave 2 wrong cases of 7.
 GROUPS_SEED = 164
 
 
@@ -767,6 +771,9 @@ def case_groups(seed=GROUPS_SEED):
 
 # A burst 905 NCO units below the centre of channel 25, 0.06 channel from its edge
 LINES_EDGE_BURST = (600, -15241, 574.0)
+# Seed chosen, not drawn: the first from 171 on whose case had a second context
+# opened, at sample 2,311, by a carrier detector whose bar is a share of the
+# burst's reported magnitude. Seeds 171 to 180 gave 2 such cases of 10.
 LINES_EDGE_SEED = 173
 
 
