@@ -27,6 +27,7 @@ help:
 	@echo "make probe-rand-reset  the register run from random power-up values"
 	@echo "make probe-spi-reset  an SPI frame held open across the reset release"
 	@echo "make probe-weak-burst  a weak burst beside a strong one at 768-sample bits"
+	@echo "make probe-slow-bursts  whole FGB messages at 768-sample bits"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -90,6 +91,13 @@ probe-spi-reset:
 probe-weak-burst:
 	scripts/probe_weak_burst.sh build/probe_weak_burst
 
+# Whole FGB messages at the standard 768-sample bits, each case its own
+# run and PROBE_JOBS runs side by side: lone bursts stamped within 26
+# samples, and a weak burst beside a strong one with both records exact.
+.PHONY: probe-slow-bursts
+probe-slow-bursts:
+	scripts/probe_slow_bursts.sh build/probe_slow_bursts
+
 # ---------------------------------------------------------------------------
 #  Flow
 # ---------------------------------------------------------------------------
@@ -120,7 +128,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst probe-slow-bursts" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

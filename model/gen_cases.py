@@ -668,23 +668,25 @@ WEAK_AMPLITUDE = 300.0
 WEAK_FREQUENCY = 14448
 
 
-def weak_burst_case(name, timing, weak_start, samples=None):
+def weak_burst_case(name, timing, weak_start, samples=None, seed=101, strong=WEAK_STRONG,
+                    weak=(WEAK_FREQUENCY, WEAK_AMPLITUDE)):
     """A weak FGB burst that starts while a strong one far off in the band is modulated.
 
     No spectral line of the strong burst reaches 16 channels from it, so the weak burst
     must be reported within the carrier detector's latency and decoded exactly.
     """
-    rng = np.random.default_rng(101)
-    strong_start, strong_frequency, strong_amplitude = WEAK_STRONG
+    rng = np.random.default_rng(seed)
+    strong_start, strong_frequency, strong_amplitude = strong
+    weak_frequency, weak_amplitude = weak
     bursts = [
         waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), strong_start, strong_frequency,
                        strong_amplitude, float(rng.uniform(0, 2 * np.pi))),
-        waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), weak_start, WEAK_FREQUENCY,
-                       WEAK_AMPLITUDE, float(rng.uniform(0, 2 * np.pi))),
+        waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), weak_start, weak_frequency,
+                       weak_amplitude, float(rng.uniform(0, 2 * np.pi))),
     ]
     if samples is None:
         samples = max(burst.start + timing.burst_length(burst.kind) for burst in bursts) + 64
-    case = Case(name, samples, timing, Search(threshold=SEARCH_OFF), bursts, 20.0, 101,
+    case = Case(name, samples, timing, Search(threshold=SEARCH_OFF), bursts, 20.0, seed,
                 tolerances=fgb_tolerances(timing, overlapping=True))
 
     # Both bursts hold a context once the detector has had its latency after the
@@ -789,6 +791,58 @@ def case_lines_edge(seed=LINES_EDGE_SEED):
                 tolerances=fgb_tolerances(timing, overlapping=False))
 
 
+# Lone bursts of the standard 768-sample bits: start sample and seed of each draw.
+# Seeds chosen, not drawn: each gave no record or a stamp 27 or more samples off
+# from a demodulator whose timing search takes the carrier's turn over a bit for a
+# timing error. From 636, seed 181 was stamped 34 samples early. From 629, seeds
+# 182, 184, 185, 241, 242 and 243 gave 241 stamped 35 samples early and 243 no
+# record. Ten seeds from 622 (183, 187, 188, 244 to 250) stayed within 21 samples.
+STAMP_SLOW_BURST = (-22255, 214.0)
+STAMP_SLOW_DRAWS = ((636, 181), (629, 241), (629, 243))
+
+
+def case_stamp_slow(draw):
+    """One lone short FGB burst of 768-sample bits, its time stamp within 26 samples."""
+    start, seed = STAMP_SLOW_DRAWS[draw - 1]
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=4004, fgb_bit=768, **RESET_SGB)
+    frequency, amplitude = STAMP_SLOW_BURST
+    bursts = [waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start, frequency,
+                             amplitude, float(rng.uniform(0, 2 * np.pi)))]
+    last = start + timing.burst_length(beacon.FGB_SHORT)
+    return Case(f"stamp_slow_{draw}", last + 64, timing, Search(threshold=SEARCH_OFF), bursts,
+                50.0, seed, tolerances=fgb_tolerances(timing, overlapping=False))
+
+
+# Whole messages of the weak burst case at 768-sample bits, one seed a draw. Seeds
+# chosen, not drawn: of 191 to 198 these four lost the weak burst's record, or gave
+# it with wrong message bits, from a demodulator whose rotation leaves images of
+# the strong burst in the weak burst's sums.
+WEAK_RECORD_SLOW_SEEDS = (191, 193, 194, 197)
+
+# A burst 20 dB under a modulated one, 16 channels from it, at 768-sample bits
+FAINT_STRONG = (600, -24329, 1000.0)
+FAINT_WEAK = (8419, 100.0)
+# The first three seeds from 201 on, each of which had the weak burst held back by a
+# carrier detector whose bar is 1/8 of the strongest held line
+FAINT_BURST_SLOW_SEEDS = (201, 202, 203)
+
+
+def case_weak_record_slow(draw):
+    """The weak burst case at 768-sample bits, both bursts to the end of their messages."""
+    timing = waveform.Timing(fgb_carrier=4004, fgb_bit=768, **RESET_SGB)
+    return weak_burst_case(f"weak_record_slow_{draw}", timing, 5604,
+                           seed=WEAK_RECORD_SLOW_SEEDS[draw - 1])
+
+
+def case_faint_burst_slow(draw):
+    """A burst 20 dB under a modulated one at 768-sample bits, to the end of both messages."""
+    timing = waveform.Timing(fgb_carrier=4004, fgb_bit=768, **RESET_SGB)
+    return weak_burst_case(f"faint_burst_slow_{draw}", timing, 5604,
+                           seed=FAINT_BURST_SLOW_SEEDS[draw - 1], strong=FAINT_STRONG,
+                           weak=FAINT_WEAK)
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
@@ -808,6 +862,12 @@ CASES = {
     "isolated_starts": case_isolated_starts,
     "groups": case_groups,
     "lines_edge": case_lines_edge,
+    **{f"stamp_slow_{draw}": (lambda draw=draw: case_stamp_slow(draw))
+       for draw in range(1, len(STAMP_SLOW_DRAWS) + 1)},
+    **{f"weak_record_slow_{draw}": (lambda draw=draw: case_weak_record_slow(draw))
+       for draw in range(1, len(WEAK_RECORD_SLOW_SEEDS) + 1)},
+    **{f"faint_burst_slow_{draw}": (lambda draw=draw: case_faint_burst_slow(draw))
+       for draw in range(1, len(FAINT_BURST_SLOW_SEEDS) + 1)},
 }
 
 

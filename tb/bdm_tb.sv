@@ -1717,6 +1717,11 @@ module bdm_tb;
       "lines_edge":  run_fgb_case("lines_edge", 1'b1);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
+      // Whole messages at 768-sample bits, run by a probe outside the bench
+      "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",
+      "weak_record_slow_1", "weak_record_slow_2", "weak_record_slow_3", "weak_record_slow_4",
+      "faint_burst_slow_1", "faint_burst_slow_2", "faint_burst_slow_3":
+        run_fgb_case(test_name, 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -98,7 +98,7 @@ package bdm_tb_pkg;
   // ------------------------------------------------------------------------
 
   localparam string CASE_FOLDER             = "tests/cases/";
-  localparam int    CASE_MAX_SAMPLES        = 20480;
+  localparam int    CASE_MAX_SAMPLES        = 98304;
   localparam int    CASE_MAX_RECORDS        = 64;
   localparam int    CASE_MAX_SETTINGS       = 64;
   localparam int    RECORD_SLOT             = 16;
