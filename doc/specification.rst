@@ -1939,7 +1939,8 @@ runs.
        (``test=message_reset_early``, outside the sign-off list, takes 9
        transfers)
    * - ``test=isolated``, ``test=isolated_wide``
-     - ``isolated``; ``isolated_wide``, then ``isolated_half_bit``
+     - ``isolated``, then ``lines_edge``; ``isolated_wide``, then
+       ``isolated_half_bit``
      - three lone FGB bursts each at ``FGB_BIT`` 8, A of 200 to 300 and
        sigma 50: every record exact in status and bits, frequency within 12
        NCO units, level within 10%, time stamp within 2 + ``FGB_BIT`` / 32
@@ -1948,9 +1949,15 @@ runs.
        16,113 and -30,997 NCO units, with A of 445 and 225. At ``FGB_BIT`` 8
        the grid of carrier tracking fixes only multiples of four, so a grid
        bit can begin half a bit before the message, and the modulation start
-       must then be found although the first modulated bit is half carrier
+       must then be found although the first modulated bit is half carrier.
+       In ``lines_edge`` one short FGB burst at ``FGB_BIT`` 72
+       (``FGB_CARRIER`` 1,184, A 574, sigma 50) starts at sample 600 at
+       -15,241 NCO units, 905 below the centre of channel 25: its exact
+       record, and ``CONTEXT_BUSY`` polled every 16 samples never holds more
+       contexts than bursts on the air
    * - ``test=pairs``, ``test=pairs_wide``
-     - ``pairs``, then ``isolated_off_grid``; ``pairs_wide``
+     - ``pairs``, then ``isolated_off_grid``; ``pairs_wide``, then
+       ``groups``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
        600, sigma 60, starts on multiples of four: six exact records with
        frequency within 64 NCO units and level within 25%, and no other
@@ -1960,9 +1967,14 @@ runs.
        2 and 3 samples past one, and give records checked as in
        ``isolated``. The start detection leaves the first burst's grid four
        samples off and the second's three, so only the bit timing search
-       brings their time stamps within 2 + ``FGB_BIT`` / 32 samples
+       brings their time stamps within 2 + ``FGB_BIT`` / 32 samples. In
+       ``groups`` two groups of four FGB bursts at ``FGB_BIT`` 8 (A 200 to
+       300, sigma 50), 16,384 NCO units apart, start at samples 600 and
+       3,880, the bursts of a group in one sample: eight records checked as
+       in ``pairs``
    * - ``test=lines_slow``, ``test=lines_quiet``
-     - ``lines_slow``, then ``weak_burst``; ``lines_quiet``
+     - ``lines_slow``, then ``weak_burst``; ``lines_quiet``, then
+       ``isolated_starts``
      - one FGB burst at ``FGB_BIT`` 72 (sigma 50), and four at ``FGB_BIT`` 16
        (sigma 5): exact records, and ``CONTEXT_BUSY`` polled every 16
        samples never holds more contexts than bursts on the air. In
@@ -1971,7 +1983,10 @@ runs.
        one of A 300 (10.5 dB under it, 16 channels away) at 14,448 NCO units
        starts at sample 3,044, while the first is modulated: the same checks,
        and both bursts holding a context at sample 3,604, 560 samples after
-       the weak burst's start
+       the weak burst's start. In ``isolated_starts`` six lone FGB bursts at
+       ``FGB_BIT`` 8 (A 529 to 762, sigma 50) start at samples 601, 2,718,
+       4,559, 6,641, 8,490 and 10,611, 1, 2 and 3 samples past a multiple
+       of four, and give records checked as in ``isolated``
 
 A run that names two cases plays them one after the other, each from the
 pin reset. A failure ends only its own case, each case's verdict is printed
@@ -1984,6 +1999,19 @@ The standard bit length is checked outside the sign-off runs by
 burst from sample 5,604. Its samples end 624 samples after the weak burst's
 start, because whole messages would take minutes, and both bursts must hold
 a context 560 samples after that start.
+
+Whole messages at ``FGB_BIT`` 768 (``FGB_CARRIER`` 4,004) are checked by
+``make probe-slow-bursts``, which plays each of ten cases as its own run,
+four at a time. In ``stamp_slow_1`` to ``stamp_slow_3`` one lone short burst
+of A 214 at -22,255 NCO units (sigma 50) starts at sample 636, 629 and 629
+(another seed), and its record must be exact with its time stamp within 26
+samples. ``weak_record_slow_1`` to ``weak_record_slow_4`` are
+``weak_burst_slow`` run to the end of both messages with four seeds. In
+``faint_burst_slow_1`` to ``faint_burst_slow_3`` a short burst of A 1,000 at
+-24,329 NCO units starts at sample 600, and one of A 100 (20 dB under it) at
+8,419 NCO units at sample 5,604. In both kinds both bursts must hold a
+context 560 samples after the weak burst's start, and both records must be
+exact.
 
 The carrier threshold is checked on case ``carrier`` after a front-end
 reset. Its noise has a sigma of 16 LSB, and it carries three unmodulated
