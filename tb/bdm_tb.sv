@@ -1698,19 +1698,30 @@ module bdm_tb;
       "message_reset_early": test_message_reset_late(9);
       "bist_soft_resets":    test_bist_soft_resets();
       "load_after_front_end_reset": test_load_after_front_end_reset();
-      "isolated":    run_fgb_case("isolated", 1'b0);
+      // A burst near a channel edge whose lines in other channels take no context
+      "isolated":    run_fgb_cases("isolated", 1'b0, "lines_edge", 1'b1);
       // Lone bursts whose first modulated bit may be half carrier on the grid
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       // Lone bursts whose bit grid only the timing search puts on the message
       "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0);
-      "pairs_wide":  run_fgb_case("pairs_wide", 1'b0);
+      // Two groups of four bursts 16384 NCO units apart, each group in one sample
+      "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
-      "lines_quiet": run_fgb_case("lines_quiet", 1'b1);
+      // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
+      "lines_quiet": run_fgb_cases("lines_quiet", 1'b1, "isolated_starts", 1'b0);
       "isolated_half_bit": run_fgb_case("isolated_half_bit", 1'b0);
       "isolated_off_grid": run_fgb_case("isolated_off_grid", 1'b0);
+      "isolated_starts": run_fgb_case("isolated_starts", 1'b0);
+      "groups":      run_fgb_case("groups", 1'b0);
+      "lines_edge":  run_fgb_case("lines_edge", 1'b1);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
+      // Whole messages at 768-sample bits, run by a probe outside the bench
+      "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",
+      "weak_record_slow_1", "weak_record_slow_2", "weak_record_slow_3", "weak_record_slow_4",
+      "faint_burst_slow_1", "faint_burst_slow_2", "faint_burst_slow_3":
+        run_fgb_case(test_name, 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
