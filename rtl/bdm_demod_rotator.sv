@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-//  bdm_demod_rotator.sv  sample rotated by 0, 22.5, 45 and 67.5 degrees
+//  bdm_demod_rotator.sv  sample rotated in sixteen steps of 5.625 degrees
 // ---------------------------------------------------------------------------
 
 module bdm_demod_rotator (
@@ -8,13 +8,16 @@ module bdm_demod_rotator (
   input  logic                  start,
   input  logic signed [11:0]    sample_i,
   input  logic signed [11:0]    sample_q,
-  output logic [3:0][13:0]      rotated_i,
-  output logic [3:0][13:0]      rotated_q,
+  output logic [15:0][13:0]     rotated_i,
+  output logic [15:0][13:0]     rotated_q,
   output logic                  ready
 );
 
-  // CORDIC in rotation mode, eight iterations a target, one iteration a cycle.
-  // Every target gets the same gain (1.6467), including 0 degrees.
+  // CORDIC in rotation mode, ten iterations a target, one iteration a cycle.
+  // Every target gets the same gain (1.6468), including 0 degrees. Ten
+  // iterations leave each target within 0.12 degrees of its angle.
+  localparam logic [3:0] ITERATION_LAST = 4'd9;
+
   logic signed [15:0] x;
   logic signed [15:0] y;
   logic signed [15:0] z;
@@ -28,21 +31,23 @@ module bdm_demod_rotator (
   logic signed [15:0] y_start;
   logic signed [15:0] x_rounded;
   logic signed [15:0] y_rounded;
-  logic [2:0]         iteration;
-  logic [1:0]         target;
+  logic [3:0]         iteration;
+  logic [3:0]         target;
   logic               running;
 
   // Arctangent table, 65536 units a turn
   always_comb begin
     case (iteration)
-      3'd0:    angle = 16'sd8192;
-      3'd1:    angle = 16'sd4836;
-      3'd2:    angle = 16'sd2555;
-      3'd3:    angle = 16'sd1297;
-      3'd4:    angle = 16'sd651;
-      3'd5:    angle = 16'sd326;
-      3'd6:    angle = 16'sd163;
-      default: angle = 16'sd81;
+      4'd0:    angle = 16'sd8192;
+      4'd1:    angle = 16'sd4836;
+      4'd2:    angle = 16'sd2555;
+      4'd3:    angle = 16'sd1297;
+      4'd4:    angle = 16'sd651;
+      4'd5:    angle = 16'sd326;
+      4'd6:    angle = 16'sd163;
+      4'd7:    angle = 16'sd81;
+      4'd8:    angle = 16'sd41;
+      default: angle = 16'sd20;
     endcase
   end
 
@@ -88,15 +93,16 @@ module bdm_demod_rotator (
       running   <= 1'b1;
       ready     <= 1'b0;
     end else if (running) begin
-      iteration <= iteration + 3'd1;
-      if (iteration == 3'd7) begin
+      iteration <= iteration + 4'd1;
+      if (iteration == ITERATION_LAST) begin
         rotated_i[target] <= x_rounded[15:2];
         rotated_q[target] <= y_rounded[15:2];
         x                 <= x_start;
         y                 <= y_start;
-        z                 <= -$signed({2'b00, target + 2'd1, 12'd0});
-        target            <= target + 2'd1;
-        if (target == 2'd3) begin
+        z                 <= -$signed({2'b00, target + 4'd1, 10'd0});
+        iteration         <= '0;
+        target            <= target + 4'd1;
+        if (target == 4'd15) begin
           running <= 1'b0;
           ready   <= 1'b1;
         end

@@ -15,8 +15,8 @@ module bdm_demod_step (
   input  logic [63:0]      c1_rdata,
 
   // Sample
-  input  logic [3:0][13:0] rotated_i,
-  input  logic [3:0][13:0] rotated_q,
+  input  logic [15:0][13:0] rotated_i,
+  input  logic [15:0][13:0] rotated_q,
 
   // Timing constants
   input  logic [11:0]      fgb_bit_last,
@@ -80,9 +80,9 @@ module bdm_demod_step (
 
   localparam logic [3:0] CORDIC_DONE = 4'd10;
 
-  // The stored phase runs half a sixteenth of a turn ahead, so that the
+  // The stored phase runs half a sixty-fourth of a turn ahead, so that the
   // mixer's phase select rounds by truncation
-  localparam logic [21:0] PHASE_HALF_STEP = 22'h020000;
+  localparam logic [21:0] PHASE_HALF_STEP = 22'h008000;
   localparam logic [3:0] CORDIC_IDLE = 4'd15;
 
   // Modulation steps are 1.1 rad, so carrier tracking limits errors to 0.35 rad

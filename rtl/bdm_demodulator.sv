@@ -100,9 +100,9 @@ module bdm_demodulator
     end
   end
 
-  logic [3:0][13:0] rotated_i;
-  logic [3:0][13:0] rotated_q;
-  logic             rotator_ready;
+  logic [15:0][13:0] rotated_i;
+  logic [15:0][13:0] rotated_q;
+  logic              rotator_ready;
 
   bdm_demod_rotator u_rotator (
     .clk       (clk),
@@ -233,12 +233,15 @@ module bdm_demodulator
   logic [3:0]      engine_context;
   logic [15:0]     ready;
   logic [15:0]     finished;
+  logic [15:0]     deferred;
+  logic [3:0]      index_settling;
 
   // Next context of this sample
   logic [15:0] remaining;
   logic [3:0]  next_context;
 
-  assign remaining = (sequence_state == SEQUENCE_ROTATE) ? (context_busy & ready & ~finished) : step_mask;
+  assign remaining = (sequence_state == SEQUENCE_ROTATE) ? (context_busy & ready & ~finished & ~deferred)
+                                                          : step_mask;
 
   always_comb begin
     next_context = 4'd0;
@@ -257,8 +260,13 @@ module bdm_demodulator
   assign step_start  = !bist_hold && (remaining != 16'd0)
                        && (((sequence_state == SEQUENCE_ROTATE) && rotator_ready && !engine_running)
                            || ((sequence_state == SEQUENCE_STEP) && engine_last));
-  assign init_start  = init_request && !bist_hold && (sequence_state == SEQUENCE_IDLE)
-                       && !sample_valid && !engine_running;
+  // An initial write may also use the idle engine while the sample is
+  // rotated, once the sample index has reached the init unit (four cycles).
+  // Its context then waits for the next sample, which its counts expect.
+  assign init_start  = init_request && !bist_hold && !sample_valid && !engine_running
+                       && (index_settling == 4'd0)
+                       && ((sequence_state == SEQUENCE_IDLE)
+                           || ((sequence_state == SEQUENCE_ROTATE) && !rotator_ready));
   assign init_grant  = init_start;
   assign init_written = engine_last && engine_init;
 
@@ -324,6 +332,21 @@ module bdm_demodulator
           end
         end
       endcase
+    end
+  end
+
+  // Contexts written during the rotation, left out of this sample's steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_settling <= '0;
+      deferred       <= '0;
+    end else begin
+      index_settling <= {index_settling[2:0], sample_valid};
+      if (clear_held || (sequence_state == SEQUENCE_IDLE)) begin
+        deferred <= '0;
+      end else if (init_start) begin
+        deferred[init_context] <= 1'b1;
+      end
     end
   end
 
