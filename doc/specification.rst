@@ -870,8 +870,8 @@ to the search engine, so that no detection is lost while a slot is busy. It keep
 of the busy contexts, each with its type and a 16-bit key, and checks a
 detection in a slot against it one entry a cycle. The slot is emptied about 20
 cycles after capture when the detection is dropped, or when the demodulator
-takes the allocation in an idle cycle between its steps (for SGB after the
-code catch-up), so up to about eight FGB allocations fit into one sample
+takes the allocation in a cycle in which its step engine is idle (for SGB
+after the code catch-up), so up to about eight FGB allocations fit into one sample
 period. The table gives the decision
 rules.
 
@@ -903,16 +903,21 @@ The demodulator holds 16 burst contexts in the two single-port banks C0 and
 C1, and context k owns words 16k to 16k+15 of each bank. FGB and SGB bursts
 are both demodulated from the wideband sample, each mixed to baseband by its
 context's own oscillator. After every ``sample_valid`` the demodulator first
-rotates the new sample by 0, 22.5, 45 and 67.5 degrees with a CORDIC (34
-cycles), and then steps every active context once, in ascending order. A step
+rotates the new sample by 0 to 84.375 degrees in 16 steps of 5.625 degrees
+with a CORDIC of ten iterations a step (162 cycles), and then steps every
+active context once, in ascending order. A step
 reads two words from each bank, mixes the sample to baseband, despreads it
 (SGB), accumulates it, runs three micro-rotations of the context's angle
 finder (a vectoring CORDIC), updates the tracking loops and writes the four
 words back. Flags that say whether a context is in use, initialised or
 finished are registers. The step has no multiplier. Mixing picks one of the
-four rotated samples and a quarter turn (sixteen phases, at most 11.25 degrees
-of error, with the CORDIC gain of 1.6467), angles come from the CORDIC and
-loop gains are shifts.
+16 rotated samples and a quarter turn, which gives 64 phases with at most
+2.81 degrees of quantization error. Every rotated sample has the CORDIC gain
+of 1.6468 and lies within 0.12 degrees of its angle. The strongest images
+of another burst that the phase steps leave are at 1/63 and 1/65 of its
+amplitude (at -63 and 65 times the context's oscillator), and every other
+term is under 1/2,600, measured on the rotator and mixer RTL. Angles come
+from the CORDIC and loop gains are shifts.
 
 A step holds both banks for seven cycles from its first read to its last
 write-back, and the next step starts in the cycle after that write, because
@@ -960,8 +965,11 @@ cycle t is used in cycle t+2.
 Words A and B hold the phase and frequency (16.6 format), the mode, the type
 and the bit and sample counts, and words C and D hold the sums and the CORDIC
 state. Every word that the record stream reads is written at allocation or
-before the burst finishes. The per-sample load is 34 cycles of rotation, 2 of
-start and 7 for each active context, 148 cycles with all 16 contexts busy.
+before the burst finishes. The per-sample load is 162 cycles of rotation, 2
+of start and 7 for each active context, 276 cycles with all 16 contexts busy.
+An initial write of an allocated context takes the engine while it is idle,
+between steps or from the fifth cycle of the rotation on, and a context
+written during the rotation is first stepped on the next sample.
 ``demod_done`` pulses once for every sample, also when no context is active.
 
 The algorithms are as follows.
@@ -1520,8 +1528,8 @@ read-only register that gives ``LANES``.
   ``chan_done`` and ``demod_done`` for the same sample. Each unit pulses its
   done signal once for every sample, also when it has nothing to do. The
   window write takes 2 cycles, the channelizer 174 and the demodulator at most
-  148, so ``LOAD_MAX`` reads 174 in normal operation, which leaves 200 of the
-  374 cycles.
+  276, so ``LOAD_MAX`` reads 274 in the workload run with all 16 contexts
+  busy, which leaves 100 of the 374 cycles.
 * ``SEARCH_STEPS`` counts lane steps, where one lane accumulating one sample
   for one hypothesis is one step. It is ``LANES`` x 374 steps per sample
   period when the lanes never idle (8,976 at 24 lanes, 11,968 at 32).
