@@ -332,6 +332,8 @@ module bdm_demod_step (
   logic               fgb_middle_window;
   logic signed [21:0] middle_corrected;
   logic               middle_corrects;
+  logic               fgb_padding;
+  logic               fgb_long_bit;
   logic signed [21:0] middle_half;
   logic signed [21:0] middle_sum;
   logic signed [21:0] middle_inside;
@@ -342,6 +344,7 @@ module bdm_demod_step (
   logic [3:0]         climb_shift;
 
   assign fgb_age           = aux_now[84:65];
+  assign fgb_long_bit      = (fgb_half[11:5] != 7'd0);
   assign fgb_last_sample   = (count_a_now == fgb_bit_last);
   assign fgb_count_a       = fgb_last_sample ? 12'd0 : count_a_now + 12'd1;
   assign fgb_count_b       = (fgb_last_sample && count_b_now != 9'h1FF) ? count_b_now + 9'd1 : count_b_now;
@@ -356,9 +359,12 @@ module bdm_demod_step (
   assign fgb_window_b_end  = (count_a_now == fgb_quarter_last) || (count_a_now == fgb_window_b_last);
   assign fgb_middle_window = (count_a_now > fgb_quarter_last) && (count_a_now <= fgb_three_quarter_last);
   // The middle window carries half the bit sum's quadrature part when the
-  // phase is off. On whole bits after bit 1 the sum takes that out as it
+  // phase is off. On every bit after bit 1 the sum takes that out as it
   // goes: half of each sample in the window, minus half of each outside.
-  assign middle_corrects   = (count_b_now != 9'd1) && !aux_now[26];
+  // The samples that a late move puts ahead of a bit (padding) go into no
+  // sum, so that the bit after such a move is whole.
+  assign fgb_padding       = !burst_type && (mode == MODE_DATA) && (count_a_now > fgb_bit_last);
+  assign middle_corrects   = (count_b_now != 9'd1);
   assign middle_half       = addend_q >>> 1;
   assign middle_inside     = $signed(aux_now[21:0]) + middle_half;
   assign middle_outside    = $signed(aux_now[21:0]) - middle_half;
@@ -367,7 +373,8 @@ module bdm_demod_step (
   assign middle_size       = middle_corrected[21] ? ~middle_corrected[20:0] : middle_corrected[20:0];
   assign difference_now    = aux_now[53] ? 21'd0 : aux_now[52:32];
   assign real_now          = acc_i_now[21] ? 22'd0 : {1'b0, acc_i_now[20:0]};
-  assign climb_shift       = (aux_now[25:22] >= fgb_bit_log - 4'd1) ? fgb_bit_log - 4'd1 : aux_now[25:22];
+  assign climb_shift       = (aux_now[25:22] >= fgb_bit_log - 4'd1) ? fgb_bit_log - {3'd0, !fgb_long_bit}
+                                                                    : aux_now[25:22] + {3'd0, fgb_long_bit};
 
   // The modulation takes the carrier's real sum down to cos(1.1) of it; the
   // windows of other bursts do not. A start needs a bit sum under 3/4 of the
@@ -428,7 +435,7 @@ module bdm_demod_step (
     load_now = 1'b0;
     if (mode == MODE_DATA) begin
       load_now = bit_end_now && (burst_type || (count_b_now > FGB_SETTLE_LAST)
-                                 || ((count_b_now >= 9'd2) && !aux_now[26] && !aux_now[27]));
+                                 || ((count_b_now >= 9'd2) && (fgb_long_bit || (!aux_now[26] && !aux_now[27]))));
     end else if (pre_data) begin
       load_now = segment_end_now && !preamble_end_now;
     end
@@ -500,8 +507,11 @@ module bdm_demod_step (
   assign loop_round  = (loop_shift != 5'd0) && loop_term[loop_shift - 5'd1];
 
   // A whole bit of ones sums to a real value at any bit timing, so the angle
-  // of the first whole bit after bit 1 with no grid move before it is the
-  // phase error, taken in full
+  // of a bit sum after bit 1 is the phase error, taken in full. From 64-sample
+  // bits on it is taken from every bit to bit 8, because the carrier turns
+  // over long bits and the middle window would read the turn as a timing
+  // error. Under 64 it is taken once, from the first bit after bit 1 with no
+  // grid move before it, because the sums of short bits are noisy.
   logic settle_correction;
 
   assign settle_correction = !burst_type && (mode == MODE_DATA) && (count_b_now <= FGB_SETTLE_LAST);
@@ -570,7 +580,7 @@ module bdm_demod_step (
       if (mode == MODE_DATA && count_a_now <= fgb_bit_last) begin
         aux_second[53:32] = fgb_difference;
       end
-      if (mode == MODE_DATA && count_b_now <= FGB_SETTLE_LAST && (fgb_middle_window || middle_corrects)) begin
+      if (mode == MODE_DATA && count_b_now <= FGB_SETTLE_LAST && (fgb_middle_window || (middle_corrects && !fgb_padding))) begin
         aux_second[21:0] = middle_sum;
       end
     end
@@ -645,7 +655,12 @@ module bdm_demod_step (
   // under 1.5 times its real sum lies a sample or more off the grid, and
   // there the search goes on to one sample. From 64-sample bits on, two
   // stray samples are under a sixteenth of a window and the search always
-  // goes on to one sample, which keeps the time stamp's resolution.
+  // goes on to one sample, which keeps the time stamp's resolution, and a
+  // step is taken from an error of about the step on, where shorter bits
+  // need twice the step. At 8-sample bits a bit whose half-bit difference is
+  // under half its real sum lies two samples off, and the grid moves by a
+  // quarter bit, which keeps it on the grid of a burst that starts on a
+  // multiple of four.
   logic [15:0] start_offset;
   logic [11:0] climb_base;
   logic        climb_flip;
@@ -655,11 +670,21 @@ module bdm_demod_step (
   logic [3:0]  climb_exponent;
   logic [11:0] climb_step;
   logic        climb_off;
+  logic        climb_quarter;
+  logic [20:0] difference_positive;
+  logic [20:0] real_half;
+
+  // Taken from the finished sums, because a bit without its last sample
+  // keeps a share of the bursts that cancel over four samples
+  assign difference_positive = aux[53] ? 21'd0 : aux[52:32];
+  assign real_half           = acc_i[21] ? 21'd0 : acc_i[21:1];
+  assign climb_quarter       = (fgb_half[11:3] == 9'd0) && (difference_positive < real_half);
 
   assign start_offset   = aux[84:69];
   assign climb_retard   = climb_flip || climb_late;
   assign climb_exponent = (climb_flip || (aux[25:22] == 4'hF)) ? aux[25:22] : aux[25:22] + 4'd1;
   assign climb_step     = climb_flip ? fgb_half
+                                     : climb_quarter ? {1'b0, fgb_half[11:1]}
                                      : (!climb_fine ? 12'd0
                                                     : (!climb_off ? {climb_base[11:2], 2'b00}
                                                                   : ((climb_base != 12'd0) ? climb_base : 12'd1)));
@@ -672,6 +697,14 @@ module bdm_demod_step (
   assign window_sum  = window_a_end ? $signed(aux[21:0]) : $signed(aux[43:22]);
   assign window_size = window_sum[21] ? 19'(~window_sum[21:3]) : window_sum[21:3];
   assign window_over = (aux[59:44] != 16'd0) && (window_size > {3'd0, aux[59:44]});
+
+  // At 8-sample bits the second grid's windows straddle the phase steps of
+  // bursts that start on multiples of four, where those of the first grid
+  // cancel them. A start on the second grid then needs the first grid's last
+  // window under the threshold.
+  logic window_a_over;
+
+  assign window_a_over = aux[60] && (fgb_half[11:3] == 9'd0);
 
   // Bit slip of an FGB burst, found at the frame sync
   logic [3:0] bit_slip;
@@ -768,7 +801,7 @@ module bdm_demod_step (
           aux_update[43:22] = '0;
           aux_update[61]    = window_over;
         end
-        if ((window_a_end || window_b_end) && window_over && aux[62] && (window_a_end ? aux[60] : aux[61])) begin
+        if ((window_a_end || window_b_end) && window_over && aux[62] && (window_a_end ? aux[60] : (aux[61] && !window_a_over))) begin
           aux_update[63] = 1'b1;
           aux_update[64] = window_sum[21];
         end
@@ -965,8 +998,8 @@ module bdm_demod_step (
       aux[84:77] <= c0_rdata[7:0];
       aux[76:63] <= c1_rdata[13:0];
     end else if (capture_second) begin
-      acc_i   <= acc_i_sum;
-      acc_q   <= acc_q_sum;
+      acc_i   <= fgb_padding ? acc_i_now : acc_i_sum;
+      acc_q   <= fgb_padding ? acc_q_now : acc_q_sum;
       count_a <= count_a_second;
       count_b <= count_b_second;
       aux     <= aux_second;
@@ -1061,7 +1094,7 @@ module bdm_demod_step (
       climb_late <= 1'b0;
       climb_off  <= 1'b0;
     end else if (capture_second) begin
-      climb_off  <= (fgb_half[11:5] != 7'd0)
+      climb_off  <= fgb_long_bit
                     || ((fgb_half[11:3] != 9'd0) && ({1'b0, difference_now} < real_now + {1'b0, real_now[21:1]}));
       climb_late <= !middle_corrected[21] && (middle_corrected != 22'sd0);
       climb_base <= fgb_half >> (aux_now[25:22] + 4'd1);

@@ -48,11 +48,12 @@ module bdm_demod_timing
 
   // The quarter bit is rounded down to a multiple of four samples, so that
   // every window edge stays on the four-sample grid of sample_index, where a
-  // burst 16384 NCO units away cancels. At 8-sample bits it is zero: the
-  // second grid then ends with the first, and the middle window is empty.
+  // burst 16384 NCO units away cancels. At 8-sample bits it stays two
+  // samples, so that the second grid and the middle window lie between the
+  // first grid's edges.
   logic [11:0] fgb_quarter;
 
-  assign fgb_quarter = {2'b0, cfg.fgb_bit[11:4], 2'b00};
+  assign fgb_quarter = (cfg.fgb_bit[11:4] == 8'd0) ? {2'b0, cfg.fgb_bit[11:2]} : {2'b0, cfg.fgb_bit[11:4], 2'b00};
 
   // SGB
   logic [3:0]  chip_samples;
@@ -105,7 +106,7 @@ module bdm_demod_timing
       fgb_half          <= {1'b0, cfg.fgb_bit[11:1]};
       fgb_bit_log       <= fgb_log;
       fgb_half_last          <= {1'b0, cfg.fgb_bit[11:1]} - 12'd1;
-      fgb_quarter_last       <= (fgb_quarter == 12'd0) ? cfg.fgb_bit - 12'd1 : fgb_quarter - 12'd1;
+      fgb_quarter_last       <= fgb_quarter - 12'd1;
       fgb_three_quarter_last <= cfg.fgb_bit - fgb_quarter - 12'd1;
       fgb_window_b_last      <= {1'b0, cfg.fgb_bit[11:1]} + fgb_quarter - 12'd1;
       fgb_data_shift    <= (fgb_ceiling > 4'd8) ? 2'(fgb_ceiling - 4'd8) : 2'd0;
