@@ -978,32 +978,46 @@ The algorithms are as follows.
   ``sample_index`` so that the edges of the half-bit windows fall on
   multiples of four of ``sample_index``, which needs ``FGB_BIT`` to be a
   multiple of 8. The quadrature rail is summed over half-bit windows on two
-  grids, the second a quarter bit later with the quarter rounded down to a
-  multiple of four samples, so every window edge falls on a multiple of four
-  and at ``FGB_BIT`` 8 the two grids coincide. The carrier reference is the
-  larger of the real part of the last bit sum and the reference before it
-  less an eighth. Once the real part of a bit sum has fallen under 3/4 of the
-  reference, a window whose magnitude exceeds a quarter of the reference,
-  twice in a row on one grid, marks the modulation start, sets the bit grid
-  and pulses ``fgb_message_start`` to the carrier detector.
-* FGB bit timing. Bits 1 to 8 are ones, and a binary search on the middle
-  window of each bit moves the grid. The sum of the quadrature rail from a
-  quarter to three quarters of a bit, with the quarter rounded down to a
-  multiple of four samples, less half the bit's sum, measures the timing
-  error. After bit k the grid moves by max(H / 2^k, 1) samples (H the half
-  bit) when the estimated error is at least that step. Under ``FGB_BIT`` 64
-  the step is rounded down to a multiple of four and the search ends when it
-  falls under four samples, so that the grid stays on multiples of four of
+  grids, the second a quarter bit later. From ``FGB_BIT`` 16 on the quarter
+  is rounded down to a multiple of four samples, so every window edge of
+  both grids falls on a multiple of four. At ``FGB_BIT`` 8 the quarter is two
+  samples, and the second grid's windows straddle the phase steps of a burst
+  16,384 NCO units away that starts on a multiple of four, which the first
+  grid's windows cancel. At 8 a start on the second grid therefore also needs
+  the last window of the first grid under the threshold. The carrier
+  reference is the larger of the real part of the last bit sum and the
+  reference before it less an eighth. Once the real part of a bit sum has
+  fallen under 3/4 of the reference, a window whose magnitude exceeds a
+  quarter of the reference, twice in a row on one grid, marks the modulation
+  start, sets the bit grid and pulses ``fgb_message_start`` to the carrier
+  detector.
+* FGB bit timing. Bits 1 to 8 are ones, and a search on the middle window
+  of each bit moves the grid. The sum of the quadrature rail from a quarter
+  to three quarters of a bit (the quarter of the start grids), less half the
+  bit's sum, measures the timing error M, which a grid tau samples early
+  makes positive. The samples that a late move puts ahead of the next bit go
+  into none of its sums, so that the bit after such a move is whole. After
+  bit k the grid moves by the step max(H / 2^k, 1) samples (H the half bit)
+  when 2^k times M is at least the bit's half-bit difference, that is when
+  the error is about the step or more. Under ``FGB_BIT`` 64 the factor is
+  2^(k-1), so the error must be about twice the step, and the step is
+  rounded down to a multiple of four and the search ends when it falls under
+  four samples, so that the grid stays on multiples of four of
   ``sample_index``, unless a bit's half-bit difference is under 1.5 times
   the real part of its sum from ``FGB_BIT`` 16 on. Such a bit lies a sample
-  or more off the grid, and the step after it is not rounded. From
-  ``FGB_BIT`` 64 on, two samples off the grid are under a sixteenth of a
-  window and no step is rounded. Each move adds to the start offset. The phase
-  error is taken out once, from the angle of the first whole bit from bit 5
-  on with no move before it. The first zero decided from bit 9 on is taken
-  as bit 16, which fixes the bit index, a zero whose half-bit difference is
-  under half the real part of its bit sum is taken as a badly read one, and
-  no zero by bit 20 drops the context.
+  or more off the grid, and the step after it is not rounded. At
+  ``FGB_BIT`` 8 a bit whose half-bit difference is under half the real part
+  of its sum lies two samples off the grid, and the grid moves by two samples
+  in the direction of M. From ``FGB_BIT`` 64 on, two samples off the grid
+  are under a sixteenth of a window and no step is rounded. Each move adds
+  to the start offset. The angle of a bit sum after bit 1 is the phase
+  error, and it is taken out in full. From ``FGB_BIT`` 64 on it is taken at
+  every bit to bit 8, because the carrier's turn over a long bit would
+  otherwise enter M. Under 64 it is taken once, from the first bit after
+  bit 1 with no move before it. The first zero decided from bit 9 on is
+  taken as bit 16, which fixes the bit index, a zero whose half-bit
+  difference is under half the real part of its bit sum is taken as a badly
+  read one, and no zero by bit 20 drops the context.
 * FGB bits. A bit is 1 when the quadrature sum over its first half minus that
   over its second half is positive. From bit 9 on the message loop tracks the
   angle of the whole-bit sum with gains of 1/8 and 1/128. Bits 25 to 112 or 144 are stored, bit 25
@@ -1044,8 +1058,7 @@ format must respect and the accuracy of the record.
      - 256 samples and at least four bits
    * - ``FGB_BIT``
      - a half bit of at least 4 samples, and a multiple of 8 for the grid's
-       alignment to ``sample_index``. At 8 the grid keeps to multiples of
-       four of ``sample_index``, so a burst must start on one to be read.
+       alignment to ``sample_index``
    * - overlapping FGB bursts
      - bursts a multiple of 16,384 NCO units apart leave nothing in each
        other's windows only when their phase steps fall on the grid, so they
@@ -1060,11 +1073,10 @@ format must respect and the accuracy of the record.
        sample, exact at ``SGB_CHIP`` = 2 and within a quarter chip at 4 and 8
    * - FGB time stamp
      - within 2 + ``FGB_BIT`` / 32 samples of the true start, unless the
-       first frame-sync zero is misread, which moves it by whole bits. At
-       768, lone short bursts starting on any sample were stamped 9 to 23
-       samples early at A 400 to 500 and sigma 12 (three bursts), and 12 to
-       59 samples early at A 200 to 300 and sigma 50 (five records, two of
-       them beyond the bound). A sixth burst at sigma 50 gave no record.
+       first frame-sync zero is misread, which moves it by whole bits. Lone
+       short bursts at A 202 to 297 and sigma 50, starting on any sample,
+       were stamped within 2.1 samples of the true start at 768 (eight
+       bursts), 256 and 128 (six bursts each), and each gave its record.
    * - frequency (W3)
      - the carrier loop's frequency at the end of the burst, with the errors
        of the next table
@@ -1080,11 +1092,11 @@ SGB frequencies were drawn over three Doppler bins (``DOPPLER_STEP`` 64, or
 16 at ``SEARCH_DWELL`` 1000) and FGB frequencies up to 300 NCO units from a
 channel centre. The noise sigma applies to I and to Q, and the per-sample SNR
 is A^2 / (2 sigma^2). Lone bursts followed each other without overlap.
-Every FGB burst started on a multiple of four of ``sample_index``, as
-``FGB_BIT`` 8 requires, and overlapping FGB bursts lay a multiple of 16,384
-NCO units apart. Frequency errors are in NCO units and level errors in
-percent of A. Every burst gave one record, but the runs of the row with an
-SGB burst stopped before their last few bursts ended.
+Every FGB burst started on a multiple of four of ``sample_index``, and
+overlapping FGB bursts lay a multiple of 16,384 NCO units apart. Frequency
+errors are in NCO units and level errors in percent of A. Every burst gave
+one record, but the runs of the row with an SGB burst stopped before their
+last few bursts ended.
 
 .. list-table::
    :header-rows: 1
