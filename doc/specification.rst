@@ -1030,11 +1030,12 @@ The algorithms are as follows.
   of its sum lies two samples off the grid, and the grid moves by two samples
   in the direction of M. From ``FGB_BIT`` 64 on, two samples off the grid
   are under a sixteenth of a window and no step is rounded. Each move adds
-  to the start offset. The angle of a bit sum after bit 1 is the phase
-  error, and it is taken out in full. From ``FGB_BIT`` 64 on it is taken at
-  every bit to bit 8, because the carrier's turn over a long bit would
-  otherwise enter M. Under 64 it is taken once, from the first bit after
-  bit 1 with no move before it. The first zero decided from bit 9 on is
+  to the start offset. The angle of a bit sum of ones is the phase error,
+  and it is taken out in full. From ``FGB_BIT`` 64 on it is taken at every
+  bit from bit 1 to bit 8, because the carrier's turn over a long bit would
+  otherwise enter M, whose sign flips once the phase is a quarter turn off.
+  Under 64 it is taken once, from the first bit after bit 1 with no move
+  before it. The first zero decided from bit 9 on is
   taken as bit 16, which fixes the bit index, a zero whose half-bit
   difference is under half the real part of its bit sum is taken as a badly
   read one, and no zero by bit 20 drops the context.

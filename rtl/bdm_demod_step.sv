@@ -435,7 +435,8 @@ module bdm_demod_step (
     load_now = 1'b0;
     if (mode == MODE_DATA) begin
       load_now = bit_end_now && (burst_type || (count_b_now > FGB_SETTLE_LAST)
-                                 || ((count_b_now >= 9'd2) && (fgb_long_bit || (!aux_now[26] && !aux_now[27]))));
+                                 || (fgb_long_bit && (count_b_now != 9'd0))
+                                 || ((count_b_now >= 9'd2) && !aux_now[26] && !aux_now[27]));
     end else if (pre_data) begin
       load_now = segment_end_now && !preamble_end_now;
     end
@@ -507,11 +508,12 @@ module bdm_demod_step (
   assign loop_round  = (loop_shift != 5'd0) && loop_term[loop_shift - 5'd1];
 
   // A whole bit of ones sums to a real value at any bit timing, so the angle
-  // of a bit sum after bit 1 is the phase error, taken in full. From 64-sample
-  // bits on it is taken from every bit to bit 8, because the carrier turns
-  // over long bits and the middle window would read the turn as a timing
-  // error. Under 64 it is taken once, from the first bit after bit 1 with no
-  // grid move before it, because the sums of short bits are noisy.
+  // of a bit sum is the phase error, taken in full. From 64-sample bits on it
+  // is taken from every bit from bit 1 to bit 8, because the carrier turns
+  // over long bits, and a turn left in the middle window reads as a timing
+  // error whose sign flips past a quarter turn. Under 64 it is taken once,
+  // from the first bit after bit 1 with no grid move before it, because the
+  // sums of short bits are noisy.
   logic settle_correction;
 
   assign settle_correction = !burst_type && (mode == MODE_DATA) && (count_b_now <= FGB_SETTLE_LAST);
