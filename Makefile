@@ -28,6 +28,7 @@ help:
 	@echo "make probe-spi-reset  an SPI frame held open across the reset release"
 	@echo "make probe-weak-burst  a weak burst beside a strong one at 768-sample bits"
 	@echo "make probe-slow-bursts  whole FGB messages at 768-sample bits"
+	@echo "make measure-fgb-accuracy  the FGB rows of the record accuracy table"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -97,6 +98,13 @@ probe-weak-burst:
 .PHONY: probe-slow-bursts
 probe-slow-bursts:
 	scripts/probe_slow_bursts.sh build/probe_slow_bursts
+
+# The FGB rows of the accuracy table (specification, Demodulator), about
+# a million samples on the RTL bench. With its bench build it takes about
+# 17 minutes at three runs side by side, so it stays out of CI.
+.PHONY: measure-fgb-accuracy
+measure-fgb-accuracy:
+	python3 scripts/measure_fgb_accuracy.py build/measure_fgb --jobs 3
 
 # ---------------------------------------------------------------------------
 #  Flow

@@ -1080,10 +1080,13 @@ format must respect and the accuracy of the record.
      - a half bit of at least 4 samples, and a multiple of 8 for the grid's
        alignment to ``sample_index``
    * - overlapping FGB bursts
-     - bursts a multiple of 16,384 NCO units apart leave nothing in each
-       other's windows only when their phase steps fall on the grid, so they
-       decode exactly when their starts are on multiples of four of
-       ``sample_index``
+     - a multiple of 16,384 NCO units apart, with starts on multiples of
+       four of ``sample_index``. The mixer's phase steps leave images of
+       each burst in the other's sums at 1/63 and 1/65 of its amplitude.
+       At ``FGB_BIT`` 8, 113 of 120 such bursts, two to four at a time,
+       gave an exact record, and 62 of 120 with starts on any sample. At
+       16, 157 of 160 bursts, four at a time, gave an exact record (next
+       table).
    * - SGB bit length
      - ``SGB_CHIPS_BIT`` x ``SGB_CHIP`` of at least 8 samples
    * - SGB preamble after the code catch-up
@@ -1093,10 +1096,17 @@ format must respect and the accuracy of the record.
        sample, exact at ``SGB_CHIP`` = 2 and within a quarter chip at 4 and 8
    * - FGB time stamp
      - within 2 + ``FGB_BIT`` / 32 samples of the true start, unless the
-       first frame-sync zero is misread, which moves it by whole bits. Lone
-       short bursts at A 202 to 297 and sigma 50, starting on any sample,
-       were stamped within 2.1 samples of the true start at 768 (eight
-       bursts), 256 and 128 (six bursts each), and each gave its record.
+       first frame-sync zero is misread, which moves it by whole bits, or
+       the record's message is wrong. On the RTL of commit 1c5aace the exact
+       records of the FGB rows of the next table were stamped within 2
+       samples of the true start, those of lone bursts on it or one sample
+       off, and
+       the three lone bursts at 768 of ``make probe-slow-bursts`` -0.9,
+       +2.1 and -0.9 samples from it. On the RTL before the 64-phase mixer,
+       lone short bursts at A 202 to 297 and sigma 50, starting on any
+       sample, were stamped within 2.1 samples of the true start at 768
+       (eight bursts), 256 and 128 (six bursts each), and each gave its
+       record.
    * - frequency (W3)
      - the carrier loop's frequency at the end of the burst, with the errors
        of the next table
@@ -1112,11 +1122,21 @@ SGB frequencies were drawn over three Doppler bins (``DOPPLER_STEP`` 64, or
 16 at ``SEARCH_DWELL`` 1000) and FGB frequencies up to 300 NCO units from a
 channel centre. The noise sigma applies to I and to Q, and the per-sample SNR
 is A^2 / (2 sigma^2). Lone bursts followed each other without overlap.
-Every FGB burst started on a multiple of four of ``sample_index``, and
-overlapping FGB bursts lay a multiple of 16,384 NCO units apart. Frequency
-errors are in NCO units and level errors in percent of A. Every burst gave
-one record, but the runs of the row with an SGB burst stopped before their
-last few bursts ended.
+Lone FGB bursts started on any sample. Overlapping FGB bursts lay a
+multiple of 16,384 NCO units apart on one offset from their channel
+centres, and each started on a multiple of four of ``sample_index``, up to
+400 samples after the first of its group. In the FGB rows about three
+bursts in ten were of the long format. Frequency errors are in NCO units and level errors
+in percent of A.
+
+The FGB rows were measured on the RTL of commit 1c5aace with
+``make measure-fgb-accuracy``, which plays each row as cases of up to
+98,304 samples on the RTL testbench and compares every record it receives.
+The SGB rows and the row with an SGB burst were measured on an earlier
+RTL, before the 64-phase mixer, the present FGB timing search and the
+present carrier-detector bar, and were not run again. In those rows every
+burst gave one record, but the runs of the row with an SGB burst stopped
+before their last few bursts ended.
 
 .. list-table::
    :header-rows: 1
@@ -1153,28 +1173,30 @@ last few bursts ended.
    * - FGB alone
      - ``FGB_BIT`` 8
      - 200 to 300, 50 LSB (9 to 13 dB)
-     - 300
-     - rms 3.8, within 8 in 292 and 12 in all, worst 12
-     - rms 3.3, within 10 in all, worst 9.9
+     - 300 of 300
+     - rms 3.8, within 8 in 295 and 12 in all, worst 11
+     - rms 3.2, mean 1.1, within 10 in all, worst 9.3
    * - FGB alone
      - ``FGB_BIT`` 16
      - 400 to 500, 12 LSB (27 to 29 dB)
-     - 55
-     - rms 0.4, worst 2
-     - rms 0.9, worst 1.8
+     - 55 of 55
+     - rms 0.4, worst 1
+     - rms 1.4, mean 1.4, worst 2.3
    * - FGB, two to four overlapping
      - ``FGB_BIT`` 8
      - 600, 60 LSB (17 dB)
-     - 120
-     - within 12 in 117 and 64 in 119, worst 442 (a record of the long
-       type), rms 3.8 without the two records of the long type
-     - rms 1.9, worst 7.0
+     - 119 of 120
+     - rms 1.7 and worst 5 in the 113 exact records. Within 8 in 117 of
+       119 and 64 in 118, worst 110 (a wrong record)
+     - rms 2.1, mean 1.3, within 10 in all, worst 5.5
    * - FGB, four overlapping
      - ``FGB_BIT`` 16
      - 400 to 500, 12 LSB (27 to 29 dB)
-     - 160
-     - rms 0.7, worst 2
-     - rms 1.4, worst 4.1
+     - 159 of 160
+     - rms 0.3 and worst 2 in the 157 exact records. Within 64 in all 159,
+       worst 39 (a wrong record)
+     - rms 1.5 and worst 3.0 in the exact records, worst 41 (a wrong
+       record)
    * - FGB short and long on channels 12 and 20, with an SGB burst from
        the start of their modulation
      - ``FGB_BIT`` 16, ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4,
@@ -1187,12 +1209,23 @@ last few bursts ended.
 The SGB frequency error at ``SGB_CHIP`` 2 was about the same at 27 to 31 dB
 as at 21 to 25 dB. At ``SGB_CHIP`` 8 the search's start was 1 or 2 samples
 off in 24 of 30 records, and the level falls by about 12% of A for each
-sample. Of the 120 overlapping FGB bursts, 117 gave an exact record, 2 a
-record of the long type and 1 a record with 43 message bits wrong and its
-time stamp 14 bits late. Every other FGB record of the table carried its
+sample.
+
+Every lone FGB burst gave an exact record. Its time stamp was on the true
+start in 179 of 300 records at ``FGB_BIT`` 8, one sample early in 61 and
+one sample late in 60, and at 16 on the true start in 36 of 55 and one
+sample late in 19. Of the 120 overlapping FGB bursts at 8, 113 gave an
+exact record with its time stamp on the true start. Six gave a record with
+44 to 85 message bits wrong (three of them of the long type from short
+bursts) and time stamps 10 to 126 samples early, and one gave no record.
+Each of these seven was the third or fourth burst of its group to
+start. Of the 160 bursts at 16, 157 gave an exact record, with
+its time stamp on the true start in 150, one sample early in 6 and two in
+1. Two gave a record with 42 and 43 message bits wrong and time stamps 240
+and 451 samples late, and one gave no record, each the first of its group
+to start. In the row with an SGB burst every FGB record carried its
 message exactly, with its time stamp on the true start or one sample early
-(5 of the 160 records of four overlapping bursts and 1 of the 59 with an SGB
-burst).
+(1 of 59).
 
 Time base
 ---------
