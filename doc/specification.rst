@@ -1103,7 +1103,8 @@ format must respect and the accuracy of the record.
        samples of the true start, those of lone bursts on it or one sample
        off, and
        the three lone bursts at 768 of ``make probe-slow-bursts`` -0.9,
-       +2.1 and -0.9 samples from it. On the RTL before the 64-phase mixer,
+       +2.1 and -0.9 samples from it. On the present RTL every record of
+       that probe lies within the bound. On the RTL before the 64-phase mixer,
        lone short bursts at A 202 to 297 and sigma 50, starting on any
        sample, were stamped within 2.1 samples of the true start at 768
        (eight bursts), 256 and 128 (six bursts each), and each gave its
@@ -1133,6 +1134,8 @@ in percent of A.
 The FGB rows were measured on the RTL of commit 1c5aace with
 ``make measure-fgb-accuracy``, which plays each row as cases of up to
 98,304 samples on the RTL testbench and compares every record it receives.
+The present RTL differs from it only from ``FGB_BIT`` 64 on, where the
+phase is also taken from bit 1.
 The SGB rows and the row with an SGB burst were measured on an earlier
 RTL, before the 64-phase mixer, the present FGB timing search and the
 present carrier-detector bar, and were not run again. In those rows every
