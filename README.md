@@ -113,51 +113,51 @@ bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
 
 ## Open items
 
-- `func` and `mbist` setup at the slow corner miss by 0.389 ns on two
-  registers fed by `spi_mosi`. Five hold delay cells from global route and
-  one (0.674 ns) from the ECO stage's `shift` hold session, which repairs
-  to a 0.1 ns margin at the fast corner without the functional mode, sit
-  on the path. That session is to be mended and the ECO stage and whole
-  run repeated.
-- A weak FGB burst beside a strong one at `FGB_BIT` 768 is now given its
-  context in time (`make probe-weak-burst`), but its record is not always
-  exact: with a burst of A 300 10.5 dB under one of A 1,000 about 33,000
-  NCO units away, 7 of 12 noise seeds failed: one record with wrong
-  bits, one level 12% high, and five contexts still busy after both
-  messages. The sixteen-phase oscillator of the demodulator step puts
-  images of the strong burst about 1,400 and 2,200 NCO units from the weak
-  one's carrier at about 1/15 and 1/17 of the strong amplitude, the narrow
-  stage's 16-sample segments pass them, and carrier tracking starts up to
-  9 NCO units off, which at 768-sample bits turns the phase by 0.66 rad a
-  bit. Lower loop and level gains in the last narrow segments at `FGB_BIT`
-  256 and more made ten seeds decode in a trial on the
-  RTL before the grid and start mends, but the same layout at
-  `FGB_BIT` 256 still failed, so the cause (the oscillator's phase
-  resolution) is not mended and no change was made. The time stamps of
-  lone bursts at `FGB_BIT` 768 are early as well: 9 to 59 samples in eight
-  bursts, two beyond the specification's bound, and a ninth burst gave no
-  record (specification, Demodulator). Not traced.
-- At `FGB_BIT` 8 the half-bit windows and the timing search keep to
-  multiples of four of `sample_index`, so a burst whose start is not on
-  such a multiple is misread (6 of 8 lone bursts in a trial). From
-  `FGB_BIT` 16 on, such bursts are read (specification, Demodulator).
+- A strong burst still moves a weak one's carrier loop: with a burst of
+  A 300 beside one of A 1,000 at `FGB_BIT` 768, the weak burst's narrow
+  stage ended 3 NCO units off, where with the strong burst removed it was
+  exact. The search now takes the phase out from bit 1 at long bits, so the
+  record and stamp of that draw are right, but the frequency error itself
+  is not traced.
+- Overlapping FGB bursts 16,384 NCO units apart still disturb each other
+  after the 64-phase mixer (images at 1/63 and 1/65): at `FGB_BIT` 8,
+  113 of 120 bursts two to four at a time gave an exact record, 6 a wrong
+  one and 1 none, and only 62 of 120 when the starts were not on
+  multiples of four; at 16, 157 of 160 (`make measure-fgb-accuracy`,
+  specification, Demodulator). Each of the ten failing bursts decoded
+  exactly when sent alone with the same noise. In draws of the two groups
+  of four bursts of the bench's `groups` case (A 200 to 300, sigma 50), 2
+  of 18 gave a wrong record (4 of 18 with the sixteen-phase mixer). The
+  cause is not traced.
 - The carrier detector holds back a new carrier within floor(40 /
-  `FGB_BIT` + 1) channels of a modulated FGB burst, and one under 3/8,
-  1/4 or 1/8 of the strongest held carrier (by `FGB_BIT`), until that
-  burst's channel is released; such a carrier is lost if it ends first.
-  A burst within 0.1 channel of a channel edge is measured at down to
-  half its amplitude, so at `FGB_BIT` 24 to 128 its spectral lines can
-  pass the bar and be reported (specification, Carrier detector).
+  `FGB_BIT` + 1) channels of a modulated FGB burst, and one under 3/8 of
+  the burst's held strength under `FGB_BIT` 84 or 1/4 from 84 to 638,
+  until that burst's channel is released; such a carrier is lost if it
+  ends first. From 256 to 638 the share rose from 1/8, because lines of
+  0.21 to 0.23 of the held strength appear there with the burst near a
+  channel edge for a threshold under 0.01 of its amplitude. From 640 on
+  there is no bar, and lines of up to 0.22 appear at 640 for a threshold
+  of 0.001 of the amplitude (specification, Carrier detector).
+- The FGB timing search's sample-off test from `FGB_BIT` 16 to 56
+  (`climb_off`) still reads the sums before the bit's last sample, the
+  flaw that the two-sample move at 8 avoids by deciding on the finished
+  sums. No failing case is known. Draws at `FGB_BIT` 64 to 512 after the
+  phase change from bit 1 were run only as the bench's cases at 72 and 128.
+- The ECO stage's functional hold session loads the fast corner alone,
+  because a second corner of the same mode misreads the message clock, so
+  its repair keeps setup only at the fast corner. The shift hold sessions
+  load the functional slow corner beside them.
 - The cells fill 54.13% of the core at the start, against the 53% +/- 1
   of the project's floorplan check (`make check-floorplan`), which fails
   on this item and stands in `signoff/pending`. The outline is fixed from
   RTL freeze on; the build of `4a2c061` started at 53.99%, and the present
   mends add 4,745 um2 of synthesized cells.
-- Seed searches of the FGB layouts left failures that were not analysed:
-  of 64 seeds of six lone bursts at `FGB_BIT` 8, one misread, one level
-  and one frequency miss, all of which also failed before the present
-  demodulator change; one false long record in 1 of 12 seeds of the
-  `pairs_wide` layout.
+- Seed searches of the FGB layouts before the present change left failures
+  that were not analysed and not run again: of 64 seeds of six lone bursts
+  at `FGB_BIT` 8, one misread, one level and one frequency miss; one false
+  long record in 1 of 12 seeds of the `pairs_wide` layout. With the
+  present RTL, one record of six lone bursts at `FGB_BIT` 8 (A 200 to
+  300) was 13 NCO units off in frequency, against the bench's 12.
 - The W3 estimates are given as measured shares (specification,
   Demodulator). SGB frequency errors at `SGB_CHIP` 2 have an rms of about
   11 NCO units, and 15 to 18% of lone records miss 16; in the layout of
