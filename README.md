@@ -15,14 +15,18 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The present RTL (commit `fe55406` for the layout) mends three defects
-seen at the chip's ports: overlapping FGB bursts 16,384 NCO units apart at
-8-sample bits were misread, because the second grid's half-bit windows and
-the timing search left the four-sample grid; a lone FGB burst's modulation
-start was missed when the bit grid lay half a bit off the message; and a
-burst more than 8.5 dB under a modulated FGB burst was held back at every
-bit length. The ECO stage gives each cluster of slow register clock pins a
-buffer of its own ([run record](runs/2026-12-25-start-grid-bar-build.rst)).
+The present RTL (commit `c272d2b` for the layout) mends six defects seen
+at the chip's ports ([run record](runs/2026-12-25-mixer-search-bar-build.rst)).
+The demodulator's mixer has 64 phases, so another burst leaves images in a
+context's sums at 1/63 and 1/65 of its amplitude instead of 1/15 and 1/17.
+At 8-sample bits the FGB timing search finds a lone burst at any start,
+and from 64-sample bits on it takes the carrier's phase out at every bit
+of the search, so long-bit time stamps stay within their bound. The
+carrier detector holds a reported burst at its channel's and its larger
+neighbour's magnitude together, so a burst on a channel edge keeps its
+whole strength, and it sets no bar for weak carriers from `FGB_BIT` 640
+on. The shift-mode hold repair of the flow and of the ECO stage keeps the
+functional setup of the SPI inputs at the slow corner.
 
 The layout figures below are those of the build of commit `fe55406` from an
 empty build folder (`make signoff` from 02:47 on 2026-12-25, the ECO stage
@@ -38,18 +42,18 @@ below). The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs at commit `fa89a00` (the RTL and bench of `fe55406`; sign-off bench 17 of 17 items in CI on a fresh clone and in the whole run); 12 of 12 with the second case of `pairs` at commit `c470d2f` (three side by side, outside sign-off) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 1, 4 and 5 |
-| Bench run time | under 40 s together | 168 s for the twelve runs (CI on a fresh clone at commit `fa89a00`, beside a layout run); about 199 s with the second case of `pairs` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Per-sample work | at most 374 cycles | 174 cycles (sign-off bench figure, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Correlator lanes | 24 to 40 | 24 | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Line and branch coverage | 90% each | lines 98.29%, branches 97.23% (sign-off `coverage`, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), control 18 of 20 (90%), 2 of each equivalent (whole run and CI at commit `fa89a00`, before `isolated_off_grid`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 4 and 5 |
-| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `fa89a00`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
-| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
+| Bench on the RTL | every run passes | 12 of 12 runs at commit `c272d2b` (sign-off bench 17 of 17 items in CI on a fresh clone); `make probe-slow-bursts` 10 of 10 whole-message runs at `FGB_BIT` 768 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 1 and 5 |
+| Bench run time | under 40 s together | **313 s** for the twelve runs (CI on a fresh clone at commit `c272d2b`, beside a layout run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (sign-off bench figure, CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Correlator lanes | 24 to 40 | 24 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Line and branch coverage | 90% each | lines 98.31%, branches 97.40% (sign-off `coverage`, CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 18 of 20 (90%) (CI at commit `c272d2b`; survivors 0, 17, 24, 97 and 103) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `c272d2b`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
 | Placed cells | about 31,000 planned | final database: 72,219 placed cells (cell area 1,289,246 um2), 10 SRAMs | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Starting utilization | 53% (project check 53% +/- 1) | **54.13%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`); 53.99% for the build of `4a2c061` | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 3 and 5 |
+| Starting utilization | 53% (project check 53% +/- 1) | **55.18%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`; CI at commit `c272d2b`); 54.13% for the build of `fe55406` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
 | Scan | 8 chains within 2% | 8 chains of 1,239 to 1,240 flops (0.08%), 123 lockup latches | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 3 |
 | Scan shift simulation | every chain shifts | 8 of 8 chains (1,239 to 1,240 flops) on the final netlist (`make scan-final`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist (the twelve runs of commit `fe55406`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
@@ -85,16 +89,19 @@ A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
 its steps in three groups, the steps of a group side by side: the model
 tests, the layer and pad-map checks, the four-state run and synthesis;
-then the bench, the flow to detailed placement and five probes (the
-timing run at 17 Doppler bins, the channelizer's accuracy, the
-register run from random power-up values, the SPI frame open across
-the reset release and the weak burst at 768-sample bits); then the early
-sign-off run and the floorplan check. On a fresh clone of commit
-`fa89a00` with an empty HOME (`.ci/run`), 13 of 14 steps passed in
-1,214 s on this machine on 2026-12-25, beside a layout run; the
-floorplan check failed on its utilization item (54.13% against 53% +/- 1),
-which `signoff/pending` now lists, so that CI counts it as open. The
+then the bench, the flow to detailed placement and six probes (the
+timing run at 17 and 36 Doppler bins, the channelizer's accuracy, the
+register run from random power-up values, the SPI frame open across the
+reset release, the weak burst at 768-sample bits and the whole messages
+at 768-sample bits); then the early sign-off run and the floorplan check.
+On a fresh clone of commit `c272d2b` with an empty HOME (`.ci/run`), CI
+ended with `ci: 15 passed, 0 failed` in 2,409 s on this machine on
+2026-12-25, beside a layout run and two measurement runs. The floorplan
+check failed on its utilization item alone (55.18% against 53% +/- 1),
+which `signoff/pending` lists, so that CI counts it as open. The
 bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
+`make measure-fgb-accuracy` measures the FGB rows of the specification's
+accuracy table and is not part of CI.
 
 ## Layout of the repository
 
@@ -147,11 +154,12 @@ bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
   because a second corner of the same mode misreads the message clock, so
   its repair keeps setup only at the fast corner. The shift hold sessions
   load the functional slow corner beside them.
-- The cells fill 54.13% of the core at the start, against the 53% +/- 1
+- The cells fill 55.18% of the core at the start, against the 53% +/- 1
   of the project's floorplan check (`make check-floorplan`), which fails
   on this item and stands in `signoff/pending`. The outline is fixed from
-  RTL freeze on; the build of `4a2c061` started at 53.99%, and the present
-  mends add 4,745 um2 of synthesized cells.
+  RTL freeze on; the build of `fe55406` started at 54.13%, and the
+  64-phase mixer adds about 28,900 um2 to the demodulator (a synthesis of
+  the unit alone).
 - Seed searches of the FGB layouts before the present change left failures
   that were not analysed and not run again: of 64 seeds of six lone bursts
   at `FGB_BIT` 8, one misread, one level and one frequency miss; one false
@@ -170,16 +178,21 @@ bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong; a
   sweep then lasts two groups' samples and the search skips ahead,
   outside the specification's promise. Not analysed.
-- Three mutants survive the bench (CI at commit `fa89a00`): 17, bit 1 of
-  the channelizer multiplier's first sum stuck at 0, a rounding change
-  like 18 before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
-  97, which needs over 524,288 `pps` edges; and 103, the registers of
-  the FGB timing search never loaded. For 103 the `pairs` run now plays
-  `isolated_off_grid` second, which fails on the mutant; no sign-off run
-  has played it yet, and no case needs the search's half-bit flip.
-- The twelve bench runs take about 200 s, against the 40 s that sign-off
-  asks for, which makes its gate-level and mutant runs slow (`lines_slow`
-  with its second case takes about 50 s, `pairs` with its second 36 s).
+- Five mutants survive the bench (CI at commit `c272d2b`), within the
+  bars: 17, bit 1 of the channelizer multiplier's first sum stuck at 0, a
+  rounding change like 18 before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
+  97, which needs over 524,288 `pps` edges; 0, bit 0 of the mixer's
+  target select stuck at 1 for the quadrature part only, which turns that
+  part by 5.6 degrees on half the phases (by reasoning, not measured, a
+  phase offset of about 2.8 degrees that the carrier loop takes out); 24, the rotator's output
+  register without its reset, which is written before any step reads it;
+  and 103, `capture_second` stuck at 0 as the enable of the timing
+  search's `climb_base`, which the present search survives in every bench
+  case. None of 0, 24 and 103 has a test yet.
+- The twelve bench runs take 313 s (CI), against the 40 s that sign-off
+  asks for, which makes its gate-level and mutant runs slow. The whole
+  messages at `FGB_BIT` 768 are checked outside the bench
+  (`make probe-slow-bursts`, in CI).
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
   only on `clk_core` edges, so the integration notes (section Reset) ask
   for `rst_n` to span one `clk_core` edge (`make probe-spi-reset`,
