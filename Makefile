@@ -29,6 +29,7 @@ help:
 	@echo "make probe-weak-burst  a weak burst beside a strong one at 768-sample bits"
 	@echo "make probe-slow-bursts  whole FGB messages at 768-sample bits"
 	@echo "make measure-fgb-accuracy  the FGB rows of the record accuracy table"
+	@echo "make measure-sgb-accuracy  the SGB rows of the record accuracy table"
 
 # ---------------------------------------------------------------------------
 #  Model and vectors
@@ -105,6 +106,13 @@ probe-slow-bursts:
 .PHONY: measure-fgb-accuracy
 measure-fgb-accuracy:
 	python3 scripts/measure_fgb_accuracy.py build/measure_fgb --jobs 3
+
+# The SGB rows of the same table, and the row of FGB bursts with an SGB
+# burst, on the same scratch bench: about two million samples, 24 minutes
+# at three runs side by side after the bench build, so outside CI.
+.PHONY: measure-sgb-accuracy
+measure-sgb-accuracy:
+	python3 scripts/measure_sgb_accuracy.py build/measure_sgb --jobs 3
 
 # ---------------------------------------------------------------------------
 #  Flow

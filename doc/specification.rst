@@ -1120,11 +1120,13 @@ Under Gaussian noise no estimate stays within a bound in every record, so
 the accuracy is given as the rms error and the share of records within a
 bound, measured on the RTL at the conditions listed. Each burst had its own
 message and carrier phase, and A was drawn uniformly over the range given.
-SGB frequencies were drawn over three Doppler bins (``DOPPLER_STEP`` 64, or
-16 at ``SEARCH_DWELL`` 1000) and FGB frequencies up to 300 NCO units from a
-channel centre. The noise sigma applies to I and to Q, and the per-sample SNR
-is A^2 / (2 sigma^2). Lone bursts followed each other without overlap.
-Lone FGB bursts started on any sample. Overlapping FGB bursts lay a
+SGB frequencies were drawn over three Doppler bins centred on 0, to half a
+step past the outer bins (``DOPPLER_STEP`` 64, or 16 at ``SEARCH_DWELL``
+1000), and FGB frequencies up to 300 NCO units from a channel centre. The
+noise sigma applies to I and to Q, and the per-sample SNR is A^2 / (2
+sigma^2). Lone bursts followed each other without overlap and started on
+any sample, lone SGB bursts 200 to 263 samples after the end of the one
+before. Overlapping FGB bursts lay a
 multiple of 16,384 NCO units apart on one offset from their channel
 centres, and each started on a multiple of four of ``sample_index``, up to
 400 samples after the first of its group. In the FGB rows about three
@@ -1136,11 +1138,17 @@ The FGB rows were measured on the RTL of commit 1c5aace with
 98,304 samples on the RTL testbench and compares every record it receives.
 The present RTL differs from it only from ``FGB_BIT`` 64 on, where the
 phase is also taken from bit 1.
-The SGB rows and the row with an SGB burst were measured on an earlier
-RTL, before the 64-phase mixer, the present FGB timing search and the
-present carrier-detector bar, and were not run again. In those rows every
-burst gave one record, but the runs of the row with an SGB burst stopped
-before their last few bursts ended.
+The SGB rows and the row with an SGB burst were measured on the RTL of
+commit f7b1286 with ``make measure-sgb-accuracy``, on the same testbench
+copy and in cases of the same length. In the row with an SGB burst the
+layout of its three bursts was repeated every 4,224 samples, 30 times, with
+new messages, carrier phases and SGB frequency each time. ``SEARCH_THRESH``
+was set in each case midway, in ratio, between the weakest SGB burst's peak
+and the strongest hypothesis at least a chip from every SGB start, which
+includes the code sidelobes inside the bursts. Those hypotheses reached 0.45
+to 0.62 of the weakest peak at ``SEARCH_DWELL`` 512, 0.51 to 0.67 at 1000,
+0.66 to 0.85 at 256, and 0.77 to 0.78 at 256 beside the FGB bursts. The
+threshold lay at 0.67 to 0.92 of the weakest peak.
 
 .. list-table::
    :header-rows: 1
@@ -1156,24 +1164,25 @@ before their last few bursts ended.
      - ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4, ``SGB_PREAMBLE`` 100,
        ``SEARCH_DWELL`` 512
      - 800 to 1,200, 50 LSB (21 to 25 dB)
-     - 400
-     - rms 11.8, within 16 in 327, 24 in 387 and 32 in 399, worst 35
-     - rms 1.8, mean -1.5, within 5 in 399, worst 5.1
+     - 400 of 400
+     - rms 7.2, mean -4.6, within 8 in 296, 16 in 396 and 24 in all,
+       worst 20
+     - rms 1.6, mean -1.2, within 4 in all, worst 4.0
    * - SGB alone
      - ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4, ``SGB_PREAMBLE`` 48,
        ``SEARCH_DWELL`` 256
      - 400 to 600, 12 LSB (27 to 31 dB)
-     - 200
-     - rms 11.1, within 16 in 169, 24 in 197 and 32 in all, worst 30
-     - rms 2.0, mean -1.9, within 4 in all, worst 3.7
+     - 200 of 200
+     - rms 5.5, within 8 in 174 and 16 in all, worst 15
+     - rms 1.6, mean -1.5, within 4 in all, worst 3.5
    * - SGB alone
      - ``SGB_CHIP`` 8, ``SGB_CHIPS_BIT`` 4, ``SGB_PREAMBLE`` 46,
        ``SEARCH_DWELL`` 1000
      - 400 to 600, 12 LSB (27 to 31 dB)
-     - 30
-     - rms 4.9, within 8 in 28, worst 9
-     - -2.6 to -1.2 at the exact start (6 of 30), -25 to -11 with the start
-       1 or 2 samples off
+     - 30 of 30
+     - rms 3.8, within 4 in 23 and 8 in 29, worst 9
+     - -1.6 to -1.0 at the exact start (9 of 30), -13.9 to -11.1 with the
+       start 1 sample off (16) and -24.8 to -21.1 with it 2 samples off (5)
    * - FGB alone
      - ``FGB_BIT`` 8
      - 200 to 300, 50 LSB (9 to 13 dB)
@@ -1206,14 +1215,20 @@ before their last few bursts ended.
      - ``FGB_BIT`` 16, ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4,
        ``SGB_PREAMBLE`` 48, ``SEARCH_DWELL`` 256
      - FGB 650, SGB 550, 8 LSB (35 and 34 dB)
-     - 59 FGB, 28 SGB
-     - FGB rms 2.0, worst 6. SGB rms 9.4, within 16 in 25, worst 23
-     - FGB rms 1.2, worst 1.8. SGB rms 13.8, within 10 in 18, worst 34.4
+     - 60 of 60 FGB, 30 of 30 SGB
+     - FGB rms 2.2, within 4 in 58, worst 6. SGB rms 4.8, within 8 in 28
+       and 16 in all, worst 9
+     - FGB rms 1.5, worst 2.0. SGB rms 14.4, mean 8.1, within 10 in 13 and
+       25 in 29, worst 31.6
 
-The SGB frequency error at ``SGB_CHIP`` 2 was about the same at 27 to 31 dB
-as at 21 to 25 dB. At ``SGB_CHIP`` 8 the search's start was 1 or 2 samples
-off in 24 of 30 records, and the level falls by about 12% of A for each
-sample.
+Every lone SGB burst gave a record with its message exact and its time
+stamp within 0.06 samples of the first message sample at ``SGB_CHIP`` 2. At
+``SGB_CHIP`` 8 the time stamp, and so the search's start, was 1 sample off
+in 16 of 30 records and 2 samples off in 5, and the level falls by about
+12% of A for each sample. The lone SGB rows also gave 33 records of FGB
+type that matched no burst (18, 10 and 5 in the order of the table), each
+with W0[22] clear and all but one with W0[23] clear. No SGB record matched
+no burst.
 
 Every lone FGB burst gave an exact record. Its time stamp was on the true
 start in 179 of 300 records at ``FGB_BIT`` 8, one sample early in 61 and
@@ -1229,7 +1244,9 @@ its time stamp on the true start in 150, one sample early in 6 and two in
 and 451 samples late, and one gave no record, each the first of its group
 to start. In the row with an SGB burst every FGB record carried its
 message exactly, with its time stamp on the true start or one sample early
-(1 of 59).
+(3 of 60). Three SGB records of that row had one message bit wrong, each
+with W0[22] clear, and every SGB time stamp was within 0.06 samples of the
+first message sample.
 
 Time base
 ---------
@@ -2145,21 +2162,21 @@ and ``isolated_half_bit`` (9 to 16 dB), ``pairs`` (17 dB), ``lines_slow``
      - FGB: 12 was met by 299 of 300 lone records at 9 to 13 dB
        (``isolated``) and by every record at 27 dB and more, alone or four
        overlapping (``fgb``, ``workload``), and 64 by 115 of 117 overlapping
-       records at 17 dB (``pairs``). 24 was met by all 59 FGB records that
+       records at 17 dB (``pairs``). 24 was met by all 60 FGB records that
        overlap an SGB burst as in ``bursts`` (worst 6). ``FGB_BIT`` 24, 72
        and 96 (``isolated_off_grid``, ``lines_slow``, ``timing``) were not
        measured. SGB: 16 was met
-       by 169 of 200 lone records at ``SGB_CHIP`` 2 and 27 to 31 dB, by 25
-       of 28 as in ``bursts`` and by all 30 at ``SGB_CHIP`` 8, so the SGB
-       record of ``bursts`` passes on its draw
+       by all 200 lone records at ``SGB_CHIP`` 2 and 27 to 31 dB, by 396 of
+       400 at 21 to 25 dB, by all 30 as in ``bursts`` and by all 30 at
+       ``SGB_CHIP`` 8
    * - level
      - 10% of A, at least 8, and 25% in ``pairs``, ``lines_quiet`` and
        ``weak_burst``
      - 10% of A, at least 8
      - FGB: every measured record was within 10% (worst 9.9% alone at 9 to
-       13 dB, 7.0% overlapping at 17 dB, 1.8% with an SGB burst). SGB:
-       every lone record within 5.1% at ``SGB_CHIP`` 2, but only 18 of 28
-       within 10% as in ``bursts`` (worst 34.4%), so that case passes on
+       13 dB, 7.0% overlapping at 17 dB, 2.0% with an SGB burst). SGB:
+       every lone record within 4.0% at ``SGB_CHIP`` 2, but only 13 of 30
+       within 10% as in ``bursts`` (worst 31.6%), so that case passes on
        its draw. At ``SGB_CHIP`` 8 (``timing``) the level is within 10%
        only when the search finds the exact start sample, which that case
        checks

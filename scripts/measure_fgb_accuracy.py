@@ -6,8 +6,8 @@
 
 The bench stops a case at its first failure, so the cases run on a scratch
 copy of it that prints every record it receives and goes on. Each record is
-matched here to the burst whose span holds its time stamp and whose
-frequency is nearest.
+matched here to the burst of its format (FGB or SGB) whose span holds its
+time stamp and whose frequency is nearest.
 """
 
 import argparse
@@ -155,7 +155,10 @@ def patch(text, old, new, path):
 
 
 def scratch_bench(directory, case_folder):
-    """Copy of the bench that reads the scratch cases and prints every record."""
+    """Copy of the bench that reads the scratch cases and prints every record.
+
+    The SGB rows use the same copy, so a wrong SGB start or bin is printed too.
+    """
     bench = json.loads((ROOT / "design.json").read_text())["bench"]
     files = []
     directory.mkdir(parents=True, exist_ok=True)
@@ -182,6 +185,8 @@ def scratch_bench(directory, case_folder):
                          "      return;\n", name)
             text = patch(text, "          fail($sformatf(\"record with header %08h is nearest",
                          "          $display(\"MISS %s\", $sformatf(\"record with header %08h is nearest", name)
+            text = patch(text, '      fail($sformatf("SGB detection at start sample',
+                         '      $display("MISS %s", $sformatf("SGB detection at start sample', name)
             text = patch(text, 'default:    fail($sformatf("unknown test %s", test_name));',
                          "default:    run_fgb_case(test_name, 1'b0);", name)
         target = directory / source.name
@@ -234,6 +239,8 @@ def compare_case(case, log):
             if outcomes[number] is not None:
                 continue
             if not burst.start <= stamp <= record.last_sample + 1:
+                continue
+            if (words[0] >> 28 == beacon.SGB) != (burst.kind == beacon.SGB):
                 continue
             distance = abs(signed16(frequency - burst.frequency))
             if best is None or distance < best[0]:
