@@ -167,14 +167,16 @@ accuracy table and is not part of CI.
   present RTL, one record of six lone bursts at `FGB_BIT` 8 (A 200 to
   300) was 13 NCO units off in frequency, against the bench's 12.
 - The W3 estimates are given as measured shares (specification,
-  Demodulator). SGB frequency errors at `SGB_CHIP` 2 have an rms of about
-  11 NCO units, and 15 to 18% of lone records miss 16; in the layout of
-  the `bursts` case 10 of 28 SGB levels missed 10%. The bench's fixed
-  draws pass its 16 NCO units and 10%. Measurements with the same RTL also
-  saw false SGB detections on off-peak code correlations at a
-  `SEARCH_THRESH` under about a third of the true peak, false FGB records
-  on SGB bursts (12 in 400 at sigma 50), and wrong SGB records beside two
-  FGB bursts 8,192 NCO units away. None of these was analysed.
+  Demodulator, measured on the present RTL with `make
+  measure-fgb-accuracy` and `make measure-sgb-accuracy`). Lone SGB records
+  at `SGB_CHIP` 2 have frequency errors of rms 5.5 to 7.2 NCO units and 4
+  of 400 miss 16 at sigma 50; beside two FGB bursts, 17 of 30 SGB levels
+  missed 10% and 3 of 30 SGB records had one bit wrong (flagged by their
+  BCH check). The bench's fixed draws pass its 16 NCO units and 10%. The
+  lone SGB rows also gave 33 FGB-type records that matched no burst, every
+  one flagged by its BCH check. At `SEARCH_DWELL` 256 the search's false
+  peaks inside earlier SGB bursts reached 0.66 to 0.85 of the weakest true
+  peak. None of these was analysed.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong; a
   sweep then lasts two groups' samples and the search skips ahead,
   outside the specification's promise. Not analysed.
