@@ -134,8 +134,19 @@ accuracy table and is not part of CI.
   specification, Demodulator). Each of the ten failing bursts decoded
   exactly when sent alone with the same noise. In draws of the two groups
   of four bursts of the bench's `groups` case (A 200 to 300, sigma 50), 2
-  of 18 gave a wrong record (4 of 18 with the sixteen-phase mixer). The
-  cause is not traced.
+  of 18 gave a wrong record (4 of 18 with the sixteen-phase mixer). At 8
+  the cause is traced: the carrier reference and drop test read the bit
+  sum before its last sample, where bursts 16,384 NCO units apart do not
+  cancel, so a burst that starts while others are modulated can see a
+  false drop; its second grid's windows then straddle the others' phase
+  steps and mark a false start on a grid two samples off, which the
+  search cannot leave. Taking the reference and drop from the finished
+  sum, scaled by 1 - 1/`FGB_BIT`, gave 120 of 120 exact records at 8 and
+  kept the twelve bench runs passing in a trial on a copy of the RTL; it
+  came after the layout had started and is not in the RTL. At 16 the
+  three failing bursts got their context 668 to 712 samples after their
+  start, because the detector's line hold of an ended burst within D
+  lasts until that burst's channel is released; not mended.
 - The carrier detector holds back a new carrier within floor(40 /
   `FGB_BIT` + 1) channels of a modulated FGB burst, and one under 3/8 of
   the burst's held strength under `FGB_BIT` 84 or 1/4 from 84 to 638,
