@@ -2042,8 +2042,8 @@ runs.
        record, and ``CONTEXT_BUSY`` polled every 16 samples never holds more
        contexts than bursts on the air
    * - ``test=pairs``, ``test=pairs_wide``
-     - ``pairs``, then ``isolated_off_grid``; ``pairs_wide``, then
-       ``groups``
+     - ``pairs``, then ``isolated_off_grid``, then ``grid_steps``;
+       ``pairs_wide``, then ``groups``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
        600, sigma 60, starts on multiples of four: six exact records with
        frequency within 64 NCO units and level within 25%, and no other
@@ -2054,10 +2054,16 @@ runs.
        ``isolated``. The start detection leaves the first burst's grid four
        samples off and the second's three, so only the bit timing search
        brings their time stamps within 2 + ``FGB_BIT`` / 32 samples. In
-       ``groups`` two groups of four FGB bursts at ``FGB_BIT`` 8 (A 200 to
-       300, sigma 50), 16,384 NCO units apart, start at samples 600 and
-       3,880, the bursts of a group in one sample: eight records checked as
-       in ``pairs``
+       ``grid_steps`` four short FGB bursts at ``FGB_BIT`` 128
+       (``FGB_CARRIER`` 1,444, A 450, sigma 12) at -24,426, -8,042, 8,342
+       and 24,726 NCO units start at samples 624, 656, 688 and 720. Each
+       message start lies midway between the two start grids, so the grid
+       starts about 16 samples off and only the halving steps of the bit
+       timing search bring the four time stamps within 6 samples. The
+       records are checked as in ``pairs``. In ``groups`` two groups of
+       four FGB bursts at ``FGB_BIT`` 8 (A 200 to 300, sigma 50), 16,384 NCO
+       units apart, start at samples 600 and 3,880, the bursts of a group in
+       one sample: eight records checked as in ``pairs``
    * - ``test=lines_slow``, ``test=lines_quiet``
      - ``lines_slow``, then ``weak_burst``; ``lines_quiet``, then
        ``isolated_starts``
@@ -2074,10 +2080,10 @@ runs.
        4,559, 6,641, 8,490 and 10,611, 1, 2 and 3 samples past a multiple
        of four, and give records checked as in ``isolated``
 
-A run that names two cases plays them one after the other, each from the
-pin reset. A failure ends only its own case, each case's verdict is printed
-by name (``CASE PASS`` or ``CASE FAIL``), and the run fails if either case
-fails.
+A run that names two or three cases plays them one after the other, each
+from the pin reset. A failure ends only its own case, each case's verdict is
+printed by name (``CASE PASS`` or ``CASE FAIL``), and the run fails if any
+case fails.
 
 The standard bit length is checked outside the sign-off runs by
 ``make probe-weak-burst``, which runs ``test=weak_burst_slow``. It is

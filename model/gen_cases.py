@@ -742,6 +742,33 @@ def case_isolated_starts(seed=ISOLATED_STARTS_SEED):
                 seed, tolerances=fgb_tolerances(timing, overlapping=False))
 
 
+# Four FGB bursts of 128-sample bits, 16,384 NCO units apart and 150 above their
+# channel centres, each message start midway between the two start grids
+GRID_STEPS_STARTS = (624, 656, 688, 720)
+GRID_STEPS_CHANNELS = (-12, -4, 4, 12)
+GRID_STEPS_OFFSET = 150
+GRID_STEPS_SEED = 342
+
+
+def case_grid_steps(seed=GRID_STEPS_SEED):
+    """Four FGB bursts of 128-sample bits whose start grid lies an eighth of a bit off."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=1444, fgb_bit=128, **RESET_SGB)
+
+    # The start grids lie a quarter bit apart, and a message start of 16 mod 32 lies
+    # midway between them, so the start detection leaves the grid about 16 samples
+    # off. Only the timing search's halving steps bring it within the stamp's bound
+    # of 6 samples. Steps of one sample from bit 1 to bit 8 leave it 8 or more off.
+    bursts = []
+    for start, channel in zip(GRID_STEPS_STARTS, GRID_STEPS_CHANNELS):
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng), start,
+                                     channel * CHANNEL + GRID_STEPS_OFFSET, 450.0,
+                                     float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("grid_steps", last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 12.0, seed,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+
 # Two groups of four bursts of 8-sample bits, each group 16,384 NCO units apart and
 # starting in one sample, a multiple of four: format, NCO units and amplitude
 GROUPS_PLAN = (
@@ -862,6 +889,7 @@ CASES = {
     "isolated_starts": case_isolated_starts,
     "groups": case_groups,
     "lines_edge": case_lines_edge,
+    "grid_steps": case_grid_steps,
     **{f"stamp_slow_{draw}": (lambda draw=draw: case_stamp_slow(draw))
        for draw in range(1, len(STAMP_SLOW_DRAWS) + 1)},
     **{f"weak_record_slow_{draw}": (lambda draw=draw: case_weak_record_slow(draw))

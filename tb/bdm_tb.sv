@@ -1622,17 +1622,22 @@ module bdm_tb;
     end
   endtask
 
-  // Two cases in one run, each from the pin reset. A failure ends its own
-  // case only, so that both verdicts are printed by name, and the run fails
-  // if either case failed.
+  // Two or three cases in one run, each from the pin reset. A failure ends
+  // its own case only, so that every verdict is printed by name, and the run
+  // fails if any case failed.
   task automatic run_fgb_cases(input string first, input bit first_watch,
-                               input string second, input bit second_watch);
-    string names [2];
-    bit    watches [2];
+                               input string second, input bit second_watch,
+                               input string third = "", input bit third_watch = 1'b0);
+    string names [$];
+    bit    watches [$];
     string failures;
 
     names       = '{first, second};
     watches     = '{first_watch, second_watch};
+    if (third != "") begin
+      names.push_back(third);
+      watches.push_back(third_watch);
+    end
     failures    = "";
     case_series = 1'b1;
     foreach (names[index]) begin
@@ -1702,8 +1707,8 @@ module bdm_tb;
       "isolated":    run_fgb_cases("isolated", 1'b0, "lines_edge", 1'b1);
       // Lone bursts whose first modulated bit may be half carrier on the grid
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
-      // Lone bursts whose bit grid only the timing search puts on the message
-      "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0);
+      // Bursts whose bit grid only the timing search puts on the message
+      "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0, "grid_steps", 1'b0);
       // Two groups of four bursts 16384 NCO units apart, each group in one sample
       "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
@@ -1717,6 +1722,7 @@ module bdm_tb;
       "lines_edge":  run_fgb_case("lines_edge", 1'b1);
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
+      "grid_steps":  run_fgb_case("grid_steps", 1'b0);
       // Whole messages at 768-sample bits, run by a probe outside the bench
       "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",
       "weak_record_slow_1", "weak_record_slow_2", "weak_record_slow_3", "weak_record_slow_4",
