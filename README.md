@@ -185,14 +185,31 @@ accuracy table and is not part of CI.
   rounding change like 18 before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
   97, which needs over 524,288 `pps` edges; 0, bit 0 of the mixer's
   target select stuck at 1 for the quadrature part only, which turns that
-  part by 5.6 degrees on half the phases (by reasoning, not measured, a
-  phase offset of about 2.8 degrees that the carrier loop takes out); 24, the rotator's output
-  register without its reset, which is written before any step reads it;
-  and 103, `capture_second` stuck at 0 as the enable of the timing
-  search's `climb_base`, which the present search survives in every bench
-  case. None of 0, 24 and 103 has a test yet.
+  part by 5.6 degrees on half the phases; 24, the rotator's output
+  register without its reset; and 103, `capture_second` stuck at 0 as the
+  enable of the timing search's `climb_base`. Case `grid_steps` (run
+  `pairs`) now catches 103 with the change made by hand in the RTL: a time
+  stamp 8.9 samples off against the bound of 6. Survivor 24 is equivalent
+  in function, because a step reads the rotated samples only after the
+  rotator's `ready`, which is reset with them and rises only with the
+  write of the last of the 16 targets. Survivor 0 has no test. In a model
+  of the mixer it leaves an image of about 1/64 of a burst 16,384 NCO
+  units away at twice their common offset from the channel centres, where
+  the specification gives under 1/2,600, and at the ports it shows only
+  beside a much stronger burst, where the present RTL fails as well (next
+  item).
+- A weak FGB burst beside one four times stronger on the mirror channel
+  is misread. With bursts of A 300 at 8,192 and -24,576 NCO units and one
+  of A 1,200 at -8,192 (`FGB_BIT` 8, sigma 8, starts 288, 292 and 388),
+  the record of the burst at 8,192 was wrong in 4 of 8 carrier phases of
+  the strong burst: 38 and 41 message bits wrong in two, and in the other
+  two a record at 8,198 and 8,201 NCO units that the testbench checked
+  against the strong burst's. The record at -24,576 was exact in the 7
+  runs that reached it. Not analysed.
 - The twelve bench runs take 313 s (CI), against the 40 s that sign-off
-  asks for, which makes its gate-level and mutant runs slow. The whole
+  asks for, which makes its gate-level and mutant runs slow. Case
+  `grid_steps`, one short message at `FGB_BIT` 128, adds about 33 s to
+  run `pairs`, now the longest. The whole
   messages at `FGB_BIT` 768 are checked outside the bench
   (`make probe-slow-bursts`, in CI).
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
