@@ -2043,7 +2043,7 @@ runs.
        contexts than bursts on the air
    * - ``test=pairs``, ``test=pairs_wide``
      - ``pairs``, then ``isolated_off_grid``, then ``grid_steps``;
-       ``pairs_wide``, then ``groups``
+       ``pairs_wide``, then ``groups``, then ``weak_between``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
        600, sigma 60, starts on multiples of four: six exact records with
        frequency within 64 NCO units and level within 25%, and no other
@@ -2063,7 +2063,18 @@ runs.
        records are checked as in ``pairs``. In ``groups`` two groups of
        four FGB bursts at ``FGB_BIT`` 8 (A 200 to 300, sigma 50), 16,384 NCO
        units apart, start at samples 600 and 3,880, the bursts of a group in
-       one sample: eight records checked as in ``pairs``
+       one sample: eight records checked as in ``pairs``. In
+       ``weak_between`` a short FGB burst of A 300 at 8,192 NCO units lies
+       between two of A 900 at 24,576 and -8,192 NCO units (``FGB_BIT`` 16,
+       sigma 3), all three from sample 288 with carrier phases of 5.57, 1.62
+       and 0.05 rad: three records checked as in ``isolated``. On a channel
+       centre the context's oscillator stays on even or on odd mixer phases,
+       and the exact mixer leaves nothing of the strong bursts at the weak
+       carrier. A quadrature part that took the next rotator target on even
+       phases would leave an image of 0.035 of each strong burst there. The
+       carrier phases put both images in phase with the weak carrier while
+       its narrow stage takes the level, which would then read about 20%
+       high
    * - ``test=lines_slow``, ``test=lines_quiet``
      - ``lines_slow``, then ``weak_burst``; ``lines_quiet``, then
        ``isolated_starts``
@@ -2145,8 +2156,8 @@ reasons give the share of records that met each allowance in the accuracy
 measurement of the Demodulator section at the conditions nearest to the
 cases. The cases run at per-sample SNRs of 28 to 36 dB, except ``isolated``
 and ``isolated_half_bit`` (9 to 16 dB), ``pairs`` (17 dB), ``lines_slow``
-(18 dB), the weak burst of ``weak_burst`` (20.5 dB) and
-``isolated_off_grid`` (27 to 29 dB).
+(18 dB), the weak burst of ``weak_burst`` (20.5 dB),
+``isolated_off_grid`` (27 to 29 dB) and ``weak_between`` (37 and 46.5 dB).
 
 .. list-table::
    :header-rows: 1
@@ -2180,7 +2191,8 @@ and ``isolated_half_bit`` (9 to 16 dB), ``pairs`` (17 dB), ``lines_slow``
        ``weak_burst``
      - 10% of A, at least 8
      - FGB: every measured record was within 10% (worst 9.9% alone at 9 to
-       13 dB, 7.0% overlapping at 17 dB, 2.0% with an SGB burst). SGB:
+       13 dB, 7.0% overlapping at 17 dB, 2.0% with an SGB burst, 1.6% in
+       ten noise draws of ``weak_between``). SGB:
        every lone record within 4.0% at ``SGB_CHIP`` 2, but only 13 of 30
        within 10% as in ``bursts`` (worst 31.6%), so that case passes on
        its draw. At ``SGB_CHIP`` 8 (``timing``) the level is within 10%

@@ -798,6 +798,43 @@ def case_groups(seed=GROUPS_SEED):
                 tolerances=fgb_tolerances(timing, overlapping=True))
 
 
+# A burst of A 300 between two of A 900, 16,384 NCO units away on either side, all on
+# channel centres and starting in one sample: NCO units, amplitude and carrier phase
+WEAK_BETWEEN_START = 288
+WEAK_BETWEEN_PLAN = (
+    (8192, 300.0, 5.57),
+    (24576, 900.0, 1.62),
+    (-8192, 900.0, 0.05),
+)
+WEAK_BETWEEN_SIGMA = 3.0
+WEAK_BETWEEN_SEED = 361
+
+
+def case_weak_between(seed=WEAK_BETWEEN_SEED):
+    """A weak FGB burst of 16-sample bits between two stronger ones 16,384 NCO units away."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=16, **RESET_SGB)
+
+    # On a channel centre the context's oscillator moves by whole mixer phases, so it
+    # stays on even or on odd phases. A mixer whose quadrature part took the next
+    # rotator target on even phases would add an image of each strong burst at the weak
+    # carrier, 0.035 of the strong amplitude, where the exact mixer adds nothing. The
+    # strong carrier phases put both images in phase with the weak carrier, which
+    # raises its level by about 20% while the oscillator is on an even phase. The weak
+    # carrier phase lies three quarters of a phase step above the oscillator's phase
+    # when the context starts, found by trial over the eight phases that the
+    # allocation sample can give, so that the narrow stage, which takes the level,
+    # keeps the oscillator on an even phase. Noise of sigma 3 keeps the wide stage's
+    # frequency error, which moves the oscillator across phase steps, to a few units.
+    bursts = []
+    for frequency, amplitude, phase in WEAK_BETWEEN_PLAN:
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng),
+                                     WEAK_BETWEEN_START, frequency, amplitude, phase))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case("weak_between", last + 64, timing, Search(threshold=SEARCH_OFF), bursts,
+                WEAK_BETWEEN_SIGMA, seed, tolerances=fgb_tolerances(timing, overlapping=False))
+
+
 # A burst 905 NCO units below the centre of channel 25, 0.06 channel from its edge
 LINES_EDGE_BURST = (600, -15241, 574.0)
 # Seed chosen, not drawn: the first from 171 on whose case had a second context
@@ -890,6 +927,7 @@ CASES = {
     "groups": case_groups,
     "lines_edge": case_lines_edge,
     "grid_steps": case_grid_steps,
+    "weak_between": case_weak_between,
     **{f"stamp_slow_{draw}": (lambda draw=draw: case_stamp_slow(draw))
        for draw in range(1, len(STAMP_SLOW_DRAWS) + 1)},
     **{f"weak_record_slow_{draw}": (lambda draw=draw: case_weak_record_slow(draw))

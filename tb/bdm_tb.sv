@@ -1709,8 +1709,9 @@ module bdm_tb;
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       // Bursts whose bit grid only the timing search puts on the message
       "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0, "grid_steps", 1'b0);
-      // Two groups of four bursts 16384 NCO units apart, each group in one sample
-      "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0);
+      // Two groups of four bursts 16384 NCO units apart, each group in one sample, and a
+      // weak burst between two stronger ones whose mixer images must not reach its level
+      "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
@@ -1723,6 +1724,7 @@ module bdm_tb;
       "weak_burst":  run_fgb_case("weak_burst", 1'b1);
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       "grid_steps":  run_fgb_case("grid_steps", 1'b0);
+      "weak_between": run_fgb_case("weak_between", 1'b0);
       // Whole messages at 768-sample bits, run by a probe outside the bench
       "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",
       "weak_record_slow_1", "weak_record_slow_2", "weak_record_slow_3", "weak_record_slow_4",

@@ -462,6 +462,54 @@ def test_fgb_case_order(cases):
     assert carrier_end >= 64 + 512 + 32 * (case.carrier_dwell + 1) + 64
 
 
+def mixer_output(samples, phase, quadrature_next_on_even=False):
+    # 16 rotator targets 5.625 degrees apart and a quarter turn, selected by the top six
+    # bits of a 16-bit phase kept half a step ahead; the option gives the quadrature part
+    # the next target on even phases
+    select = ((phase + 512) >> 10) & 63
+    quadrant = select >> 4
+    fine = select & 15
+    fine_q = fine | 1 if quadrature_next_on_even else fine
+    step = 2 * np.pi / 64
+    rotated_i = (samples * np.exp(-1j * fine * step)).real
+    rotated_q = (samples * np.exp(-1j * fine_q * step)).imag
+    exchange = (quadrant & 1) == 1
+    part_i = np.where(exchange, rotated_q, rotated_i)
+    part_q = np.where(exchange, rotated_i, rotated_q)
+    part_i = np.where(quadrant >> 1, -part_i, part_i)
+    part_q = np.where((quadrant >> 1) ^ (quadrant & 1), -part_q, part_q)
+    return part_i + 1j * part_q
+
+
+def test_weak_between_images(cases):
+    # The exact mixer adds nothing of either strong burst at the weak carrier. With the
+    # quadrature part one target on, on an even phase three quarters of a step under the
+    # weak carrier, each adds 0.035 of its amplitude in phase with the weak carrier.
+    case = cases["weak_between"]
+    timing = case.timing
+    weak, *strong = case.bursts
+    assert all((burst.frequency - weak.frequency) % 16384 == 0 for burst in strong)
+    assert all(burst.frequency % gen_cases.CHANNEL == 0 for burst in case.bursts)
+    assert all(burst.start == weak.start for burst in case.bursts)
+    assert all(burst.amplitude == 3 * weak.amplitude for burst in strong)
+
+    offsets = np.arange(300, 900)
+    start = weak.phase * 65536 / (2 * np.pi) - 0.75 * 1024
+    phase = (weak.frequency * offsets + int(round(start))) % 65536
+    assert (((phase + 512) >> 10) % 2 == 0).all()
+    carrier = mixer_output(weak.amplitude * np.exp(1j * (2 * np.pi * weak.frequency * offsets / 65536
+                                                       + weak.phase)), phase).mean()
+    images = []
+    for burst in strong:
+        baseband = waveform.burst_baseband(burst, timing)[offsets]
+        assert abs(mixer_output(baseband, phase).mean()) < 1e-9 * burst.amplitude
+        image = mixer_output(baseband, phase, True).mean() - mixer_output(baseband, phase).mean()
+        assert abs(image) == pytest.approx(0.0347 * burst.amplitude, rel=0.02)
+        assert abs(np.angle(image / carrier)) < np.radians(10)
+        images.append(image)
+    assert abs(carrier + sum(images)) > 1.15 * abs(carrier)
+
+
 def test_workload_keeps_sixteen_busy(cases):
     case = cases["workload"]
     keys = dict(case.extra_keys)
