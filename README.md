@@ -191,24 +191,25 @@ accuracy table and is not part of CI.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong; a
   sweep then lasts two groups' samples and the search skips ahead,
   outside the specification's promise. Not analysed.
-- Five mutants survive the bench (CI at commit `c272d2b`), within the
-  bars: 17, bit 1 of the channelizer multiplier's first sum stuck at 0, a
-  rounding change like 18 before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
-  97, which needs over 524,288 `pps` edges; 0, bit 0 of the mixer's
-  target select stuck at 1 for the quadrature part only, which turns that
-  part by 5.6 degrees on half the phases; 24, the rotator's output
-  register without its reset; and 103, `capture_second` stuck at 0 as the
-  enable of the timing search's `climb_base`. Case `grid_steps` (run
-  `pairs`) now catches 103 with the change made by hand in the RTL: a time
-  stamp 8.9 samples off against the bound of 6. Survivor 24 is equivalent
-  in function, because a step reads the rotated samples only after the
-  rotator's `ready`, which is reset with them and rises only with the
-  write of the last of the 16 targets. Survivor 0 has no test. In a model
-  of the mixer it leaves an image of about 1/64 of a burst 16,384 NCO
-  units away at twice their common offset from the channel centres, where
-  the specification gives under 1/2,600, and at the ports it shows only
-  beside a much stronger burst, where the present RTL fails as well (next
-  item).
+- Four mutants survive the bench in CI on a fresh clone of `9419c1d`,
+  within the bars (27 of 30, control 19 of 20): 17, bit 1 of the
+  channelizer multiplier's first sum stuck at 0, a rounding change like 18
+  before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
+  97, which needs over 524,288 `pps` edges; 24, the rotator's output
+  register without its reset; and 0, bit 0 of the oscillator's fine phase
+  stuck at 1 where it selects the quadrature part's rotator target
+  (`rtl/bdm_nco.sv`). Survivor 24 is equivalent in function, because a
+  step reads the rotated samples only after the rotator's `ready`, which
+  is reset with them and rises only with the write of the last of the 16
+  targets. Case `weak_between` (run `pairs_wide`, added after that CI run)
+  catches 0 with the mutation applied by hand as sign-off applies it: a
+  weak burst between two three times stronger ones 16,384 NCO units away
+  reads level 348 to 366 against 300 +/- 30 in 10 of 10 noise draws, and
+  passes in the same 10 draws on the present RTL. The catch rests on the
+  carrier phases of the case, which put the mutant's images in phase with
+  the weak carrier, and on low noise (sigma 3): at sigma 12 the mutant
+  was caught in 2 of 6 draws. Case `grid_steps` (run `pairs`) catches
+  103, which survived at `c272d2b`.
 - A weak FGB burst beside one four times stronger on the mirror channel
   is misread. With bursts of A 300 at 8,192 and -24,576 NCO units and one
   of A 1,200 at -8,192 (`FGB_BIT` 8, sigma 8, starts 288, 292 and 388),
@@ -216,11 +217,16 @@ accuracy table and is not part of CI.
   the strong burst: 38 and 41 message bits wrong in two, and in the other
   two a record at 8,198 and 8,201 NCO units that the testbench checked
   against the strong burst's. The record at -24,576 was exact in the 7
-  runs that reached it. Not analysed.
-- The twelve bench runs take 313 s (CI), against the 40 s that sign-off
-  asks for, which makes its gate-level and mutant runs slow. Case
-  `grid_steps`, one short message at `FGB_BIT` 128, adds about 33 s to
-  run `pairs`, now the longest. The whole
+  runs that reached it. In the layout of `weak_between` (A 300 between
+  two bursts of A 900, `FGB_BIT` 16, sigma 3) with random carrier
+  phases, the weak record had 6 message bits wrong in 1 of 10 draws, and
+  with the strong bursts at twice the weak one, 2 bits wrong in 1 of 12.
+  The case's own carrier phases lie away from those draws. Not analysed.
+- The twelve bench runs take 272 s (CI at `9419c1d`), against the 40 s
+  that sign-off asks for, which makes its gate-level and mutant runs slow.
+  Case `grid_steps`, one short message at `FGB_BIT` 128, adds about 33 s
+  to run `pairs`, now the longest, and `weak_between` about 5 s to run
+  `pairs_wide`. The whole
   messages at `FGB_BIT` 768 are checked outside the bench
   (`make probe-slow-bursts`, in CI).
 - `spi_armed` and the `spi_cs_n` synchronizer have no reset and settle
