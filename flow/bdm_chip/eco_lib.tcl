@@ -67,19 +67,21 @@ proc eco_constraints {mode} {
   uplevel #0 [list source [file join $::env(BDM_ROOT) constraints bdm_$mode.sdc]]
 }
 
-# Hold repair of one mode at the fast corner beside the setup of another
+# Hold repair of one mode at the fast corner beside the setup of a mode
 # at the slow corner. The shift mode's tester inputs need hold delay into
 # registers that the functional mode's SPI inputs reach with 5 ns of
 # setup, and a repair that sees the shift mode alone puts that delay on
-# the shared net. Each scene holds one corner of one mode: two corners of
-# one mode in a session give the divided message clock the other
-# corner's latency.
+# the shared net; a functional repair at the fast corner alone puts
+# delay cells on paths with no setup to spare at the slow one. Each
+# scene holds one corner of one mode, and a mode that guards itself is
+# read a second time under its own name: two corners of one mode in a
+# session give the divided message clock the other corner's latency.
 proc eco_guard_scenes {mode guard} {
+  set guard_mode [expr {$guard eq $mode ? "${guard}_guard" : $guard}]
   set ::eco_scenes [list ${guard}_slow ${mode}_fast]
-  foreach name [list $guard $mode] {
-    log_cmd read_sdc -mode $name [file join $::env(BDM_ROOT) constraints bdm_$name.sdc]
-  }
-  log_cmd define_scene ${guard}_slow -mode $guard -liberty $::env(SLOW_LIB_FILES) -spef parasitics_slow
+  log_cmd read_sdc -mode $guard_mode [file join $::env(BDM_ROOT) constraints bdm_$guard.sdc]
+  log_cmd read_sdc -mode $mode [file join $::env(BDM_ROOT) constraints bdm_$mode.sdc]
+  log_cmd define_scene ${guard}_slow -mode $guard_mode -liberty $::env(SLOW_LIB_FILES) -spef parasitics_slow
   log_cmd define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef parasitics_fast
 }
 

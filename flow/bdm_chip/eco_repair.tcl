@@ -13,8 +13,9 @@
 # corner's latency up to its divider, and its paths read up to 5 ns
 # wrong. Setup and electrical repair run at the slow corner, hold repair
 # at the fast one. With ECO_GUARD set, the session loads the slow corner
-# of that mode beside the fast corner of its own (eco_guard_scenes), and
-# hold repair keeps both modes' setup.
+# of that mode (a copy of its own when it names the session's mode)
+# beside the fast corner of its own (eco_guard_scenes), and hold repair
+# keeps setup in both.
 source [file join $::env(BDM_FLOW) eco_lib.tcl]
 eco_open $::env(ECO_INPUT)
 set mode $::env(ECO_MODE)
