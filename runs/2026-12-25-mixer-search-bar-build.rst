@@ -123,6 +123,28 @@ timing). On commit ``c272d2b`` the twelve runs pass and the probe passes
 had reached global route with setup +0.023 ns after repair when it was
 stopped for this change.
 
+Sign-off's mutation run in CI on a fresh clone of ``9419c1d`` left
+mutant 0 alive: bit 0 of the oscillator's fine phase stuck at 1 where it
+selects the quadrature part's rotator target (``rtl/bdm_nco.sv``). Case
+``weak_between``, added to run ``pairs_wide`` at ``25ce774``, puts a short
+burst of A 300 at 8,192 NCO units between two of A 900 16,384 NCO units
+away (``FGB_BIT`` 16, sigma 3). On a channel centre the mutant leaves an
+image of 0.035 of each strong burst on the weak carrier, and the case's
+carrier phases put both images in phase with it. With the mutation made
+by hand as sign-off makes it, 10 of 10 noise draws failed on the level,
+and the same 10 draws passed on the present RTL:
+
+.. code-block:: text
+
+   BENCH FAIL weak_between record 0: level 366, expected 300 within 30 at 52682200.712 ns
+   CASE FAIL weak_between
+
+The catch rests on those carrier phases and on the low noise: at sigma
+12 the mutant was caught in 2 of 6 draws. With random carrier phases the
+present RTL misread the weak burst in 1 of 10 draws (6 message bits
+wrong), which the README lists with the other weak burst beside a
+stronger one. The case adds about 5 s to the bench.
+
 The mixer change adds 28,882 um2 to the demodulator in a synthesis of the
 unit alone (182,304 to 211,186 um2, 1,531 to 1,890 flops), and the
 per-sample load with sixteen busy contexts rises from 148 to 276 cycles of
@@ -163,7 +185,108 @@ scene beside the shift scenes. Two corners of one mode are kept apart: with
      - every ``func`` endpoint at +0.250 ns or more
 
 With the functional scene the ECO session put the delay for the shift
-register ``shift_in[0]`` on its own branch. The ECO's functional hold
-session still loads the fast corner alone, since a second corner of the
-same mode misreads the message clock, so its hold repair keeps setup at
-the fast corner only.
+register ``shift_in[0]`` on its own branch.
+
+The ECO stage's functional hold session loaded the fast corner alone. In
+the first ECO of this build (section 3) its 125 hold buffers took the
+functional setup at slow from +0.015 ns to -0.051 ns at
+``u_core/u_carrier/states[1][286]``, whose path then held ten
+``sg13g2_dlygate4sd3_1``, while its hold at fast stood at +1.011 ns. The
+session now reads the functional constraints twice, under two mode names,
+and holds the slow corner in one and the fast corner in the other, so that
+its hold repair keeps setup at slow. On the database of that ECO's hold
+sessions the two-mode session read the worst setup at slow and the worst
+hold at fast as single-corner sessions did. It read the paths of the
+divided message clock 0.19 ns better at slow, so the mixing of corners
+that keeps two corners of one mode apart is not gone, but those paths
+have 0.75 ns to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Single-corner session
+     - Two-mode session
+   * - ``func`` setup, slow
+     - -0.0509 ns (``states[1][286]``)
+     - -0.0509 ns (``states[1][286]``)
+   * - ``func`` hold, fast
+     - +0.1004 ns
+     - +0.1004 ns
+   * - ``func`` setup, fast
+     - +2.2086 ns
+     - +2.2969 ns
+   * - ``msg_data`` outputs, slow
+     - +0.754 ns (``msg_data[2]``)
+     - +0.94 ns (``msg_data[2]``)
+
+3. Build of commit 9419c1d
+==========================
+
+``make signoff`` ran from an empty build folder on 8 threads, detailed
+routing on 12, from 12:48 on 2026-12-25, beside a CI run until 13:14 and
+bench runs. The RTL, constraints and flow up to the ECO stage are those
+of ``c272d2b``; commits after it add bench cases and documents. A first
+build of ``c272d2b`` on another machine had reached detailed routing with
+the same figures up to global route when that machine stopped. Stage end
+times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis and floorplan
+     - 12:50
+     - 62,015 cells, 2,990,002 um2 with the SRAMs; 55.18% of the core at
+       the start
+   * - global placement with scan stitch
+     - 13:03
+     - 10,320 flops in 8 chains of 1,290, 127 lockup latches (two
+       ``msg_divider`` flops held in reset in test mode stay off them)
+   * - resize and detailed placement
+     - 13:08
+     -
+   * - clock tree and shift hold
+     - 13:12
+     - 615 hold buffers in ``func``, 266 in ``shift`` (-3.020 to
+       +0.052 ns); ``func`` setup from ``spi_mosi`` at slow +0.193 ns
+   * - global route and repair
+     - 13:39
+     - 0 overflow, 5,132,700 um; setup -0.265 ns on 6 endpoints
+       (``u_core/u_demod/u_step/aux[21]``, TNS -1.3 ns); 652 hold
+       endpoints, 286 hold buffers; antenna repair 218, 119, 8, 4, 1 and
+       1 nets (130 jumpers, 189 diodes), then 0
+   * - detailed route
+     - 14:21
+     - 0 violations, 3,783,181 um, 528,168 vias in 42 minutes; antenna
+       rounds found 32 and 5 nets (54 and 5 diodes) and left 4
+       (``u_core/m0_rdata[3]``, ``[5]``, ``[25]`` and one accumulator
+       entry)
+   * - finish
+     - 14:37
+     -
+   * - ECO, first form
+     - stopped at 14:55
+     - see below
+   * - ECO
+     - ECO_END
+     - see below
+
+The global-route repair ran with both corners in one session, where the
+divided message clock takes the slow corner's latency at the fast one,
+and its hold repair stopped at -1.857 ns on ``msg_valid``, a miss that
+sign-off, one corner at a time, does not see (section 4).
+
+The first ECO ran the stage as it stood at ``9419c1d``. Its functional
+setup session found eleven clock pins over 0.15 ns at slow (ten over
+0.18 ns, up to 0.406 ns, most on the carrier detector's gated clock) and
+gave each an ``sg13g2_buf_8`` of its own, then
+took setup from -0.068 ns to +0.015 ns (``msg_data[1]``) by resizing four
+gates. The shift setup session read +0.276 ns and changed nothing. The
+functional hold session, at fast alone, took hold from -0.067 ns to
++0.100 ns with 125 buffers, and the shift hold session from -0.102 ns to
++0.100 ns with 17; its functional scene then read -0.051 ns at slow on
+``u_core/u_carrier/states[1][286]`` (section 2). The stage was stopped
+during its routing, mended, and run again.
