@@ -12,8 +12,10 @@
 #   shift_setup shift constraints, slow corner: the scan enable's feed
 #               to the falling-edge registers (eco_shift.tcl), setup
 #               repair of the tester's paths
-#   func_hold   functional constraints, fast corner: hold repair, with a
-#               second copy of them at the slow corner guarding setup
+#   func_hold   functional constraints, fast corner: surplus delay cells
+#               taken off slow setup paths (eco_func.tcl), hold repair,
+#               with a second copy of the constraints at the slow corner
+#               guarding setup
 #   shift_hold  shift constraints, fast corner: hold repair, with the
 #               functional constraints at the slow corner guarding setup
 #   route       eco_route.tcl: global route again, the unchanged nets'
@@ -77,7 +79,7 @@ ECO_MODE=func ECO_STEPS="$func_steps" ECO_INPUT=$src/6_final.odb \
   ECO_OUTPUT=$results/7_1_eco_func_setup.odb CORNERS=slow session func_setup eco_repair.tcl "ECO session"
 ECO_MODE=shift ECO_STEPS="${ECO_SHIFT_STEPS:-scanen setup}" ECO_INPUT=$results/7_1_eco_func_setup.odb \
   ECO_OUTPUT=$results/7_2_eco_shift_setup.odb CORNERS=slow session shift_setup eco_repair.tcl "ECO session"
-ECO_MODE=func ECO_STEPS="hold" ECO_GUARD=func ECO_INPUT=$results/7_2_eco_shift_setup.odb \
+ECO_MODE=func ECO_STEPS="trim hold" ECO_GUARD=func ECO_INPUT=$results/7_2_eco_shift_setup.odb \
   ECO_OUTPUT=$results/7_3_eco_func_hold.odb CORNERS= session func_hold eco_repair.tcl "ECO session"
 ECO_MODE=shift ECO_STEPS="hold" ECO_GUARD=func ECO_INPUT=$results/7_3_eco_func_hold.odb \
   ECO_OUTPUT=$results/7_4_eco_shift_hold.odb CORNERS= session shift_hold eco_repair.tcl "ECO session"

@@ -2,7 +2,8 @@
 #  eco_func.tcl       edits of the functional ECO session
 # =====================================================================
 # Sourced by eco_repair.tcl with the functional constraints loaded. Each
-# edit runs when ECO_STEPS names it: reset, outputs, clockpins, drivers.
+# edit runs when ECO_STEPS names it: reset, outputs, clockpins, drivers,
+# trim.
 
 # ---------------------------------------------------------------------
 #  spi_miso reset
@@ -290,3 +291,57 @@ proc eco_strong_drivers {} {
   puts "ECO strong drivers: $index buffers for [dict size $nets] nets"
 }
 if {"drivers" in $steps} { eco_strong_drivers }
+
+# ---------------------------------------------------------------------
+#  Surplus hold delay on slow setup paths
+# ---------------------------------------------------------------------
+# The flow's hold repair, with both corners in one session, strung up to
+# ten four-stage delay cells on paths that keep over 1 ns of hold at the
+# fast corner, and some of them then miss setup at the slow one (the
+# carrier detector's states[1][286]). The hold session loads both
+# corners as scenes of their own (eco_guard_scenes). A delay cell on the
+# worst slow path of an endpoint under the setup margin is removed when
+# the worst hold slack through its output, less its slow delay scaled to
+# the fast corner (0.45, above the 0.37 to 0.40 read on the kit's delay
+# cells), keeps the hold margin with 0.05 ns to spare.
+proc eco_trim_delay_cells {setup_scene setup_margin hold_margin} {
+  set removed 0
+  foreach path [find_timing_paths -path_delay max -scenes [get_scenes $setup_scene] \
+                  -slack_max $setup_margin -group_path_count 50 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set need [expr {$setup_margin - [get_property $path slack]}]
+    set previous ""
+    set previous_arrival 0
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set name [get_full_name $pin]
+      if {[regexp {^(.*)/X$} $name -> inst] && $previous eq "$inst/A"} {
+        set master [get_property [get_cells $inst] ref_name]
+        if {[string match sg13g2_dlygate* $master]} {
+          lappend candidates [list $inst [expr {$arrival - $previous_arrival}]]
+        }
+      }
+      set previous $name
+      set previous_arrival $arrival
+    }
+    # Cells next to the endpoint first, where the least else is delayed
+    foreach candidate [lreverse $candidates] {
+      if {$need <= 0} break
+      lassign $candidate inst delay
+      # remove_buffers with no matching name strips every buffer
+      if {[llength [get_cells -quiet $inst]] != 1} continue
+      set hold [get_property [get_pins $inst/X] slack_min]
+      if {$hold - 0.45 * $delay < $hold_margin + 0.05} continue
+      puts [format "ECO trim: %s (%.3f ns at slow, hold %.3f ns) from the path to %s" $inst $delay $hold $endpoint]
+      log_cmd remove_buffers $inst
+      set need [expr {$need - $delay}]
+      incr removed
+    }
+  }
+  puts "ECO trim: $removed delay cells removed"
+}
+if {"trim" in $steps} {
+  eco_trim_delay_cells [lindex $::eco_scenes 0] $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
