@@ -150,8 +150,8 @@ unit alone (182,304 to 211,186 um2, 1,531 to 1,890 flops), and the
 per-sample load with sixteen busy contexts rises from 148 to 276 cycles of
 the 374 (the workload run's ``sample_cycles`` 274).
 
-2. Shift-mode hold repair
-=========================
+2. Hold repair and slow setup
+=============================
 
 The ``spi_mosi`` setup miss of the build of ``fe55406`` came from the
 shift hold sessions, which loaded the ``shift`` constraints alone. In that
@@ -187,19 +187,30 @@ scene beside the shift scenes. Two corners of one mode are kept apart: with
 With the functional scene the ECO session put the delay for the shift
 register ``shift_in[0]`` on its own branch.
 
-The ECO stage's functional hold session loaded the fast corner alone. In
-the first ECO of this build (section 3) its 125 hold buffers took the
-functional setup at slow from +0.015 ns to -0.051 ns at
-``u_core/u_carrier/states[1][286]``, whose path then held ten
-``sg13g2_dlygate4sd3_1``, while its hold at fast stood at +1.011 ns. The
-session now reads the functional constraints twice, under two mode names,
-and holds the slow corner in one and the fast corner in the other, so that
-its hold repair keeps setup at slow. On the database of that ECO's hold
-sessions the two-mode session read the worst setup at slow and the worst
-hold at fast as single-corner sessions did. It read the paths of the
-divided message clock 0.19 ns better at slow, so the mixing of corners
-that keeps two corners of one mode apart is not gone, but those paths
-have 0.75 ns to spare:
+In the first ECO of this build (section 3) the functional setup session
+ended at +0.015 ns in its own view, but the sessions after it, which read
+its database afresh, found -0.053 ns at slow on
+``u_core/u_carrier/states[1][286]``. The path holds ten
+``sg13g2_dlygate4sd3_1`` from the flow's hold repair, which runs both
+corners in one session, while its hold at fast stands at +1.011 ns:
+
+.. code-block:: text
+
+   0.370    3.821 v u_core/u_carrier/start_pending[30]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.657    4.478 v u_core/u_carrier/hold24931/X (sg13g2_dlygate4sd3_1)
+   ...
+   0.640   11.476 v u_core/u_carrier/hold24838/X (sg13g2_dlygate4sd3_1)
+                                    -0.053   slack (VIOLATED)
+
+No session after the functional setup session repairs setup, and the
+functional hold session loaded the fast corner alone. It now reads the
+functional constraints twice, under two mode names, with the slow corner
+in one and the fast corner in the other, and ahead of its hold repair it
+removes delay cells from the worst slow path of each endpoint under the
+0.1 ns setup margin (``eco_func.tcl``, step ``trim``). A cell goes where
+the worst hold slack through its output, less 0.45 times its slow delay,
+keeps 0.15 ns. The hold repair then keeps setup in both scenes. On the
+database of the first ECO's shift setup session:
 
 .. list-table::
    :header-rows: 1
@@ -207,18 +218,25 @@ have 0.75 ns to spare:
    * - View
      - Single-corner session
      - Two-mode session
+     - After the trim step
    * - ``func`` setup, slow
-     - -0.0509 ns (``states[1][286]``)
-     - -0.0509 ns (``states[1][286]``)
+     - -0.0532 ns (``states[1][286]``)
+     - -0.0532 ns (``states[1][286]``)
+     - +0.2462 ns
    * - ``func`` hold, fast
-     - +0.1004 ns
-     - +0.1004 ns
-   * - ``func`` setup, fast
-     - +2.2086 ns
-     - +2.2969 ns
-   * - ``msg_data`` outputs, slow
-     - +0.754 ns (``msg_data[2]``)
-     - +0.94 ns (``msg_data[2]``)
+     - -0.0669 ns
+     - -0.0669 ns
+     - -0.0669 ns (before hold repair)
+   * - ``states[1][286]`` hold, fast
+     - +1.011 ns
+     - +1.011 ns
+     - +0.77 ns
+
+The trim step removed one cell, ``hold24838``. The two-mode session read
+the paths of the divided message clock 0.19 ns better at slow than a
+single-corner session (``msg_data[2]``, +0.94 against +0.754 ns), so the
+mixing of corners that keeps two corners of one mode apart is not wholly
+gone; those paths have 0.75 ns to spare.
 
 3. Build of commit 9419c1d
 ==========================
@@ -282,11 +300,10 @@ sign-off, one corner at a time, does not see (section 4).
 The first ECO ran the stage as it stood at ``9419c1d``. Its functional
 setup session found eleven clock pins over 0.15 ns at slow (ten over
 0.18 ns, up to 0.406 ns, most on the carrier detector's gated clock) and
-gave each an ``sg13g2_buf_8`` of its own, then
-took setup from -0.068 ns to +0.015 ns (``msg_data[1]``) by resizing four
-gates. The shift setup session read +0.276 ns and changed nothing. The
-functional hold session, at fast alone, took hold from -0.067 ns to
-+0.100 ns with 125 buffers, and the shift hold session from -0.102 ns to
-+0.100 ns with 17; its functional scene then read -0.051 ns at slow on
-``u_core/u_carrier/states[1][286]`` (section 2). The stage was stopped
-during its routing, mended, and run again.
+gave each an ``sg13g2_buf_8`` of its own, then took setup from -0.068 ns
+to +0.015 ns (``msg_data[1]``) by resizing four gates. The shift setup
+session read +0.276 ns and changed nothing. The functional hold session,
+at fast alone, took hold from -0.067 ns to +0.100 ns with 125 buffers, and
+the shift hold session from -0.102 ns to +0.100 ns with 17. Its functional
+scene read -0.051 ns at slow on ``states[1][286]`` (section 2). The stage
+was stopped during its routing, mended, and run again from 15:09.
