@@ -161,10 +161,15 @@ accuracy table and is not part of CI.
   flaw that the two-sample move at 8 avoids by deciding on the finished
   sums. No failing case is known. Draws at `FGB_BIT` 64 to 512 after the
   phase change from bit 1 were run only as the bench's cases at 72 and 128.
-- The ECO stage's functional hold session loads the fast corner alone,
-  because a second corner of the same mode misreads the message clock, so
-  its repair keeps setup only at the fast corner. The shift hold sessions
-  load the functional slow corner beside them.
+- The flow's hold repair at the clock tree and global route stages runs
+  both corners in one session and strings up to ten delay cells on paths
+  that keep over 1 ns of hold at the fast corner. The ECO stage's
+  functional hold session takes such cells off slow setup paths under
+  its margin and keeps slow setup in its repair, but the flow stages
+  themselves are unchanged. In that session, which holds the functional
+  constraints at slow and at fast as two modes, the divided message
+  clock's paths read 0.19 ns better at slow than with the slow corner
+  alone.
 - The cells fill 55.18% of the core at the start, against the 53% +/- 1
   of the project's floorplan check (`make check-floorplan`), which fails
   on this item and stands in `signoff/pending`. The outline is fixed from
