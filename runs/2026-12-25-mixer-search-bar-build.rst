@@ -8,8 +8,9 @@ Build of the mixer, search and bar mends
 
 This record covers one change of the RTL for six defects seen at the ports
 of ``bdm_chip``, a change of the shift-mode hold repair in the flow and the
-ECO stage, and the layout and whole sign-off run of the result (commit
-``c272d2b``). Each defect has a bench case or a probe run that failed on the
+ECO stage, and the layout and whole sign-off run of the result (the RTL
+of commit ``c272d2b``, built from ``9419c1d`` with the ECO stage of
+``4836af5``). Each defect has a bench case or a probe run that failed on the
 RTL before the change (commit ``c3134b3``).
 
 1. Changes and bench runs
@@ -307,3 +308,163 @@ at fast alone, took hold from -0.067 ns to +0.100 ns with 125 buffers, and
 the shift hold session from -0.102 ns to +0.100 ns with 17. Its functional
 scene read -0.051 ns at slow on ``states[1][286]`` (section 2). The stage
 was stopped during its routing, mended, and run again from 15:09.
+
+The second ECO ran the mended stage. Its functional setup session made
+the same edits as the first (eleven clock pin buffers, four gates
+resized, +0.015 ns in its own view). The functional hold session read
+-0.053 ns at slow on ``states[1][286]`` before its repair, removed
+``hold24838`` (0.640 ns at slow, hold +1.011 ns), and then took hold at
+fast from -0.067 ns to +0.100 ns with 125 buffers while slow setup stayed
+at +0.246 ns. The shift hold session took hold from -0.102 ns to
++0.100 ns with 17 buffers, slow setup at +0.246 ns. The routing session
+changed 804 nets; its first antenna round found 13 nets, with 260 decap
+cells taken out beside 14 gates, and the second none. Detailed routing
+ended with 0 violations and 3,783,706 um of wire.
+
+4. Whole sign-off run
+=====================
+
+``make signoff``'s ``signoff-run`` step (``signoff run
+signoff/bdm_chip.toml --record``, signoff 1.6d) ran on the final database
+from the checkout of ``4836af5``, whose ``signoff/pending`` holds the
+``tool:`` row of the routing ``top_layer`` item, from 16:20 to 18:26.
+Its bench is that commit's twelve runs, ``weak_between`` included. It
+ended with ``SIGNOFF FAIL bdm_chip (not signed off): 27 passed; failed:
+drc; open: routing; not applicable: frozen, rebuilt, levels, faults,
+record`` and rewrote ``runs/signoff.csv``. The lines of
+the checks that decide:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 221 s
+           note: the runs took 401 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        63 of 63 items passed, 555 s
+   PASS  clocks       27 of 27 items passed, 928 s
+   OPEN  routing      5 of 6 items passed, 2543 s
+   PASS  lvs          27 of 27 items passed, 4394 s
+   PASS  ir           2 of 2 items passed, 6700 s
+   PASS  gatesim      24 of 24 items passed, 7039 s
+   FAIL  drc          3 of 4 items passed, 7149 s
+           fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage
+             ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 2000.00) in bdm_chip
+   PASS  mutants      2 of 2 items passed, 7540 s
+
+The DRC miss is one 800 um window of the Metal3 density rule at (800,
+2000) um, which takes in the kept-out corner at the upper left (no shape
+below TopMetal2 from 439.68 to 924.96 um in x and 1,935.36 to 2,419.2 um
+in y). The project's fill (``scripts/finish_gds.py``) does not make up
+for the corner in the windows around it; the build of ``fe55406`` passed
+the same rule with the same corner and fill. The window was not examined
+further in this session, and no mend was made.
+
+Timing is met in every mode at every corner. The worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Worst slack
+     - Path
+   * - ``func`` and ``mbist`` setup, slow
+     - +0.083 ns
+     - ``spi_mosi`` to ``u_spi/write_hold_data[0]``
+   * - ``func`` recovery, slow
+     - +0.075 ns
+     - ``u_reset_core/stage2`` to ``u_reset_fe_core/stage1``
+   * - ``shift`` output setup, slow
+     - +0.068 ns
+     - ``msg_valid`` register to its output
+   * - hold, fast, every mode
+     - +0.010 ns
+     - ``u_registers/cfg[165]`` to ``cfg[152]``
+   * - hold, slow
+     - +0.245 ns
+     -
+   * - setup, typical and fast (``func``)
+     - +1.491 ns and +2.072 ns
+     -
+
+The hold at fast stands at +0.010 ns, inside the ECO's 0.1 ns margin:
+the routing session moved it after the repair, as in earlier builds.
+
+The table gives the main figures of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Final database of ``9419c1d`` with the ECO of ``4836af5``
+   * - worst setup, slow
+     - +0.068 ns (``shift``), +0.075 ns (``func`` and ``mbist``)
+   * - worst hold, fast
+     - +0.010 ns; +0.245 ns at slow
+   * - clock slew at register pins
+     - 124.89 ps at the typical corner, 0 of 10,449 pins over 150 ps
+   * - static IR drop
+     - VDD 0.997%, VSS 0.860% at 128.28 mW
+   * - cells
+     - 75,413 placed, 1,345,492 um2 (61.0% of the core with the SRAMs)
+   * - wire length
+     - 3,783,706 um
+   * - mutants caught
+     - 28 of 30 (93.3%), control 19 of 20 (95%); survivors 17, 24 and 97
+   * - coverage
+     - lines 98.31%, branches 97.40%
+   * - crossings, equivalence, structure, electrical, corners, grid,
+       power, antenna, LVS, gatesim
+     - pass
+   * - DRC
+     - fails on one Metal3 density window (M3Fil.h)
+
+5. Own checks and CI
+====================
+
+On the final database ``make check-gds`` (corner and seal ring), ``make
+check-layers`` (no signal wire above Metal5) and ``make scan-final`` (8 of
+8 chains shift, 1,289 to 1,290 cycles, 200 or 201 bits compared each)
+passed, as did ``make four-state`` (0 unknown control outputs in 49,028
+cycles after reset). ``make current-density`` and ``make
+drop-map``, run by hand after ``make signoff`` stopped on the failed run,
+passed: Metal1 at 38.7% of 70% of the DC limit at 1.25 times the power,
+every via under 11%, every other layer under 15%, IR drop 1.246% (VDD)
+and 1.075% (VSS) at 1.25 times. The drop maps are
+``runs/images/final_vdd_drop.png`` and ``final_vss_drop.png``.
+
+CI on a fresh clone of ``9419c1d`` with an empty HOME ran 15 steps in
+1,501 s on 4 threads beside the layout run: ``ci: 15 passed, 0 failed``,
+with ``check-floorplan`` open on its utilization item, which
+``signoff/pending`` lists:
+
+.. code-block:: text
+
+   FAIL utilization  55.18% at the start (target 53% +/- 1)
+   ok   band         64.8% of 1451 x 469 um filled (55 to 75%)
+   ok   scan         8 chains of 1290 1290 1290 1290 1290 1290 1290 1290 flops (0.00% apart), 10320 of 10322 scan flops on them, 2 held off in reset
+
+The bench step gave sign-off ``bench`` 17 of 17 items (272 s for the
+twelve runs), ``coverage`` 3 of 3 (lines 98.31%, branches 97.40%) and
+``mutants`` 2 of 2: 27 of 30 caught and 19 of 20 in control, with
+survivors 0, 17, 24 and 97. The early run passed ``exceptions`` (3 of
+3), ``sdc`` (31 of 31) and ``constrained`` (26 of 26), and every probe
+passed: the timing run at 36 and at 17 Doppler bins, channel outputs
+within 12.5 LSB, 10 of 10 random starts, the SPI reset release, the weak
+burst at 768-sample bits and 10 of 10 whole messages at 768. CI has not
+run the bench with ``weak_between``, nor the ECO stage, which stays
+outside CI.
+
+6. Not done
+===========
+
+- Overlapping FGB bursts at ``FGB_BIT`` 8 and 16 still give a wrong or
+  no record in 7 of 120 and 3 of 160 (specification, Demodulator); the
+  traced mend at 8 is not in the RTL (README, open items).
+- A weak FGB burst beside a stronger one on the mirror channel is still
+  misread at some carrier phases; not analysed.
+- The twelve bench runs take 272 s (CI) to 401 s (whole run) against 40 s.
+- Hold at fast stands at +0.010 ns, inside the ECO's 0.1 ns margin.
+- The floorplan check's utilization item fails at 55.18% (section 5).
+- ``drc`` fails on one Metal3 density window beside the kept-out corner
+  (section 4); not mended.
+- The kit's extra DRC rules (``make drc-extra``) were not run on this GDS.
+- The flow's own hold repair at the clock tree and global route stages
+  still strings surplus delay cells; only the ECO stage takes them off.

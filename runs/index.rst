@@ -396,3 +396,15 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0
      - 1,289,246
      - build of the FGB start, grid and bar mends
+   * - build of ``9419c1d`` (mixer, search and bar mends), ECO of
+       ``4836af5``
+     - whole sign-off run of the final database: SIGNOFF FAIL, 27 pass;
+       ``drc`` fails (one Metal3 density window, M3Fil.h), ``routing``
+       open on its ``tool:`` row
+     - +0.075
+     - 0
+     - +0.245
+     - 0
+     - 1 (density)
+     - 1,345,492
+     - build of the mixer, search and bar mends

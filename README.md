@@ -15,7 +15,7 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The present RTL (commit `c272d2b` for the layout) mends six defects seen
+The present RTL (commit `c272d2b`, unchanged since) mends six defects seen
 at the chip's ports ([run record](runs/2026-12-25-mixer-search-bar-build.rst)).
 The demodulator's mixer has 64 phases, so another burst leaves images in a
 context's sums at 1/63 and 1/65 of its amplitude instead of 1/15 and 1/17.
@@ -26,47 +26,51 @@ carrier detector holds a reported burst at its channel's and its larger
 neighbour's magnitude together, so a burst on a channel edge keeps its
 whole strength, and it sets no bar for weak carriers from `FGB_BIT` 640
 on. The shift-mode hold repair of the flow and of the ECO stage keeps the
-functional setup of the SPI inputs at the slow corner.
+functional setup of the SPI inputs at the slow corner, and the ECO stage's
+functional hold session takes surplus delay cells off slow setup paths
+and keeps slow setup in its repair.
 
-The layout figures below are those of the build of commit `fe55406` from an
-empty build folder (`make signoff` from 02:47 on 2026-12-25, the ECO stage
-ending at 05:19), unless their row names another run. Its final database
-is the one that the scripted ECO stage (`scripts/eco.sh`, `make eco`)
-writes on the routed database of the flow. The build's whole sign-off run
-gave **SIGNOFF FAIL**: 27 checks pass, including DRC, LVS, IR drop, clock
-slew, antennas, the gate-level bench and timing in `shift` and at the
-typical and fast corners; `slack` fails on two functional endpoints at the
-slow corner (-0.389 ns from `spi_mosi`, behind a delay cell that the ECO's
-shift hold session added), and `routing` is open on its `tool:` row (see
-below). The chip is **not signed off**.
+The layout figures below are those of the build of commit `9419c1d` (the
+RTL, constraints and flow of `c272d2b`) from an empty build folder, with
+the ECO stage of commit `4836af5` (`make signoff` from 12:48 on
+2026-12-25, the ECO stage run again from 15:09 and ending at 16:20),
+unless their row names another run. Its final database is the one that
+the scripted ECO stage (`scripts/eco.sh`, `make eco`) writes on the routed
+database of the flow. The build's whole sign-off run, from the checkout
+of `4836af5`, gave **SIGNOFF FAIL**: 27 checks pass, including timing in
+every mode at the slow, typical and fast corners (worst setup +0.068 ns,
+worst hold +0.010 ns), LVS, IR drop, clock slew, antennas and the
+gate-level bench; `drc` fails on one 800 um window of the Metal3 density
+rule (M3Fil.h) beside the kept-out corner, and `routing` is open on its
+`tool:` row (see below). The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs at commit `c272d2b` (sign-off bench 17 of 17 items in CI on a fresh clone); `make probe-slow-bursts` 10 of 10 whole-message runs at `FGB_BIT` 768 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 1 and 5 |
-| Bench run time | under 40 s together | **313 s** for the twelve runs (CI on a fresh clone at commit `c272d2b`, beside a layout run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (sign-off bench figure, CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Correlator lanes | 24 to 40 | 24 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles; CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Line and branch coverage | 90% each | lines 98.31%, branches 97.40% (sign-off `coverage`, CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 18 of 20 (90%) (CI at commit `c272d2b`; survivors 0, 17, 24, 97 and 103) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at commit `c272d2b`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
-| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles (CI at commit `c272d2b`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Placed cells | about 31,000 planned | final database: 72,219 placed cells (cell area 1,289,246 um2), 10 SRAMs | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Starting utilization | 53% (project check 53% +/- 1) | **55.18%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`; CI at commit `c272d2b`); 54.13% for the build of `fe55406` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Scan | 8 chains within 2% | 8 chains of 1,239 to 1,240 flops (0.08%), 123 lockup latches | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 3 |
-| Scan shift simulation | every chain shifts | 8 of 8 chains (1,239 to 1,240 flops) on the final netlist (`make scan-final`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist (the twelve runs of commit `fe55406`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check, CI at commit `fa89a00`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| Timing, every mode, slow and fast, extracted | no negative slack | final database: **missed** in `func` and `mbist` at slow, -0.389 ns on 2 of 20,998 endpoints (`spi_mosi` to the SPI write and address registers, in the 5 ns from the falling edge); met in `shift` (+0.189 ns) and at typical and fast; hold +0.100 ns at fast, recovery +1.145 ns, removal +0.215 ns | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Clock slew at register pins | 150 ps at the typical corner | 104.46 ps, 0 of 10,044 pins over (the ECO gave three slow pins a buffer each) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 3 and 4 |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.960%, VSS 0.760% at 123.94 mW (1.200% and 0.950% at 1.25 times, `make current-density`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 4 and 5 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 57.9% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 5 |
-| DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), section 4 |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [FGB mends build](runs/2026-12-25-start-grid-bar-build.rst), sections 4 and 5 |
+| Bench on the RTL | every run passes | 12 of 12 runs (sign-off `bench` 17 of 17 items in the whole run at `4836af5`, with `weak_between`, and in CI on a fresh clone of `9419c1d`); `make probe-slow-bursts` 10 of 10 whole-message runs at `FGB_BIT` 768 (CI) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
+| Bench run time | under 40 s together | **401 s** for the twelve runs in the whole run, 272 s in CI at `9419c1d` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
+| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (whole run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Correlator lanes | 24 to 40 | 24 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles, whole run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Line and branch coverage | 90% each | lines 98.31%, branches 97.40% (whole run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 19 of 20 (95%) in the whole run; survivors 17, 24 and 97 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at `9419c1d`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at `9419c1d`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles (`make four-state` in the build) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Placed cells | about 31,000 planned | final database: 75,413 placed cells (cell area 1,345,492 um2), 58,068 logic cells, 10 SRAMs | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Starting utilization | 53% (project check 53% +/- 1) | **55.18%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`; CI at `9419c1d`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Scan | 8 chains within 2% | 8 chains of 1,290 flops (0.00%), 127 lockup latches | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 3 and 5 |
+| Scan shift simulation | every chain shifts | 8 of 8 chains (1,289 to 1,290 shift cycles) on the final netlist (`make scan-final`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Lane band fill | 55% to 75% | 64.8% on the legal placement (floorplan check, CI at `9419c1d`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in every mode and corner (63 of 63 items); setup +0.068 ns (`shift`, `msg_valid` output) and +0.075 ns (`func`, reset synchronizer recovery) at slow; hold +0.010 ns at fast (`u_registers/cfg[165]` to `cfg[152]`), +0.245 ns at slow | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Clock slew at register pins | 150 ps at the typical corner | 124.89 ps, 0 of 10,449 pins over | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.997%, VSS 0.860% at 128.28 mW (1.246% and 1.075% at 1.25 times, `make current-density`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 38.7% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
+| DRC and LVS | no violation | final database: sign-off `drc` **fails** (3 of 4 items; one Metal3 density window, M3Fil.h, at (800, 2000) um beside the kept-out corner; without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
 
 ## Using the repository
 
@@ -120,6 +124,13 @@ accuracy table and is not part of CI.
 
 ## Open items
 
+- Sign-off's `drc` fails on one 800 um window of the Metal3 density rule
+  (M3Fil.h, 25% at least) at (800, 2000) um, which takes in the kept-out
+  corner at the upper left; the project's fill does not make up for the
+  corner there. Not mended; the fill and a new `drc` run are the next
+  work. Hold at the fast corner stands at +0.010 ns
+  (`u_registers/cfg[165]` to `cfg[152]`), inside the ECO stage's 0.1 ns
+  margin, which the ECO's routing moved.
 - A strong burst still moves a weak one's carrier loop: with a burst of
   A 300 beside one of A 1,000 at `FGB_BIT` 768, the weak burst's narrow
   stage ended 3 NCO units off, where with the strong burst removed it was
@@ -207,7 +218,8 @@ accuracy table and is not part of CI.
   step reads the rotated samples only after the rotator's `ready`, which
   is reset with them and rises only with the write of the last of the 16
   targets. Case `weak_between` (run `pairs_wide`, added after that CI run)
-  catches 0 with the mutation applied by hand as sign-off applies it: a
+  catches 0 (the whole run at `4836af5` caught 28 of 30, with 17, 24 and
+  97 left) with the mutation applied by hand as sign-off applies it: a
   weak burst between two three times stronger ones 16,384 NCO units away
   reads level 348 to 366 against 300 +/- 30 in 10 of 10 noise draws, and
   passes in the same 10 draws on the present RTL. The catch rests on the
