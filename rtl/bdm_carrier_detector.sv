@@ -537,17 +537,21 @@ module bdm_carrier_detector
   // While a burst is modulated a new report needs a share S of the strongest
   // held strength since the held set was last empty. S lies over the lines
   // that FGB_BIT leaves outside the held span: 3/8 under 84 samples a bit,
-  // 1/4 under 640, and none from 640, where no steady line is left there.
+  // 1/4 under 256, 1/8 under 640, and none from 640, where no steady line
+  // is left there.
   logic        bar_high;
+  logic        bar_low;
   logic        bar_none;
   logic [16:0] held_bar;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bar_high <= 1'b1;
+      bar_low  <= 1'b0;
       bar_none <= 1'b0;
     end else begin
       bar_high <= (cfg.fgb_bit < 12'd84);
+      bar_low  <= (cfg.fgb_bit >= 12'd256);
       bar_none <= (cfg.fgb_bit >= 12'd640);
     end
   end
@@ -559,6 +563,8 @@ module bdm_carrier_detector
       held_bar <= '0;
     end else if (bar_high) begin
       held_bar <= (held_strongest >> 2) + (held_strongest >> 3);
+    end else if (bar_low) begin
+      held_bar <= held_strongest >> 3;
     end else begin
       held_bar <= held_strongest >> 2;
     end

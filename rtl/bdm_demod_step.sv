@@ -381,12 +381,18 @@ module bdm_demod_step (
   // held reference, the larger of the last bit sum and the reference before
   // it less an eighth. A bit grid half a bit off the message lowers the sum
   // over two or more bits, none of them under 3/4 of the bit before.
+  // The bit sum is taken with the bit's last sample, where other bursts 16384
+  // NCO units away cancel over the whole bit, and scaled by 1 - 1/FGB_BIT
+  // (FGB_BIT rounded down to a power of two) to the size of a sum of
+  // FGB_BIT - 1 samples, to which the windows' threshold is set.
+  logic signed [21:0] bit_sum_scaled;
   logic [15:0] carrier_reference;
   logic [15:0] carrier_decayed;
   logic [15:0] carrier_held;
   logic        carrier_drop;
 
-  assign carrier_reference = acc_i_now[21] ? 16'd0 : acc_i_now[20:5];
+  assign bit_sum_scaled    = acc_i_sum - (acc_i_sum >>> fgb_bit_log);
+  assign carrier_reference = bit_sum_scaled[21] ? 16'd0 : bit_sum_scaled[20:5];
   assign carrier_decayed   = aux_now[59:44] - {3'b000, aux_now[59:47]};
   assign carrier_held      = (carrier_reference > carrier_decayed) ? carrier_reference : carrier_decayed;
   assign carrier_drop      = (aux_now[59:44] != 16'd0)

@@ -225,7 +225,7 @@ strip = fill_cell("bdm_fill_8_strip", [((8, 22), (0.21, 0.21, 4.79, 2.13))])
 # Metal2 at 34.943% of the die against 35% (M2.j) and five windows under
 # 25% (M2Fil.h), so Metal2 keeps 0.44 um. Metal5 keeps the squares alone:
 # with them it came to 55.6% of the die against the 60% maximum (Mn.k).
-GAP_CLEAR = {10: 0.44, 30: 0.62, 50: 0.62}
+GAP_CLEAR = {10: 0.44, 30: 0.44, 50: 0.44}
 GAP_PITCH, GAP_SIDE = 4.5, 4.0
 gap_grid = db.Region()
 gap_cell_box = box(0, 0, GAP_SIDE, GAP_SIDE)
