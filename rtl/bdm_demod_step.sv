@@ -154,6 +154,7 @@ module bdm_demod_step (
   logic               detected_late;
   logic               window_a_end;
   logic               window_b_end;
+  logic               carrier_bit_end;
   logic [8:0]         bit_index;
   logic [15:0]        level_value;
   logic               level_pending;
@@ -376,28 +377,6 @@ module bdm_demod_step (
   assign climb_shift       = (aux_now[25:22] >= fgb_bit_log - 4'd1) ? fgb_bit_log - {3'd0, !fgb_long_bit}
                                                                     : aux_now[25:22] + {3'd0, fgb_long_bit};
 
-  // The modulation takes the carrier's real sum down to cos(1.1) of it; the
-  // windows of other bursts do not. A start needs a bit sum under 3/4 of the
-  // held reference, the larger of the last bit sum and the reference before
-  // it less an eighth. A bit grid half a bit off the message lowers the sum
-  // over two or more bits, none of them under 3/4 of the bit before.
-  // The bit sum is taken with the bit's last sample, where other bursts 16384
-  // NCO units away cancel over the whole bit, and scaled by 1 - 1/FGB_BIT
-  // (FGB_BIT rounded down to a power of two) to the size of a sum of
-  // FGB_BIT - 1 samples, to which the windows' threshold is set.
-  logic signed [21:0] bit_sum_scaled;
-  logic [15:0] carrier_reference;
-  logic [15:0] carrier_decayed;
-  logic [15:0] carrier_held;
-  logic        carrier_drop;
-
-  assign bit_sum_scaled    = acc_i_sum - (acc_i_sum >>> fgb_bit_log);
-  assign carrier_reference = bit_sum_scaled[21] ? 16'd0 : bit_sum_scaled[20:5];
-  assign carrier_decayed   = aux_now[59:44] - {3'b000, aux_now[59:47]};
-  assign carrier_held      = (carrier_reference > carrier_decayed) ? carrier_reference : carrier_decayed;
-  assign carrier_drop      = (aux_now[59:44] != 16'd0)
-                             && (carrier_reference < aux_now[59:44] - {2'b00, aux_now[59:46]});
-
   // SGB chip counters and codes
   logic [2:0]  sgb_sample_in_chip;
   logic [8:0]  sgb_chip_in_bit;
@@ -579,11 +558,6 @@ module bdm_demod_step (
       if (mode == MODE_TRACK) begin
         aux_second[21:0]  = fgb_window_a;
         aux_second[43:22] = fgb_window_b;
-
-        if (fgb_last_sample) begin
-          aux_second[59:44] = carrier_held;
-          aux_second[62]    = aux_now[62] || carrier_drop;
-        end
       end
       if (mode == MODE_DATA && count_a_now <= fgb_bit_last) begin
         aux_second[53:32] = fgb_difference;
@@ -697,6 +671,32 @@ module bdm_demod_step (
                                                     : (!climb_off ? {climb_base[11:2], 2'b00}
                                                                   : ((climb_base != 12'd0) ? climb_base : 12'd1)));
 
+  // The modulation takes the carrier's real sum down to cos(1.1) of it; the
+  // windows of other bursts do not. A start needs a bit sum under 3/4 of the
+  // held reference, the larger of the last bit sum and the reference before
+  // it less an eighth. A bit grid half a bit off the message lowers the sum
+  // over two or more bits, none of them under 3/4 of the bit before.
+  // The test is made in t4 on the finished bit sum, where bursts 16384 NCO
+  // units away cancel, scaled by 1 - 1/FGB_BIT (FGB_BIT rounded down to a
+  // power of two) to the size of the sum of FGB_BIT - 1 samples that the
+  // windows' threshold was set for.
+  logic signed [21:0] bit_sum_scaled;
+  logic [15:0] carrier_reference;
+  logic [15:0] carrier_decayed;
+  logic [15:0] carrier_held;
+  logic        carrier_drop;
+  logic [15:0] window_reference;
+  logic        dropped;
+
+  assign bit_sum_scaled    = acc_i - (acc_i >>> fgb_bit_log);
+  assign carrier_reference = bit_sum_scaled[21] ? 16'd0 : bit_sum_scaled[20:5];
+  assign carrier_decayed   = aux[59:44] - {3'b000, aux[59:47]};
+  assign carrier_held      = (carrier_reference > carrier_decayed) ? carrier_reference : carrier_decayed;
+  assign carrier_drop      = (aux[59:44] != 16'd0)
+                             && (carrier_reference < aux[59:44] - {2'b00, aux[59:46]});
+  assign window_reference  = carrier_bit_end ? carrier_held : aux[59:44];
+  assign dropped           = aux[62] || (carrier_bit_end && carrier_drop);
+
   // A finished half-bit window against a quarter of the held carrier reference
   logic signed [21:0] window_sum;
   logic [18:0]        window_size;
@@ -704,7 +704,7 @@ module bdm_demod_step (
 
   assign window_sum  = window_a_end ? $signed(aux[21:0]) : $signed(aux[43:22]);
   assign window_size = window_sum[21] ? 19'(~window_sum[21:3]) : window_sum[21:3];
-  assign window_over = (aux[59:44] != 16'd0) && (window_size > {3'd0, aux[59:44]});
+  assign window_over = (window_reference != 16'd0) && (window_size > {3'd0, window_reference});
 
   // At 8-sample bits the second grid's windows straddle the phase steps of
   // bursts that start on multiples of four, where those of the first grid
@@ -801,6 +801,10 @@ module bdm_demod_step (
       if (pre_data && timeout) begin
         mode_next = MODE_DROP;
       end else if (mode == MODE_TRACK) begin
+        if (carrier_bit_end) begin
+          aux_update[59:44] = carrier_held;
+          aux_update[62]    = dropped;
+        end
         if (window_a_end) begin
           aux_update[21:0] = '0;
           aux_update[60]   = window_over;
@@ -809,7 +813,7 @@ module bdm_demod_step (
           aux_update[43:22] = '0;
           aux_update[61]    = window_over;
         end
-        if ((window_a_end || window_b_end) && window_over && aux[62] && (window_a_end ? aux[60] : (aux[61] && !window_a_over))) begin
+        if ((window_a_end || window_b_end) && window_over && dropped && (window_a_end ? aux[60] : (aux[61] && !window_a_over))) begin
           aux_update[63] = 1'b1;
           aux_update[64] = window_sum[21];
         end
@@ -1054,6 +1058,7 @@ module bdm_demod_step (
       detected_late   <= 1'b0;
       window_a_end    <= 1'b0;
       window_b_end    <= 1'b0;
+      carrier_bit_end <= 1'b0;
       start_found     <= 1'b0;
       bit_index       <= '0;
       phase_delta     <= '0;
@@ -1077,6 +1082,7 @@ module bdm_demod_step (
       detected_late <= 1'b0;
       window_a_end  <= 1'b0;
       window_b_end  <= 1'b0;
+      carrier_bit_end <= 1'b0;
       start_found   <= 1'b0;
       bit_end      <= bit_end_now;
       preamble_end <= preamble_end_now;
@@ -1086,6 +1092,7 @@ module bdm_demod_step (
         timeout      <= pre_data && (mode != MODE_WIDE) && (fgb_age >= fgb_timeout);
         window_a_end  <= (mode == MODE_TRACK) && fgb_window_a_end;
         window_b_end  <= (mode == MODE_TRACK) && fgb_window_b_end;
+        carrier_bit_end <= (mode == MODE_TRACK) && fgb_last_sample;
         detected      <= (mode == MODE_TRACK) && aux_now[63];
         start_found   <= (mode == MODE_TRACK) && aux_now[63];
         detected_late <= aux_now[64];
