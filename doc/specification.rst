@@ -2094,7 +2094,8 @@ runs.
 A run that names two or three cases plays them one after the other, each
 from the pin reset. A failure ends only its own case, each case's verdict is
 printed by name (``CASE PASS`` or ``CASE FAIL``), and the run fails if any
-case fails.
+case fails. The testbench releases a pin reset only while ``pps`` is low, so
+that no ``pps`` pulse straddles the release.
 
 The standard bit length is checked outside the sign-off runs by
 ``make probe-weak-burst``, which runs ``test=weak_burst_slow``. It is

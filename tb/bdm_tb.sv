@@ -191,6 +191,13 @@ module bdm_tb;
     #(low_ns);
     if (msg_valid !== 1'b0 || msg_clk !== 1'b0 || irq !== 1'b0 || spi_miso !== 1'b0)
       fail($sformatf("during rst_n msg_valid %b msg_clk %b irq %b spi_miso %b", msg_valid, msg_clk, irq, spi_miso));
+
+    // A pps pulse still high at the release is counted by the chip, but
+    // its edge came while rst_n was low, so the release waits for it to end
+    if (pps === 1'b1)
+      note("rst_n held low until the pps pulse ends");
+    while (pps === 1'b1)
+      #(100.0);
     rst_n = 1'b1;
     reset_release_time = $realtime;
     sink.discard();
