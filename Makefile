@@ -27,7 +27,7 @@ help:
 	@echo "make probe-rand-reset  the register run from random power-up values"
 	@echo "make probe-spi-reset  an SPI frame held open across the reset release"
 	@echo "make probe-weak-burst  a weak burst beside a strong one at 768-sample bits"
-	@echo "make probe-slow-bursts  whole FGB messages at 768-sample bits"
+	@echo "make probe-slow-bursts  whole FGB messages at 512 and 768-sample bits"
 	@echo "make measure-fgb-accuracy  the FGB rows of the record accuracy table"
 	@echo "make measure-sgb-accuracy  the SGB rows of the record accuracy table"
 

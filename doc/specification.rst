@@ -2043,7 +2043,8 @@ runs.
        contexts than bursts on the air
    * - ``test=pairs``, ``test=pairs_wide``
      - ``pairs``, then ``isolated_off_grid``, then ``grid_steps``;
-       ``pairs_wide``, then ``groups``, then ``weak_between``
+       ``pairs_wide``, then ``groups``, ``weak_between``, ``overlap_fgb8``,
+       ``overlap_fgb8_draw_1`` and ``overlap_fgb8_draw_2``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
        600, sigma 60, starts on multiples of four: six exact records with
        frequency within 64 NCO units and level within 25%, and no other
@@ -2074,7 +2075,17 @@ runs.
        phases would leave an image of 0.035 of each strong burst there. The
        carrier phases put both images in phase with the weak carrier while
        its narrow stage takes the level, which would then read about 20%
-       high
+       high. In ``overlap_fgb8`` two groups of four FGB bursts at
+       ``FGB_BIT`` 8 (A 468 to 746, sigma 50), 16,384 NCO units apart,
+       start at samples 600, 652, 704 and 756 (the last long, at 4,156,
+       20,540, -28,612 and -12,228 NCO units) and at 3,352, 3,404, 3,456 and
+       3,764 (the last long, at 3,885, 20,269, -28,883 and -12,499), so that
+       the last burst starts while the three before it are modulated. In
+       ``overlap_fgb8_draw_1`` four short bursts of A 432, 697, 537 and 732
+       at 3,734, 20,118, -29,034 and -12,650 NCO units start at samples 600,
+       656, 712 and 768. In ``overlap_fgb8_draw_2`` four of A 581, 783, 403
+       and 800 at 6,454, 22,838, -26,314 and -9,930 start at 600, 644, 688
+       and 732. All three are checked as in ``pairs``
    * - ``test=lines_slow``, ``test=lines_quiet``
      - ``lines_slow``, then ``weak_burst``; ``lines_quiet``, then
        ``isolated_starts``
@@ -2091,7 +2102,7 @@ runs.
        4,559, 6,641, 8,490 and 10,611, 1, 2 and 3 samples past a multiple
        of four, and give records checked as in ``isolated``
 
-A run that names two or three cases plays them one after the other, each
+A run that names two to six cases plays them one after the other, each
 from the pin reset. A failure ends only its own case, each case's verdict is
 printed by name (``CASE PASS`` or ``CASE FAIL``), and the run fails if any
 case fails. The testbench releases a pin reset only while ``pps`` is low, so
@@ -2104,18 +2115,22 @@ burst from sample 5,604. Its samples end 624 samples after the weak burst's
 start, because whole messages would take minutes, and both bursts must hold
 a context 560 samples after that start.
 
-Whole messages at ``FGB_BIT`` 768 (``FGB_CARRIER`` 4,004) are checked by
-``make probe-slow-bursts``, which plays each of ten cases as its own run,
-four at a time. In ``stamp_slow_1`` to ``stamp_slow_3`` one lone short burst
+Whole messages at ``FGB_BIT`` 768 (``FGB_CARRIER`` 4,004), and one case at
+512, are checked by ``make probe-slow-bursts``, which plays each of twelve
+cases as its own run, four at a time. In ``stamp_slow_1`` to ``stamp_slow_3`` one lone short burst
 of A 214 at -22,255 NCO units (sigma 50) starts at sample 636, 629 and 629
 (another seed), and its record must be exact with its time stamp within 26
 samples. ``weak_record_slow_1`` to ``weak_record_slow_4`` are
 ``weak_burst_slow`` run to the end of both messages with four seeds. In
 ``faint_burst_slow_1`` to ``faint_burst_slow_3`` a short burst of A 1,000 at
 -24,329 NCO units starts at sample 600, and one of A 100 (20 dB under it) at
-8,419 NCO units at sample 5,604. In both kinds both bursts must hold a
-context 560 samples after the weak burst's start, and both records must be
-exact.
+8,419 NCO units at sample 5,604. ``weak_under_768`` is
+``weak_record_slow_1`` with another seed. In ``weak_under_512``
+(``FGB_BIT`` 512, ``FGB_CARRIER`` 2,980, sigma 20) a short burst of A 1,000
+at 26,552 NCO units starts at sample 600, and one of A 180 (15 dB under it,
+16 channels away) at -6,142 NCO units at sample 4,580. In all of them both
+bursts must hold a context 560 samples after the weak burst's start, and
+both records must be exact.
 
 The carrier threshold is checked on case ``carrier`` after a front-end
 reset. Its noise has a sigma of 16 LSB, and it carries three unmodulated

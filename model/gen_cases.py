@@ -907,6 +907,99 @@ def case_faint_burst_slow(draw):
                            weak=FAINT_WEAK)
 
 
+# ----------------------------------------------------------------------------
+#  Overlapping bursts of 8-sample bits, and weak bursts under modulated ones
+# ----------------------------------------------------------------------------
+
+# Two groups of four bursts of 8-sample bits, each group 16,384 NCO units apart with
+# starts on multiples of four: start, format, NCO units and amplitude. The last burst
+# starts while the three before it are modulated.
+OVERLAP_FGB8_PLAN = (
+    (600, beacon.FGB_SHORT, 4156, 665.0),
+    (652, beacon.FGB_SHORT, 20540, 544.0),
+    (704, beacon.FGB_SHORT, -28612, 746.0),
+    (756, beacon.FGB_LONG, -12228, 468.0),
+    (3352, beacon.FGB_SHORT, 3885, 713.0),
+    (3404, beacon.FGB_SHORT, 20269, 577.0),
+    (3456, beacon.FGB_SHORT, -28883, 531.0),
+    (3764, beacon.FGB_LONG, -12499, 483.0),
+)
+# Seed drawn, not chosen: 401 was the first tried. From a demodulator whose carrier
+# reference is the bit sum before a bit's last sample, the long burst from 3,764 gave
+# a record with 59 message bits wrong and failing checks.
+OVERLAP_FGB8_SEED = 401
+
+# Four short bursts of 8-sample bits a draw, 16,384 NCO units apart: start, NCO units
+# and amplitude. With the carrier reference from the finished bit sum scaled by
+# 1 - 1/FGB_BIT, the burst at 3,734 of the first has been seen to give no record,
+# and the one at -26,314 of the second a wrong record written before its burst ended.
+OVERLAP_FGB8_DRAWS = (
+    ((600, 3734, 432.0), (656, 20118, 697.0), (712, -29034, 537.0), (768, -12650, 732.0)),
+    ((600, 6454, 581.0), (644, 22838, 783.0), (688, -26314, 403.0), (732, -9930, 800.0)),
+)
+# Messages, carrier phases and noise of those draws are not known, so they are drawn
+# here, with noise of sigma 50 as in overlap_fgb8. Seeds chosen, not drawn. Of 411 to
+# 441 none failed with the reference from the finished sum. The first draw takes 413,
+# the only one of 411 to 419 that failed with the reference before the last sample
+# (the burst at -12,650 misread). The second takes 429, the first from 421 on that
+# failed with the finished sum: the burst at -26,314 gave no record. With the
+# reference before the last sample 429 failed alike, and 424 and 426 failed as well.
+OVERLAP_FGB8_DRAW_SEEDS = (413, 429)
+
+
+def overlap_case(name, plan, seed):
+    """Overlapping FGB bursts of 8-sample bits with their messages and phases drawn."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
+    bursts = []
+    for start, kind, frequency, amplitude in plan:
+        bursts.append(waveform.Burst(beacon.fgb_message(kind, rng), start, frequency, amplitude,
+                                     float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case(name, last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
+                tolerances=fgb_tolerances(timing, overlapping=True))
+
+
+def case_overlap_fgb8(seed=OVERLAP_FGB8_SEED):
+    """Two groups of four FGB bursts of 8-sample bits, the last starting under three."""
+    return overlap_case("overlap_fgb8", OVERLAP_FGB8_PLAN, seed)
+
+
+def case_overlap_fgb8_draw(draw):
+    """Four short FGB bursts of 8-sample bits, 16,384 NCO units apart."""
+    plan = [(start, beacon.FGB_SHORT, frequency, amplitude)
+            for start, frequency, amplitude in OVERLAP_FGB8_DRAWS[draw - 1]]
+    return overlap_case(f"overlap_fgb8_draw_{draw}", plan, OVERLAP_FGB8_DRAW_SEEDS[draw - 1])
+
+
+# A burst 15 dB under a modulated one 16 channels from it, at 512-sample bits
+WEAK_UNDER_512_STRONG = (600, 26552, 1000.0)
+WEAK_UNDER_512_WEAK = (-6142, 180.0)
+WEAK_UNDER_512_START = 4580
+# Seed drawn, not chosen: 431 was the first tried. From a carrier detector whose share
+# S is 1/4 at 512-sample bits, only the strong burst held a context at sample 5,140.
+WEAK_UNDER_512_SEED = 431
+
+
+def case_weak_under_512(seed=WEAK_UNDER_512_SEED):
+    """A burst 15 dB under a modulated one at 512-sample bits, to the end of both messages."""
+    timing = waveform.Timing(fgb_carrier=2980, fgb_bit=512, **RESET_SGB)
+    return weak_burst_case("weak_under_512", timing, WEAK_UNDER_512_START, seed=seed,
+                           strong=WEAK_UNDER_512_STRONG, weak=WEAK_UNDER_512_WEAK)
+
+
+# The weak burst case at 768-sample bits with another seed. Seed chosen, not drawn:
+# the first from 441 on whose case failed. The weak burst held a context at sample
+# 6,164 and gave no record. Seeds 441 to 446 gave this one failure.
+WEAK_UNDER_768_SEED = 444
+
+
+def case_weak_under_768(seed=WEAK_UNDER_768_SEED):
+    """A burst 10.5 dB under a modulated one at 768-sample bits, to the end of both messages."""
+    timing = waveform.Timing(fgb_carrier=4004, fgb_bit=768, **RESET_SGB)
+    return weak_burst_case("weak_under_768", timing, 5604, seed=seed)
+
+
 CASES = {
     "bursts": case_bursts,
     "fgb": case_fgb,
@@ -928,6 +1021,11 @@ CASES = {
     "lines_edge": case_lines_edge,
     "grid_steps": case_grid_steps,
     "weak_between": case_weak_between,
+    "overlap_fgb8": case_overlap_fgb8,
+    **{f"overlap_fgb8_draw_{draw}": (lambda draw=draw: case_overlap_fgb8_draw(draw))
+       for draw in range(1, len(OVERLAP_FGB8_DRAWS) + 1)},
+    "weak_under_512": case_weak_under_512,
+    "weak_under_768": case_weak_under_768,
     **{f"stamp_slow_{draw}": (lambda draw=draw: case_stamp_slow(draw))
        for draw in range(1, len(STAMP_SLOW_DRAWS) + 1)},
     **{f"weak_record_slow_{draw}": (lambda draw=draw: case_weak_record_slow(draw))

@@ -1629,12 +1629,15 @@ module bdm_tb;
     end
   endtask
 
-  // Two or three cases in one run, each from the pin reset. A failure ends
+  // Two to six cases in one run, each from the pin reset. A failure ends
   // its own case only, so that every verdict is printed by name, and the run
   // fails if any case failed.
   task automatic run_fgb_cases(input string first, input bit first_watch,
                                input string second, input bit second_watch,
-                               input string third = "", input bit third_watch = 1'b0);
+                               input string third = "", input bit third_watch = 1'b0,
+                               input string fourth = "", input bit fourth_watch = 1'b0,
+                               input string fifth = "", input bit fifth_watch = 1'b0,
+                               input string sixth = "", input bit sixth_watch = 1'b0);
     string names [$];
     bit    watches [$];
     string failures;
@@ -1644,6 +1647,18 @@ module bdm_tb;
     if (third != "") begin
       names.push_back(third);
       watches.push_back(third_watch);
+    end
+    if (fourth != "") begin
+      names.push_back(fourth);
+      watches.push_back(fourth_watch);
+    end
+    if (fifth != "") begin
+      names.push_back(fifth);
+      watches.push_back(fifth_watch);
+    end
+    if (sixth != "") begin
+      names.push_back(sixth);
+      watches.push_back(sixth_watch);
     end
     failures    = "";
     case_series = 1'b1;
@@ -1716,9 +1731,12 @@ module bdm_tb;
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       // Bursts whose bit grid only the timing search puts on the message
       "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0, "grid_steps", 1'b0);
-      // Two groups of four bursts 16384 NCO units apart, each group in one sample, and a
-      // weak burst between two stronger ones whose mixer images must not reach its level
-      "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0);
+      // Two groups of four bursts 16384 NCO units apart, each group in one sample, a
+      // weak burst between two stronger ones whose mixer images must not reach its level,
+      // and groups of bursts 16384 NCO units apart that start while others are modulated
+      "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0,
+                                   "overlap_fgb8", 1'b0, "overlap_fgb8_draw_1", 1'b0,
+                                   "overlap_fgb8_draw_2", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
@@ -1732,10 +1750,13 @@ module bdm_tb;
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       "grid_steps":  run_fgb_case("grid_steps", 1'b0);
       "weak_between": run_fgb_case("weak_between", 1'b0);
-      // Whole messages at 768-sample bits, run by a probe outside the bench
+      "overlap_fgb8", "overlap_fgb8_draw_1", "overlap_fgb8_draw_2":
+        run_fgb_case(test_name, 1'b0);
+      // Whole messages at 512 and 768-sample bits, run by a probe outside the bench
       "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",
       "weak_record_slow_1", "weak_record_slow_2", "weak_record_slow_3", "weak_record_slow_4",
-      "faint_burst_slow_1", "faint_burst_slow_2", "faint_burst_slow_3":
+      "faint_burst_slow_1", "faint_burst_slow_2", "faint_burst_slow_3",
+      "weak_under_512", "weak_under_768":
         run_fgb_case(test_name, 1'b0);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
