@@ -94,7 +94,9 @@ def message_bits(pattern, rng):
 def line_levels(fgb_bit, offset, bits, threshold):
     """Largest reportable line outside the held span, as estimated and as exact |y|.
 
-    A burst on a channel edge may be marked on either channel, so both are taken.
+    A burst on a channel edge may be marked on either channel, so both are taken. The
+    place of the largest exact line is its channel from m and the message bit of its
+    frame's newest sample, one past the last bit once the burst has ended.
     """
     span = int(40 / fgb_bit + 1)
     frequency = round(offset * 2048) + 2048 * 8
@@ -112,21 +114,29 @@ def line_levels(fgb_bit, offset, bits, threshold):
     first = (1024 + CARRIER) // 32 - 16
     estimated = 0.0
     exact = 0.0
+    place = None
     for centre in {int(np.floor(frequency / 2048 + 0.5)), int(np.ceil(frequency / 2048 - 0.5))}:
         distance = np.abs((np.arange(32) - centre + 16) % 32 - 16)
         outside = distance > span
-        reportable = allowed[first:][:, outside]
-        estimated = max(estimated, np.where(reportable, magnitude[first:][:, outside], 0).max())
-        exact = max(exact, np.where(reportable, np.abs(values[first:][:, outside]), 0).max())
-    return estimated, exact
+        reportable = allowed[first:] & outside
+        estimated = max(estimated, np.where(reportable, magnitude[first:], 0).max())
+        lines = np.where(reportable, np.abs(values[first:]), 0)
+        if lines.max() > exact:
+            exact = lines.max()
+            frame, channel = np.unravel_index(np.argmax(lines), lines.shape)
+            bit = ((int(frame) + first) * 32 + receiver.PROTOTYPE_TAPS - 1 - 1024 - CARRIER) // fgb_bit
+            place = ((channel - centre + 16) % 32 - 16, bit + 1)
+    return estimated, exact, place
 
 
 def bar(fgb_bit):
     """The detector's share S of the held strength."""
     if fgb_bit < 84:
         return 3 / 8
-    if fgb_bit < 640:
+    if fgb_bit < 256:
         return 1 / 4
+    if fgb_bit < 640:
+        return 1 / 8
     return 0.0
 
 
@@ -134,6 +144,8 @@ def main():
     parser = argparse.ArgumentParser(description="Measure FGB line levels outside the held span.")
     parser.add_argument("--bits", type=int, nargs="*", default=list(FGB_BITS))
     parser.add_argument("--random", type=int, default=8, help="random messages per FGB_BIT")
+    parser.add_argument("--over", action="store_true",
+                        help="list every pattern and offset whose line reaches the bar")
     parser.add_argument("--threshold", type=float, default=0.002,
                         help="carrier threshold as a share of the burst's amplitude, "
                              "0.74 sigma / A at the reset CARRIER_THRESH")
@@ -147,6 +159,7 @@ def main():
     print(f"burst 0 to {OFFSETS[-1]} channel off centre (held strength "
           f"{min(held.values()) / 8 / AMPLITUDE:.3f} to {max(held.values()) / 8 / AMPLITUDE:.3f} A)")
     print("FGB_BIT   D  estimated  exact x 1.12    bar  offset  worst pattern")
+    over = []
     for fgb_bit in arguments.bits:
         worst_estimated = 0.0
         worst_exact = 0.0
@@ -154,11 +167,17 @@ def main():
         worst_offset = 0.0
         for pattern in PATTERNS:
             trials = arguments.random if pattern == "random" else 1
-            for _ in range(trials):
+            for trial in range(trials):
                 bits = message_bits(pattern, rng)
                 for offset in OFFSETS:
-                    estimated, exact = line_levels(fgb_bit, offset, bits, threshold)
+                    estimated, exact, place = line_levels(fgb_bit, offset, bits, threshold)
                     worst_estimated = max(worst_estimated, estimated / held[offset])
+                    if arguments.over and exact * 1.12 / held[offset] >= bar(fgb_bit) > 0:
+                        name = f"{pattern} {trial + 1}" if pattern == "random" else pattern
+                        over.append(f"  {fgb_bit:5d} {name:14s} {offset:6.3f} "
+                                    f"{estimated / held[offset]:9.3f} "
+                                    f"{exact * 1.12 / held[offset]:9.3f} {place[0]:+8d} "
+                                    f"{place[1]:6d}")
                     if exact * 1.12 / held[offset] > worst_exact:
                         worst_exact = exact * 1.12 / held[offset]
                         worst_pattern = pattern
@@ -166,6 +185,14 @@ def main():
         print(f"{fgb_bit:7d} {int(40 / fgb_bit + 1):3d} {worst_estimated:10.3f} "
               f"{worst_exact:13.3f} {bar(fgb_bit):6.3f} {worst_offset:7.3f}  {worst_pattern}",
               flush=True)
+
+    # Lines at or over the bar, by pattern and offset
+    if arguments.over:
+        print(f"{len(over)} lines at or over the bar")
+        if over:
+            print("FGB_BIT pattern        offset  estimated  exact x 1.12  channel    bit")
+            print("\n".join(over))
+
 
 if __name__ == "__main__":
     main()
