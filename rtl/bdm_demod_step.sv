@@ -155,6 +155,7 @@ module bdm_demod_step (
   logic               window_a_end;
   logic               window_b_end;
   logic               carrier_bit_end;
+  logic [15:0]        carrier_reference;
   logic [8:0]         bit_index;
   logic [15:0]        level_value;
   logic               level_pending;
@@ -677,24 +678,21 @@ module bdm_demod_step (
   // it less an eighth. A bit grid half a bit off the message lowers the sum
   // over two or more bits, none of them under 3/4 of the bit before.
   // The test is made in t4 on the finished bit sum, where bursts 16384 NCO
-  // units away cancel, scaled by 1 - 1/FGB_BIT (FGB_BIT rounded down to a
-  // power of two) to the size of the sum of FGB_BIT - 1 samples that the
-  // windows' threshold was set for.
-  logic signed [21:0] bit_sum_scaled;
-  logic [15:0] carrier_reference;
+  // units away cancel, scaled in t3 by 1 - 1/FGB_BIT (FGB_BIT rounded down
+  // to a power of two) to the size of the sum of FGB_BIT - 1 samples that
+  // the windows' threshold was set for. The window test of the bit's last
+  // sample compares against the reference and the decayed one apart, which
+  // is the test against the larger of them, to keep the held value off the
+  // path.
   logic [15:0] carrier_decayed;
   logic [15:0] carrier_held;
   logic        carrier_drop;
-  logic [15:0] window_reference;
   logic        dropped;
 
-  assign bit_sum_scaled    = acc_i - (acc_i >>> fgb_bit_log);
-  assign carrier_reference = bit_sum_scaled[21] ? 16'd0 : bit_sum_scaled[20:5];
   assign carrier_decayed   = aux[59:44] - {3'b000, aux[59:47]};
   assign carrier_held      = (carrier_reference > carrier_decayed) ? carrier_reference : carrier_decayed;
   assign carrier_drop      = (aux[59:44] != 16'd0)
                              && (carrier_reference < aux[59:44] - {2'b00, aux[59:46]});
-  assign window_reference  = carrier_bit_end ? carrier_held : aux[59:44];
   assign dropped           = aux[62] || (carrier_bit_end && carrier_drop);
 
   // A finished half-bit window against a quarter of the held carrier reference
@@ -704,7 +702,10 @@ module bdm_demod_step (
 
   assign window_sum  = window_a_end ? $signed(aux[21:0]) : $signed(aux[43:22]);
   assign window_size = window_sum[21] ? 19'(~window_sum[21:3]) : window_sum[21:3];
-  assign window_over = (window_reference != 16'd0) && (window_size > {3'd0, window_reference});
+  assign window_over = carrier_bit_end ? (((carrier_reference != 16'd0) || (carrier_decayed != 16'd0))
+                                           && (window_size > {3'd0, carrier_reference})
+                                           && (window_size > {3'd0, carrier_decayed}))
+                                        : ((aux[59:44] != 16'd0) && (window_size > {3'd0, aux[59:44]}));
 
   // At 8-sample bits the second grid's windows straddle the phase steps of
   // bursts that start on multiples of four, where those of the first grid
@@ -1097,6 +1098,19 @@ module bdm_demod_step (
         start_found   <= (mode == MODE_TRACK) && aux_now[63];
         detected_late <= aux_now[64];
       end
+    end
+  end
+
+  // Carrier reference from the finished bit sum, taken in t3
+  logic signed [21:0] bit_sum_scaled;
+
+  assign bit_sum_scaled = acc_i_sum - (acc_i_sum >>> fgb_bit_log);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_reference <= '0;
+    end else if (capture_second) begin
+      carrier_reference <= bit_sum_scaled[21] ? 16'd0 : bit_sum_scaled[20:5];
     end
   end
 
