@@ -991,7 +991,13 @@ The algorithms are as follows.
   frequency from the angle step between two segments (capture range
   +/-2,048 NCO units). A narrow stage is a second-order loop on the same
   segments (gains 1/4 and 1/32 a segment) that averages the level, for eight
-  segments and until the angle is under 0.35 rad. Carrier tracking then starts
+  segments, at least two bits, and until the angle is under 0.35 rad. From an
+  age of 512 samples, about 24 segments into the narrow stage, the gains are
+  1/8 and 1/128. A stronger burst leaks into the 16-sample sums through their
+  sidelobes, and the loop at full bandwidth follows its beat by a few NCO
+  units, each of which turns the phase by 4.2 degrees a bit at 768-sample bits.
+  Only the narrow stages of bits from about 192 samples on last that long.
+  Carrier tracking then starts
   from a cleared sum and runs on whole bits, and it takes angles over 0.35 rad
   as 0.35 rad, because modulation steps are 1.1 rad.
 * FGB start. When carrier tracking starts, the bit counter is set from

@@ -461,6 +461,7 @@ module bdm_demod_step (
   logic               accept;
   logic [3:0]         loop_log;
   logic [4:0]         loop_shift;
+  logic               loop_quiet;
   logic signed [21:0] loop_term;
   logic signed [21:0] loop_scaled;
   logic               loop_round;
@@ -483,10 +484,21 @@ module bdm_demod_step (
     end
   end
 
-  // Loop shift taken in t2 from word A
+  // Loop shift taken in t2 from words A and D
   logic [2:0] first_mode;
+  logic       first_quiet;
 
   assign first_mode = c0_rdata[19:17];
+
+  // A stronger burst elsewhere in the band leaks through the sidelobes of
+  // the narrow loop's 16-sample sums, and the loop follows its beat by a few
+  // NCO units, which at long bits turn the phase by tens of degrees a bit.
+  // From age 512 on (the wide stage leaves only the age's low eight bits),
+  // once the loop has pulled in, its gains drop to 1/8 and 1/128. That
+  // halves the bandwidth at the same damping. Only narrow stages of two bits
+  // from about 192-sample bits on last that long.
+  assign first_quiet = !c0_rdata[16] && (first_mode == MODE_NARROW)
+                       && ((c0_rdata[7:0] != 8'd0) || (c1_rdata[13:11] != 3'd0));
 
   always_comb begin
     if (c0_rdata[16]) begin
@@ -499,9 +511,11 @@ module bdm_demod_step (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_shift <= '0;
+      loop_quiet <= 1'b0;
     end else if (capture_first) begin
       loop_shift <= {1'b0, loop_log} + ((first_mode == MODE_WIDE) ? 5'd0
-                                        : (((first_mode == MODE_DATA) && !c0_rdata[16]) ? 5'd7 : 5'd5));
+                                        : ((((first_mode == MODE_DATA) && !c0_rdata[16]) || first_quiet) ? 5'd7 : 5'd5));
+      loop_quiet <= first_quiet;
     end
   end
 
@@ -530,7 +544,7 @@ module bdm_demod_step (
     end else if (!burst_type && (mode == MODE_DATA)) begin
       phase_term = 22'($signed({theta, 3'b000}));
     end else if (!wide_gain) begin
-      phase_term = 22'($signed({theta_loop, 4'b0000}));
+      phase_term = loop_quiet ? 22'($signed({theta_loop, 3'b000})) : 22'($signed({theta_loop, 4'b0000}));
     end else if (segment_count == 4'd7) begin
       phase_term = 22'($signed({theta, 6'b000000}));
     end else begin

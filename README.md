@@ -131,12 +131,14 @@ accuracy table and is not part of CI.
   work. Hold at the fast corner stands at +0.010 ns
   (`u_registers/cfg[165]` to `cfg[152]`), inside the ECO stage's 0.1 ns
   margin, which the ECO's routing moved.
-- A strong burst still moves a weak one's carrier loop: with a burst of
-  A 300 beside one of A 1,000 at `FGB_BIT` 768, the weak burst's narrow
-  stage ended 3 NCO units off, where with the strong burst removed it was
-  exact. The search now takes the phase out from bit 1 at long bits, so the
-  record and stamp of that draw are right, but the frequency error itself
-  is not traced.
+- Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
+  so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
+  frequency error. The narrow stage at its lower gains (specification,
+  Demodulator) started carrier tracking 0.05 to 0.61 NCO units off in 21
+  draws of a burst of A 300 beside one of A 1,000, 33,153 NCO units away,
+  and each modulation start was marked 0.91 bit after the message began.
+  Other distances, levels and bit lengths from 192 samples on were not
+  drawn.
 - Overlapping FGB bursts 16,384 NCO units apart still disturb each other
   after the 64-phase mixer (images at 1/63 and 1/65): at `FGB_BIT` 8,
   113 of 120 bursts two to four at a time gave an exact record, 6 a wrong
