@@ -137,8 +137,10 @@ accuracy table and is not part of CI.
   Demodulator) started carrier tracking 0.05 to 0.61 NCO units off in 21
   draws of a burst of A 300 beside one of A 1,000, 33,153 NCO units away,
   and each modulation start was marked 0.91 bit after the message began.
-  Other distances, levels and bit lengths from 192 samples on were not
-  drawn.
+  In five draws each at `FGB_BIT` 256 and 512, run to the weak burst's
+  fifth message bit only, it started up to 2.03 and 1.25 NCO units off,
+  and the starts were marked 0.98 and 0.99 or 1.49 bits in. Other
+  distances and levels were not drawn.
 - Overlapping FGB bursts 16,384 NCO units apart still disturb each other
   after the 64-phase mixer (images at 1/63 and 1/65): at `FGB_BIT` 8,
   113 of 120 bursts two to four at a time gave an exact record, 6 a wrong
