@@ -18,6 +18,8 @@ module bdm_carrier_detector
 
   input  logic               fgb_message_start,
   input  logic        [4:0]  fgb_message_channel,
+  input  logic               fgb_message_end,
+  input  logic        [4:0]  fgb_end_channel,
   input  logic               fgb_ready,
 
   output logic               fgb_detect,
@@ -388,11 +390,15 @@ module bdm_carrier_detector
   //  (40 / FGB_BIT channels) of the burst's frequency. The demodulator marks
   //  the message start with the channel m of that frequency, and channels
   //  within floor(40 / FGB_BIT + 1) of m are held back until the burst's own
-  //  channel (m or a neighbour) is released. Weaker lines elsewhere fall
-  //  under the level rule of the detection below.
+  //  channel (m or a neighbour) is released, or until m is under the
+  //  threshold after the demodulator has marked the message end with m. The
+  //  lines' filter tails last about as long as the tail in m. Weaker lines
+  //  elsewhere fall under the level rule of the detection below.
 
   logic       message_start;
   logic [4:0] message_channel;
+  logic       message_end;
+  logic [4:0] end_channel;
   logic       line_span2;
   logic       line_span3;
   logic       line_span4;
@@ -405,6 +411,8 @@ module bdm_carrier_detector
     if (!rst_n) begin
       message_start   <= 1'b0;
       message_channel <= '0;
+      message_end     <= 1'b0;
+      end_channel     <= '0;
       line_span2      <= 1'b0;
       line_span3      <= 1'b0;
       line_span4      <= 1'b0;
@@ -413,6 +421,8 @@ module bdm_carrier_detector
     end else begin
       message_start   <= fgb_message_start;
       message_channel <= fgb_message_channel;
+      message_end     <= fgb_message_end;
+      end_channel     <= fgb_end_channel;
       line_span2      <= (cfg.fgb_bit <= 12'd40);
       line_span3      <= (cfg.fgb_bit <= 12'd20);
       line_span4      <= (cfg.fgb_bit <= 12'd12);
@@ -421,20 +431,31 @@ module bdm_carrier_detector
     end
   end
 
-  // Message starts wait for their channel to come round
+  // Message starts and ends wait for their channel to come round
   logic [31:0] start_pending;
+  logic [31:0] end_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= '0;
+      end_pending   <= '0;
     end else if (!active) begin
       start_pending <= '0;
+      end_pending   <= '0;
     end else begin
       if (stage_valid) begin
         start_pending[stage_index] <= 1'b0;
       end
+      if (stage_valid && !above) begin
+        end_pending[stage_index] <= 1'b0;
+      end
+      if (message_end) begin
+        start_pending[end_channel] <= 1'b0;
+        end_pending[end_channel]   <= 1'b1;
+      end
       if (message_start) begin
         start_pending[message_channel] <= 1'b1;
+        end_pending[message_channel]   <= 1'b0;
       end
     end
   end
@@ -625,8 +646,10 @@ module bdm_carrier_detector
       end
     end
 
-    // A start marks the burst's frequency channel while it or a neighbour is held
+    // A start marks the burst's frequency channel while it or a neighbour is
+    // held, until the channel is under the threshold after the message end
     state_next.modulated = detecting & (state_head.modulated | start_pending[stage_index])
+                         & ~(end_pending[stage_index] & ~above)
                          & (state_next.reported | states[1].reported | states[31].reported);
   end
 

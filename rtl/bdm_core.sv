@@ -111,6 +111,8 @@ module bdm_core
   logic        pps_event;
   logic        fgb_message_start;
   logic [4:0]  fgb_message_channel;
+  logic        fgb_message_end;
+  logic [4:0]  fgb_end_channel;
 
   // Records and message port
   logic        rec_valid;
@@ -301,6 +303,8 @@ module bdm_core
     .history_ready       (history_ready),
     .fgb_message_start   (fgb_message_start),
     .fgb_message_channel (fgb_message_channel),
+    .fgb_message_end     (fgb_message_end),
+    .fgb_end_channel     (fgb_end_channel),
     .fgb_ready           (fgb_ready),
     .chan_valid          (chan_valid),
     .chan_index          (chan_index),
@@ -426,6 +430,8 @@ module bdm_core
     .demod_done          (demod_done),
     .fgb_message_start   (fgb_message_start),
     .fgb_message_channel (fgb_message_channel),
+    .fgb_message_end     (fgb_message_end),
+    .fgb_end_channel     (fgb_end_channel),
     .bist_mode           (bist_mode),
     .bist_clear          (bist_clear),
     .c0_bist_en          (c0_bist_en),

@@ -63,6 +63,8 @@ module bdm_demod_step (
   output logic             bits_write,
   output logic             start_found,
   output logic [4:0]       start_channel,
+  output logic             end_found,
+  output logic [4:0]       end_channel,
   output logic [2:0]       mode
 );
 
@@ -112,7 +114,8 @@ module bdm_demod_step (
   //             negative, [63] start found, [62] carrier dropped, [61:60] window over threshold, [59:44] carrier
   //             reference, [43:22] and [21:0] the two half-bit window sums
   //             (wide and narrow stages: [31:16] level)
-  //   FGB data  [84:69] start offset, [68:65] bit slip, [53:32] half-bit
+  //   FGB data  [84:69] start offset, [68:65] bit slip, [58:54] start
+  //             channel, [53:32] half-bit
   //             difference, [31:0] message bits (first bits: [25:22] search
   //             exponent, [26] grid moved, [27] phase set, [21:0] middle
   //             window sum)
@@ -163,12 +166,15 @@ module bdm_demod_step (
 
   assign level_word  = {48'd0, level_value};
 
-  // Valid in t5: the step has just found an FGB modulation start; channel k
-  // is centred on 2048 k NCO units
+  // Valid in t5: the step has just found an FGB modulation start, or has
+  // just finished an FGB message. Channel k is centred on 2048 k NCO units.
+  // The start keeps its channel in word C, so that the end gives the same.
   logic [4:0] frequency_channel;
 
   assign frequency_channel = frequency[21:17] + {4'd0, frequency[16]};
-  assign start_channel     = frequency_channel;
+  assign start_channel     = aux[58:54];
+  assign end_found         = !burst_type && (mode == MODE_DONE);
+  assign end_channel       = aux[58:54];
   assign level_write = level_pending;
   assign stamp_write = stamp_next || detected;
 
@@ -333,6 +339,7 @@ module bdm_demod_step (
   logic signed [21:0] middle_corrected;
   logic               middle_corrects;
   logic               fgb_padding;
+  logic               fgb_lead;
   logic               fgb_long_bit;
   logic signed [21:0] middle_half;
   logic signed [21:0] middle_sum;
@@ -364,6 +371,12 @@ module bdm_demod_step (
   // The samples that a late move puts ahead of a bit (padding) go into no
   // sum, so that the bit after such a move is whole.
   assign fgb_padding       = !burst_type && (mode == MODE_DATA) && (count_a_now > fgb_bit_last);
+  // Carrier tracking starts inside a bit. The samples of its first bit before
+  // count 4 go into no sum, because other bursts 16384 NCO units away cancel
+  // only over whole groups of four, and a share of them left in the first
+  // bit's sum raises the carrier reference that the next bits are tested
+  // against.
+  assign fgb_lead          = !burst_type && (mode == MODE_TRACK) && (count_b_now == 9'd0) && (count_a_now[11:2] == 10'd0);
   assign middle_corrects   = (count_b_now != 9'd1);
   assign middle_half       = addend_q >>> 1;
   assign middle_inside     = $signed(aux_now[21:0]) + middle_half;
@@ -824,6 +837,7 @@ module bdm_demod_step (
           cordic_stop      = 1'b1;
           aux_update       = '0;
           count_set        = 1'b1;
+          aux_update[58:54] = frequency_channel;
           if (detected_late) begin
             count_a_set        = 12'd1;
             count_b_set        = 9'd1;
@@ -1006,8 +1020,8 @@ module bdm_demod_step (
       aux[84:77] <= c0_rdata[7:0];
       aux[76:63] <= c1_rdata[13:0];
     end else if (capture_second) begin
-      acc_i   <= fgb_padding ? acc_i_now : acc_i_sum;
-      acc_q   <= fgb_padding ? acc_q_now : acc_q_sum;
+      acc_i   <= (fgb_padding || fgb_lead) ? acc_i_now : acc_i_sum;
+      acc_q   <= (fgb_padding || fgb_lead) ? acc_q_now : acc_q_sum;
       count_a <= count_a_second;
       count_b <= count_b_second;
       aux     <= aux_second;

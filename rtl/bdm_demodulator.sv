@@ -39,6 +39,8 @@ module bdm_demodulator
   // FGB message starts, for the carrier detector's line blanking
   output logic        fgb_message_start,
   output logic [4:0]  fgb_message_channel,
+  output logic        fgb_message_end,
+  output logic [4:0]  fgb_end_channel,
 
   // Memory BIST
   input  logic        bist_mode,
@@ -366,6 +368,8 @@ module bdm_demodulator
   logic        bits_write;
   logic        start_found;
   logic [4:0]  start_channel;
+  logic        end_found;
+  logic [4:0]  end_channel;
   logic [2:0]  step_mode;
 
   // Step strobes come from flops, because each one loads a hundred registers
@@ -439,6 +443,8 @@ module bdm_demodulator
     .bits_write        (bits_write),
     .start_found       (start_found),
     .start_channel     (start_channel),
+    .end_found         (end_found),
+    .end_channel       (end_channel),
     .mode              (step_mode)
   );
 
@@ -484,14 +490,19 @@ module bdm_demodulator
 
   assign step_result = engine_running && !engine_init && (engine_cycle == 3'd5);
 
-  // One pulse per FGB modulation start, with the channel of its frequency
+  // One pulse per FGB modulation start, with the channel of its frequency,
+  // and one per FGB message end, with the channel that its start gave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fgb_message_start   <= 1'b0;
       fgb_message_channel <= '0;
+      fgb_message_end     <= 1'b0;
+      fgb_end_channel     <= '0;
     end else begin
       fgb_message_start   <= step_result && start_found;
       fgb_message_channel <= start_channel;
+      fgb_message_end     <= step_result && end_found;
+      fgb_end_channel     <= end_channel;
     end
   end
 
