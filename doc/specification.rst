@@ -599,14 +599,18 @@ around the burst's frequency for as long as the message lasts. No phase test
 tells them from carriers. Lines over 0.23 of the burst's amplitude lie within
 1.25 bit rates (40 / ``FGB_BIT`` channels) of its frequency. The demodulator
 therefore marks each message start (``fgb_message_start`` with the channel m
-of the burst's frequency, up to one bit late). From then until the burst's own
-channel (m or a neighbour of m) is no longer held off, no channel within D of
-m is reported, and a new carrier in any channel is reported only if its
-magnitude is at least a share S of the largest held strength of the carriers
-reported since no channel was last held off. Counts go on while a report is
-held back. A new carrier that starts within D of a modulated burst, or under S
-of the held strength while a burst is modulated, is therefore reported only
-once that burst's channel is released, and is lost if its own carrier ends
+of the burst's frequency, up to one bit late) and each message end
+(``fgb_message_end`` with the same m). From the start until the first frame
+after the end in which m is under the threshold, or until the burst's own
+channel (m or a neighbour of m) is no longer held off if that comes first, no
+channel within D of m is reported, and a new carrier in any channel is
+reported only if its magnitude is at least a share S of the largest held
+strength of the carriers reported since no channel was last held off. The
+hold lasts past the end while m carries the filter tail, because the lines'
+tails last about as long. Counts go on while a report is held back. A new
+carrier that starts within D of a modulated burst, or under S of the held
+strength while a burst is modulated, is therefore reported once that burst's
+message and the tail in m have ended, and is lost if its own carrier ends
 first.
 
 The held strength of a reported carrier is its magnitude in the frame of the
@@ -1006,7 +1010,10 @@ The algorithms are as follows.
   grid's windows cancel. At 8 a start on the second grid therefore also needs
   the last window of the first grid under the threshold. The carrier
   reference is the larger of the real part of the last bit sum and the
-  reference before it less an eighth. Once the real part of a bit sum has
+  reference before it less an eighth. Tracking starts inside a bit, and the
+  samples of that first bit before count 4 go into none of its sums, so that
+  bursts 16,384 NCO units away cancel in the first reference as in every
+  later one. Once the real part of a bit sum has
   fallen under 3/4 of the reference, a window whose magnitude exceeds a
   quarter of the reference, twice in a row on one grid, marks the modulation
   start, sets the bit grid and pulses ``fgb_message_start`` to the carrier
@@ -1053,8 +1060,10 @@ The algorithms are as follows.
   A loop on segments of 2^s samples (s = floor(log2 of the bit length), at
   most 7) runs during the preamble, and a bit is the sign of the real part of
   its sum.
-* End of a burst. After the last bit the context streams its record when the
-  banks are free, and it is freed once the last word has been accepted. An FGB
+* End of a burst. After the last bit of an FGB message the step pulses
+  ``fgb_message_end`` to the carrier detector with the channel of its start.
+  The context streams its record when the banks are free, and it is freed
+  once the last word has been accepted. An FGB
   context that finds no start within ``FGB_CARRIER`` + 16 x ``FGB_BIT``
   samples of allocation, or no zero by bit 20, is dropped without a record.
 
