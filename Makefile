@@ -28,7 +28,6 @@ help:
 	@echo "make probe-spi-reset  an SPI frame held open across the reset release"
 	@echo "make probe-weak-burst  a weak burst beside a strong one at 768-sample bits"
 	@echo "make probe-slow-bursts  whole FGB messages at 512 and 768-sample bits"
-	@echo "make probe-overlap  overlapping FGB bursts that the present RTL misses"
 	@echo "make measure-fgb-accuracy  the FGB rows of the record accuracy table"
 	@echo "make measure-sgb-accuracy  the SGB rows of the record accuracy table"
 
@@ -101,10 +100,6 @@ probe-weak-burst:
 probe-slow-bursts:
 	scripts/probe_slow_bursts.sh build/probe_slow_bursts
 
-.PHONY: probe-overlap
-probe-overlap:
-	scripts/probe_overlap.sh build/probe_overlap
-
 # The FGB rows of the accuracy table (specification, Demodulator), about
 # a million samples on the RTL bench. With its bench build it takes about
 # 17 minutes at three runs side by side, so it stays out of CI.
@@ -149,7 +144,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst probe-slow-bursts probe-overlap" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst probe-slow-bursts" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off

@@ -2058,8 +2058,8 @@ runs.
        contexts than bursts on the air
    * - ``test=pairs``, ``test=pairs_wide``
      - ``pairs``, then ``isolated_off_grid``, then ``grid_steps``;
-       ``pairs_wide``, then ``groups``, ``weak_between``, ``overlap_fgb8``
-       and ``overlap_fgb8_draw_1``
+       ``pairs_wide``, then ``groups``, ``weak_between``, ``overlap_fgb8``,
+       ``overlap_fgb8_draw_1`` and ``overlap_fgb8_draw_2``
      - three pairs of FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8, A
        600, sigma 60, starts on multiples of four: six exact records with
        frequency within 64 NCO units and level within 25%, and no other
@@ -2098,7 +2098,9 @@ runs.
        the last burst starts while the three before it are modulated. In
        ``overlap_fgb8_draw_1`` four short bursts of A 432, 697, 537 and 732
        at 3,734, 20,118, -29,034 and -12,650 NCO units start at samples 600,
-       656, 712 and 768. Both are checked as in ``pairs``
+       656, 712 and 768. In ``overlap_fgb8_draw_2`` four of A 581, 783, 403
+       and 800 at 6,454, 22,838, -26,314 and -9,930 start at 600, 644, 688
+       and 732. All three are checked as in ``pairs``
    * - ``test=lines_slow``, ``test=lines_quiet``
      - ``lines_slow``, then ``weak_burst``; ``lines_quiet``, then
        ``isolated_starts``
@@ -2127,13 +2129,6 @@ The standard bit length is checked outside the sign-off runs by
 burst from sample 5,604. Its samples end 624 samples after the weak burst's
 start, because whole messages would take minutes, and both bursts must hold
 a context 560 samples after that start.
-
-``make probe-overlap`` plays case ``overlap_fgb8_draw_2`` as its own run:
-four short bursts at ``FGB_BIT`` 8 (sigma 50) of A 581, 783, 403 and 800 at
-6,454, 22,838, -26,314 and -9,930 NCO units start at samples 600, 644, 688
-and 732, and each must give an exact record. The present RTL gives no
-record for the burst at -26,314, so the case stands outside the bench's
-runs.
 
 Whole messages at ``FGB_BIT`` 768 (``FGB_CARRIER`` 4,004), and one case at
 512, are checked by ``make probe-slow-bursts``, which plays each of twelve

@@ -1735,7 +1735,8 @@ module bdm_tb;
       // weak burst between two stronger ones whose mixer images must not reach its level,
       // and groups of bursts 16384 NCO units apart that start while others are modulated
       "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0,
-                                   "overlap_fgb8", 1'b0, "overlap_fgb8_draw_1", 1'b0);
+                                   "overlap_fgb8", 1'b0, "overlap_fgb8_draw_1", 1'b0,
+                                   "overlap_fgb8_draw_2", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
@@ -1749,10 +1750,7 @@ module bdm_tb;
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       "grid_steps":  run_fgb_case("grid_steps", 1'b0);
       "weak_between": run_fgb_case("weak_between", 1'b0);
-      "overlap_fgb8", "overlap_fgb8_draw_1":
-        run_fgb_case(test_name, 1'b0);
-      // Overlapping bursts that the present RTL misses, run by a probe outside the bench
-      "overlap_fgb8_draw_2":
+      "overlap_fgb8", "overlap_fgb8_draw_1", "overlap_fgb8_draw_2":
         run_fgb_case(test_name, 1'b0);
       // Whole messages at 512 and 768-sample bits, run by a probe outside the bench
       "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",
