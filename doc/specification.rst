@@ -1026,8 +1026,10 @@ The algorithms are as follows.
   16,384 NCO units away that starts on a multiple of four, which the first
   grid's windows cancel. At 8 a start on the second grid therefore also needs
   the last window of the first grid under the threshold. The carrier
-  reference is the larger of the real part of the last bit sum and the
-  reference before it less an eighth. Tracking starts inside a bit, and the
+  reference is the larger of the real part of the last whole bit sum,
+  scaled by 1 - 1/``FGB_BIT`` (``FGB_BIT`` rounded down to a power of two),
+  and the reference before it less an eighth. It is taken with the bit's
+  last sample, where bursts 16,384 NCO units away cancel. Tracking starts inside a bit, and the
   samples of that first bit before count 4 go into none of its sums, so that
   bursts 16,384 NCO units away cancel in the first reference as in every
   later one. Once the real part of a bit sum has
