@@ -1,0 +1,171 @@
+.. ---------------------------------------------------------------------------
+..  2026-12-26-overlap-share-fill-build.rst   overlap, share and fill mends
+.. ---------------------------------------------------------------------------
+
+=================================================
+Build of the overlap, share and fill mends
+=================================================
+
+This record covers one change of the RTL for four defects seen at the
+ports of ``bdm_chip``, one change of the project's fill, and the layout and
+whole sign-off run of the result (the RTL of commit ``db10fc8``, built
+from that commit). Each defect has a bench case or a probe case that fails
+on the RTL before the change (commit ``ea6cf46``). Two layout runs of
+earlier states of the change were stopped (section 2).
+
+1. Changes and tests
+====================
+
+The table lists each defect, its mend and its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 18 12
+
+   * - Defect
+     - Mend
+     - Test (run)
+     - After the mend
+   * - Overlapping FGB bursts 16,384 NCO units apart at ``FGB_BIT`` 8 were
+       misread or lost when a burst started while the others were
+       modulated: the carrier reference and drop test read the bit sum
+       before the bit's last sample, where the other bursts do not cancel
+     - reference and drop test from the whole bit sum, scaled by
+       1 - 1/``FGB_BIT`` to the size of the sum of ``FGB_BIT`` - 1 samples;
+       the scaled sum is a register taken in t3, the test is made in t4
+       (``bdm_demod_step``)
+     - ``overlap_fgb8``, ``overlap_fgb8_draw_1`` (``pairs_wide``)
+     - pass
+   * - The same, with carrier tracking starting inside a bit: the first
+       tracking bit's sum kept two samples of the other bursts, which
+       cancel only over groups of four, so its reference was high and the
+       next bit read as a drop (no record for the burst at -26,314 NCO
+       units in ``overlap_fgb8_draw_2``)
+     - the samples of the first tracking bit before count 4 go into no sum
+       (``bdm_demod_step``)
+     - ``overlap_fgb8_draw_2`` (``pairs_wide``)
+     - passes
+   * - Overlapping bursts at ``FGB_BIT`` 16 got their contexts 668 to 712
+       samples late: the detector held the lines of an ended burst within
+       D until that burst's channel was released
+     - the demodulator pulses ``fgb_message_end`` with the start's channel,
+       and the mark ends at the first frame after it with that channel
+       under the threshold (``bdm_demod_step``, ``bdm_demodulator``,
+       ``bdm_carrier_detector``)
+     - ``make measure-fgb-accuracy``, row overlap_16
+     - 160 of 160
+   * - A burst 15 dB under a modulated one on another channel at
+       ``FGB_BIT`` 512 was held back and lost: the share S was 1/4 of the
+       held strength from 84 to 638
+     - S is 1/8 from 256 to 638 (``bdm_carrier_detector``)
+     - ``weak_under_512`` (``make probe-slow-bursts``)
+     - passes
+   * - A burst of A 300 beside one of A 1,000 at ``FGB_BIT`` 768 held a
+       context but gave no record: the stronger burst's sidelobe leak moved
+       the weak burst's narrow loop by up to 4.6 NCO units, and tracking
+       at 768-sample bits cannot pull that in before the message
+     - the narrow loop's gains fall to 1/8 and 1/128 from age 512
+       (``bdm_demod_step``)
+     - ``weak_under_768`` (``make probe-slow-bursts``)
+     - passes
+   * - One 800 um Metal3 density window beside the kept-out corner under
+       25% (M3Fil.h)
+     - Metal3 and Metal4 gap fill 0.44 um from the layer's own shapes, as
+       on Metal2, in place of 0.62 um (``scripts/finish_gds.py``)
+     - sign-off ``drc``
+     - section 4
+
+On ``ea6cf46`` the new cases fail as follows (the bench's lines):
+
+.. code-block:: text
+
+   overlap_fgb8         record with header 23000008 is nearest to record 7 (burst 8,
+                        long, -12,499 NCO units), with 59 message bits wrong
+   overlap_fgb8_draw_1  record with header 12000007 is nearest to record 3, with 37
+                        message bits wrong
+   overlap_fgb8_draw_2  3 of 4 records (no record for the burst at -26,314)
+   weak_under_512       CONTEXT_BUSY 0001 at sample 5140, where 2 bursts must hold
+                        a context
+   weak_under_768       1 of 2 records
+
+On ``b73b8d6`` (the reference mend and the share) the first two and
+``weak_under_512`` passed, and ``overlap_fgb8_draw_2`` and
+``weak_under_768`` failed with the same lines. On ``db10fc8`` the twelve
+bench runs pass, with all three overlapping cases in ``pairs_wide``, and
+``make probe-slow-bursts`` passes 12 of 12 runs (707 s, three at a time).
+The seeds of ``overlap_fgb8`` and ``weak_under_512`` are the first drawn.
+The draws behind ``overlap_fgb8_draw_1``, ``_draw_2`` and
+``weak_under_768`` were chosen for failing on ``ea6cf46``; none of seeds
+411 to 441 of the first failed on ``b73b8d6``. With the first tracking
+bit's mend, 100 noise seeds of the first draw and 24 of the second passed
+(before it: 99 and 21). With the narrow loop's lower gains, 21 short draws
+of the 768 case started carrier tracking 0.05 to 0.61 NCO units off and
+marked the start 0.91 bit after the message began (before: up to 4.58 NCO
+units off and starts up to 7.7 bits late).
+
+``make measure-fgb-accuracy`` on the RTL of ``01d9d1a`` (the reference
+test in t3) and again on ``8142eb2`` and ``b73b8d6`` (the timing changes of
+section 2) gave the same output line for line:
+
+.. code-block:: text
+
+   overlap_8: FGB_BIT 8, A 600 to 600, sigma 60
+     records       120 of 120 bursts, 0 stray, 120 exact
+   overlap_16: FGB_BIT 16, A 400 to 500, sigma 12
+     records       157 of 160 bursts, 0 stray, 157 exact
+   overlap_8_any_start: FGB_BIT 8, A 600 to 600, sigma 60
+     records       119 of 120 bursts, 0 stray, 58 exact
+
+The specification's rows before this change, measured on ``1c5aace``,
+gave 113, 157 and 62 exact records. The three bursts at 16 without a
+record were not traced in this run; at ``1c5aace`` the three failing
+bursts at 16 got their contexts 668 to 712 samples after their start,
+held off by the detector's line hold of an ended burst within D.
+
+The line model (``model/line_levels.py``) with the new shares puts lines of
+0.17 to 0.21 of the held strength two channels from m, above S, from 256
+to 608. At the ports, 16 draws of a lone burst of A 1,000 at 256 and 512
+(sigma 2.7, on or near a channel edge, alternating and random messages)
+reported none of them while the burst was marked; the phase test and the
+dwell stopped them. Three of the draws at 512, and one of four further
+draws at 256, opened a false context before the message start was marked:
+the mark came 249 to 829 samples (up to 1.6 bits) after the message start,
+and at sigma 2.7 the noise floor fell to 0 or 1, so every channel stood
+over the threshold. With S at 1/4 the same draws failed alike. This is
+listed as open in the README.
+
+While the cases were added, one run's pin reset fell inside the 72 ms
+``pps`` pulse, and the chip counted the pulse as an edge where the bench
+counted none. The bench now releases a pin reset only while ``pps`` is
+low. The chip's count of a pulse that is high at the release is listed as
+open in the README.
+
+2. Timing of the carrier reference
+==================================
+
+The first layout run, of ``01d9d1a``, took the scaled sum in t3 ahead of
+the compare, the held value's mux and the window test. It missed setup by
+1.021 ns after the clock tree (``u_step/aux[46]``) and 1.601 ns at global
+route (``aux[49]``), where repair strung 25 ``rebuffer`` cells on the path
+and stopped at -1.127 ns. It was stopped at 01:10. With the test moved to
+t4 on the registered finished sum (``8142eb2``), the window compare still
+missed by 0.951 ns after the tree (``aux[60]``), and the run was stopped
+at 01:40. In ``b73b8d6`` the scaled sum is a register taken in t3, and the
+window test of a bit's last sample compares against the reference and the
+decayed reference apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Setup after the tree, before and after repair
+     - Global route, after repair
+   * - ``01d9d1a``
+     - -1.021, -0.783 ns (``aux[46]``)
+     - -1.127 ns (``aux[53]``), stopped
+   * - ``8142eb2``
+     - -0.951, -0.513 ns (``aux[60]``)
+     - stopped
+   * - ``b73b8d6``
+     - -0.025, +0.192 ns (``mixed_i[13]``)
+     - +0.012 ns (``carrier_reference[5]``)

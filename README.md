@@ -15,34 +15,33 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The present RTL (commit `c272d2b`, unchanged since) mends six defects seen
-at the chip's ports ([run record](runs/2026-12-25-mixer-search-bar-build.rst)).
-The demodulator's mixer has 64 phases, so another burst leaves images in a
-context's sums at 1/63 and 1/65 of its amplitude instead of 1/15 and 1/17.
-At 8-sample bits the FGB timing search finds a lone burst at any start,
-and from 64-sample bits on it takes the carrier's phase out at every bit
-of the search, so long-bit time stamps stay within their bound. The
-carrier detector holds a reported burst at its channel's and its larger
-neighbour's magnitude together, so a burst on a channel edge keeps its
-whole strength, and it sets no bar for weak carriers from `FGB_BIT` 640
-on. The shift-mode hold repair of the flow and of the ECO stage keeps the
-functional setup of the SPI inputs at the slow corner, and the ECO stage's
-functional hold session takes surplus delay cells off slow setup paths
-and keeps slow setup in its repair.
+The present RTL (commit `db10fc8`) mends four defects seen at the chip's
+ports ([run record](runs/2026-12-26-overlap-share-fill-build.rst)). The
+FGB carrier reference and drop test are taken from the whole bit sum,
+where bursts 16,384 NCO units away cancel, and the first carrier-tracking
+bit sums no samples before count 4, so a burst that starts while others
+are modulated sees no false drop. The demodulator reports each FGB
+message's end, and the carrier detector ends the line hold of that burst
+once the tail in its channel has passed. The detector's share S is 1/8 of
+the held strength from `FGB_BIT` 256 to 638, so a burst 15 dB under a
+modulated one is reported within its latency. From age 512 the FGB
+narrow loop runs at half its bandwidth, so a stronger burst's sidelobe
+leak no longer moves a weak burst's carrier tracking by several NCO units
+at long bits. The project's fill puts Metal3 and Metal4 gap fill 0.44 um
+from the layer's own shapes, as on Metal2.
 
-The layout figures below are those of the build of commit `9419c1d` (the
-RTL, constraints and flow of `c272d2b`) from an empty build folder, with
-the ECO stage of commit `4836af5` (`make signoff` from 12:48 on
-2026-12-25, the ECO stage run again from 15:09 and ending at 16:20),
-unless their row names another run. Its final database is the one that
-the scripted ECO stage (`scripts/eco.sh`, `make eco`) writes on the routed
-database of the flow. The build's whole sign-off run, from the checkout
-of `4836af5`, gave **SIGNOFF FAIL**: 27 checks pass, including timing in
-every mode at the slow, typical and fast corners (worst setup +0.068 ns,
-worst hold +0.010 ns), LVS, IR drop, clock slew, antennas and the
-gate-level bench; `drc` fails on one 800 um window of the Metal3 density
-rule (M3Fil.h) beside the kept-out corner, and `routing` is open on its
-`tool:` row (see below). The chip is **not signed off**.
+A layout of `db10fc8` is being built (from 02:12 on 2026-12-26) and has
+not finished. The layout figures below are those of the last finished
+layout, the build of commit `9419c1d` (the RTL, constraints and flow of
+`c272d2b`, which holds none of the mends above) with the ECO stage of
+commit `4836af5`, and its whole sign-off run from the checkout of
+`4836af5`, unless their row names another run. That run gave **SIGNOFF
+FAIL**: 27 checks pass, including timing in every mode at the slow,
+typical and fast corners (worst setup +0.068 ns, worst hold +0.010 ns),
+LVS, IR drop, clock slew, antennas and the gate-level bench; `drc` fails
+on one 800 um window of the Metal3 density rule (M3Fil.h) beside the
+kept-out corner, and `routing` is open on its `tool:` row (see below).
+The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -124,13 +123,10 @@ accuracy table and is not part of CI.
 
 ## Open items
 
-- Sign-off's `drc` fails on one 800 um window of the Metal3 density rule
-  (M3Fil.h, 25% at least) at (800, 2000) um, which takes in the kept-out
-  corner at the upper left; the project's fill does not make up for the
-  corner there. Not mended; the fill and a new `drc` run are the next
-  work. Hold at the fast corner stands at +0.010 ns
-  (`u_registers/cfg[165]` to `cfg[152]`), inside the ECO stage's 0.1 ns
-  margin, which the ECO's routing moved.
+- The layout of the present RTL has not finished (above). The last
+  finished layout, of `9419c1d` with the ECO of `4836af5`, fails sign-off's
+  `drc` on one Metal3 density window beside the kept-out corner, which
+  the new fill is meant to mend.
 - Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
   so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
   frequency error. The narrow stage at its lower gains (specification,
@@ -141,36 +137,32 @@ accuracy table and is not part of CI.
   fifth message bit only, it started up to 2.03 and 1.25 NCO units off,
   and the starts were marked 0.98 and 0.99 or 1.49 bits in. Other
   distances and levels were not drawn.
-- Overlapping FGB bursts 16,384 NCO units apart still disturb each other
-  after the 64-phase mixer (images at 1/63 and 1/65): at `FGB_BIT` 8,
-  113 of 120 bursts two to four at a time gave an exact record, 6 a wrong
-  one and 1 none, and only 62 of 120 when the starts were not on
-  multiples of four; at 16, 157 of 160 (`make measure-fgb-accuracy`,
-  specification, Demodulator). Each of the ten failing bursts decoded
-  exactly when sent alone with the same noise. In draws of the two groups
-  of four bursts of the bench's `groups` case (A 200 to 300, sigma 50), 2
-  of 18 gave a wrong record (4 of 18 with the sixteen-phase mixer). At 8
-  the cause is traced: the carrier reference and drop test read the bit
-  sum before its last sample, where bursts 16,384 NCO units apart do not
-  cancel, so a burst that starts while others are modulated can see a
-  false drop; its second grid's windows then straddle the others' phase
-  steps and mark a false start on a grid two samples off, which the
-  search cannot leave. Taking the reference and drop from the finished
-  sum, scaled by 1 - 1/`FGB_BIT`, gave 120 of 120 exact records at 8 and
-  kept the twelve bench runs passing in a trial on a copy of the RTL; it
-  came after the layout had started and is not in the RTL. At 16 the
-  three failing bursts got their context 668 to 712 samples after their
-  start, because the detector's line hold of an ended burst within D
-  lasts until that burst's channel is released; not mended.
-- The carrier detector holds back a new carrier within floor(40 /
-  `FGB_BIT` + 1) channels of a modulated FGB burst, and one under 3/8 of
-  the burst's held strength under `FGB_BIT` 84 or 1/4 from 84 to 638,
-  until that burst's channel is released; such a carrier is lost if it
-  ends first. From 256 to 638 the share rose from 1/8, because lines of
-  0.21 to 0.23 of the held strength appear there with the burst near a
-  channel edge for a threshold under 0.01 of its amplitude. From 640 on
-  there is no bar, and lines of up to 0.22 appear at 640 for a threshold
-  of 0.001 of the amplitude (specification, Carrier detector).
+- Overlapping FGB bursts whose starts are not on multiples of four of
+  `sample_index`, outside the burst format limits, still disturb each
+  other: 59 of 120 such bursts at `FGB_BIT` 8 gave an exact record
+  (specification, Demodulator). Groups that overlap without lying
+  16,384 NCO units apart fail alike.
+- The carrier detector's share S from `FGB_BIT` 256 to 638 is 1/8 of the
+  held strength, under the lines that a message puts two channels from
+  its own (0.17 to 0.21 in the line model, `model/line_levels.py`). At the
+  ports the phase test and the dwell stopped those lines in 16 draws of a
+  lone burst of A 1,000 at 256 and 512 (sigma 2.7), but nothing else
+  holds them back there. A new carrier more than 18.1 dB under a
+  modulated burst is held back until that burst's message and the tail
+  in its channel have ended (specification, Carrier detector).
+- In four of 20 such draws (three at 512, one at 256, sigma 2.7) a line
+  of the lone burst was reported as a carrier and took a second context
+  before the burst's message start was marked. The mark came 249 to 829
+  samples after the message start, up to 1.6 bits where the
+  specification allows one, and at sigma 2.7 the noise floor fell to 0
+  or 1 (the whole-number floor of the under-twice test), so every channel
+  stood over the threshold; with S at 1/4 the same draws failed alike.
+  At sigma 10 the floor held at 14 to 30 and three of them passed. Not
+  mended.
+- The chip counts a `pps` pulse that is high when `rst_n` is released as
+  a rising edge. The testbench releases a pin reset only while `pps` is
+  low; the interface's `PPS_COUNT` counts rising edges since `rst_n`.
+  Not mended.
 - The FGB timing search's sample-off test from `FGB_BIT` 16 to 56
   (`climb_off`) still reads the sums before the bit's last sample, the
   flaw that the two-sample move at 8 avoids by deciding on the finished
@@ -185,12 +177,13 @@ accuracy table and is not part of CI.
   constraints at slow and at fast as two modes, the divided message
   clock's paths read 0.19 ns better at slow than with the slow corner
   alone.
-- The cells fill 55.18% of the core at the start, against the 53% +/- 1
+- The cells fill 55.49% of the core at the start, against the 53% +/- 1
   of the project's floorplan check (`make check-floorplan`), which fails
   on this item and stands in `signoff/pending`. The outline is fixed from
-  RTL freeze on; the build of `fe55406` started at 54.13%, and the
-  64-phase mixer adds about 28,900 um2 to the demodulator (a synthesis of
-  the unit alone).
+  RTL freeze on; the build of `fe55406` started at 54.13%, the 64-phase
+  mixer adds about 28,900 um2 to the demodulator (a synthesis of the unit
+  alone), and the build of `db10fc8` starts at 55.49% (floorplan check on
+  its legal placement).
 - Seed searches of the FGB layouts before the present change left failures
   that were not analysed and not run again: of 64 seeds of six lone bursts
   at `FGB_BIT` 8, one misread, one level and one frequency miss; one false
