@@ -169,3 +169,12 @@ decayed reference apart:
    * - ``b73b8d6``
      - -0.025, +0.192 ns (``mixed_i[13]``)
      - +0.012 ns (``carrier_reference[5]``)
+   * - ``db10fc8``
+     - -0.087, +0.088 ns (``mixed_q[13]``)
+     - -0.432, +0.011 ns (``aux[21]``, then ``mixed_q[13]``)
+
+The run of ``b73b8d6`` reached detailed routing with no global-route
+overflow and was stopped at 02:35, once the mends of the first tracking
+bit, the message end and the narrow loop had passed the bench and the
+probe: the run of ``db10fc8``, started at 02:12, is the build of this
+record.
