@@ -1113,8 +1113,8 @@ format must respect and the accuracy of the record.
        four of ``sample_index``. The mixer's phase steps leave images of
        each burst in the other's sums at 1/63 and 1/65 of its amplitude.
        At ``FGB_BIT`` 8, 120 of 120 such bursts, two to four at a time,
-       gave an exact record, and 58 of 120 with starts on any sample. At
-       16, 157 of 160 bursts, four at a time, gave an exact record (next
+       gave an exact record, and 59 of 120 with starts on any sample. At
+       16, 160 of 160 bursts, four at a time, gave an exact record (next
        table).
    * - SGB bit length
      - ``SGB_CHIPS_BIT`` x ``SGB_CHIP`` of at least 8 samples
@@ -1161,7 +1161,7 @@ centres, and each started on a multiple of four of ``sample_index``, up to
 bursts in ten were of the long format. Frequency errors are in NCO units and level errors
 in percent of A.
 
-The FGB rows were measured on the RTL of commit b73b8d6 with
+The FGB rows were measured on the RTL of commit db10fc8 with
 ``make measure-fgb-accuracy``, which plays each row as cases of up to
 98,304 samples on the RTL testbench and compares every record it receives.
 The SGB rows and the row with an SGB burst were measured on the RTL of
@@ -1230,9 +1230,9 @@ threshold lay at 0.67 to 0.92 of the weakest peak.
    * - FGB, four overlapping
      - ``FGB_BIT`` 16
      - 400 to 500, 12 LSB (27 to 29 dB)
-     - 157 of 160
-     - rms 0.4, worst 2
-     - rms 1.5, mean 1.3, worst 3.0
+     - 160 of 160
+     - rms 0.3, worst 2
+     - rms 1.5, mean 1.4, worst 3.0
    * - FGB short and long on channels 12 and 20, with an SGB burst from
        the start of their modulation
      - ``FGB_BIT`` 16, ``SGB_CHIP`` 2, ``SGB_CHIPS_BIT`` 4,
@@ -1254,12 +1254,12 @@ with W0[22] clear and all but one with W0[23] clear. No SGB record matched
 no burst.
 
 Every lone FGB burst gave an exact record. Its time stamp was on the true
-start in 179 of 300 records at ``FGB_BIT`` 8, one sample early in 59 and
-one sample late in 62, and at 16 on the true start in 35 of 55 and one
-sample late in 20. Every one of the 120 overlapping FGB bursts at 8 gave an
-exact record with its time stamp on the true start. Of the 160 bursts at
-16, 157 gave an exact record, with its time stamp on the true start in
-149, one sample early in 7 and two in 1, and three gave no record. In the row with an SGB burst every FGB record carried its
+start in 179 of 300 records at ``FGB_BIT`` 8, one sample early in 61 and
+one sample late in 60, and at 16 on the true start in 35 of 55 and one
+sample late in 20. Every one of the 120 overlapping FGB bursts at 8, and
+of the 160 at 16, gave an exact record. Its time stamp was on the true
+start in all 120 at 8, and at 16 in 153, one sample early in 6 and two in
+1. In the row with an SGB burst every FGB record carried its
 message exactly, with its time stamp on the true start or one sample early
 (3 of 60). Three SGB records of that row had one message bit wrong, each
 with W0[22] clear, and every SGB time stamp was within 0.06 samples of the
