@@ -116,11 +116,21 @@ section 2) gave the same output line for line:
    overlap_8_any_start: FGB_BIT 8, A 600 to 600, sigma 60
      records       119 of 120 bursts, 0 stray, 58 exact
 
+On ``db10fc8``, with the first tracking bit's mend and the message end,
+the same rows gave 120, 160 and 59 exact records:
+
+.. code-block:: text
+
+   overlap_8: FGB_BIT 8, A 600 to 600, sigma 60
+     records       120 of 120 bursts, 0 stray, 120 exact
+   overlap_16: FGB_BIT 16, A 400 to 500, sigma 12
+     records       160 of 160 bursts, 0 stray, 160 exact
+   overlap_8_any_start: FGB_BIT 8, A 600 to 600, sigma 60
+     records       119 of 120 bursts, 0 stray, 59 exact
+
 The specification's rows before this change, measured on ``1c5aace``,
-gave 113, 157 and 62 exact records. The three bursts at 16 without a
-record were not traced in this run; at ``1c5aace`` the three failing
-bursts at 16 got their contexts 668 to 712 samples after their start,
-held off by the detector's line hold of an ended burst within D.
+gave 113, 157 and 62 exact records. Starts on any sample lie outside the
+burst format limits, which ask for starts on multiples of four.
 
 The line model (``model/line_levels.py``) with the new shares puts lines of
 0.17 to 0.21 of the held strength two channels from m, above S, from 256
