@@ -191,8 +191,9 @@ accuracy table and is not part of CI.
   present RTL, one record of six lone bursts at `FGB_BIT` 8 (A 200 to
   300) was 13 NCO units off in frequency, against the bench's 12.
 - The W3 estimates are given as measured shares (specification,
-  Demodulator, measured on the present RTL with `make
-  measure-fgb-accuracy` and `make measure-sgb-accuracy`). Lone SGB records
+  Demodulator: the FGB rows on the present RTL with `make
+  measure-fgb-accuracy`, the SGB rows on the RTL of `f7b1286` with `make
+  measure-sgb-accuracy`, not run again since). Lone SGB records
   at `SGB_CHIP` 2 have frequency errors of rms 5.5 to 7.2 NCO units and 4
   of 400 miss 16 at sigma 50; beside two FGB bursts, 17 of 30 SGB levels
   missed 10% and 3 of 30 SGB records had one bit wrong (flagged by their
@@ -235,7 +236,10 @@ accuracy table and is not part of CI.
   two bursts of A 900, `FGB_BIT` 16, sigma 3) with random carrier
   phases, the weak record had 6 message bits wrong in 1 of 10 draws, and
   with the strong bursts at twice the weak one, 2 bits wrong in 1 of 12.
-  The case's own carrier phases lie away from those draws. Not analysed.
+  The case's own carrier phases lie away from those draws. The narrow
+  loop's lower gains start at age 512, which the narrow stages of such
+  short bits never reach, and whether these misreads share the sidelobe
+  leak's cause was not analysed.
 - The twelve bench runs take 272 s (CI at `9419c1d`), against the 40 s
   that sign-off asks for, which makes its gate-level and mutant runs slow.
   Case `grid_steps`, one short message at `FGB_BIT` 128, adds about 33 s
