@@ -188,3 +188,45 @@ overflow and was stopped at 02:35, once the mends of the first tracking
 bit, the message end and the narrow loop had passed the bench and the
 probe: the run of ``db10fc8``, started at 02:12, is the build of this
 record.
+
+3. Build
+========
+
+The build of ``db10fc8`` ran ``make eco`` in a checkout of its own with an
+empty build folder from 02:12 on 2026-12-26, eight threads (twelve for
+detailed routing), beside bench and measurement runs. The stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis
+     - 02:13
+     - 63,175 cells, 3,004,614 um2 (62,015 and 2,990,002 at ``9419c1d``)
+   * - floorplan, placement
+     - 02:25
+     - 55.49% of the core at the start (``check_floorplan.tcl`` on the
+       legal placement, the one failing item); eight chains of 1,297 to
+       1,299 flops; lane band 64.9% filled
+   * - clock tree
+     - 02:30
+     - setup -0.087 ns before repair, +0.088 ns after; 686 hold buffers;
+       shift hold -3.283 ns before the shift session, +0.050 ns after (243
+       buffers); ``func`` setup from ``spi_mosi`` at slow +0.147 ns
+   * - global route
+     - 02:58
+     - no overflow (13.22% of the resources); setup -0.432 ns before
+       repair, +0.011 ns after; hold in the two-corner session -3.042 ns
+       on the message clock's registers, the cross-corner reading of the
+       divided clock that the ECO stage's one-corner sessions replace
+   * - detailed route
+     - 03:46
+     - no violation after two rounds of antenna repair (23, then 4
+       nets; 31 and 5 diodes)
+   * - finish
+     - 03:58
+     - the flow's report: worst setup +0.45 ns over both corners; the
+       project's fill, Metal3 fill 21.45% of the die
