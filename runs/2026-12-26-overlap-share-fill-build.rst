@@ -230,3 +230,15 @@ detailed routing), beside bench and measurement runs. The stages:
      - 03:58
      - the flow's report: worst setup +0.45 ns over both corners; the
        project's fill, Metal3 fill 21.45% of the die
+   * - ECO stage
+     - 05:09
+     - sessions (``scripts/eco.sh``) from 03:58: functional setup at slow
+       -0.556 ns before repair and -0.231 ns after in its own view
+       (``msg_data[2]``, the divided message clock's output), 214 strong
+       drivers; shift setup +0.186 ns; functional hold at fast -0.044 ns
+       before and +0.101 ns after, with slow setup +0.413 ns in the same
+       session; shift hold +0.100 ns at fast; no surplus delay cell
+       trimmed. Routing: 729 nets routed again along the kept guides of
+       74,872, two rounds of antenna repair (13 nets, then 1), one net
+       left at ``u_core/u_mbist/hold25642/A``, a delay cell that the
+       repair does not move
