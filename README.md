@@ -30,18 +30,26 @@ leak no longer moves a weak burst's carrier tracking by several NCO units
 at long bits. The project's fill puts Metal3 and Metal4 gap fill 0.44 um
 from the layer's own shapes, as on Metal2.
 
-A layout of `db10fc8` is being built (from 02:12 on 2026-12-26) and has
-not finished. The layout figures below are those of the last finished
-layout, the build of commit `9419c1d` (the RTL, constraints and flow of
-`c272d2b`, which holds none of the mends above) with the ECO stage of
-commit `4836af5`, and its whole sign-off run from the checkout of
-`4836af5`, unless their row names another run. That run gave **SIGNOFF
-FAIL**: 27 checks pass, including timing in every mode at the slow,
-typical and fast corners (worst setup +0.068 ns, worst hold +0.010 ns),
-LVS, IR drop, clock slew, antennas and the gate-level bench; `drc` fails
-on one 800 um window of the Metal3 density rule (M3Fil.h) beside the
-kept-out corner, and `routing` is open on its `tool:` row (see below).
-The chip is **not signed off**.
+The layout of `db10fc8` was built from an empty build folder (`make eco`
+from 02:12 on 2026-12-26, its ECO stage ending at 05:09), and its whole
+sign-off run from the checkout of `289a9f4` started at 05:10 and has not
+ended. Of its checks so far, timing passes in every mode and corner
+(`slack` 63 of 63 items), and two fail: `electrical` (one SRAM output pin,
+`u_ctx_c1` `A_DOUT[0]`, at 66.38 fF against its 64 fF limit at the slow
+corner) and `clocks` (the clock pin of lockup latch `scan_lockup_137` at
+368.65 ps of slew against 150 ps at the typical corner, and 30 registers
+of `u_carrier` over the 1.2 ns port skew of `clk_core` in `shift` mode at
+slow, worst 1.3385 ns). The chip is **not signed off**. The figures below
+are those of the last layout whose sign-off run ended, the build of
+commit `9419c1d` (the RTL, constraints and flow of `c272d2b`, which holds
+none of the mends above) with the ECO stage of commit `4836af5`, from the
+checkout of `4836af5`, unless their row names another run. That run gave
+**SIGNOFF FAIL**: 27 checks pass, including timing in every mode at the
+slow, typical and fast corners (worst setup +0.068 ns, worst hold +0.010
+ns), LVS, IR drop, clock slew, antennas and the gate-level bench; `drc`
+fails on one 800 um window of the Metal3 density rule (M3Fil.h) beside
+the kept-out corner, and `routing` is open on its `tool:` row (see
+below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -123,10 +131,12 @@ accuracy table and is not part of CI.
 
 ## Open items
 
-- The layout of the present RTL has not finished (above). The last
-  finished layout, of `9419c1d` with the ECO of `4836af5`, fails sign-off's
-  `drc` on one Metal3 density window beside the kept-out corner, which
-  the new fill is meant to mend.
+- The layout of the present RTL fails sign-off's `electrical` and
+  `clocks` checks (above); neither is mended. The ECO stage judges
+  capacitance on its own extraction without the 1.12 that sign-off puts
+  on the kit's nominal rules for the slow corner, so the SRAM pin at
+  66.38 fF read about 59 fF there. The lockup latch's clock pin and the
+  late `u_carrier` registers were not traced.
 - Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
   so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
   frequency error. The narrow stage at its lower gains (specification,
