@@ -132,11 +132,14 @@ accuracy table and is not part of CI.
 ## Open items
 
 - The layout of the present RTL fails sign-off's `electrical` and
-  `clocks` checks (above); neither is mended. The ECO stage judges
-  capacitance on its own extraction without the 1.12 that sign-off puts
-  on the kit's nominal rules for the slow corner, so the SRAM pin at
-  66.38 fF read about 59 fF there. The lockup latch's clock pin and the
-  late `u_carrier` registers were not traced.
+  `clocks` checks (above); neither is mended. The ECO stage's strong
+  driver step sets a capacitance limit of 300 fF on the whole design
+  (sign-off's bar), and in its report that limit took the place of the
+  Liberty limits (a pad pin's 2.10 pF read 0.30 pF after it), so the
+  SRAM outputs' 64 fF was likely not applied there; this was not
+  confirmed on the failing pin. The lockup latch's clock pin lies on the
+  `u_carrier` gated clock net `clknet_4_14_0`; it and the late
+  `u_carrier` registers were not traced further.
 - Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
   so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
   frequency error. The narrow stage at its lower gains (specification,
