@@ -34,7 +34,10 @@ The layout of `db10fc8` was built from an empty build folder (`make eco`
 from 02:12 on 2026-12-26, its ECO stage ending at 05:09), and its whole
 sign-off run from the checkout of `289a9f4` started at 05:10 and has not
 ended. Of its checks so far, timing passes in every mode and corner
-(`slack` 63 of 63 items), and two fail: `electrical` (one SRAM output pin,
+(`slack` 63 of 63 items), as do `drc` (the Metal3 density window beside
+the kept-out corner included), `lvs`, `ir` and the bench, and three
+fail: `antenna` (one net, `u_core/u_mbist/op_valid` at the delay cell
+`hold25642`, ratio 506.57 against 200), `electrical` (one SRAM output pin,
 `u_ctx_c1` `A_DOUT[0]`, at 66.38 fF against its 64 fF limit at the slow
 corner) and `clocks` (the clock pin of lockup latch `scan_lockup_137` at
 368.65 ps of slew against 150 ps at the typical corner, and 30 registers
