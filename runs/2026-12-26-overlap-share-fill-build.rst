@@ -242,3 +242,124 @@ detailed routing), beside bench and measurement runs. The stages:
        74,872, two rounds of antenna repair (13 nets, then 1), one net
        left at ``u_core/u_mbist/hold25642/A``, a delay cell that the
        repair does not move
+
+4. Sign-off
+===========
+
+``make signoff-run SIGNOFF_ARGS=--record`` (``signoff run
+signoff/bdm_chip.toml --record``, signoff 1.6d) ran on the final database
+from the checkout of ``289a9f4`` (the RTL, constraints and flow of
+``db10fc8``), whose ``signoff/pending`` holds the ``tool:`` row of the
+routing ``top_layer`` item and the floorplan check's utilization row, from
+05:10 to 07:20. Its bench is that commit's twelve runs, the three
+overlapping cases in ``pairs_wide``. It ended with ``SIGNOFF FAIL bdm_chip (not signed off): 25 passed; failed: antenna,
+clocks, electrical; open: routing; not applicable: frozen, rebuilt,
+levels, faults, record`` and rewrote
+``runs/signoff.csv``. The lines of the checks that decide:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 291 s
+           note: the runs took 361 s in all; over 40 s makes gatesim and mutants slow
+   FAIL  antenna      0 of 1 items passed, 73 s
+           fail nets: 1 nets break an antenna rule: u_core/u_mbist/op_valid on Metal2
+             at u_core/u_mbist/hold25642/A (ratio 506.57, at most 200.00)
+   FAIL  electrical   25 of 28 items passed, 382 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+             u_core/u_demod/u_ctx_c1/g_256x64.u_macro/A_DOUT[0] 66.38 fF (at most 64)
+           (the same in shift and mbist)
+   PASS  slack        63 of 63 items passed, 440 s
+   FAIL  clocks       23 of 27 items passed, 1159 s
+           fail slew/func/typ_1p20V_25C: 368.65 ps (at most 150), scan_lockup_137/GATE_N;
+             1 of 10526 pins over (the same in shift and mbist)
+           fail port_skew/shift/slow_1p08V_125C/clk_core: 1.3385 ns (at most 1.2),
+             u_core/u_carrier/states[0][16]$_DFF_P_/CLK at 4.533, mean 3.194; 30 of 10385
+             port registers over
+   PASS  lvs          27 of 27 items passed, 3048 s
+   OPEN  routing      5 of 6 items passed, 3242 s
+   PASS  ir           2 of 2 items passed, 4042 s
+   PASS  drc          3 of 3 items passed, 6157 s
+   PASS  rtl          6 of 6 items passed, 7226 s
+   PASS  mutants      2 of 2 items passed, 7392 s
+           (28 of 30, control 19 of 20; survivors 17, 24 and 97)
+   PASS  gatesim      24 of 24 items passed, 7827 s
+
+Coverage read lines 98.27% and branches 97.30%. The recorded figures:
+setup slack +0.062 ns, hold slack +0.008 ns, 129.09 mW, cell area
+1,359,620 um2, 63,141 synthesized cells, 274 cycles a sample with sixteen
+busy contexts.
+
+The Metal3 density window that failed at ``9419c1d`` passes with the
+gap fill at 0.44 um: the project's density map (``scripts/metal_density_map.py``,
+400 um tiles, Metal3 and its fill) of the flow's GDS before the ECO puts
+the 800 um windows on a 400 um grid that take in the kept-out corner at
+26.5% to 54.5%, the lowest at (400, 1600) um, close to the 25% bar. Timing
+is met in every
+mode and corner. The worst paths, from the run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at slow
+     - Hold at fast
+   * - ``func``, ``mbist``
+     - +0.105 ns, scan data pin of ``u_carrier/states[1][35]``
+     - +0.008 ns, scan data pin of ``u_carrier/states[1][255]``
+   * - ``shift``
+     - +0.062 ns, ``msg_valid`` output
+     - +0.008 ns, the same pin
+
+Three checks fail, none mended in this session:
+
+* ``antenna``: the one net that the ECO stage's antenna repair left
+  (section 3), ``u_core/u_mbist/op_valid`` into the delay cell
+  ``hold25642``, which the repair does not move.
+* ``electrical``: the output ``A_DOUT[0]`` of the context SRAM ``u_ctx_c1``
+  drives 66.38 fF at slow against its Liberty limit of 64 fF. The ECO
+  stage's strong-driver step sets a 300 fF limit on the whole design, and
+  in its report that limit replaced the Liberty limits (a pad pin's
+  2.10 pF read 0.30 pF after it), so the SRAM's limit was likely not
+  applied there. This was not confirmed on the pin.
+* ``clocks``: the clock pin of lockup latch ``scan_lockup_137``, on the
+  ``u_carrier`` gated clock net ``clknet_4_14_0``, has 368.65 ps of slew at
+  the typical corner, and in ``shift`` mode at slow 30 ``u_carrier``
+  registers are clocked up to 1.34 ns off the mean of the ``clk_core`` port
+  registers. The ECO's clock-pin report (slow corner, 0.18 ns) counted no
+  pin over before its route. Neither was traced further.
+
+
+5. Own checks
+=============
+
+On the final database, from the same checkout: ``make check-gds``
+(``check_gds_corner: PASS``), ``make check-layers`` (``PASS layers: no
+signal or clock wiring above Metal5``) and ``make scan-final`` (eight
+chains of 1,297 to 1,299 flops , each shifting: ``SCAN PASS``). ``make four-state`` on the RTL of
+``db10fc8`` (commit ``35f1f33``): 49,028 core cycles after reset, none
+with an unknown control output. The probes of CI on the RTL of
+``db10fc8``: ``make probe-weak-burst``, ``probe-rand-reset`` (10 of 10
+starts), ``probe-sgb-bins`` and ``probe-spi-reset`` pass, and ``make
+probe-slow-bursts`` passes 12 of 12 runs. ``make test-model`` passes 181
+tests after the overlapping cases got the noise limit and first-grid
+check of ``pairs_wide`` (it failed on three of them before).
+``make drop-map`` on the run's IR files: VDD worst 11.9 mV (0.993%) at
+(1435.0, 955.8) um, VSS 9.7 mV (0.811%) at (961.2, 1300.7) um.
+
+6. Not checked, open
+====================
+
+* ``antenna``, ``electrical`` and ``clocks`` fail as above, and the
+  project's current-density check fails: ``make current-density`` on the
+  run's files puts a 0.44 um Metal1 VSS piece at (2022.08, 2147.04) um at
+  99.7% of its limit against the 70% bar at 1.25 times the peak power (2
+  of 1,916 judged rows over). None of these was traced or mended.
+* The Metal3 density windows around the kept-out corner pass, the lowest
+  near 26.5% in the project's map against the 25% of M3Fil.h.
+* The kit's extra DRC rules (``make drc-extra``) were not run.
+* ``make ci`` was not run whole on a fresh clone of the present commit;
+  its steps were run one by one as listed in section 5, and
+  ``make probe-chan-accuracy`` was not run.
+* The lines reported before the start mark at sigma 2.7, the share S
+  under the model's lines from ``FGB_BIT`` 256, and the ``pps`` count at
+  reset (section 1) stay open.

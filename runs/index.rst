@@ -408,3 +408,13 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 1 (density)
      - 1,345,492
      - build of the mixer, search and bar mends
+   * - build of ``db10fc8`` (overlap, share and fill mends), whole run
+       from ``289a9f4``
+     - final (ECO), sign-off FAIL: antenna, electrical, clocks
+     - +0.105
+     - 0
+     - +0.268
+     - 0
+     - 0
+     - 1,359,620
+     - build of the overlap, share and fill mends

@@ -30,57 +30,54 @@ leak no longer moves a weak burst's carrier tracking by several NCO units
 at long bits. The project's fill puts Metal3 and Metal4 gap fill 0.44 um
 from the layer's own shapes, as on Metal2.
 
-The layout of `db10fc8` was built from an empty build folder (`make eco`
-from 02:12 on 2026-12-26, its ECO stage ending at 05:09), and its whole
-sign-off run from the checkout of `289a9f4` started at 05:10 and has not
-ended. Of its checks so far, timing passes in every mode and corner
-(`slack` 63 of 63 items), as do `drc` (the Metal3 density window beside
-the kept-out corner included), `lvs`, `ir` and the bench, and three
-fail: `antenna` (one net, `u_core/u_mbist/op_valid` at the delay cell
-`hold25642`, ratio 506.57 against 200), `electrical` (one SRAM output pin,
-`u_ctx_c1` `A_DOUT[0]`, at 66.38 fF against its 64 fF limit at the slow
-corner) and `clocks` (the clock pin of lockup latch `scan_lockup_137` at
-368.65 ps of slew against 150 ps at the typical corner, and 30 registers
-of `u_carrier` over the 1.2 ns port skew of `clk_core` in `shift` mode at
-slow, worst 1.3385 ns). The chip is **not signed off**. The figures below
-are those of the last layout whose sign-off run ended, the build of
-commit `9419c1d` (the RTL, constraints and flow of `c272d2b`, which holds
-none of the mends above) with the ECO stage of commit `4836af5`, from the
-checkout of `4836af5`, unless their row names another run. That run gave
-**SIGNOFF FAIL**: 27 checks pass, including timing in every mode at the
-slow, typical and fast corners (worst setup +0.068 ns, worst hold +0.010
-ns), LVS, IR drop, clock slew, antennas and the gate-level bench; `drc`
-fails on one 800 um window of the Metal3 density rule (M3Fil.h) beside
-the kept-out corner, and `routing` is open on its `tool:` row (see
-below).
+The layout figures below are those of the build of commit `db10fc8`
+from an empty build folder (`make eco` from 02:12 on 2026-12-26, its ECO
+stage ending at 05:09), unless their row names another run. Its final
+database is the one that the scripted ECO stage (`scripts/eco.sh`, `make
+eco`) writes on the routed database of the flow. Its whole sign-off run,
+from the checkout of `289a9f4` (05:10 to 07:20), gave **SIGNOFF FAIL**:
+25 checks pass, including timing in every mode at the slow, typical and
+fast corners (worst setup +0.062 ns, worst hold +0.008 ns), `drc` (the
+Metal3 density window beside the kept-out corner included), LVS, IR
+drop, the gate-level bench and the mutants. Three fail: `antenna` (one
+net, `u_core/u_mbist/op_valid` at the delay cell `hold25642`, ratio
+506.57 against 200), `electrical` (one SRAM output pin, `u_ctx_c1`
+`A_DOUT[0]`, at 66.38 fF against its 64 fF limit at the slow corner) and
+`clocks` (the clock pin of lockup latch `scan_lockup_137` at 368.65 ps of
+slew against 150 ps at the typical corner, and 30 registers of
+`u_carrier` over the 1.2 ns port skew of `clk_core` in `shift` mode at
+slow, worst 1.3385 ns). `routing` is open on its `tool:` row (see
+below). The project's current-density check fails on one narrow Metal1
+VSS piece. The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs (sign-off `bench` 17 of 17 items in the whole run at `4836af5`, with `weak_between`, and in CI on a fresh clone of `9419c1d`); `make probe-slow-bursts` 10 of 10 whole-message runs at `FGB_BIT` 768 (CI) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
-| Bench run time | under 40 s together | **401 s** for the twelve runs in the whole run, 272 s in CI at `9419c1d` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
-| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (whole run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Correlator lanes | 24 to 40 | 24 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles, whole run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Line and branch coverage | 90% each | lines 98.31%, branches 97.40% (whole run) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 19 of 20 (95%) in the whole run; survivors 17, 24 and 97 | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at `9419c1d`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
-| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset`, CI at `9419c1d`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles (`make four-state` in the build) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Placed cells | about 31,000 planned | final database: 75,413 placed cells (cell area 1,345,492 um2), 58,068 logic cells, 10 SRAMs | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Starting utilization | 53% (project check 53% +/- 1) | **55.18%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`; CI at `9419c1d`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Scan | 8 chains within 2% | 8 chains of 1,290 flops (0.00%), 127 lockup latches | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 3 and 5 |
-| Scan shift simulation | every chain shifts | 8 of 8 chains (1,289 to 1,290 shift cycles) on the final netlist (`make scan-final`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` 28 of 28 items in every mode and corner | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Lane band fill | 55% to 75% | 64.8% on the legal placement (floorplan check, CI at `9419c1d`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in every mode and corner (63 of 63 items); setup +0.068 ns (`shift`, `msg_valid` output) and +0.075 ns (`func`, reset synchronizer recovery) at slow; hold +0.010 ns at fast (`u_registers/cfg[165]` to `cfg[152]`), +0.245 ns at slow | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Clock slew at register pins | 150 ps at the typical corner | 124.89 ps, 0 of 10,449 pins over | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.997%, VSS 0.860% at 128.28 mW (1.246% and 1.075% at 1.25 times, `make current-density`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: Metal1 at 38.7% (a VSS rail inside the core), every via under 11%, every other layer under 15% | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5 |
-| DRC and LVS | no violation | final database: sign-off `drc` **fails** (3 of 4 items; one Metal3 density window, M3Fil.h, at (800, 2000) um beside the kept-out corner; without the kit's extra rules), `lvs` passes (27 of 27 items), `antenna` passes | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 4 |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), sections 4 and 5 |
+| Bench on the RTL | every run passes | 12 of 12 runs (sign-off `bench` 17 of 17 items in the whole run), `overlap_fgb8`, `overlap_fgb8_draw_1` and `_draw_2` in `pairs_wide`; `make probe-slow-bursts` 12 of 12 whole-message runs at `FGB_BIT` 512 and 768 on the RTL of `db10fc8` | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 1 and 4 |
+| Bench run time | under 40 s together | **361 s** for the twelve runs in the whole run | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Correlator lanes | 24 to 40 | 24 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles, whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Line and branch coverage | 90% each | lines 98.27%, branches 97.30% (whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 19 of 20 (95%) in the whole run; survivors 17, 24 and 97 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at `9419c1d`; the channelizer is unchanged since); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset` on the RTL of `db10fc8`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles (`make four-state` on the RTL of `db10fc8`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Placed cells | about 31,000 planned | final database: cell area 1,359,620 um2, synthesis 63,141 cells, 10 SRAMs | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 3 and 4 |
+| Starting utilization | 53% (project check 53% +/- 1) | **55.49%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
+| Scan | 8 chains within 2% | 8 chains of 1,297 to 1,299 flops (0.15%) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
+| Scan shift simulation | every chain shifts | 8 of 8 chains (1,297 to 1,299 shift cycles) on the final netlist (`make scan-final`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` **fails** 25 of 28 items: `u_ctx_c1` `A_DOUT[0]` at 66.38 fF against 64 fF at slow, in each mode | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in every mode and corner (63 of 63 items); setup +0.062 ns (`shift`, `msg_valid` output) and +0.105 ns (`func` and `mbist`, scan data pin of `u_carrier/states[1][35]`) at slow; hold +0.008 ns at fast (scan data pin of `u_carrier/states[1][255]`), +0.268 ns at slow | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Clock slew and port skew | 150 ps at the typical corner; port skew 1.2 ns | final database: sign-off `clocks` **fails** 23 of 27 items: 368.65 ps at `scan_lockup_137/GATE_N` in each mode (1 of 10,526 pins); `shift` at slow, `clk_core` port skew 1.3385 ns (30 of 10,385 port registers over, `u_carrier/states`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.993%, VSS 0.811% at 129.09 mW (1.241% and 1.013% at 1.25 times, `make current-density`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 4 and 5 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: **fails** on Metal1, a 0.44 um VSS piece at (2022.08, 2147.04) um at 99.7% of the limit (2 of 1,916 judged rows over 70%); every via under 11%, every other layer under 15% | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Antennas | no violation | final database: sign-off `antenna` **fails**: `u_core/u_mbist/op_valid` on Metal2 at `hold25642/A`, ratio 506.57 against 200 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 4 and 5 |
 
 ## Using the repository
 
@@ -107,13 +104,17 @@ then the bench, the flow to detailed placement and six probes (the
 timing run at 17 and 36 Doppler bins, the channelizer's accuracy, the
 register run from random power-up values, the SPI frame open across the
 reset release, the weak burst at 768-sample bits and the whole messages
-at 768-sample bits); then the early sign-off run and the floorplan check.
-On a fresh clone of commit `c272d2b` with an empty HOME (`.ci/run`), CI
-ended with `ci: 15 passed, 0 failed` in 2,409 s on this machine on
-2026-12-25, beside a layout run and two measurement runs. The floorplan
-check failed on its utilization item alone (55.18% against 53% +/- 1),
-which `signoff/pending` lists, so that CI counts it as open. The
-bench step reads SIGNOFF PARTIAL, since CI runs only the RTL checks.
+at 512 and 768-sample bits); then the early sign-off run and the
+floorplan check. `make ci` was last run whole on a fresh clone of commit
+`c272d2b` with an empty HOME (`.ci/run`): `ci: 15 passed, 0 failed` in
+2,409 s on 2026-12-25. For the present commit its steps were run one by
+one on the RTL of `db10fc8` (run record, section 5): the model tests,
+the four-state run, the twelve bench runs, five of the six probes (not
+the channelizer's accuracy, whose RTL is unchanged), and the floorplan
+check on the build's legal placement, which fails on its
+utilization item alone (55.49% against 53% +/- 1), listed in
+`signoff/pending` so that CI counts it as open. The bench step reads
+SIGNOFF PARTIAL, since CI runs only the RTL checks.
 `make measure-fgb-accuracy` measures the FGB rows of the specification's
 accuracy table and is not part of CI.
 
@@ -134,15 +135,22 @@ accuracy table and is not part of CI.
 
 ## Open items
 
-- The layout of the present RTL fails sign-off's `electrical` and
-  `clocks` checks (above); neither is mended. The ECO stage's strong
-  driver step sets a capacitance limit of 300 fF on the whole design
-  (sign-off's bar), and in its report that limit took the place of the
-  Liberty limits (a pad pin's 2.10 pF read 0.30 pF after it), so the
-  SRAM outputs' 64 fF was likely not applied there; this was not
-  confirmed on the failing pin. The lockup latch's clock pin lies on the
-  `u_carrier` gated clock net `clknet_4_14_0`; it and the late
-  `u_carrier` registers were not traced further.
+- The layout of the present RTL fails sign-off's `antenna`,
+  `electrical` and `clocks` checks and the project's current-density
+  check (above); none is mended. The antenna net is the one that the ECO
+  stage's antenna repair left at a delay cell, which it does not move.
+  The ECO stage's strong-driver step sets a capacitance limit of 300 fF
+  on the whole design (sign-off's bar), and in its report that limit
+  took the place of the Liberty limits (a pad pin's 2.10 pF read 0.30 pF
+  after it), so the SRAM outputs' 64 fF was likely not applied there;
+  this was not confirmed on the failing pin. The lockup latch's clock pin
+  lies on the `u_carrier` gated clock net `clknet_4_14_0`, and the ECO's
+  clock-pin report counted no pin over 0.18 ns before its route; it and
+  the late `u_carrier` registers were not traced further. The Metal1
+  piece at (2022.08, 2147.04) um is 0.44 um wide and carries 99.7% of
+  the 70% bar at 1.25 times the peak power. The Metal3 windows around
+  the kept-out corner pass `drc`, the lowest at about 26.5% against 25%
+  in the project's density map of the flow's GDS.
 - Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
   so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
   frequency error. The narrow stage at its lower gains (specification,
@@ -221,8 +229,9 @@ accuracy table and is not part of CI.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong; a
   sweep then lasts two groups' samples and the search skips ahead,
   outside the specification's promise. Not analysed.
-- Four mutants survive the bench in CI on a fresh clone of `9419c1d`,
-  within the bars (27 of 30, control 19 of 20): 17, bit 1 of the
+- The whole run of `db10fc8` caught 28 of 30 mutants and 19 of 20 in
+  control, with 17, 24 and 97 left. Four survived the bench in CI on a
+  fresh clone of `9419c1d`, within the bars (27 of 30, control 19 of 20): 17, bit 1 of the
   channelizer multiplier's first sum stuck at 0, a rounding change like 18
   before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
   97, which needs over 524,288 `pps` edges; 24, the rotator's output
@@ -256,8 +265,9 @@ accuracy table and is not part of CI.
   loop's lower gains start at age 512, which the narrow stages of such
   short bits never reach, and whether these misreads share the sidelobe
   leak's cause was not analysed.
-- The twelve bench runs take 272 s (CI at `9419c1d`), against the 40 s
-  that sign-off asks for, which makes its gate-level and mutant runs slow.
+- The twelve bench runs take 361 s (the whole run of `db10fc8`), against
+  the 40 s that sign-off asks for, which makes its gate-level and mutant
+  runs slow. The three overlapping cases add about 20 s to `pairs_wide`.
   Case `grid_steps`, one short message at `FGB_BIT` 128, adds about 33 s
   to run `pairs`, now the longest, and `weak_between` about 5 s to run
   `pairs_wide`. The whole
@@ -273,7 +283,7 @@ item (below) and the utilization item of the project's floorplan check.
 Sign-off's `drc` runs the kit's main rules and density rules without its
 extra rules, as its release run does for a design of over 10,000 cells
 (`[decks] extra_rules` in `signoff/bdm_chip.toml`); `make drc-extra` runs
-them. They were not run on this build's GDS.
+them. They were not run on the GDS of `db10fc8`.
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
