@@ -8,7 +8,9 @@
 # flow's final report and GDS (6_final.*), then the project's fill and
 # seal ring. Sessions, in order:
 #   func_setup  eco_repair.tcl, functional constraints, slow corner:
-#               edits (eco_func.tcl), electrical repair, setup repair
+#               edits (eco_func.tcl: the SPI reset copy, the message
+#               outputs' budget, clock gate feeds, buffers at slow clock
+#               sink pins, strong drivers), setup repair
 #   shift_setup shift constraints, slow corner: the scan enable's feed
 #               to the falling-edge registers (eco_shift.tcl), setup
 #               repair of the tester's paths
@@ -64,7 +66,7 @@ export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-0.1}
 # buffers that the new route gave long wires (the first ECO's recovery
 # and capacitance misses). Strong buffers go beside every driver whose
 # extracted slew exceeds 1.2 ns or its Liberty limit instead.
-func_steps=${ECO_FUNC_STEPS:-reset outputs clockpins drivers setup}
+func_steps=${ECO_FUNC_STEPS:-reset outputs gatefeeds clockpins drivers setup}
 export ECO_DRIVER_SLEW=${ECO_DRIVER_SLEW:-1.2}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.1}
 # The shift session's scanen step takes every scan enable pin within

@@ -2,8 +2,8 @@
 #  eco_func.tcl       edits of the functional ECO session
 # =====================================================================
 # Sourced by eco_repair.tcl with the functional constraints loaded. Each
-# edit runs when ECO_STEPS names it: reset, outputs, clockpins, drivers,
-# trim.
+# edit runs when ECO_STEPS names it: reset, outputs, gatefeeds,
+# clockpins, drivers, trim.
 
 # ---------------------------------------------------------------------
 #  spi_miso reset
@@ -143,12 +143,130 @@ if {"outputs" in $steps} {
 }
 
 # ---------------------------------------------------------------------
+#  Clock gate feeds
+# ---------------------------------------------------------------------
+# The tree builder hangs each clock gate on a leaf of the register tree
+# and then builds the gate's own tree below it, with a repeater every
+# 100 um (CTS_BUF_DISTANCE). The carrier detector's gated tree is eleven
+# buffers deep, and its registers are clocked about a nanosecond after
+# the mean of the clock's registers; in shift mode every scan register
+# is on a port path (scan_en) and is held within 1.2 ns of that mean.
+# A gate whose registers' mean arrival is more than ECO_GATE_LATE (ns)
+# after the median of every other clock sink is fed from the net higher
+# up its own path through the register tree whose driver's output comes
+# closest to that much earlier, so the whole gated tree moves earlier
+# by one amount and its registers keep their skew among themselves. A
+# net of the pad's side, or one with eight loads, is not taken.
+
+# Register clock pins below a gate's GCLK, through the tree's buffers
+proc eco_gated_sinks {gclk} {
+  set sinks {}
+  set nets [list [get_nets -of_objects $gclk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean arrival of the clock's rise at a list of sink pins
+proc eco_mean_arrival {pins} {
+  set sum 0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [expr {$sum / $count}]
+}
+
+proc eco_gate_feeds {late {dry 0}} {
+  set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+  set gated [dict create]
+  foreach gate $gates {
+    dict set gated [get_full_name $gate] [eco_gated_sinks [get_pins [get_full_name $gate]/GCLK]]
+  }
+  set below [dict create]
+  dict for {name sinks} $gated { foreach pin $sinks { dict set below [get_full_name $pin] 1 } }
+  set others {}
+  foreach pin [eco_clock_sink_pins] {
+    if {[dict exists $below [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend others $arrival }
+  }
+  if {[llength $others] == 0} { error "eco_gate_feeds: no clock arrivals" }
+  set others [lsort -real $others]
+  set median [lindex $others [expr {[llength $others] / 2}]]
+  puts [format "ECO gate feeds: median arrival of %d ungated clock sinks %.3f ns" [llength $others] $median]
+  set moved 0
+  dict for {name sinks} $gated {
+    set mean [eco_mean_arrival $sinks]
+    if {$mean eq ""} { puts "ECO gate feeds: $name has no timed sinks, left"; continue }
+    set need [expr {$mean - $median}]
+    puts [format "ECO gate feeds: %s, %d sinks, mean arrival %.3f ns, %.3f ns after the median" \
+      $name [llength $sinks] $mean $need]
+    if {$need <= $late} continue
+    # The nets of the gate's path up through the register tree's
+    # buffers, each tried in turn: the gate's registers' mean arrival is
+    # read with the gate on it.
+    set clk [get_pins $name/CLK]
+    set iterm [sta::sta_to_db_pin $clk]
+    set home [$iterm getNet]
+    set best $home
+    set best_error [expr {abs($need)}]
+    set net [get_nets -of_objects $clk]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    while 1 {
+      set cell [get_cells -of_objects $driver]
+      if {![string match sg13g2_buf_* [get_property $cell ref_name]]} break
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} break
+      set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+      if {$loads >= 8} { puts "ECO gate feeds:   [get_full_name $net] has $loads loads, left"; continue }
+      set db_net [sta::sta_to_db_net $net]
+      $iterm disconnect
+      $iterm connect $db_net
+      set tried [eco_mean_arrival $sinks]
+      puts [format "ECO gate feeds:   from %s (%d loads): mean arrival %.3f ns" [get_full_name $net] $loads $tried]
+      if {abs($tried - $median) < $best_error} {
+        set best $db_net
+        set best_error [expr {abs($tried - $median)}]
+      }
+    }
+    $iterm disconnect
+    if {$dry} { set best $home }
+    $iterm connect $best
+    if {$best eq $home} { puts "ECO gate feeds: $name kept on [$home getName]"; continue }
+    puts [format "ECO gate feeds: %s/CLK to %s, mean arrival %.3f ns" $name [$best getName] [eco_mean_arrival $sinks]]
+    incr moved
+  }
+  puts "ECO gate feeds: $moved gates fed from earlier nets"
+}
+if {"gatefeeds" in $steps} {
+  eco_gate_feeds [expr {[info exists ::env(ECO_GATE_LATE)] ? $::env(ECO_GATE_LATE) : 0.4}]
+}
+
+# ---------------------------------------------------------------------
 #  Clock pins with slow edges
 # ---------------------------------------------------------------------
-# A few register clock pins hang on long tree wires that the router
-# took round the lane band. Sign-off's bar is 150 ps at the typical
-# corner; this session has the slow one, whose edges are slower, so
-# every register clock pin over 150 ps here gets a buffer beside it.
+# A few clock sink pins (eco_clock_sink_pins) hang on long tree wires
+# that the router took round the lane band. Sign-off's bar is 150 ps at
+# the typical corner; this session has the slow one, whose edges are
+# slower, so every clock sink pin over 150 ps here gets a buffer beside
+# it.
 # Pins of one net within 40 um of the first pin of a cluster share a
 # buffer at the cluster's centroid. One buffer for pins far apart would
 # itself drive a long wire and leave a slow edge at the far pin.
@@ -158,7 +276,7 @@ proc eco_clock_pins {limit radius} {
 
   # Slow pins by net, then clusters of near pins
   set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
+  foreach pin [eco_clock_sink_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
     set net [get_full_name [get_nets -of_objects $pin]]
@@ -169,7 +287,14 @@ proc eco_clock_pins {limit radius} {
     set seeds {}
     set members {}
     foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      # An SRAM's clock pin lies on its edge, far from its origin.
+      if {[[$inst getMaster] isBlock]} {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
       set found -1
       for {set i 0} {$i < [llength $seeds]} {incr i} {
         lassign [lindex $seeds $i] sx sy
@@ -236,6 +361,29 @@ proc eco_strong_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
   set cap_text [sta::redirect_string_end]
+  # The SRAMs' outputs have a Liberty limit of 64 fF, and sign-off's
+  # extraction reads a few percent above this session's: an SRAM output
+  # is judged against ECO_MACRO_CAP (pF; by default 0.0576, 90% of the
+  # limit). The design-wide bar flags every cell pin over it,
+  # and only the pins of blocks are kept from that report.
+  set macro_cap [expr {[info exists ::env(ECO_MACRO_CAP)] ? $::env(ECO_MACRO_CAP) : 0.0576}]
+  set_max_capacitance $macro_cap [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set macro_text [sta::redirect_string_end]
+  set_max_capacitance 0.3 [current_design]
+  set macro_pins 0
+  foreach line [split $macro_text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    append cap_text "\n$line"
+    incr macro_pins
+    puts "ECO strong drivers: block pin $name over $macro_cap pF: $line"
+  }
+  puts "ECO strong drivers: $macro_pins block output pins over $macro_cap pF"
   set nets [dict create]
   foreach {kind text} [list slew $slew_text capacitance $cap_text] {
     foreach line [split $text \n] {
@@ -266,9 +414,16 @@ proc eco_strong_drivers {} {
       continue
     }
     lassign [$inst getLocation] x y
-    # A buffer beside the driver still sees the whole wire, so a net over
-    # 300 fF gets its buffer halfway to the centre of its loads instead.
-    if {[dict get $nets $name] eq "capacitance"} {
+    # A block's buffer goes on its output pin, whose 64 fF limit leaves
+    # room for a short wire only; the legalizer moves it out of the
+    # block's halo. A buffer beside any other driver still sees the
+    # whole wire, so a net over 300 fF gets its buffer halfway to the
+    # centre of its loads instead.
+    if {[[$inst getMaster] isBlock]} {
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {[dict get $nets $name] eq "capacitance"} {
       set loads [get_pins -of_objects $net -filter "direction == input"]
       set lx 0
       set ly 0

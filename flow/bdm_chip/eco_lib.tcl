@@ -109,11 +109,23 @@ proc eco_summary {tag} {
   eco_clock_slews $tag 0.18
 }
 
-# Register clock pins whose slew, worst over the loaded corners, is over
-# the given value (ns), with the cell that drives their net.
+# Clock pins of the sinks that sign-off's clock slew item judges: the
+# registers' clock pins, the lockup latches' GATE_N among them (all
+# registers, edge-triggered and level-sensitive), and the CLK pins of the
+# clock gates and SRAMs.
+proc eco_clock_sink_pins {} {
+  set pins [dict create]
+  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */CLK]] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  return [dict values $pins]
+}
+
+# Clock sink pins whose slew, worst over the loaded corners, is over the
+# given value (ns), with the cell that drives their net.
 proc eco_clock_slews {tag limit} {
   set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
+  foreach pin [eco_clock_sink_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
     incr count

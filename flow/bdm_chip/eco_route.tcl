@@ -176,13 +176,16 @@ while {$round < 4} {
 }
 
 # A gate that the diode rounds leave over the rule gets a larger gate
-# instead. In this stage's first whole run, the diode beside
-# u_core/fanout20878 (buf_1) was joined to the gate through Metal3 and
-# so did not count on the gate's Metal2 piece (ratio 340.52 against
-# 200) after three rounds. A buffer or inverter is swapped for the
-# smallest size of its kind whose input gate area brings the ratio
-# under the rule with ECO_ANTENNA_GATE_MARGIN (1.25); the other cells
-# are locked while it is legalized, and it is routed again.
+# on the long wire instead. The diode that a round puts beside a gate
+# can join it through Metal3, and then does not count on the gate's
+# Metal2 piece. A buffer or inverter is swapped for the smallest size of
+# its kind whose input gate area brings the ratio under the rule with
+# ECO_ANTENNA_GATE_MARGIN (1.25). Any other cell (a hold delay cell, say,
+# whose input gate is 0.109 um2) gets the smallest such buffer in front
+# of the pin, placed on the cell, so that the long wire ends on the
+# buffer's gate and the buffer's short output net on the cell's. The
+# other cells are locked while the new and swapped ones are legalized,
+# and the nets on their pins are routed again.
 proc eco_gate_areas {} {
   set areas [dict create]
   set in [open $::env(SC_LEF)]
@@ -216,27 +219,45 @@ proc eco_antenna_upsize {report room} {
   }
   close $in
   set upsized {}
+  set inserted 0
   dict for {pin need} $worst {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set term [string range $pin [expr {$slash + 1}] end]
     if {$inst eq "NULL"} { puts "ECO route: antenna pin $pin not found"; continue }
     set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
-      puts "ECO route: antenna pin $pin on $master, not a buffer or inverter, left"
-      continue
-    }
     if {![dict exists $areas $master/$term]} { puts "ECO route: no gate area for $master/$term"; continue }
     set target [expr {[dict get $areas $master/$term] * $need * $margin}]
+    if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
+      set sizes [list $kind $size $term]
+    } else {
+      set sizes [list sg13g2_buf 0 A]
+    }
+    lassign $sizes kind size input
     set chosen ""
     foreach s {1 2 4 8 16} {
-      if {$s <= $size || ![dict exists $areas ${kind}_$s/$term]} continue
-      if {[dict get $areas ${kind}_$s/$term] >= $target} { set chosen ${kind}_$s; break }
+      if {$s <= $size || ![dict exists $areas ${kind}_$s/$input]} continue
+      if {[dict get $areas ${kind}_$s/$input] >= $target} { set chosen ${kind}_$s; break }
     }
     if {$chosen eq ""} { puts "ECO route: no $kind large enough for $pin (gate area $target um2)"; continue }
-    $inst swapMaster [[ord::get_db] findMaster $chosen]
-    lappend upsized $inst
-    puts "ECO route: [$inst getName] $master to $chosen, ratio [format %.2f [expr {$need * 100}]]% of the rule"
+    if {$size > 0} {
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+      lappend upsized $inst
+      puts "ECO route: [$inst getName] $master to $chosen, ratio [format %.2f [expr {$need * 100}]]% of the rule"
+      continue
+    }
+    set net [[$inst findITerm $term] getNet]
+    set units [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set name eco_antenna_buf_$inserted
+    log_cmd insert_buffer -buffer_cell $chosen -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name $name -net_name eco_antenna_net_$inserted
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} { error "ECO route: $name not inserted in front of $pin" }
+    lappend upsized $buffer
+    incr inserted
+    puts "ECO route: $name ($chosen) in front of $pin on $master, ratio [format %.2f [expr {$need * 100}]]% of the rule"
   }
   if {[llength $upsized] == 0} { return 0 }
   # Room beside each: decap taken out, then only the upsized cells move.
@@ -272,7 +293,7 @@ proc eco_antenna_upsize {report room} {
       if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
     }
   }
-  puts "ECO route: [llength $upsized] gates upsized, $removed decap cells taken out beside them"
+  puts "ECO route: [llength $upsized] gates upsized or buffered ($inserted buffers), $removed decap cells taken out beside them"
   return [llength $upsized]
 }
 set final_report $::env(REPORTS_DIR)/7_eco_antennas_upsize.log
