@@ -253,11 +253,18 @@ proc eco_antenna_upsize {report room} {
     log_cmd insert_buffer -buffer_cell $chosen -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name $name -net_name eco_antenna_net_$inserted
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL"} { error "ECO route: $name not inserted in front of $pin" }
+    # insert_buffer may prefix the name with the module's path and
+    # number it: the buffer is the new driver of the pin's net.
+    set buffer NULL
+    foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $chosen} {
+      error "ECO route: no $chosen inserted in front of $pin"
+    }
     lappend upsized $buffer
     incr inserted
-    puts "ECO route: $name ($chosen) in front of $pin on $master, ratio [format %.2f [expr {$need * 100}]]% of the rule"
+    puts "ECO route: [$buffer getName] ($chosen) in front of $pin on $master, ratio [format %.2f [expr {$need * 100}]]% of the rule"
   }
   if {[llength $upsized] == 0} { return 0 }
   # Room beside each: decap taken out, then only the upsized cells move.
