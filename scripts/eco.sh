@@ -74,7 +74,15 @@ export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.1}
 # period of the tester's scan_en (eco_shift.tcl).
 export ECO_SCANEN_MARGIN=${ECO_SCANEN_MARGIN:-1.5}
 
-# Results of an earlier ECO run would be read as this run's.
+# Results of an earlier ECO run would be read as this run's. With
+# ECO_RESUME=route the four repair sessions' results are kept and the
+# stage starts at the routing session.
+if [[ ${ECO_RESUME:-} == route ]]; then
+  for f in 7_4_eco_shift_hold.odb 7_1_eco_func_setup.nets 7_2_eco_shift_setup.nets 7_3_eco_func_hold.nets 7_4_eco_shift_hold.nets; do
+    [[ -f $results/$f ]] || { echo "eco: no $f to resume from"; exit 1; }
+  done
+  rm -f "$results"/6_*
+else
 rm -f "$results"/7_*_eco_* "$results"/6_*
 
 ECO_MODE=func ECO_STEPS="$func_steps" ECO_INPUT=$src/6_final.odb \
@@ -85,6 +93,7 @@ ECO_MODE=func ECO_STEPS="trim hold" ECO_GUARD=func ECO_INPUT=$results/7_2_eco_sh
   ECO_OUTPUT=$results/7_3_eco_func_hold.odb CORNERS= session func_hold eco_repair.tcl "ECO session"
 ECO_MODE=shift ECO_STEPS="hold" ECO_GUARD=func ECO_INPUT=$results/7_3_eco_func_hold.odb \
   ECO_OUTPUT=$results/7_4_eco_shift_hold.odb CORNERS= session shift_hold eco_repair.tcl "ECO session"
+fi
 cores=${ROUTE_CORES:-12} ECO_INPUT=$results/7_4_eco_shift_hold.odb ECO_OUTPUT=$results/6_1_fill.odb \
   session route eco_route.tcl "ECO route written"
 
