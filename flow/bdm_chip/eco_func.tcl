@@ -384,6 +384,32 @@ proc eco_strong_drivers {} {
     puts "ECO strong drivers: block pin $name over $macro_cap pF: $line"
   }
   puts "ECO strong drivers: $macro_pins block output pins over $macro_cap pF"
+  # The SRAMs' inputs have a Liberty slew limit of 0.5952 ns at slow,
+  # and the ECO's routing session lays every wire anew after this
+  # session, which can slow an edge by a few percent: an SRAM input is
+  # judged against ECO_MACRO_SLEW (ns; by default 0.536, 90% of the
+  # limit), from a design-wide bar whose report keeps the pins of
+  # blocks only, as above.
+  set macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.536}]
+  set_max_transition $macro_slew [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set macro_text [sta::redirect_string_end]
+  # Back to the bar above; without one, a bar no cell reaches, so that
+  # the Liberty limits rule.
+  set_max_transition [expr {[info exists ::env(ECO_DRIVER_SLEW)] ? $::env(ECO_DRIVER_SLEW) : 1000}] [current_design]
+  set macro_pins 0
+  foreach line [split $macro_text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    append slew_text "\n$line"
+    incr macro_pins
+    puts "ECO strong drivers: block pin $name over $macro_slew ns: $line"
+  }
+  puts "ECO strong drivers: $macro_pins block pins over $macro_slew ns"
   set nets [dict create]
   foreach {kind text} [list slew $slew_text capacitance $cap_text] {
     foreach line [split $text \n] {
