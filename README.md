@@ -30,25 +30,21 @@ leak no longer moves a weak burst's carrier tracking by several NCO units
 at long bits. The project's fill puts Metal3 and Metal4 gap fill 0.44 um
 from the layer's own shapes, as on Metal2.
 
-The layout figures below are those of the build of commit `db10fc8`
-from an empty build folder (`make eco` from 02:12 on 2026-12-26, its ECO
-stage ending at 05:09), unless their row names another run. Its final
-database is the one that the scripted ECO stage (`scripts/eco.sh`, `make
-eco`) writes on the routed database of the flow. Its whole sign-off run,
-from the checkout of `289a9f4` (05:10 to 07:20), gave **SIGNOFF FAIL**:
-25 checks pass, including timing in every mode at the slow, typical and
-fast corners (worst setup +0.062 ns, worst hold +0.008 ns), `drc` (the
-Metal3 density window beside the kept-out corner included), LVS, IR
-drop, the gate-level bench and the mutants. Three fail: `antenna` (one
-net, `u_core/u_mbist/op_valid` at the delay cell `hold25642`, ratio
-506.57 against 200), `electrical` (one SRAM output pin, `u_ctx_c1`
-`A_DOUT[0]`, at 66.38 fF against its 64 fF limit at the slow corner) and
-`clocks` (the clock pin of lockup latch `scan_lockup_137` at 368.65 ps of
-slew against 150 ps at the typical corner, and 30 registers of
-`u_carrier` over the 1.2 ns port skew of `clk_core` in `shift` mode at
-slow, worst 1.3385 ns). `routing` is open on its `tool:` row (see
-below). The project's current-density check fails on one narrow Metal1
-VSS piece. The chip is **not signed off**.
+The layout figures below are those of the build of commit `4b37f14`
+from an empty build folder (`make eco` from 02:22 on 2026-12-27, its ECO
+stage ending at 07:41), unless their row names another run; its RTL,
+constraints and flow stages are those of `db10fc8`, and its ECO stage
+(`scripts/eco.sh`, `make eco`) feeds the carrier detector's clock gate
+higher up the register tree, buffers lockup latch clock pins, holds SRAM
+outputs to 90% of their capacitance limit and puts a buffer in front of
+a gate that the diodes leave over the antenna rule
+([run record](runs/2026-12-27-eco-clock-antenna-build.rst)). Its whole
+sign-off run, started at 07:42, had by 08:00 passed `antenna`, `clocks`
+(27 of 27 items) and `slack` (63 of 63 items), and failed `electrical` on
+the slew of one net into two SRAM pins, `u_bank_w2` `B_BIST_ADDR[0]` and
+`A_BIST_ADDR[0]`, at 0.6072 ns against their 0.5952 ns limit at slow.
+The ECO stage's mend for it (`9d07938`) has not yet run in a build. The
+chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,14 +64,14 @@ VSS piece. The chip is **not signed off**.
 | Scan shift simulation | every chain shifts | 8 of 8 chains (1,297 to 1,299 shift cycles) on the final netlist (`make scan-final`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Slew and capacitance after extraction | Liberty limits, 300 fF | final database: sign-off `electrical` **fails** 25 of 28 items: `u_ctx_c1` `A_DOUT[0]` at 66.38 fF against 64 fF at slow, in each mode | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Slew and capacitance after extraction | Liberty limits, 300 fF | final database of `4b37f14`: sign-off `electrical` **fails** 25 of 28 items: the slew at `u_bank_w2` `B_BIST_ADDR[0]` and `A_BIST_ADDR[0]`, 0.6072 and 0.6067 ns against 0.5952 ns at slow, in each mode; capacitance passes (`u_ctx_c1` `A_DOUT[0]` buffered) | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
 | Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
-| Timing, every mode, slow and fast, extracted | no negative slack | final database: met in every mode and corner (63 of 63 items); setup +0.062 ns (`shift`, `msg_valid` output) and +0.105 ns (`func` and `mbist`, scan data pin of `u_carrier/states[1][35]`) at slow; hold +0.008 ns at fast (scan data pin of `u_carrier/states[1][255]`), +0.268 ns at slow | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Clock slew and port skew | 150 ps at the typical corner; port skew 1.2 ns | final database: sign-off `clocks` **fails** 23 of 27 items: 368.65 ps at `scan_lockup_137/GATE_N` in each mode (1 of 10,526 pins); `shift` at slow, `clk_core` port skew 1.3385 ns (30 of 10,385 port registers over, `u_carrier/states`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database of `4b37f14`: sign-off `slack` passes 63 of 63 items | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
+| Clock slew and port skew | 150 ps at the typical corner; port skew 1.2 ns | final database of `4b37f14`: sign-off `clocks` passes 27 of 27 items | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
 | Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.993%, VSS 0.811% at 129.09 mW (1.241% and 1.013% at 1.25 times, `make current-density`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 4 and 5 |
 | Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: **fails** on Metal1, a 0.44 um VSS piece at (2022.08, 2147.04) um at 99.7% of the limit (2 of 1,916 judged rows over 70%); every via under 11%, every other layer under 15% | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
-| Antennas | no violation | final database: sign-off `antenna` **fails**: `u_core/u_mbist/op_valid` on Metal2 at `hold25642/A`, ratio 506.57 against 200 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Antennas | no violation | final database of `4b37f14`: sign-off `antenna` passes | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
 | DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 4 and 5 |
 
@@ -135,22 +131,21 @@ accuracy table and is not part of CI.
 
 ## Open items
 
-- The layout of the present RTL fails sign-off's `antenna`,
-  `electrical` and `clocks` checks and the project's current-density
-  check (above); none is mended. The antenna net is the one that the ECO
-  stage's antenna repair left at a delay cell, which it does not move.
-  The ECO stage's strong-driver step sets a capacitance limit of 300 fF
-  on the whole design (sign-off's bar), and in its report that limit
-  took the place of the Liberty limits (a pad pin's 2.10 pF read 0.30 pF
-  after it), so the SRAM outputs' 64 fF was likely not applied there;
-  this was not confirmed on the failing pin. The lockup latch's clock pin
-  lies on the `u_carrier` gated clock net `clknet_4_14_0`, and the ECO's
-  clock-pin report counted no pin over 0.18 ns before its route; it and
-  the late `u_carrier` registers were not traced further. The Metal1
-  piece at (2022.08, 2147.04) um is 0.44 um wide and carries 99.7% of
-  the 70% bar at 1.25 times the peak power. The Metal3 windows around
-  the kept-out corner pass `drc`, the lowest at about 26.5% against 25%
-  in the project's density map of the flow's GDS.
+- The layout of the present RTL and ECO stage (`4b37f14`) fails
+  sign-off's `electrical` check on the slew of one net into two SRAM
+  BIST address pins (above). The ECO's functional setup session read the
+  net under the limit on the flow's route, and its routing session, which
+  lays every wire anew, slowed the edge to 0.607 ns, which its own
+  extraction also reads on the final database. `9d07938` judges SRAM
+  inputs against 90% of their limit in the strong-driver step (on the
+  final database it flags these two pins and two more at 0.57 and
+  0.54 ns); it has not run in an ECO stage. No session of the ECO
+  repairs `shift` hold at the slow corner (-0.224 ns before the hold
+  sessions in this build); sign-off's `slack` passed.
+- The project's current-density check failed on the build of `db10fc8`
+  (a 0.44 um Metal1 VSS piece at (2022.08, 2147.04) um at 99.7% of the
+  limit at 1.25 times the peak power, against the 70% bar); it was not
+  traced.
 - Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
   so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
   frequency error. The narrow stage at its lower gains (specification,
