@@ -158,6 +158,12 @@ the limit) in the strong-driver step; on the final database that flags
 the two pins and ``u_bank_w2`` ``A_ADDR[2]`` (0.57 ns) and ``A_DIN[18]``
 (0.54 ns). It has not run in an ECO stage.
 
+Later checks of the same run: ``routing`` open on its ``tool:`` row
+(5 of 6 items, 2126 s), ``power`` 5 of 5 (4297 s), ``lvs`` 27 of 27
+(4388 s), ``ir`` 2 of 2 (6890 s), ``macros`` 19 of 19 (6974 s).
+
 On the same final database: ``make check-gds`` (``check_gds_corner:
-PASS``, seal ring closed on 11 of 11 layers) and ``make check-layers``
-(``PASS layers: no signal or clock wiring above Metal5``).
+PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``
+(``PASS layers: no signal or clock wiring above Metal5``) and ``make
+scan-final`` (eight chains of 1,297 to 1,299 shift cycles, ``SCAN
+PASS``).
