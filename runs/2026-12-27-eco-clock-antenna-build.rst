@@ -161,8 +161,11 @@ the two pins and ``u_bank_w2`` ``A_ADDR[2]`` (0.57 ns) and ``A_DIN[18]``
 Later checks of the same run: ``routing`` open on its ``tool:`` row
 (5 of 6 items, 2126 s), ``power`` 5 of 5 (4297 s), ``lvs`` 27 of 27
 (4388 s), ``ir`` 2 of 2 (6890 s), ``macros`` 19 of 19 (6974 s), ``drc`` 3 of 3
-(7768 s), ``rtl`` 6 of 6 (8137 s), ``mutants`` 2 of 2 (8344 s). ``gatesim`` was
-still running at 10:08.
+(7768 s), ``rtl`` 6 of 6 (8137 s), ``mutants`` 2 of 2 (8344 s). ``gatesim`` 24 of 24
+(9052 s). The run ended at 10:13 with ``SIGNOFF FAIL bdm_chip (not signed
+off): 27 passed; failed: electrical; open: routing; not applicable:
+frozen, rebuilt, levels, faults, record`` and rewrote
+``runs/signoff.csv``.
 
 On the same final database: ``make check-gds`` (``check_gds_corner:
 PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``

@@ -39,8 +39,10 @@ higher up the register tree, buffers lockup latch clock pins, holds SRAM
 outputs to 90% of their capacitance limit and puts a buffer in front of
 a gate that the diodes leave over the antenna rule
 ([run record](runs/2026-12-27-eco-clock-antenna-build.rst)). Its whole
-sign-off run, started at 07:42, had by 08:00 passed `antenna`, `clocks`
-(27 of 27 items) and `slack` (63 of 63 items), and failed `electrical` on
+sign-off run (07:42 to 10:13) gave **SIGNOFF FAIL**: 27 checks pass,
+among them `antenna`, `clocks` (27 of 27 items), `slack` (63 of 63
+items), `drc`, `lvs`, `ir` and `gatesim`; `routing` is open on its
+`tool:` row, and `electrical` fails on
 the slew of one net into two SRAM pins, `u_bank_w2` `B_BIST_ADDR[0]` and
 `A_BIST_ADDR[0]`, at 0.6072 ns against their 0.5952 ns limit at slow.
 The ECO stage's mend for it (`9d07938`) has not yet run in a build. The
