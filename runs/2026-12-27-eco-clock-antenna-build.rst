@@ -172,3 +172,8 @@ PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``
 (``PASS layers: no signal or clock wiring above Metal5``) and ``make
 scan-final`` (eight chains of 1,297 to 1,299 shift cycles, ``SCAN
 PASS``).
+
+``make current-density`` on the run's files (10:14) fails as on the build
+of ``db10fc8``: Metal1, a 0.44 um VSS piece at (2022.08, 2147.04) um at
+99.7% of the limit at 1.25 times the peak power (2 of 1,754 judged rows
+over 70%); IR drop at 1.25 times 1.242% (VDD) and 1.014% (VSS). Not traced.
