@@ -338,7 +338,6 @@ module bdm_demod_step (
   logic               fgb_window_a_end;
   logic               fgb_window_b_end;
   logic               fgb_middle_window;
-  logic signed [21:0] middle_corrected;
   logic               middle_corrects;
   logic               fgb_padding;
   logic               fgb_lead;
@@ -347,9 +346,6 @@ module bdm_demod_step (
   logic signed [21:0] middle_sum;
   logic signed [21:0] middle_inside;
   logic signed [21:0] middle_outside;
-  logic [20:0]        middle_size;
-  logic [20:0]        difference_now;
-  logic [21:0]        real_now;
   logic [3:0]         climb_shift;
 
   assign fgb_age           = aux_now[84:65];
@@ -384,10 +380,6 @@ module bdm_demod_step (
   assign middle_inside     = $signed(aux_now[21:0]) + middle_half;
   assign middle_outside    = $signed(aux_now[21:0]) - middle_half;
   assign middle_sum        = !middle_corrects ? fgb_window_a : (fgb_middle_window ? middle_inside : middle_outside);
-  assign middle_corrected  = $signed(aux_now[21:0]);
-  assign middle_size       = middle_corrected[21] ? ~middle_corrected[20:0] : middle_corrected[20:0];
-  assign difference_now    = aux_now[53] ? 21'd0 : aux_now[52:32];
-  assign real_now          = acc_i_now[21] ? 22'd0 : {1'b0, acc_i_now[20:0]};
   assign climb_shift       = (aux_now[25:22] >= fgb_bit_log - 4'd1) ? fgb_bit_log - {3'd0, !fgb_long_bit}
                                                                     : aux_now[25:22] + {3'd0, fgb_long_bit};
 
@@ -673,6 +665,8 @@ module bdm_demod_step (
   // multiple of four.
   logic [15:0] start_offset;
   logic [11:0] climb_base;
+  logic        climb_first;
+  logic [3:0]  climb_shift_held;
   logic        climb_flip;
   logic        climb_fine;
   logic        climb_late;
@@ -683,12 +677,25 @@ module bdm_demod_step (
   logic        climb_quarter;
   logic [20:0] difference_positive;
   logic [20:0] real_half;
+  logic [21:0] real_positive;
+  logic [20:0] middle_final_size;
 
-  // Taken from the finished sums, because a bit without its last sample
-  // keeps a share of the bursts that cancel over four samples
+  // Every decision of the search is taken here, in t4, from the finished
+  // sums: the half-bit difference, the real sum and the middle window, each
+  // with the bit's last sample. A bit without its last sample keeps a share
+  // of the bursts that cancel over four samples, and a decision on it can be
+  // the opposite of the finished bit's.
   assign difference_positive = aux[53] ? 21'd0 : aux[52:32];
   assign real_half           = acc_i[21] ? 21'd0 : acc_i[21:1];
+  assign real_positive       = acc_i[21] ? 22'd0 : {1'b0, acc_i[20:0]};
+  assign middle_final_size   = aux[21] ? ~aux[20:0] : aux[20:0];
   assign climb_quarter       = (fgb_half[11:3] == 9'd0) && (difference_positive < real_half);
+  assign climb_flip          = climb_first && aux[53];
+  assign climb_late          = !aux[21] && (aux[21:0] != 22'd0);
+  assign climb_fine          = ({11'd0, middle_final_size} << climb_shift_held) >= {11'd0, difference_positive};
+  assign climb_off           = fgb_long_bit
+                               || ((fgb_half[11:3] != 9'd0)
+                                   && ({1'b0, difference_positive} < real_positive + {1'b0, real_positive[21:1]}));
 
   assign start_offset   = aux[84:69];
   assign climb_retard   = climb_flip || climb_late;
@@ -1142,21 +1149,17 @@ module bdm_demod_step (
     end
   end
 
-  // Climb step before halving, taken in t3 from word B
+  // Climb step before halving, the search's exponent shift and its first
+  // tracking bit, taken in t3 from word B; none of them reads a sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      climb_base <= '0;
-      climb_flip <= 1'b0;
-      climb_fine <= 1'b0;
-      climb_late <= 1'b0;
-      climb_off  <= 1'b0;
+      climb_base       <= '0;
+      climb_first      <= 1'b0;
+      climb_shift_held <= '0;
     end else if (capture_second) begin
-      climb_off  <= fgb_long_bit
-                    || ((fgb_half[11:3] != 9'd0) && ({1'b0, difference_now} < real_now + {1'b0, real_now[21:1]}));
-      climb_late <= !middle_corrected[21] && (middle_corrected != 22'sd0);
-      climb_base <= fgb_half >> (aux_now[25:22] + 4'd1);
-      climb_flip <= (count_b_now == 9'd1) && aux_now[53];
-      climb_fine <= ({11'd0, middle_size} << climb_shift) >= {11'd0, difference_now};
+      climb_base       <= fgb_half >> (aux_now[25:22] + 4'd1);
+      climb_first      <= (count_b_now == 9'd1);
+      climb_shift_held <= climb_shift;
     end
   end
 
