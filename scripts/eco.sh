@@ -22,7 +22,10 @@
 #               functional constraints at the slow corner guarding setup
 #   route       eco_route.tcl: global route again, the unchanged nets'
 #               global route put back, detailed route of the whole chip
-#               along it, antenna repair, decap and fill
+#               along it, antenna repair, the electrical limits judged
+#               on the routed wires with strong buffers and one more
+#               detailed route for what they flag (eco_routed.tcl),
+#               decap and fill
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -30,7 +30,10 @@ proc eco_open {odb} {
 # parasitics here and are estimated from placement by the resizer.
 proc eco_extract {tag} {
   set dir $::env(RESULTS_DIR)
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::eco_process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_process_corner X
+  }
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $dir/$tag.spef
   set corners $::env(CORNERS)

@@ -5,8 +5,9 @@
 # repaired database, and the lists of nets that each repair session
 # changed. Adds the grid's missing via stacks, routes the chip globally
 # again, puts back the global route of every unchanged net, puts decap
-# back in the rows, routes in detail with antenna repair in rounds and
-# fills the rows. Writes ECO_OUTPUT (6_1_fill.odb of the ECO variant).
+# back in the rows, routes in detail with antenna repair in rounds,
+# judges the electrical limits on the routed wires and fills the rows.
+# Writes ECO_OUTPUT (6_1_fill.odb of the ECO variant).
 source [file join $::env(BDM_FLOW) eco_lib.tcl]
 eco_open $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -183,6 +184,22 @@ if {[check_antennas -report_file $final_report] > 0} {
   if {[eco_antenna_upsize $final_report [expr {[info exists ::env(ECO_ANTENNA_ROOM)] ? $::env(ECO_ANTENNA_ROOM) : 8}]] > 0} {
     log_cmd detailed_route {*}$route_args
   }
+}
+# Electrical limits judged on the routed wires (eco_routed.tcl); what
+# they flag gets a strong buffer and one more detailed route, and the
+# wires are judged again.
+source [file join $::env(BDM_FLOW) eco_drivers.tcl]
+source [file join $::env(BDM_FLOW) eco_routed.tcl]
+set room [expr {[info exists ::env(ECO_ANTENNA_ROOM)] ? $::env(ECO_ANTENNA_ROOM) : 8}]
+if {[eco_routed_judge 7_5_eco_routed] > 0} {
+  if {[eco_routed_drivers 7_5_eco_routed $room] > 0} {
+    log_cmd detailed_route {*}$route_args
+    set report $::env(REPORTS_DIR)/7_eco_antennas_routed.log
+    if {[check_antennas -report_file $report] > 0 && [eco_antenna_upsize $report $room] > 0} {
+      log_cmd detailed_route {*}$route_args
+    }
+  }
+  puts "ECO route: [eco_routed_judge 7_6_eco_rerouted] nets over their bars after the last route"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if {![design_is_routed]} { error "ECO route: the design has unrouted nets" }
