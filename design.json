@@ -86,6 +86,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=regs",
+   "+test=pps_reset",
    "+test=bursts",
    "+test=workload",
    "+test=bist_buffers_resets",
@@ -95,6 +96,7 @@
    "+test=isolated_wide",
    "+test=pairs",
    "+test=pairs_wide",
+   "+test=overlap_draws",
    "+test=lines_slow",
    "+test=lines_quiet"
   ],

@@ -1996,6 +1996,14 @@ runs.
        after the last edge, cut and long frames, the carrier threshold,
        ``msg_clk`` in test mode, ``rst_n`` in a frame and a frame in the
        first cycle after ``rst_n``
+   * - ``test=pps_reset``
+     - none
+     - eight draws from ``+seed`` (71 by default), each a ``pps`` pulse
+       with ``rst_n`` low 10 to 40 cycles after its rise for 5 to 12 cycles
+       and ``pps`` low 50 ns to 2 us after the release: 400 cycles later
+       ``PPS_COUNT`` 0, ``PPS_CYCLES`` counted from the release and
+       ``IRQ_STATUS`` bit 4 clear, and after the next rising edge
+       ``PPS_COUNT`` 1, ``PPS_CYCLES`` counted from that edge and bit 4 set
    * - ``test=bursts``
      - ``bursts``
      - FGB short, FGB long and SGB records (status, bits, frequency, level,
@@ -2103,6 +2111,14 @@ runs.
        656, 712 and 768. In ``overlap_fgb8_draw_2`` four of A 581, 783, 403
        and 800 at 6,454, 22,838, -26,314 and -9,930 start at 600, 644, 688
        and 732. All three are checked as in ``pairs``
+   * - ``test=overlap_draws``
+     - ``overlap_fgb8_draw_3``, ``overlap_fgb8_draw_4``,
+       ``weak_between_draw_1``, ``weak_between_draw_2``
+     - two further draws of the layout of ``overlap_fgb8_draw_2``, with
+       ``BUFFER_DEPTH`` 16, and two of the ``weak_between`` bursts from
+       sample 600 at ``FGB_CARRIER`` 960 with their carrier phases drawn,
+       each with other noise and message bits: every record checked as in
+       ``pairs``
    * - ``test=lines_slow``, ``test=lines_quiet``
      - ``lines_slow``, then ``weak_burst``; ``lines_quiet``, then
        ``isolated_starts``
@@ -2122,8 +2138,9 @@ runs.
 A run that names two to six cases plays them one after the other, each
 from the pin reset. A failure ends only its own case, each case's verdict is
 printed by name (``CASE PASS`` or ``CASE FAIL``), and the run fails if any
-case fails. The testbench releases a pin reset only while ``pps`` is low, so
-that no ``pps`` pulse straddles the release.
+case fails. A ``pps`` pulse can be high at the release of a pin reset. Its
+rising edge came while ``rst_n`` was low, so neither the chip nor the
+testbench counts it.
 
 The standard bit length is checked outside the sign-off runs by
 ``make probe-weak-burst``, which runs ``test=weak_burst_slow``. It is

@@ -18,6 +18,7 @@ CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 RECORD_BLOCK_WORDS = 16
 
 # Register word addresses
+BUFFER_DEPTH = 0x0F
 FGB_CARRIER = 0x10
 FGB_BIT = 0x11
 CARRIER_DWELL = 0x12
@@ -835,6 +836,32 @@ def case_weak_between(seed=WEAK_BETWEEN_SEED):
                 WEAK_BETWEEN_SIGMA, seed, tolerances=fgb_tolerances(timing, overlapping=False))
 
 
+# The weak_between bursts from sample 600 at FGB_CARRIER 960, with their carrier
+# phases drawn. Seeds chosen, not drawn: of the 32 from 501 on, the two whose weak
+# burst decodes only when the bit timing search decides on the finished bit sums.
+WEAK_BETWEEN_DRAW_START = 600
+WEAK_BETWEEN_DRAW_SEEDS = (512, 531)
+
+
+def weak_between_draw_case(name, seed):
+    """The weak_between layout from sample 600 with messages and carrier phases drawn."""
+    rng = np.random.default_rng(seed)
+    timing = waveform.Timing(fgb_carrier=960, fgb_bit=16, **RESET_SGB)
+    bursts = []
+    for frequency, amplitude, _ in WEAK_BETWEEN_PLAN:
+        bursts.append(waveform.Burst(beacon.fgb_message(beacon.FGB_SHORT, rng),
+                                     WEAK_BETWEEN_DRAW_START, frequency, amplitude,
+                                     float(rng.uniform(0, 2 * np.pi))))
+    last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
+    return Case(name, last + 64, timing, Search(threshold=SEARCH_OFF), bursts,
+                WEAK_BETWEEN_SIGMA, seed, tolerances=fgb_tolerances(timing, overlapping=True))
+
+
+def case_weak_between_draw(draw):
+    """A weak FGB burst between two stronger ones, all three from one sample."""
+    return weak_between_draw_case(f"weak_between_draw_{draw}", WEAK_BETWEEN_DRAW_SEEDS[draw - 1])
+
+
 # A burst 905 NCO units below the centre of channel 25, 0.06 channel from its edge
 LINES_EDGE_BURST = (600, -15241, 574.0)
 # Seed chosen, not drawn: the first from 171 on whose case had a second context
@@ -944,10 +971,16 @@ OVERLAP_FGB8_DRAWS = (
 # (the burst at -12,650 misread). The second takes 429, the first from 421 on that
 # failed with the finished sum: the burst at -26,314 gave no record. With the
 # reference before the last sample 429 failed alike, and 424 and 426 failed as well.
-OVERLAP_FGB8_DRAW_SEEDS = (413, 429)
+OVERLAP_FGB8_DRAW_SEEDS = ((1, 413), (2, 429))
+
+# Further draws of those two layouts, with BUFFER_DEPTH 16: layout and seed. Seeds
+# chosen, not drawn: two of the five of 240 draws of the second layout whose burst
+# at -26,314 decodes only when the bit timing search decides on the finished bit
+# sums. Seeds 1,001 to 1,080 of the first layout gave no such draw.
+OVERLAP_FGB8_LATER_DRAWS = ((2, 1065), (2, 1093))
 
 
-def overlap_case(name, plan, seed):
+def overlap_case(name, plan, seed, buffer_depth=None):
     """Overlapping FGB bursts of 8-sample bits with their messages and phases drawn."""
     rng = np.random.default_rng(seed)
     timing = waveform.Timing(fgb_carrier=928, fgb_bit=8, **RESET_SGB)
@@ -956,8 +989,11 @@ def overlap_case(name, plan, seed):
         bursts.append(waveform.Burst(beacon.fgb_message(kind, rng), start, frequency, amplitude,
                                      float(rng.uniform(0, 2 * np.pi))))
     last = max(burst.start + timing.burst_length(burst.kind) for burst in bursts)
-    return Case(name, last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
+    case = Case(name, last + 64, timing, Search(threshold=SEARCH_OFF), bursts, 50.0, seed,
                 tolerances=fgb_tolerances(timing, overlapping=True))
+    if buffer_depth is not None:
+        case.extra_keys = [(BUFFER_DEPTH, buffer_depth)]
+    return case
 
 
 def case_overlap_fgb8(seed=OVERLAP_FGB8_SEED):
@@ -965,11 +1001,20 @@ def case_overlap_fgb8(seed=OVERLAP_FGB8_SEED):
     return overlap_case("overlap_fgb8", OVERLAP_FGB8_PLAN, seed)
 
 
-def case_overlap_fgb8_draw(draw):
+def overlap_draw_case(name, layout, seed, buffer_depth=None):
     """Four short FGB bursts of 8-sample bits, 16,384 NCO units apart."""
     plan = [(start, beacon.FGB_SHORT, frequency, amplitude)
-            for start, frequency, amplitude in OVERLAP_FGB8_DRAWS[draw - 1]]
-    return overlap_case(f"overlap_fgb8_draw_{draw}", plan, OVERLAP_FGB8_DRAW_SEEDS[draw - 1])
+            for start, frequency, amplitude in OVERLAP_FGB8_DRAWS[layout - 1]]
+    return overlap_case(name, plan, seed, buffer_depth)
+
+
+def case_overlap_fgb8_draw(draw):
+    """Four short FGB bursts of 8-sample bits, 16,384 NCO units apart."""
+    name = f"overlap_fgb8_draw_{draw}"
+    if draw <= len(OVERLAP_FGB8_DRAW_SEEDS):
+        return overlap_draw_case(name, *OVERLAP_FGB8_DRAW_SEEDS[draw - 1])
+    layout, seed = OVERLAP_FGB8_LATER_DRAWS[draw - len(OVERLAP_FGB8_DRAW_SEEDS) - 1]
+    return overlap_draw_case(name, layout, seed, buffer_depth=16)
 
 
 # A burst 15 dB under a modulated one 16 channels from it, at 512-sample bits
@@ -1021,9 +1066,11 @@ CASES = {
     "lines_edge": case_lines_edge,
     "grid_steps": case_grid_steps,
     "weak_between": case_weak_between,
+    **{f"weak_between_draw_{draw}": (lambda draw=draw: case_weak_between_draw(draw))
+       for draw in range(1, len(WEAK_BETWEEN_DRAW_SEEDS) + 1)},
     "overlap_fgb8": case_overlap_fgb8,
     **{f"overlap_fgb8_draw_{draw}": (lambda draw=draw: case_overlap_fgb8_draw(draw))
-       for draw in range(1, len(OVERLAP_FGB8_DRAWS) + 1)},
+       for draw in range(1, len(OVERLAP_FGB8_DRAW_SEEDS) + len(OVERLAP_FGB8_LATER_DRAWS) + 1)},
     "weak_under_512": case_weak_under_512,
     "weak_under_768": case_weak_under_768,
     **{f"stamp_slow_{draw}": (lambda draw=draw: case_stamp_slow(draw))

@@ -93,6 +93,7 @@ module bdm_tb;
   int          case_first_record;
   int          checked_records;
   bit          record_checks_on;
+  bit          pps_from_test;
   logic [31:0] lanes;
 
   // ------------------------------------------------------------------------
@@ -126,6 +127,10 @@ module bdm_tb;
     periodic = PPS_FIRST_NS;
     last     = -PPS_PERIOD_NS;
     forever begin
+      if (pps_from_test) begin
+        #(1000.0);
+        continue;
+      end
       while (pps_extra.size() != 0 && pps_extra[0] < last + 2.0 * PPS_HIGH_NS)
         void'(pps_extra.pop_front());
       next = periodic;
@@ -191,13 +196,6 @@ module bdm_tb;
     #(low_ns);
     if (msg_valid !== 1'b0 || msg_clk !== 1'b0 || irq !== 1'b0 || spi_miso !== 1'b0)
       fail($sformatf("during rst_n msg_valid %b msg_clk %b irq %b spi_miso %b", msg_valid, msg_clk, irq, spi_miso));
-
-    // A pps pulse still high at the release is counted by the chip, but
-    // its edge came while rst_n was low, so the release waits for it to end
-    if (pps === 1'b1)
-      note("rst_n held low until the pps pulse ends");
-    while (pps === 1'b1)
-      #(100.0);
     rst_n = 1'b1;
     reset_release_time = $realtime;
     sink.discard();
@@ -715,7 +713,7 @@ module bdm_tb;
     $finish;
   endtask
 
-  task automatic check_pps_registers();
+  task automatic check_pps_registers(input string what = "pps registers");
     logic [31:0] count;
     logic [31:0] cycles;
     realtime     base;
@@ -723,13 +721,13 @@ module bdm_tb;
     real         high;
     reg_read(ADDR_PPS_COUNT, count);
     if (count != pps_edges.size())
-      fail($sformatf("PPS_COUNT %0d, bench made %0d edges", count, pps_edges.size()));
+      fail($sformatf("%s: PPS_COUNT %0d, bench made %0d edges", what, count, pps_edges.size()));
     reg_read(ADDR_PPS_CYCLES, cycles);
     base = (pps_edges.size() == 0) ? reset_release_time : pps_edges[$];
     low  = (spi.value_from_time - base) / period_ns - PPS_SYNC_CYCLES;
     high = (spi.value_to_time - base) / period_ns + PPS_SYNC_CYCLES;
     if (real'(cycles) < low || real'(cycles) > high)
-      fail($sformatf("PPS_CYCLES %0d outside %0.0f to %0.0f", cycles, low, high));
+      fail($sformatf("%s: PPS_CYCLES %0d outside %0.0f to %0.0f", what, cycles, low, high));
   endtask
 
   // The case holds unmodulated carriers over and under CARRIER_THRESH. By
@@ -798,6 +796,74 @@ module bdm_tb;
     expect_reg(ADDR_BUFFER_DEPTH, 32'd96, 32'hFFFF_FFFF, "write in the first cycle after a pin reset");
     expect_reg(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a pin reset");
     expect_reg(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a pin reset");
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Test: pin reset released while pps is high
+  // ------------------------------------------------------------------------
+
+  localparam int PPS_RESET_DRAWS = 8;
+
+  // Each draw raises pps, pulses rst_n while pps stays high and lowers pps
+  // after the release. That pulse rose before the release, so it is no edge
+  // since rst_n, and the next rising edge is the first. The bench drives pps
+  // itself here, with each change at a drawn point of the clk_core period.
+  task automatic test_pps_reset();
+    int unsigned state;
+    int          lead_cycles;
+    int          low_cycles;
+    int          high_cycles;
+    real         fall_ns;
+    real         phase_ns;
+    string       draw;
+
+    power_up();
+    if (!$value$plusargs("seed=%d", state))
+      state = 71;
+    pps_from_test = 1'b1;
+    if (pps !== 1'b0)
+      fail("pps high when the test takes it over");
+
+    for (int index = 0; index < PPS_RESET_DRAWS; index++) begin
+      lead_cycles = 10 + int'(next_random(state) % 31);
+      low_cycles  = 5 + int'(next_random(state) % 8);
+      fall_ns     = 50.0 + real'(next_random(state) % 1951);
+      high_cycles = 3 + int'(next_random(state) % 40);
+      phase_ns    = period_ns * real'(next_random(state) % 100) / 100.0;
+      draw = $sformatf("draw %0d: rst_n low %0d cycles after the pps rise for %0d cycles, pps low %0.0f ns after the release",
+                       index, lead_cycles, low_cycles, fall_ns);
+      note(draw);
+
+      // Pin reset inside a pps pulse
+      @(posedge clk_core);
+      #(phase_ns);
+      pps = 1'b1;
+      wait_cycles(lead_cycles);
+      pulse_reset(real'(low_cycles) * period_ns);
+      wait_ns(fall_ns);
+      pps = 1'b0;
+      wait_cycles(8);
+      sink.interrupt = 1'b0;
+      wait_cycles(392);
+
+      // No edge counted, cycles from the release
+      check_pps_registers({draw, ", after the release"});
+      expect_reg(ADDR_IRQ_STATUS, 32'h0, 32'h1 << IRQ_PPS, {draw, ", after the release"});
+
+      // First rising edge after the release
+      @(posedge clk_core);
+      #(phase_ns);
+      pps = 1'b1;
+      pps_edges.push_back($realtime);
+      wait_cycles(high_cycles);
+      pps = 1'b0;
+      wait_cycles(16);
+      check_pps_registers({draw, ", after the next edge"});
+      expect_reg(ADDR_IRQ_STATUS, 32'h1 << IRQ_PPS, 32'h1 << IRQ_PPS, {draw, ", after the next edge"});
+    end
+
+    $display("BENCH PASS");
+    $finish;
   endtask
 
   // ------------------------------------------------------------------------
@@ -1701,6 +1767,7 @@ module bdm_tb;
     test_mode        = 1'b0;
     scan_en          = 1'b0;
     record_checks_on = 1'b0;
+    pps_from_test    = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "regs";
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1710,6 +1777,7 @@ module bdm_tb;
 
     case (test_name)
       "regs":     test_regs();
+      "pps_reset": test_pps_reset();
       "bursts":   test_bursts();
       "timing":   test_timing();
       "workload": test_workload();
@@ -1737,6 +1805,10 @@ module bdm_tb;
       "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0,
                                    "overlap_fgb8", 1'b0, "overlap_fgb8_draw_1", 1'b0,
                                    "overlap_fgb8_draw_2", 1'b0);
+      // Further draws of overlap_fgb8_draw_2 and of weak_between from sample 600 with
+      // its carrier phases drawn
+      "overlap_draws": run_fgb_cases("overlap_fgb8_draw_3", 1'b0, "overlap_fgb8_draw_4", 1'b0,
+                                     "weak_between_draw_1", 1'b0, "weak_between_draw_2", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
       // Lone bursts of 8-sample bits starting 1, 2 and 3 samples off the grid
@@ -1750,7 +1822,9 @@ module bdm_tb;
       "weak_burst_slow": run_fgb_case("weak_burst_slow", 1'b0);
       "grid_steps":  run_fgb_case("grid_steps", 1'b0);
       "weak_between": run_fgb_case("weak_between", 1'b0);
-      "overlap_fgb8", "overlap_fgb8_draw_1", "overlap_fgb8_draw_2":
+      "overlap_fgb8", "overlap_fgb8_draw_1", "overlap_fgb8_draw_2",
+      "overlap_fgb8_draw_3", "overlap_fgb8_draw_4",
+      "weak_between_draw_1", "weak_between_draw_2":
         run_fgb_case(test_name, 1'b0);
       // Whole messages at 512 and 768-sample bits, run by a probe outside the bench
       "stamp_slow_1", "stamp_slow_2", "stamp_slow_3",

@@ -417,14 +417,14 @@ NOISY_START_LIMITS = {"isolated": 0.7, "isolated_wide": 0.7, "isolated_half_bit"
 NOISY_START_LIMITS["groups"] = 0.85
 
 # Overlapping bursts of A 400 to 800 under sigma 50 at 8-sample bits
-for overlap_case in ("overlap_fgb8", "overlap_fgb8_draw_1", "overlap_fgb8_draw_2"):
+OVERLAP_CASES = {name for name in gen_cases.CASES if name.startswith("overlap_fgb8")}
+for overlap_case in OVERLAP_CASES:
     NOISY_START_LIMITS[overlap_case] = 0.7
 
 # At 8-sample bits the second grid lies two samples off the four-sample grid, so its
 # windows take in the other burst of a pair, which the accuracy table still requires
 # to decode exactly: only the first grid is held to the limit there
-FIRST_GRID_ONLY = {"pairs", "pairs_wide", "groups", "overlap_fgb8", "overlap_fgb8_draw_1",
-                   "overlap_fgb8_draw_2"}
+FIRST_GRID_ONLY = {"pairs", "pairs_wide", "groups"} | OVERLAP_CASES
 
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
