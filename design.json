@@ -86,7 +86,6 @@
   "seconds": 40,
   "plusargs": [
    "+test=regs",
-   "+test=pps_reset",
    "+test=bursts",
    "+test=workload",
    "+test=bist_buffers_resets",
@@ -96,7 +95,6 @@
    "+test=isolated_wide",
    "+test=pairs",
    "+test=pairs_wide",
-   "+test=overlap_draws",
    "+test=lines_slow",
    "+test=lines_quiet"
   ],

@@ -1055,8 +1055,10 @@ The algorithms are as follows.
   ``FGB_BIT`` 8 a bit whose half-bit difference is under half the real part
   of its sum lies two samples off the grid, and the grid moves by two samples
   in the direction of M. From ``FGB_BIT`` 64 on, two samples off the grid
-  are under a sixteenth of a window and no step is rounded. Each move adds
-  to the start offset. The angle of a bit sum of ones is the phase error,
+  are under a sixteenth of a window and no step is rounded. Every decision
+  of the search is taken on the bit's finished sums, with its last sample,
+  where bursts 16,384 NCO units away cancel. Each move adds to the start
+  offset. The angle of a bit sum of ones is the phase error,
   and it is taken out in full. From ``FGB_BIT`` 64 on it is taken at every
   bit from bit 1 to bit 8, because the carrier's turn over a long bit would
   otherwise enter M, whose sign flips once the phase is a quarter turn off.
@@ -1270,7 +1272,10 @@ Time base
 
 The time base synchronizes ``pps`` through a two-stage synchronizer, an edge
 register and an event register, so a rising edge at the pad is counted four
-``clk_core`` edges later. The ``IRQ_STATUS`` event is raised one cycle before
+``clk_core`` edges later. Edges are taken from the third cycle after the
+release of ``rst_n``, once the synchronizer and the edge register both hold
+samples of the pin taken after the release, so a pulse that is already high
+at the release is not counted. The ``IRQ_STATUS`` event is raised one cycle before
 the counts move. ``PPS_COUNT`` counts the rising edges and ``PPS_CYCLES`` counts
 ``clk_core`` cycles since the last edge. The time base also gives the
 demodulator the length of the last complete PPS period in cycles (0 before
@@ -1996,14 +2001,6 @@ runs.
        after the last edge, cut and long frames, the carrier threshold,
        ``msg_clk`` in test mode, ``rst_n`` in a frame and a frame in the
        first cycle after ``rst_n``
-   * - ``test=pps_reset``
-     - none
-     - eight draws from ``+seed`` (71 by default), each a ``pps`` pulse
-       with ``rst_n`` low 10 to 40 cycles after its rise for 5 to 12 cycles
-       and ``pps`` low 50 ns to 2 us after the release: 400 cycles later
-       ``PPS_COUNT`` 0, ``PPS_CYCLES`` counted from the release and
-       ``IRQ_STATUS`` bit 4 clear, and after the next rising edge
-       ``PPS_COUNT`` 1, ``PPS_CYCLES`` counted from that edge and bit 4 set
    * - ``test=bursts``
      - ``bursts``
      - FGB short, FGB long and SGB records (status, bits, frequency, level,
@@ -2048,9 +2045,17 @@ runs.
        held until the fourth record has ended, and records 1, 2 and 3 in
        that order after the release, ``DROP_COUNT`` 0 and ``RECORD_COUNT`` 4
        (``test=message_reset_early``, outside the sign-off list, takes 9
-       transfers)
+       transfers); eight draws from ``+seed`` (71 by default) of a ``pps``
+       pulse with ``rst_n`` low 10 to 40 cycles after its rise for 5 to 12
+       cycles and ``pps`` low 50 ns to 2 us after the release: 400 cycles
+       later ``PPS_COUNT`` 0, ``PPS_CYCLES`` counted from the release and
+       ``IRQ_STATUS`` bit 4 clear, and after the next rising edge
+       ``PPS_COUNT`` 1, ``PPS_CYCLES`` counted from that edge and bit 4 set
+       (``test=pps_reset`` alone)
    * - ``test=isolated``, ``test=isolated_wide``
-     - ``isolated``, then ``lines_edge``; ``isolated_wide``, then
+     - ``isolated``, then ``lines_edge``, ``overlap_fgb8_draw_3``,
+       ``overlap_fgb8_draw_4``, ``weak_between_draw_1`` and
+       ``weak_between_draw_2``; ``isolated_wide``, then
        ``isolated_half_bit``
      - three lone FGB bursts each at ``FGB_BIT`` 8, A of 200 to 300 and
        sigma 50: every record exact in status and bits, frequency within 12
@@ -2065,7 +2070,8 @@ runs.
        (``FGB_CARRIER`` 1,184, A 574, sigma 50) starts at sample 600 at
        -15,241 NCO units, 905 below the centre of channel 25: its exact
        record, and ``CONTEXT_BUSY`` polled every 16 samples never holds more
-       contexts than bursts on the air
+       contexts than bursts on the air. The last four cases are those of
+       the row ``test=overlap_draws``
    * - ``test=pairs``, ``test=pairs_wide``
      - ``pairs``, then ``isolated_off_grid``, then ``grid_steps``;
        ``pairs_wide``, then ``groups``, ``weak_between``, ``overlap_fgb8``,
@@ -2111,7 +2117,7 @@ runs.
        656, 712 and 768. In ``overlap_fgb8_draw_2`` four of A 581, 783, 403
        and 800 at 6,454, 22,838, -26,314 and -9,930 start at 600, 644, 688
        and 732. All three are checked as in ``pairs``
-   * - ``test=overlap_draws``
+   * - ``test=overlap_draws`` (in ``test=isolated``)
      - ``overlap_fgb8_draw_3``, ``overlap_fgb8_draw_4``,
        ``weak_between_draw_1``, ``weak_between_draw_2``
      - two further draws of the layout of ``overlap_fgb8_draw_2``, with

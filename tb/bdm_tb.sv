@@ -1788,13 +1788,19 @@ module bdm_tb;
         sink.interrupt = 1'b1;
         test_load_after_front_end_reset(1'b0);
         sink.interrupt = 1'b1;
-        test_message_reset_late(12);
+        test_message_reset_late(12, 1'b0);
+        sink.interrupt = 1'b1;
+        test_pps_reset();
       end
       "message_reset_early": test_message_reset_late(9);
       "bist_soft_resets":    test_bist_soft_resets();
       "load_after_front_end_reset": test_load_after_front_end_reset();
-      // A burst near a channel edge whose lines in other channels take no context
-      "isolated":    run_fgb_cases("isolated", 1'b0, "lines_edge", 1'b1);
+      // A burst near a channel edge whose lines in other channels take no context,
+      // then further draws of overlap_fgb8_draw_2 and of weak_between from sample
+      // 600 with its carrier phases drawn
+      "isolated":    run_fgb_cases("isolated", 1'b0, "lines_edge", 1'b1,
+                                   "overlap_fgb8_draw_3", 1'b0, "overlap_fgb8_draw_4", 1'b0,
+                                   "weak_between_draw_1", 1'b0, "weak_between_draw_2", 1'b0);
       // Lone bursts whose first modulated bit may be half carrier on the grid
       "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
       // Bursts whose bit grid only the timing search puts on the message
@@ -1805,8 +1811,7 @@ module bdm_tb;
       "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0,
                                    "overlap_fgb8", 1'b0, "overlap_fgb8_draw_1", 1'b0,
                                    "overlap_fgb8_draw_2", 1'b0);
-      // Further draws of overlap_fgb8_draw_2 and of weak_between from sample 600 with
-      // its carrier phases drawn
+      // The further draws of run isolated alone
       "overlap_draws": run_fgb_cases("overlap_fgb8_draw_3", 1'b0, "overlap_fgb8_draw_4", 1'b0,
                                      "weak_between_draw_1", 1'b0, "weak_between_draw_2", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
