@@ -1057,8 +1057,10 @@ The algorithms are as follows.
   in the direction of M. From ``FGB_BIT`` 64 on, two samples off the grid
   are under a sixteenth of a window and no step is rounded. Every decision
   of the search is taken on the bit's finished sums, with its last sample,
-  where bursts 16,384 NCO units away cancel. Each move adds to the start
-  offset. The angle of a bit sum of ones is the phase error,
+  where bursts 16,384 NCO units away cancel. A start marked by a second
+  half of a one leaves its bit one sample short, and that bit is bit 0,
+  which the search skips as it skips the half bit 0 of a start marked by a
+  first half. Each move adds to the start offset. The angle of a bit sum of ones is the phase error,
   and it is taken out in full. From ``FGB_BIT`` 64 on it is taken at every
   bit from bit 1 to bit 8, because the carrier's turn over a long bit would
   otherwise enter M, whose sign flips once the phase is a quarter turn off.
@@ -2056,7 +2058,8 @@ runs.
      - ``isolated``, then ``lines_edge``, ``overlap_fgb8_draw_3``,
        ``overlap_fgb8_draw_4``, ``weak_between_draw_1`` and
        ``weak_between_draw_2``; ``isolated_wide``, then
-       ``isolated_half_bit``
+       ``isolated_half_bit``, ``overlap_fgb8_draw_5`` and
+       ``overlap_fgb8_draw_6``
      - three lone FGB bursts each at ``FGB_BIT`` 8, A of 200 to 300 and
        sigma 50: every record exact in status and bits, frequency within 12
        NCO units, level within 10%, time stamp within 2 + ``FGB_BIT`` / 32
@@ -2117,10 +2120,11 @@ runs.
        656, 712 and 768. In ``overlap_fgb8_draw_2`` four of A 581, 783, 403
        and 800 at 6,454, 22,838, -26,314 and -9,930 start at 600, 644, 688
        and 732. All three are checked as in ``pairs``
-   * - ``test=overlap_draws`` (in ``test=isolated``)
-     - ``overlap_fgb8_draw_3``, ``overlap_fgb8_draw_4``,
-       ``weak_between_draw_1``, ``weak_between_draw_2``
-     - two further draws of the layout of ``overlap_fgb8_draw_2``, with
+   * - ``test=overlap_draws`` (in ``test=isolated`` and
+       ``test=isolated_wide``)
+     - ``overlap_fgb8_draw_3`` to ``_6``, ``weak_between_draw_1``,
+       ``weak_between_draw_2``
+     - four further draws of the layout of ``overlap_fgb8_draw_2``, with
        ``BUFFER_DEPTH`` 16, and two of the ``weak_between`` bursts from
        sample 600 at ``FGB_CARRIER`` 960 with their carrier phases drawn,
        each with other noise and message bits: every record checked as in

@@ -974,10 +974,11 @@ OVERLAP_FGB8_DRAWS = (
 OVERLAP_FGB8_DRAW_SEEDS = ((1, 413), (2, 429))
 
 # Further draws of those two layouts, with BUFFER_DEPTH 16: layout and seed. Seeds
-# chosen, not drawn: two of the five of 240 draws of the second layout whose burst
-# at -26,314 decodes only when the bit timing search decides on the finished bit
-# sums. Seeds 1,001 to 1,080 of the first layout gave no such draw.
-OVERLAP_FGB8_LATER_DRAWS = ((2, 1065), (2, 1093))
+# chosen, not drawn: of 240 draws of the second layout, two whose burst at -26,314
+# decodes only when the bit timing search decides on the finished bit sums, and the
+# two (1018 and 1208) whose burst decodes only when the search skips the short bit
+# after a late start. Seeds 1,001 to 1,080 of the first layout gave no such draw.
+OVERLAP_FGB8_LATER_DRAWS = ((2, 1065), (2, 1093), (2, 1018), (2, 1208))
 
 
 def overlap_case(name, plan, seed, buffer_depth=None):

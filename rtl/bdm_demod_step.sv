@@ -855,8 +855,11 @@ module bdm_demod_step (
         if (detected) begin
 
           // The window that ended one sample ago is a first half (positive)
-          // or a second half of a one. The start offset counts from this
-          // sample back to bit 1.
+          // or a second half of a one, and the start offset counts from the
+          // start of bit 0. After a second half this sample goes into no
+          // sum, so its bit is one sample short, and it is bit 0, which the
+          // timing search skips: a short bit keeps a share of the bursts
+          // that cancel over four samples.
           mode_next        = MODE_DATA;
           segment_next     = 4'd2;
           acc_clear        = 1'b1;
@@ -866,8 +869,8 @@ module bdm_demod_step (
           aux_update[58:54] = frequency_channel;
           if (detected_late) begin
             count_a_set        = 12'd1;
-            count_b_set        = 9'd1;
-            aux_update[84:69]  = 16'd0 - {4'd0, fgb_bit_last} - 16'd1;
+            count_b_set        = 9'd0;
+            aux_update[84:69]  = 16'd0;
           end else begin
             count_a_set        = fgb_half + 12'd1;
             count_b_set        = 9'd0;

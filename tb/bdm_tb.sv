@@ -1802,7 +1802,8 @@ module bdm_tb;
                                    "overlap_fgb8_draw_3", 1'b0, "overlap_fgb8_draw_4", 1'b0,
                                    "weak_between_draw_1", 1'b0, "weak_between_draw_2", 1'b0);
       // Lone bursts whose first modulated bit may be half carrier on the grid
-      "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0);
+      "isolated_wide": run_fgb_cases("isolated_wide", 1'b0, "isolated_half_bit", 1'b0,
+                                     "overlap_fgb8_draw_5", 1'b0, "overlap_fgb8_draw_6", 1'b0);
       // Bursts whose bit grid only the timing search puts on the message
       "pairs":       run_fgb_cases("pairs", 1'b0, "isolated_off_grid", 1'b0, "grid_steps", 1'b0);
       // Two groups of four bursts 16384 NCO units apart, each group in one sample, a
@@ -1811,8 +1812,9 @@ module bdm_tb;
       "pairs_wide":  run_fgb_cases("pairs_wide", 1'b0, "groups", 1'b0, "weak_between", 1'b0,
                                    "overlap_fgb8", 1'b0, "overlap_fgb8_draw_1", 1'b0,
                                    "overlap_fgb8_draw_2", 1'b0);
-      // The further draws of run isolated alone
+      // The further draws of runs isolated and isolated_wide alone
       "overlap_draws": run_fgb_cases("overlap_fgb8_draw_3", 1'b0, "overlap_fgb8_draw_4", 1'b0,
+                                     "overlap_fgb8_draw_5", 1'b0, "overlap_fgb8_draw_6", 1'b0,
                                      "weak_between_draw_1", 1'b0, "weak_between_draw_2", 1'b0);
       // A burst 10.5 dB under a modulated one reported within the latency
       "lines_slow":  run_fgb_cases("lines_slow", 1'b1, "weak_burst", 1'b1);
@@ -1828,7 +1830,7 @@ module bdm_tb;
       "grid_steps":  run_fgb_case("grid_steps", 1'b0);
       "weak_between": run_fgb_case("weak_between", 1'b0);
       "overlap_fgb8", "overlap_fgb8_draw_1", "overlap_fgb8_draw_2",
-      "overlap_fgb8_draw_3", "overlap_fgb8_draw_4",
+      "overlap_fgb8_draw_3", "overlap_fgb8_draw_4", "overlap_fgb8_draw_5", "overlap_fgb8_draw_6",
       "weak_between_draw_1", "weak_between_draw_2":
         run_fgb_case(test_name, 1'b0);
       // Whole messages at 512 and 768-sample bits, run by a probe outside the bench
