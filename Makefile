@@ -144,7 +144,7 @@ check-floorplan: place
 # one before it has ended.
 .PHONY: ci
 ci:
-	scripts/ci.sh "test-model test-layers test-pad-map four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst probe-slow-bursts" "early check-floorplan"
+	scripts/ci.sh "test-model test-layers test-pad-map test-current-density four-state synth" "bench place probe-sgb-bins probe-chan-accuracy probe-rand-reset probe-spi-reset probe-weak-burst probe-slow-bursts" "early check-floorplan"
 
 # ---------------------------------------------------------------------------
 #  Sign-off
@@ -173,8 +173,15 @@ SIGNOFF_ARGS ?=
 signoff-run: eco
 	signoff run $(CONFIG) $(SIGNOFF_ARGS)
 
-current-density:
+current-density: test-current-density
 	python3 scripts/current_density.py build/signoff/bdm_chip
+
+# The bad run must fail on its rail span, not for want of a file.
+.PHONY: test-current-density
+test-current-density:
+	python3 scripts/current_density.py tests/current_density/good --nets VSS
+	! python3 scripts/current_density.py tests/current_density/bad --nets VSS > /dev/null
+	(python3 scripts/current_density.py tests/current_density/bad --nets VSS || true) | grep -x "FAIL Metal1-rail"
 
 # The kit's extra DRC rules, which the whole run leaves out at this size
 .PHONY: drc-extra

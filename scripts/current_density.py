@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import bisect
 import csv
 import glob
 import json
@@ -63,7 +64,8 @@ def read_tech_lef(path):
         if section is None:
             if head == "LAYER" and len(statement) == 2:
                 section, name = "layer", statement[1]
-                layers[name] = {"type": None, "limit": None, "width": None, "pitch": None, "level": len(order)}
+                layers[name] = {"type": None, "limit": None, "width": None, "pitch": None, "rpersq": None,
+                                "level": len(order)}
                 order.append(name)
             elif head == "VIA" and len(statement) >= 2 and statement[-1] != ";":
                 section, name = "via", statement[1]
@@ -81,6 +83,8 @@ def read_tech_lef(path):
                 layers[name]["width"] = float(statement[1])
             elif head == "PITCH":
                 layers[name]["pitch"] = float(statement[1])
+            elif head == "RESISTANCE" and len(statement) == 4 and statement[1].upper() == "RPERSQ":
+                layers[name]["rpersq"] = float(statement[2])
             elif head == "DCCURRENTDENSITY":
                 if len(statement) != 4 or statement[1].upper() != "AVERAGE":
                     raise Miss(f"{path}: DCCURRENTDENSITY of {name} is not a single average value: {' '.join(statement)}")
@@ -106,7 +110,7 @@ def read_macros(paths, wanted):
                     name = statement[1]
                     section = "macro" if name in wanted and name not in macros else "skip"
                     if section == "macro":
-                        macros[name] = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+                        macros[name] = {"size": None, "origin": (0.0, 0.0), "pins": {}, "class": None}
                 continue
             if head == "END" and len(statement) == 2 and statement[1] == name:
                 section = None
@@ -116,6 +120,8 @@ def read_macros(paths, wanted):
             macro = macros[name]
             if head == "SIZE":
                 macro["size"] = (float(statement[1]), float(statement[3]))
+            elif head == "CLASS" and pin is None:
+                macro["class"] = statement[1].upper()
             elif head == "ORIGIN":
                 macro["origin"] = (float(statement[1]), float(statement[2]))
             elif head == "PIN":
@@ -253,7 +259,8 @@ def def_vias(statements, units, tech_vias):
 
 
 def read_layout(path, nets, tech_layers, tech_vias, macro_paths):
-    """Each supply net's own metal, the supply pins of its cells, macros and pads, and its via cuts."""
+    """Each supply net's own metal, the supply pins of its cells, macros and pads, its via cuts,
+    its followpin rails, and each connected instance's master class and supply pin shapes."""
     units, sections = def_sections(path, ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"))
     vias = def_vias(sections["VIAS"], units, tech_vias)
 
@@ -261,6 +268,8 @@ def read_layout(path, nets, tech_layers, tech_vias, macro_paths):
     metal = {net: [] for net in nets}
     pins = {net: [] for net in nets}
     cuts = {net: [] for net in nets}
+    rails = {net: [] for net in nets}
+    cells = {net: {} for net in nets}
     members = {net: [] for net in nets}
     found = set()
     for statement in sections["SPECIALNETS"]:
@@ -273,7 +282,7 @@ def read_layout(path, nets, tech_layers, tech_vias, macro_paths):
             close = statement.index(")", index)
             members[net].append(tuple(statement[index + 1:index + 3]))
             index = close + 1
-        read_wiring(net, statement[index:], units, vias, tech_layers, metal[net], cuts[net])
+        read_wiring(net, statement[index:], units, vias, tech_layers, metal[net], cuts[net], rails[net])
     if missing := [net for net in nets if net not in found]:
         raise Miss(f"{path} has no special net {', '.join(missing)}")
 
@@ -326,6 +335,7 @@ def read_layout(path, nets, tech_layers, tech_vias, macro_paths):
             if orient not in ORIENTS:
                 raise Miss(f"{instance} has the orientation {orient}")
             macro = macros[master]
+            shapes = []
             for pin in names:
                 if pin not in macro["pins"]:
                     raise Miss(f"{master} has no pin {pin}")
@@ -334,14 +344,17 @@ def read_layout(path, nets, tech_layers, tech_vias, macro_paths):
                                numbers[2] + macro["origin"][0], numbers[3] + macro["origin"][1]]
                     corners = [place(shifted[0:2], orient, macro["size"], (x, y)),
                                place(shifted[2:4], orient, macro["size"], (x, y))]
-                    pins[net].append((layer, *box(*corners)))
-    return metal, pins, cuts
+                    shapes.append((layer, *box(*corners)))
+            pins[net].extend(shapes)
+            cells[net][instance.replace("\\", "")] = (macro["class"], names, shapes)
+    return metal, pins, cuts, rails, cells
 
 
-def read_wiring(net, words, units, vias, tech_layers, metal, cuts):
-    """Paths, rectangles and vias of one special net."""
+def read_wiring(net, words, units, vias, tech_layers, metal, cuts, rails):
+    """Paths, rectangles and vias of one special net; followpin shapes also go to rails."""
     index = 0
-    layer, width, last = None, 0.0, None
+    layer, width, last, shape = None, 0.0, None, None
+    start = len(metal)
     while index < len(words):
         word = words[index]
         if word == "+" and index + 1 < len(words):
@@ -350,19 +363,24 @@ def read_wiring(net, words, units, vias, tech_layers, metal, cuts):
                 index += 2
                 if key == "SHIELD":
                     index += 1
-                layer, width, last = words[index], float(words[index + 1]) / units, None
+                rails.extend(metal[start:] if shape == "FOLLOWPIN" else [])
+                layer, width, last, shape, start = words[index], float(words[index + 1]) / units, None, None, len(metal)
                 index += 2
             elif key == "RECT":
                 corners, index = points(words, index + 3, 2, units)
                 metal.append((words[index - 9], *box(*corners)))
             elif key == "POLYGON":
                 raise Miss(f"{net} has a POLYGON, which is not read")
-            elif key in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE"):
+            elif key == "SHAPE":
+                shape = words[index + 2]
+                index += 3
+            elif key in ("STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "VOLTAGE"):
                 index += 3
             else:
                 raise Miss(f"{net}: cannot read '+ {key}'")
         elif word == "NEW":
-            layer, width, last = words[index + 1], float(words[index + 2]) / units, None
+            rails.extend(metal[start:] if shape == "FOLLOWPIN" else [])
+            layer, width, last, shape, start = words[index + 1], float(words[index + 2]) / units, None, None, len(metal)
             index += 3
         elif word == "(":
             close = words.index(")", index)
@@ -400,6 +418,7 @@ def read_wiring(net, words, units, vias, tech_layers, metal, cuts):
                     cuts.append((holes[0][0], [shape[1:] for shape in holes]))
         else:
             raise Miss(f"{net}: cannot read '{' '.join(words[index:index + 4])}'")
+    rails.extend(metal[start:] if shape == "FOLLOWPIN" else [])
 
 
 # ---------------------------------------------------------------------------
@@ -408,6 +427,7 @@ def read_wiring(net, words, units, vias, tech_layers, metal, cuts):
 
 class Grid:
     def __init__(self, shapes):
+        self.sections = {}
         self.cells = defaultdict(list)
         for shape in shapes:
             for key in self.keys(*shape):
@@ -429,18 +449,36 @@ class Grid:
 
 
 def section(grid, x, y, along_x):
-    """Width of metal through (x, y) across a current flowing along x (or y)."""
-    where, low, high = (x, y, y) if along_x else (y, x, x)
-    grown = True
-    while grown:
-        grown = False
-        window = (where, low - 1, where, high + 1) if along_x else (low - 1, where, high + 1, where)
-        for x0, y0, x1, y1 in grid.near(*window):
-            reach, start, end = ((x0, x1), y0, y1) if along_x else ((y0, y1), x0, x1)
-            if reach[0] <= where <= reach[1] and start <= high and end >= low and (start < low or end > high):
-                low, high = min(low, start), max(high, end)
-                grown = True
-    return high - low
+    """Width of metal through (x, y) across a current flowing along x (or y): the shapes that cross
+    the line through the point there, joined outward from it where they touch."""
+    where, middle = (x, y) if along_x else (y, x)
+    known = grid.sections.setdefault((along_x, where), [])
+    for start, end in known:
+        if start <= middle <= end:
+            return end - start
+    low, high, margin = middle - BUCKET, middle + BUCKET, BUCKET
+    while True:
+        window = (where, low, where, high) if along_x else (low, where, high, where)
+        shapes = (shape for key in grid.keys(*window) for shape in grid.cells.get(key, ()))
+        if along_x:
+            crossing = sorted((y0, y1) for x0, y0, x1, y1 in shapes if x0 <= where <= x1)
+        else:
+            crossing = sorted((x0, x1) for x0, y0, x1, y1 in shapes if y0 <= where <= y1)
+        blocks = []
+        for start, end in crossing:
+            if blocks and start <= blocks[-1][1]:
+                blocks[-1][1] = max(blocks[-1][1], end)
+            else:
+                blocks.append([start, end])
+        held = [block for block in blocks if block[0] <= middle <= block[1]]
+        if not held:
+            return 0.0
+        start, end = held[0]
+        if low < start and end < high:
+            known.append((start, end))
+            return end - start
+        margin *= 4
+        low, high = start - margin, end + margin
 
 
 def covers(grid, point):
@@ -599,6 +637,275 @@ def judge(net, rows, metal, pins, cuts, layers, scale, share, results):
 
 
 # ---------------------------------------------------------------------------
+#  Followpin rails
+# ---------------------------------------------------------------------------
+
+POWERS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+VOLTAGES = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+
+def read_powers(path):
+    """Each instance's total power in watts from the power stage's table."""
+    if not path.is_file():
+        raise Miss(f"{path} does not exist")
+    powers = {}
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, None)
+        if header != POWERS:
+            raise Miss(f"{path}: the header is {header}, not {' '.join(POWERS)}")
+        for line, row in enumerate(reader, 2):
+            if len(row) != len(POWERS):
+                raise Miss(f"{path}:{line}: {len(row)} fields, not {len(POWERS)}")
+            try:
+                watts = float(row[5])
+            except ValueError:
+                raise Miss(f"{path}:{line}: cannot read '{' '.join(row)}'") from None
+            if not math.isfinite(watts):
+                raise Miss(f"{path}:{line}: the power {row[5]} is not finite")
+
+            # Antenna diodes can show a small negative internal power. A load is taken as its magnitude,
+            # so that it never lowers a span's bound.
+            powers[row[0].replace("\\", "")] = abs(watts)
+    if not powers:
+        raise Miss(f"{path} holds no instance")
+    return powers
+
+
+def read_voltages(path):
+    """Sign-off's voltage file: each instance's nodes as (terminal, layer, x, y, volts)."""
+    if not path.is_file():
+        raise Miss(f"{path} does not exist")
+    nodes = defaultdict(list)
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != VOLTAGES:
+            raise Miss(f"{path}: the header is {header}, not {','.join(VOLTAGES)}")
+        for line, row in enumerate(reader, 2):
+            if len(row) != len(VOLTAGES):
+                raise Miss(f"{path}:{line}: {len(row)} fields, not {len(VOLTAGES)}")
+            try:
+                numbers = [float(value) for value in row[3:6]]
+            except ValueError:
+                raise Miss(f"{path}:{line}: cannot read '{','.join(row)}'") from None
+            if not all(math.isfinite(value) for value in numbers):
+                raise Miss(f"{path}:{line}: a value is not finite")
+            nodes[row[0].replace("\\", "")].append((row[1], row[2], *numbers))
+    if not nodes:
+        raise Miss(f"{path} holds no node")
+    return nodes
+
+
+def read_volts(path):
+    """The supply voltage that sign-off's grid script gives the solver."""
+    if not path.is_file():
+        raise Miss(f"{path} does not exist, so the supply voltage is unknown (give --volts)")
+    found = []
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("set ::so::volts "):
+                match = re.fullmatch(r'set ::so::volts "?([-+\d.eE]+)"?', line.strip())
+                if not match:
+                    raise Miss(f"{path}: cannot read '{line.strip()}'")
+                found.append(float(match[1]))
+    if len(found) != 1 or not found[0] > 0:
+        raise Miss(f"{path} sets ::so::volts {len(found)} times, not once to a positive value")
+    return found[0]
+
+
+class Rails:
+    """One net's followpin rails, with touching pieces of one height joined."""
+
+    def __init__(self, shapes):
+        pieces = defaultdict(list)
+        for layer, x0, y0, x1, y1 in shapes:
+            if y1 - y0 > x1 - x0:
+                raise Miss(f"the followpin on {layer} at ({x0:g}, {y0:g}) is not horizontal")
+            pieces[(layer, y0, y1)].append((x0, x1))
+        self.rails = []
+        for (layer, y0, y1), spans in sorted(pieces.items()):
+            spans.sort()
+            low, high = spans[0]
+            for x0, x1 in spans[1:]:
+                if x0 > high + 1e-6:
+                    self.rails.append((layer, low, y0, high, y1))
+                    low = x0
+                high = max(high, x1)
+            self.rails.append((layer, low, y0, high, y1))
+        self.rows = defaultdict(list)
+        for index, (layer, x0, y0, x1, y1) in enumerate(self.rails):
+            for key in range(math.floor(y0), math.floor(y1) + 1):
+                self.rows[key].append(index)
+        self.levels = {}
+
+    def overlapping(self, layer, x0, y0, x1, y1):
+        """Rails that share an area with a rectangle."""
+        found = set()
+        for key in range(math.floor(y0), math.floor(y1) + 1):
+            for index in self.rows.get(key, ()):
+                rail = self.rails[index]
+                if rail[0] == layer and min(x1, rail[3]) - max(x0, rail[1]) > 1e-6 \
+                        and min(y1, rail[4]) - max(y0, rail[2]) > 1e-6:
+                    found.add(index)
+        return found
+
+    def holding(self, layer, point):
+        """The rail that a point lies on, or None."""
+        x, y = point
+        if (layer, y) not in self.levels:
+            self.levels[(layer, y)] = [index for index in self.rows.get(math.floor(y), ())
+                                       if self.rails[index][0] == layer
+                                       and self.rails[index][2] - 1e-6 <= y <= self.rails[index][4] + 1e-6]
+        for index in self.levels[(layer, y)]:
+            if self.rails[index][1] - 1e-6 <= x <= self.rails[index][3] + 1e-6:
+                return index
+        return None
+
+
+def split_rows(rows, rails, spans):
+    """Wire rows with both ends on one rail in a span that holds cells, apart from every other row.
+    No terminal connection bridges a span without cells, so the rows there are left to the wire check."""
+    other, on_rails = [], []
+    for row in rows:
+        line, layer, start, other_layer, end, amperes = row
+        index = rails.holding(layer, start) if layer == other_layer else None
+        if index is not None and rails.holding(layer, end) == index:
+            edges, pieces = spans[index]
+            middle = (start[0] + end[0]) / 2
+            span = pieces[min(max(bisect.bisect_right(edges, middle) - 1, 0), len(pieces) - 1)]
+            if span["cells"]:
+                on_rails.append((span, row))
+                continue
+        other.append(row)
+    return other, on_rails
+
+
+def rail_spans(net, rails, cuts, cells, powers, nodes, volts, layers):
+    """Each rail's spans between neighbouring via stacks and from its ends to the first stack,
+    with the load of the cells on the span and the voltage step between its stacks."""
+
+    # Via stacks on each rail
+    above = {}
+    for layer in {rail[0] for rail in rails.rails}:
+        upper = [name for name, entry in layers.items()
+                 if entry["type"] == "ROUTING" and entry["level"] > layers[layer]["level"]]
+        if not upper or layers[layer]["rpersq"] is None:
+            raise Miss(f"the technology LEF gives {layer} no layer above or no RESISTANCE RPERSQ")
+        above[layer] = cut_layer(layers, layer, min(upper, key=lambda name: layers[name]["level"]))
+    stacks = defaultdict(set)
+    for cut, holes in cuts:
+        x = (min(hole[0] for hole in holes) + max(hole[2] for hole in holes)) / 2
+        y = (min(hole[1] for hole in holes) + max(hole[3] for hole in holes)) / 2
+        for layer in (layer for layer, name in above.items() if name == cut):
+            index = rails.holding(layer, (x, y))
+            if index is not None:
+                stacks[index].add(round(x, 4))
+
+    # Cells on each rail
+    loads = defaultdict(list)
+    for name, (kind, pin_names, shapes) in cells.items():
+        reach = {}
+        for layer, x0, y0, x1, y1 in shapes:
+            for index in rails.overlapping(layer, x0, y0, x1, y1):
+                low, high = reach.get(index, (x0, x1))
+                reach[index] = (min(low, x0), max(high, x1))
+        if not reach:
+            if kind == "CORE":
+                raise Miss(f"{net}: no supply pin of the cell {name} lies on a followpin of {net}")
+            continue
+        if name not in powers:
+            raise Miss(f"{net}: the power table has no row for {name}")
+        for index, (low, high) in reach.items():
+            loads[index].append((low, high, powers[name] / volts, name, pin_names))
+
+    spans = {}
+    for index, (layer, x0, y0, x1, y1) in enumerate(rails.rails):
+        if not stacks[index]:
+            raise Miss(f"{net}: the rail on {layer} at y {(y0 + y1) / 2:g} from x {x0:g} to {x1:g} has no via stack")
+        width = y1 - y0
+        edges = sorted({round(x0, 4), round(x1, 4), *stacks[index]})
+
+        # Terminal nodes of the rail's cells
+        points = sorted((node[2], node[4]) for *_, name, pin_names in loads[index]
+                        for node in nodes.get(name, ()) if node[0] in pin_names and node[1] == layer)
+        places = [point[0] for point in points]
+
+        def voltage(edge):
+            """Voltage of the node nearest to a stack, between the stacks next to it."""
+            low = edges[edge - 1] if edge > 0 else -math.inf
+            high = edges[edge + 1] if edge + 1 < len(edges) else math.inf
+            first, last = bisect.bisect_right(places, low), bisect.bisect_left(places, high)
+            if first >= last:
+                return None
+            return min(points[first:last], key=lambda point: abs(point[0] - edges[edge]))[1]
+
+        # Loads of each span. A cell's current is spread evenly along its pin on the rail, so a cell across
+        # a via stack loads both spans by their share of the pin. Between two stacks a load at distance d
+        # of a span of length L sends (1 - d / L) of its current to the left stack and d / L to the right
+        # one, and the rail's current is largest at one of its ends.
+        drawn = [0.0] * (len(edges) - 1)
+        shares = [[0.0, 0.0] for _ in range(len(edges) - 1)]
+        counted = [0] * (len(edges) - 1)
+        for low, high, amperes, *_ in loads[index]:
+            first = max(bisect.bisect_right(edges, low + 1e-6) - 1, 0)
+            last = min(bisect.bisect_left(edges, high - 1e-6) - 1, len(edges) - 2)
+            for span in range(first, last + 1):
+                left, right = edges[span], edges[span + 1]
+                start, end = max(low, left), min(high, right)
+                part = amperes if high - low <= 1e-6 else amperes * max(end - start, 0.0) / (high - low)
+                share = ((start + end) / 2 - left) / (right - left)
+                drawn[span] += part
+                shares[span][0] += part * (1 - share)
+                shares[span][1] += part * share
+                counted[span] += 1
+
+        spans[index] = (edges, [])
+        for span in range(len(edges) - 1):
+            left, right = edges[span], edges[span + 1]
+            step, ohms = None, None
+            if counted[span] and left in stacks[index] and right in stacks[index]:
+                ends = voltage(span), voltage(span + 1)
+                if None in ends:
+                    raise Miss(f"{net}: no cell node gives the voltage at the via stack at "
+                               f"({edges[span + (ends[0] is not None)]:g}, {(y0 + y1) / 2:g})")
+                step = abs(ends[0] - ends[1])
+                ohms = layers[layer]["rpersq"] * (right - left) / width
+            # The step's current runs from one stack to the other and is added to the larger end's share,
+            # whatever its direction.
+            end_load = max(shares[span]) if ohms else drawn[span]
+            amperes = end_load + (step / ohms if ohms else 0.0)
+            spans[index][1].append({"rail": index, "layer": layer, "left": left, "right": right, "y": (y0 + y1) / 2,
+                                    "width": width, "cells": counted[span], "load": drawn[span], "end_load": end_load,
+                                    "step": step, "ohms": ohms, "amperes": amperes})
+    return spans
+
+
+def judge_rails(net, on_rails, spans, layers, scale, share, results):
+    """Rail spans that hold cells against the limit, and the current file's rows on them shown apart."""
+    for span, (line, layer, start, other, end, amperes) in on_rails:
+        width = span["width"]
+        use = 1e3 * amperes * scale / width / layers[layer]["limit"]
+        entry = results.setdefault(("followpin", layer), {"kind": "wire", "rows": 0, "measured": 0, "worst": 0.0,
+                                                          "over": 0, "where": None})
+        entry["rows"] += 1
+        entry["measured"] += 1
+        entry["over"] += use >= share
+        if use > entry["worst"]:
+            entry["worst"], entry["where"] = use, f"{net} ({start[0]:g}, {start[1]:g}), {width:.3g} um"
+    for span in (span for edges, pieces in spans.values() for span in pieces if span["cells"]):
+        use = 1e3 * span["amperes"] * scale / span["width"] / layers[span["layer"]]["limit"]
+        entry = results.setdefault(("rail", span["layer"]), {"kind": "rail", "rows": 0, "measured": 0, "worst": 0.0,
+                                                             "over": 0, "where": None, "span": None})
+        entry["rows"] += 1
+        entry["measured"] += 1
+        entry["over"] += use >= share
+        if use > entry["worst"] or entry["span"] is None:
+            entry["worst"], entry["span"] = use, dict(span, net=net)
+            entry["where"] = f"{net} ({span['left']:g} to {span['right']:g}, {span['y']:g}), {span['width']:.3g} um"
+
+
+# ---------------------------------------------------------------------------
 #  IR drop
 # ---------------------------------------------------------------------------
 
@@ -636,18 +943,30 @@ def main():
     parser.add_argument("--limits", default=str(ROOT / "signoff/bdm_chip.limits.toml"))
     parser.add_argument("--scale", type=float, default=1.25, help="load over the peak workload")
     parser.add_argument("--share", type=float, default=0.70, help="share of the LEF limit allowed")
+    parser.add_argument("--volts", type=float, help="supply voltage, in place of the one in the run's ir/NET.tcl")
     arguments = parser.parse_args()
     run = Path(arguments.run)
 
-    results, drops, verdict = {}, {}, True
+    results, drops, supplies, verdict = {}, {}, {}, True
     try:
         layers, tech_vias = read_tech_lef(arguments.tech_lef)
         with open(arguments.limits, "rb") as stream:
             drop_limit = tomllib.load(stream)["limits"]["ir_drop_pct"]
         currents = {net: read_currents(run / "ir" / f"{net}.current.csv", layers) for net in arguments.nets}
-        metal, pins, cuts = read_layout(run / "layout" / "final.def", arguments.nets, layers, tech_vias, arguments.macro_lef)
+        metal, pins, cuts, followpins, cells = read_layout(run / "layout" / "final.def", arguments.nets, layers,
+                                                           tech_vias, arguments.macro_lef)
+        powers = read_powers(run / "power" / "instances.tsv")
         for net in arguments.nets:
-            judge(net, currents[net], metal[net], pins[net], cuts[net], layers, arguments.scale, arguments.share, results)
+            if arguments.volts is not None:
+                supplies[net] = (arguments.volts, "--volts")
+            else:
+                supplies[net] = (read_volts(run / "ir" / f"{net}.tcl"), f"ir/{net}.tcl")
+            rails = Rails(followpins[net])
+            nodes = read_voltages(run / "ir" / f"{net}.voltage.csv")
+            spans = rail_spans(net, rails, cuts[net], cells[net], powers, nodes, supplies[net][0], layers)
+            rows, on_rails = split_rows(currents[net], rails, spans)
+            judge(net, rows, metal[net], pins[net], cuts[net], layers, arguments.scale, arguments.share, results)
+            judge_rails(net, on_rails, spans, layers, arguments.scale, arguments.share, results)
         drops = read_drops(run, arguments.nets)
     except (Miss, OSError, KeyError, ValueError, IndexError) as error:
         print(f"current_density: {error}")
@@ -659,13 +978,43 @@ def main():
           f"against {100 * arguments.share:.0f}% of the DC limits of {arguments.tech_lef}")
     print(f"{'layer':<10} {'kind':<5} {'limit':>12} {'rows':>8} {'judged':>9} {'worst use':>10} {'over':>6}  worst at")
     grid = sorted((name for name in results if isinstance(name, str)), key=lambda name: layers[name]["level"])
-    for name in grid:
-        entry = results[name]
-        unit = "mA/um" if entry["kind"] == "wire" else "mA/cut"
-        print(f"{name:<10} {entry['kind']:<5} {layers[name]['limit']:>5g} {unit:<6} {entry['rows']:>8} "
-              f"{entry['measured']:>9} {100 * entry['worst']:>9.1f}% {entry['over']:>6}  {entry['where'] or ''}")
-        verdict &= entry["over"] == 0
-    failing = [name for name in grid if results[name]["over"]]
+    failing = []
+    names = {key if isinstance(key, str) else key[1] for key in results}
+    for name in sorted(names, key=lambda name: layers[name]["level"]):
+        for key, label in ((name, name), (("rail", name), f"{name}-rail")):
+            if key not in results:
+                continue
+            entry = results[key]
+            unit = "mA/cut" if entry["kind"] == "via" else "mA/um"
+            print(f"{name:<10} {entry['kind']:<5} {layers[name]['limit']:>5g} {unit:<6} {entry['rows']:>8} "
+                  f"{entry['measured']:>9} {100 * entry['worst']:>9.1f}% {entry['over']:>6}  {entry['where'] or ''}")
+            verdict &= entry["over"] == 0
+            if entry["over"]:
+                failing.append(label)
+
+    # Followpin spans
+    for name in (key[1] for key in results if isinstance(key, tuple) and key[0] == "rail"):
+        span = results[("rail", name)]["span"]
+        supply = ", ".join(f"{net} {volts:g} V from {source}" for net, (volts, source) in supplies.items())
+        print(f"\nThe {name} rail spans carry at most the share of their cells' load ({supply}) that goes to one "
+              f"via stack, plus the voltage step between their stacks over the rail's {layers[name]['rpersq']:g} ohm/sq.")
+        step = "" if span["ohms"] is None else \
+            f", and the stacks differ by {1e6 * span['step']:.4g} uV over {span['ohms']:.3g} ohm"
+        print(f"Worst span: {span['net']} from x {span['left']:g} to {span['right']:g} at y {span['y']:g}: "
+              f"{span['cells']} cells draw {1e6 * span['load']:.3g} uA, {1e6 * span['end_load']:.3g} uA of it at one end"
+              f"{step}, so at most "
+              f"{1e6 * span['amperes']:.3g} uA, {1e6 * span['amperes'] * arguments.scale:.3g} uA at "
+              f"{arguments.scale:g} times")
+
+    # Current file on followpin rails, shown but not judged
+    followed = sorted((key[1] for key in results if isinstance(key, tuple) and key[0] == "followpin"),
+                      key=lambda name: layers[name]["level"])
+    if followed:
+        print("\nOn followpin rails (not judged, because PSM's terminal connections short each cell across its rail):")
+        for name in followed:
+            entry = results[("followpin", name)]
+            print(f"{name:<10} {entry['kind']:<5} {'':>12} {entry['rows']:>8} {entry['measured']:>9} "
+                  f"{100 * entry['worst']:>9.1f}% {entry['over']:>6}  {entry['where'] or ''}")
 
     # Cell, macro and pad pins, shown but not judged
     inside = [name for name in grid if results.get(("pins", name), {}).get("rows")]

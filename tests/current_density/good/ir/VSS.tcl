@@ -1,0 +1,1 @@
+set ::so::volts "1.2"
