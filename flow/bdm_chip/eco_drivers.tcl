@@ -1,5 +1,5 @@
 # =====================================================================
-#  eco_drivers.tcl    strong buffers for weak drivers on long wires
+#  eco_drivers.tcl    buffers for weak drivers and slow clock pins
 # =====================================================================
 # Sourced by eco_func.tcl and eco_routed.tcl.
 
@@ -148,5 +148,79 @@ proc eco_strong_drivers {{prefix eco_drive} {driver_bar 1} {cap_bar 0.3} {dry 0}
     incr index
   }
   puts "ECO strong drivers: $index buffers for [dict size $nets] nets"
+  return $index
+}
+
+# A few clock sink pins (eco_clock_sink_pins) hang on long tree wires
+# that the router took round the lane band. Sign-off's bar is 150 ps at
+# the typical corner; this session has the slow one, whose edges are
+# slower, so every clock sink pin over 150 ps here gets a buffer beside
+# it.
+# Pins of one net within 40 um of the first pin of a cluster share a
+# buffer at the cluster's centroid. One buffer for pins far apart would
+# itself drive a long wire and leave a slow edge at the far pin. The
+# buffers are named PREFIX_N, their nets likewise with net for buf;
+# returns the number of buffers.
+proc eco_clock_pins {limit radius {prefix eco_clkbuf}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$radius * $dbu}]
+
+  # Slow pins by net, then clusters of near pins
+  set groups [dict create]
+  foreach pin [eco_clock_sink_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend groups $net $pin
+  }
+  set clusters {}
+  dict for {net pins} $groups {
+    set seeds {}
+    set members {}
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      # An SRAM's clock pin lies on its edge, far from its origin.
+      if {[[$inst getMaster] isBlock]} {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set found -1
+      for {set i 0} {$i < [llength $seeds]} {incr i} {
+        lassign [lindex $seeds $i] sx sy
+        if {abs($x - $sx) + abs($y - $sy) <= $reach} { set found $i; break }
+      }
+      if {$found < 0} {
+        lappend seeds [list $x $y]
+        lappend members [list [list $pin $x $y]]
+      } else {
+        lset members $found [concat [lindex $members $found] [list [list $pin $x $y]]]
+      }
+    }
+    foreach cluster $members { lappend clusters [list $net $cluster] }
+  }
+  if {[llength $clusters] > 100} { error "eco_clock_pins: [llength $clusters] pin clusters, too many for an ECO" }
+
+  # One buffer per cluster
+  set index 0
+  foreach entry $clusters {
+    lassign $entry net cluster
+    set xs 0
+    set ys 0
+    set pins {}
+    foreach member $cluster {
+      lassign $member pin x y
+      lappend pins $pin
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set n [llength $pins]
+    set location [list [expr {$xs / $n / double($dbu)}] [expr {$ys / $n / double($dbu)}]]
+    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins \
+      -location $location -buffer_name ${prefix}_$index -net_name [string map {buf net} $prefix]_$index
+    puts "ECO clock pins: ${prefix}_$index drives $n pins of $net at $location"
+    incr index
+  }
   return $index
 }

@@ -262,76 +262,9 @@ if {"gatefeeds" in $steps} {
 # ---------------------------------------------------------------------
 #  Clock pins with slow edges
 # ---------------------------------------------------------------------
-# A few clock sink pins (eco_clock_sink_pins) hang on long tree wires
-# that the router took round the lane band. Sign-off's bar is 150 ps at
-# the typical corner; this session has the slow one, whose edges are
-# slower, so every clock sink pin over 150 ps here gets a buffer beside
-# it.
-# Pins of one net within 40 um of the first pin of a cluster share a
-# buffer at the cluster's centroid. One buffer for pins far apart would
-# itself drive a long wire and leave a slow edge at the far pin.
-proc eco_clock_pins {limit radius} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {$radius * $dbu}]
-
-  # Slow pins by net, then clusters of near pins
-  set groups [dict create]
-  foreach pin [eco_clock_sink_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend groups $net $pin
-  }
-  set clusters {}
-  dict for {net pins} $groups {
-    set seeds {}
-    set members {}
-    foreach pin $pins {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      lassign [$inst getLocation] x y
-      # An SRAM's clock pin lies on its edge, far from its origin.
-      if {[[$inst getMaster] isBlock]} {
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set found -1
-      for {set i 0} {$i < [llength $seeds]} {incr i} {
-        lassign [lindex $seeds $i] sx sy
-        if {abs($x - $sx) + abs($y - $sy) <= $reach} { set found $i; break }
-      }
-      if {$found < 0} {
-        lappend seeds [list $x $y]
-        lappend members [list [list $pin $x $y]]
-      } else {
-        lset members $found [concat [lindex $members $found] [list [list $pin $x $y]]]
-      }
-    }
-    foreach cluster $members { lappend clusters [list $net $cluster] }
-  }
-  if {[llength $clusters] > 100} { error "eco_clock_pins: [llength $clusters] pin clusters, too many for an ECO" }
-
-  # One buffer per cluster
-  set index 0
-  foreach entry $clusters {
-    lassign $entry net cluster
-    set xs 0
-    set ys 0
-    set pins {}
-    foreach member $cluster {
-      lassign $member pin x y
-      lappend pins $pin
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
-    }
-    set n [llength $pins]
-    set location [list [expr {$xs / $n / double($dbu)}] [expr {$ys / $n / double($dbu)}]]
-    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins \
-      -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-    puts "ECO clock pins: eco_clkbuf_$index drives $n pins of $net at $location"
-    incr index
-  }
-}
+# eco_clock_pins (eco_drivers.tcl) buffers every clock sink pin over
+# 150 ps at the slow corner.
+source [file join $::env(BDM_FLOW) eco_drivers.tcl]
 if {"clockpins" in $steps} { eco_clock_pins 0.15 40 }
 
 # ---------------------------------------------------------------------
@@ -339,7 +272,6 @@ if {"clockpins" in $steps} { eco_clock_pins 0.15 40 }
 # ---------------------------------------------------------------------
 # eco_strong_drivers (eco_drivers.tcl) buffers every driver whose
 # extracted slew or load is over its bar.
-source [file join $::env(BDM_FLOW) eco_drivers.tcl]
 if {"drivers" in $steps} { eco_strong_drivers }
 
 # ---------------------------------------------------------------------

@@ -138,6 +138,7 @@ proc eco_clock_slews {tag limit} {
       [get_full_name $pin] $slew [get_full_name $net] [get_full_name $drivers]]
   }
   puts "ECO $tag clock pins over $limit ns: $count"
+  return $count
 }
 
 # Names and masters of every instance, to tell later which ones the

@@ -10,7 +10,8 @@
 # no session had flagged it. The routed wires are extracted and judged
 # here as sign-off judges them, the cells' pins against their Liberty
 # limits, and the SRAMs' pins against 90% of theirs as in the
-# strong-driver step (eco_drivers.tcl). The functional constraints are
+# strong-driver step (eco_drivers.tcl); clock sink pins against 150 ps at
+# the slow corner, as in the clock-pin step. The functional constraints are
 # read with test_mode and scan_en free, so that the arcs of every mode
 # count. Returns the number of nets over a bar.
 proc eco_routed_judge {tag} {
@@ -21,14 +22,14 @@ proc eco_routed_judge {tag} {
     set ::eco_routed_constraints 1
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  eco_clock_slews $tag 0.15
+  set clocks [eco_clock_slews $tag 0.15]
   set count [eco_strong_drivers eco_routed_drive 0 1000 1]
-  puts "ECO $tag: $count nets over their bars on the routed wires"
-  return $count
+  puts "ECO $tag: $count nets over their bars and $clocks clock pins over 0.15 ns on the routed wires"
+  return [expr {$count + $clocks}]
 }
 
-# Strong buffers for what the judgment flags, placed as in the repair
-# sessions, and their nets routed again. The rows are full of decap
+# Strong buffers and clock-pin buffers for what the judgment flags,
+# placed as in the repair sessions, and their nets routed again. The rows are full of decap
 # here: decap within ROOM um of each buffer and of the driver it takes
 # over is taken out, and four times as far where the legalizer still
 # finds no site. Returns the number of buffers.
@@ -36,7 +37,8 @@ proc eco_routed_drivers {tag room} {
   set block [ord::get_db_block]
   set before [eco_masters]
   global_route -start_incremental
-  set count [eco_strong_drivers eco_routed_drive 0 1000]
+  eco_strong_drivers eco_routed_drive 0 1000
+  eco_clock_pins 0.15 40 eco_routed_clkbuf
   set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend added $inst }
