@@ -418,3 +418,15 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0
      - 1,359,620
      - build of the overlap, share and fill mends
+   * - build of ``db10fc8`` with the ECO of ``4b37f14`` (clock, load and
+       antenna mends)
+     - final (ECO), whole sign-off run: SIGNOFF FAIL, 27 pass;
+       ``electrical`` fails (slew at two ``u_bank_w2`` BIST address
+       pins), ``routing`` open on its ``tool:`` row
+     - +0.073 (sign-off, worst mode and corner)
+     - 0
+     - +0.079 (sign-off, worst mode and corner)
+     - 0
+     - 0
+     - 1,361,310
+     - build of the ECO clock, load and antenna mends

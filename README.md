@@ -15,38 +15,32 @@ corner at the upper left, the ten SRAMs (the four window banks at the
 bottom right, with the lane band between their two rows) and the density
 fill over the core.
 
-The present RTL (commit `db10fc8`) mends four defects seen at the chip's
-ports ([run record](runs/2026-12-26-overlap-share-fill-build.rst)). The
-FGB carrier reference and drop test are taken from the whole bit sum,
-where bursts 16,384 NCO units away cancel, and the first carrier-tracking
-bit sums no samples before count 4, so a burst that starts while others
-are modulated sees no false drop. The demodulator reports each FGB
-message's end, and the carrier detector ends the line hold of that burst
-once the tail in its channel has passed. The detector's share S is 1/8 of
-the held strength from `FGB_BIT` 256 to 638, so a burst 15 dB under a
-modulated one is reported within its latency. From age 512 the FGB
-narrow loop runs at half its bandwidth, so a stronger burst's sidelobe
-leak no longer moves a weak burst's carrier tracking by several NCO units
-at long bits. The project's fill puts Metal3 and Metal4 gap fill 0.44 um
-from the layer's own shapes, as on Metal2.
+The FGB demodulator takes every decision of its bit timing search on the
+finished bit sums, with the bit's last sample, where bursts 16,384 NCO
+units away cancel, and after a start marked by a second half of a one it
+skips the short bit that follows, so that no searched bit keeps a share of
+the bursts that overlap it. The carrier reference and drop test are taken
+from the whole bit sum as well. The time base counts `pps` edges from the
+third cycle after the release of `rst_n`, so a pulse already high at the
+release is not counted. The carrier detector's share S is 1/8 of the held
+strength from `FGB_BIT` 256 to 638, and from age 512 the FGB narrow loop
+runs at half its bandwidth
+([run record](runs/2026-12-27-search-pps-routed-build.rst),
+[overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst)).
 
-The layout figures below are those of the build of commit `4b37f14`
-from an empty build folder (`make eco` from 02:22 on 2026-12-27, its ECO
-stage ending at 07:41), unless their row names another run; its RTL,
-constraints and flow stages are those of `db10fc8`, and its ECO stage
-(`scripts/eco.sh`, `make eco`) feeds the carrier detector's clock gate
-higher up the register tree, buffers lockup latch clock pins, holds SRAM
-outputs to 90% of their capacitance limit and puts a buffer in front of
-a gate that the diodes leave over the antenna rule
-([run record](runs/2026-12-27-eco-clock-antenna-build.rst)). Its whole
-sign-off run (07:42 to 10:13) gave **SIGNOFF FAIL**: 27 checks pass,
-among them `antenna`, `clocks` (27 of 27 items), `slack` (63 of 63
-items), `drc`, `lvs`, `ir` and `gatesim`; `routing` is open on its
-`tool:` row, and `electrical` fails on
-the slew of one net into two SRAM pins, `u_bank_w2` `B_BIST_ADDR[0]` and
-`A_BIST_ADDR[0]`, at 0.6072 ns against their 0.5952 ns limit at slow.
-The ECO stage's mend for it (`9d07938`) has not yet run in a build. The
-chip is **not signed off**.
+The layout figures below are those of the build of commit `837f6f3`
+(`make finish` from 11:58 on 2026-12-27 into the last build's folder,
+every stage again from synthesis, then `make eco`, its routing session
+run again from the repair sessions' results and ending at 16:13), unless
+their row names another run. Its RTL is that of `0a70a10`; the late-start
+mend of `d8b3c0d` came after it. The ECO stage judges slew, load and
+clock sink pins on the routed wires, buffers what they flag and routes
+those nets again in the same session: that build's last judgment found
+no net over its bar and no clock sink pin over 150 ps at slow
+([run record](runs/2026-12-27-search-pps-routed-build.rst)). Its whole
+sign-off run started at 16:14 and had not ended when this was written.
+The present RTL (`42e0bab`) is being laid out in a build of its own,
+which has not been signed off. The chip is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -144,10 +138,20 @@ accuracy table and is not part of CI.
   0.54 ns); it has not run in an ECO stage. No session of the ECO
   repairs `shift` hold at the slow corner (-0.224 ns before the hold
   sessions in this build); sign-off's `slack` passed.
-- The project's current-density check failed on the build of `db10fc8`
-  (a 0.44 um Metal1 VSS piece at (2022.08, 2147.04) um at 99.7% of the
-  limit at 1.25 times the peak power, against the 70% bar); it was not
-  traced.
+- Sign-off's grid solver joins every pin rectangle of a cell's supply pin
+  to one terminal node through 1 mOhm, so each cell shorts its followpin
+  rail across its width, and the rails carry the grid's sideways current
+  at about 88 times their own conductance. Its current file therefore
+  gives no true rail current, and the project's current-density check
+  judges the followpin spans by their cells' load and the step between
+  their via stacks instead (run record, section 2). The same short lowers
+  sign-off's static drop: a solve of the database of `4b37f14` with each
+  supply pin cut down to its rail rectangle read VSS 1.21% and VDD 1.27%
+  at the workload (1.52% and 1.58% at 1.25 times) against sign-off's
+  0.81% and 0.99%. Both meet the limits. That solve slices the joined
+  pin shapes thinly and makes the rails too resistive, so it overstates
+  the drop as sign-off's understates it; no solve that models the rails
+  exactly was run.
 - Carrier tracking takes angles over 0.35 rad at that limit with gain 1/4,
   so at `FGB_BIT` 768 it follows at once only about 1.2 NCO units of
   frequency error. The narrow stage at its lower gains (specification,
@@ -180,15 +184,6 @@ accuracy table and is not part of CI.
   stood over the threshold; with S at 1/4 the same draws failed alike.
   At sigma 10 the floor held at 14 to 30 and three of them passed. Not
   mended.
-- The chip counts a `pps` pulse that is high when `rst_n` is released as
-  a rising edge. The testbench releases a pin reset only while `pps` is
-  low; the interface's `PPS_COUNT` counts rising edges since `rst_n`.
-  Not mended.
-- The FGB timing search's sample-off test from `FGB_BIT` 16 to 56
-  (`climb_off`) still reads the sums before the bit's last sample, the
-  flaw that the two-sample move at 8 avoids by deciding on the finished
-  sums. No failing case is known. Draws at `FGB_BIT` 64 to 512 after the
-  phase change from bit 1 were run only as the bench's cases at 72 and 128.
 - The flow's hold repair at the clock tree and global route stages runs
   both corners in one session and strings up to ten delay cells on paths
   that keep over 1 ns of hold at the fast corner. The ECO stage's
