@@ -186,3 +186,29 @@ ring ended at 16:13.
 
 ``make signoff-run SIGNOFF_ARGS=--record`` started at 16:14 on the final
 database of this build, from a checkout of ``837f6f3``.
+By 16:22 these checks had ended:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 69 s
+   PASS  bench        17 of 17 items passed, 190 s
+   PASS  electrical   28 of 28 items passed, 244 s
+   FAIL  slack        61 of 63 items passed, 251 s
+           fail setup/func/slow_1p08V_125C: -0.2674 ns (at least 0),
+             u_core/u_demod/u_step/aux[21]$_DFFE_PN0P_/Q to
+             u_core/u_demod/u_step/count_a[1]$_DFFE_PN0P_/D; 7 of 21911 endpoints miss, by 1.169 ns in all
+           fail setup/mbist/slow_1p08V_125C: the same path
+   PASS  clocks       27 of 27 items passed, 416 s
+
+``electrical`` and ``clocks`` pass on this build, and ``slack`` fails at
+the slow corner in ``func`` and ``mbist``. The worst path runs from the
+middle-window sum's sign (``aux[21]``), which the timing search now reads
+in t4, through a chain of 30 ``rebuffer`` cells (``buf_1`` and ``buf_2``,
+``u_step/rebuffer24540`` to ``rebuffer24569``, 3.3 ns of the path) to the
+bit counter. The flow's repair left that chain and two more in
+``u_step`` (6 and 3 cells). On the flow's route the functional hold
+session read no slow setup path under +0.189 ns, over the 0.1 ns margin
+under which its trim step takes surplus delay off a path, so no step
+touched this one; on the routed wires it lost at least 0.456 ns. The
+routing session's judgment covers slew, load and clock pins, not
+setup.

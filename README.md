@@ -37,10 +37,14 @@ mend of `d8b3c0d` came after it. The ECO stage judges slew, load and
 clock sink pins on the routed wires, buffers what they flag and routes
 those nets again in the same session: that build's last judgment found
 no net over its bar and no clock sink pin over 150 ps at slow
-([run record](runs/2026-12-27-search-pps-routed-build.rst)). Its whole
-sign-off run started at 16:14 and had not ended when this was written.
-The present RTL (`42e0bab`) is being laid out in a build of its own,
-which has not been signed off. The chip is **not signed off**.
+([run record](runs/2026-12-27-search-pps-routed-build.rst)). In its
+whole sign-off run (from 16:14) `electrical` (28 of 28 items), `clocks`
+(27 of 27) and `antenna` pass, and `slack` **fails** 61 of 63 items: setup
+at the slow corner in `func` and `mbist`, -0.2674 ns, on seven paths from
+the timing search's middle-window sign `u_step/aux[21]` to the bit
+counter and start offset (open items). The present RTL (`42e0bab`) has
+not been laid out to the end or signed off. The chip is **not signed
+off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -127,17 +131,23 @@ accuracy table and is not part of CI.
 
 ## Open items
 
-- The layout of the present RTL and ECO stage (`4b37f14`) fails
-  sign-off's `electrical` check on the slew of one net into two SRAM
-  BIST address pins (above). The ECO's functional setup session read the
-  net under the limit on the flow's route, and its routing session, which
-  lays every wire anew, slowed the edge to 0.607 ns, which its own
-  extraction also reads on the final database. `9d07938` judges SRAM
-  inputs against 90% of their limit in the strong-driver step (on the
-  final database it flags these two pins and two more at 0.57 and
-  0.54 ns); it has not run in an ECO stage. No session of the ECO
-  repairs `shift` hold at the slow corner (-0.224 ns before the hold
-  sessions in this build); sign-off's `slack` passed.
+- No session of the ECO repairs `shift` hold at the slow corner (-0.013 ns
+  before the hold sessions in the build of `837f6f3`, -0.224 ns in that of
+  `4b37f14`); sign-off's `slack` passed the `shift` items in both.
+- Setup at slow fails on the layout of `837f6f3` (above): every failing
+  path starts at `u_step/aux[21]`, the middle-window sum's sign, which
+  the timing search reads in t4 since `0a70a10`, and ends at `count_a` or
+  the start offset in `aux[84:69]`. The worst runs through a chain of 30
+  `rebuffer` cells (3.3 ns) that the flow's repair strung on it, with
+  chains of 6 and 3 beside it in `u_step`; the repair sessions read the
+  worst slow setup at +0.189 ns on the flow's route and the routing
+  session took at least 0.456 ns from this path. On the final database
+  with the session's extraction, removing the chains of four cells or
+  more (36 cells) took that path to +1.113 ns and left the others at
+  -0.19 ns (TNS -0.57 ns), before any repair; the resizer's setup repair
+  then stopped with a segmentation fault. No ECO step removes such
+  chains, and the routing session does not judge setup on the routed
+  wires.
 - Sign-off's grid solver joins every pin rectangle of a cell's supply pin
   to one terminal node through 1 mOhm, so each cell shorts its followpin
   rail across its width, and the rails carry the grid's sideways current
