@@ -665,8 +665,6 @@ module bdm_demod_step (
   // multiple of four.
   logic [15:0] start_offset;
   logic [11:0] climb_base;
-  logic        climb_first;
-  logic [3:0]  climb_shift_held;
   logic        climb_flip;
   logic        climb_fine;
   logic        climb_late;
@@ -675,27 +673,6 @@ module bdm_demod_step (
   logic [11:0] climb_step;
   logic        climb_off;
   logic        climb_quarter;
-  logic [20:0] difference_positive;
-  logic [20:0] real_half;
-  logic [21:0] real_positive;
-  logic [20:0] middle_final_size;
-
-  // Every decision of the search is taken here, in t4, from the finished
-  // sums: the half-bit difference, the real sum and the middle window, each
-  // with the bit's last sample. A bit without its last sample keeps a share
-  // of the bursts that cancel over four samples, and a decision on it can be
-  // the opposite of the finished bit's.
-  assign difference_positive = aux[53] ? 21'd0 : aux[52:32];
-  assign real_half           = acc_i[21] ? 21'd0 : acc_i[21:1];
-  assign real_positive       = acc_i[21] ? 22'd0 : {1'b0, acc_i[20:0]};
-  assign middle_final_size   = aux[21] ? ~aux[20:0] : aux[20:0];
-  assign climb_quarter       = (fgb_half[11:3] == 9'd0) && (difference_positive < real_half);
-  assign climb_flip          = climb_first && aux[53];
-  assign climb_late          = !aux[21] && (aux[21:0] != 22'd0);
-  assign climb_fine          = ({11'd0, middle_final_size} << climb_shift_held) >= {11'd0, difference_positive};
-  assign climb_off           = fgb_long_bit
-                               || ((fgb_half[11:3] != 9'd0)
-                                   && ({1'b0, difference_positive} < real_positive + {1'b0, real_positive[21:1]}));
 
   assign start_offset   = aux[84:69];
   assign climb_retard   = climb_flip || climb_late;
@@ -1152,17 +1129,38 @@ module bdm_demod_step (
     end
   end
 
-  // Climb step before halving, the search's exponent shift and its first
-  // tracking bit, taken in t3 from word B; none of them reads a sum
+  // Search decisions, taken in t3 from the finished sums that t3 writes to
+  // word B and the accumulators: the half-bit difference, the real sum and
+  // the middle window, each with the bit's last sample. A bit without its
+  // last sample keeps a share of the bursts that cancel over four samples,
+  // and a decision on it can be the opposite of the finished bit's.
+  logic signed [21:0] acc_i_second;
+  logic [20:0]        difference_second;
+  logic [21:0]        real_second;
+  logic [20:0]        middle_second;
+
+  assign acc_i_second      = (fgb_padding || fgb_lead) ? acc_i_now : acc_i_sum;
+  assign difference_second = aux_second[53] ? 21'd0 : aux_second[52:32];
+  assign real_second       = acc_i_second[21] ? 22'd0 : {1'b0, acc_i_second[20:0]};
+  assign middle_second     = aux_second[21] ? ~aux_second[20:0] : aux_second[20:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      climb_base       <= '0;
-      climb_first      <= 1'b0;
-      climb_shift_held <= '0;
+      climb_base    <= '0;
+      climb_flip    <= 1'b0;
+      climb_fine    <= 1'b0;
+      climb_late    <= 1'b0;
+      climb_off     <= 1'b0;
+      climb_quarter <= 1'b0;
     end else if (capture_second) begin
-      climb_base       <= fgb_half >> (aux_now[25:22] + 4'd1);
-      climb_first      <= (count_b_now == 9'd1);
-      climb_shift_held <= climb_shift;
+      climb_base    <= fgb_half >> (aux_now[25:22] + 4'd1);
+      climb_flip    <= (count_b_now == 9'd1) && aux_second[53];
+      climb_late    <= !aux_second[21] && (aux_second[21:0] != 22'd0);
+      climb_fine    <= ({11'd0, middle_second} << climb_shift) >= {11'd0, difference_second};
+      climb_off     <= fgb_long_bit
+                       || ((fgb_half[11:3] != 9'd0)
+                           && ({1'b0, difference_second} < real_second + {1'b0, real_second[21:1]}));
+      climb_quarter <= (fgb_half[11:3] == 9'd0) && (difference_second < real_second[21:1]);
     end
   end
 
