@@ -212,3 +212,29 @@ under which its trim step takes surplus delay off a path, so no step
 touched this one; on the routed wires it lost at least 0.456 ns. The
 routing session's judgment covers slew, load and clock pins, not
 setup.
+
+5. Checks of the RTL
+====================
+
+On the RTL of ``0a70a10`` (the layout's), sign-off's bench, coverage and
+mutant checks ran on their own before the whole run (``make bench``, from
+13:20): ``bench`` 17 of 17 items (the twelve runs took 409 s), lines
+98.27% and branches 97.30%, mutants 28 of 30 and control 19 of 20 caught,
+survivors 17, 24 and 97 as before.
+
+On the RTL of ``d8b3c0d``, in a checkout of its own: the same three
+checks (``bench`` 17 of 17, 350 s; the same coverage and mutant figures),
+``make test-model`` (205 passed), ``four-state``, ``probe-sgb-bins``,
+``probe-rand-reset``, ``probe-spi-reset``, ``probe-weak-burst``,
+``probe-slow-bursts`` (1,719 s) and ``probe-chan-accuracy``, each
+passing. ``67167c9`` registers the timing search's decisions in t3 from
+the values that t3 writes to word B and the accumulators, which t4 read
+before; its twelve bench runs pass and their logs equal those of
+``d8b3c0d`` line for line. The probes were not run on ``67167c9``.
+
+6. Build of the present RTL
+===========================
+
+``make eco`` on ``67167c9`` started at 16:40 in a build folder of its
+own, beside the whole sign-off run. It had not reached the ECO stage
+when this record was written.

@@ -42,9 +42,10 @@ whole sign-off run (from 16:14) `electrical` (28 of 28 items), `clocks`
 (27 of 27) and `antenna` pass, and `slack` **fails** 61 of 63 items: setup
 at the slow corner in `func` and `mbist`, -0.2674 ns, on seven paths from
 the timing search's middle-window sign `u_step/aux[21]` to the bit
-counter and start offset (open items). The present RTL (`42e0bab`) has
-not been laid out to the end or signed off. The chip is **not signed
-off**.
+counter and start offset (open items). The present RTL (`67167c9`)
+registers those decisions a cycle earlier; its build had not reached the
+ECO stage when this was written, and it has not been signed off. The chip
+is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,14 +104,17 @@ reset release, the weak burst at 768-sample bits and the whole messages
 at 512 and 768-sample bits); then the early sign-off run and the
 floorplan check. `make ci` was last run whole on a fresh clone of commit
 `c272d2b` with an empty HOME (`.ci/run`): `ci: 15 passed, 0 failed` in
-2,409 s on 2026-12-25. For the present commit its steps were run one by
-one on the RTL of `db10fc8` (run record, section 5): the model tests,
-the four-state run, the twelve bench runs, five of the six probes (not
-the channelizer's accuracy, whose RTL is unchanged), and the floorplan
-check on the build's legal placement, which fails on its
-utilization item alone (55.49% against 53% +/- 1), listed in
-`signoff/pending` so that CI counts it as open. The bench step reads
-SIGNOFF PARTIAL, since CI runs only the RTL checks.
+2,409 s on 2026-12-25; `.ci/run` passed on `1eb575e` in 1,797 s. For the present commit its RTL steps were run
+one by one on the RTL of `d8b3c0d`, whose twelve bench runs `67167c9`
+repeats with equal logs line for line (run record, section 5): the model
+tests (205 passed), the four-state run, sign-off's bench, coverage and
+mutant checks, and the six probes; `make test-current-density`,
+`test-layers` and `test-pad-map` ran on the present scripts. The early
+sign-off run and the floorplan check were not run on this commit's
+placement; the floorplan check failed on the utilization item alone (55.49% against 53% +/- 1) on the
+build of `db10fc8`, listed in `signoff/pending` so that CI counts it as
+open. The bench step reads SIGNOFF PARTIAL, since CI runs only the RTL
+checks.
 `make measure-fgb-accuracy` measures the FGB rows of the specification's
 accuracy table and is not part of CI.
 
@@ -145,9 +149,12 @@ accuracy table and is not part of CI.
   with the session's extraction, removing the chains of four cells or
   more (36 cells) took that path to +1.113 ns and left the others at
   -0.19 ns (TNS -0.57 ns), before any repair; the resizer's setup repair
-  then stopped with a segmentation fault. No ECO step removes such
-  chains, and the routing session does not judge setup on the routed
-  wires.
+  then stopped with a segmentation fault. `67167c9` registers the
+  search's decisions in t3 from the finished sums that t3 writes, so the
+  t4 path is again a mux of registered flags (its 12 bench runs' logs
+  equal those of `d8b3c0d` line for line); it has not been laid out to
+  the end. No ECO step removes such chains, and the routing session does
+  not judge setup on the routed wires.
 - Sign-off's grid solver joins every pin rectangle of a cell's supply pin
   to one terminal node through 1 mOhm, so each cell shorts its followpin
   rail across its width, and the rails carry the grid's sideways current
