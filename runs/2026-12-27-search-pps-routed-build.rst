@@ -213,6 +213,12 @@ touched this one; on the routed wires it lost at least 0.456 ns. The
 routing session's judgment covers slew, load and clock pins, not
 setup.
 
+On the same final database: ``make check-gds`` (``check_gds_corner:
+PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``
+(``PASS layers: no signal or clock wiring above Metal5``) and ``make
+scan-final`` (eight chains of 1,298 to 1,299 shift cycles, ``SCAN
+PASS``). ``runs/images/final_chip.png`` is this build's final GDS.
+
 5. Checks of the RTL
 ====================
 
