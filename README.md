@@ -56,17 +56,17 @@ is **not signed off**.
 | Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles, whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
 | Line and branch coverage | 90% each | lines 98.27%, branches 97.30% (whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 19 of 20 (95%) in the whole run; survivors 17, 24 and 97 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy`, CI at `9419c1d`; the channelizer is unchanged since); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [mixer, search and bar build](runs/2026-12-25-mixer-search-bar-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
-| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset` on the RTL of `db10fc8`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
-| Control outputs known after reset | none unknown | 0 of 49,028 cycles (`make four-state` on the RTL of `db10fc8`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy` on the RTL of `d8b3c0d`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
+| Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset` on the RTL of `d8b3c0d`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 5 |
+| Control outputs known after reset | none unknown | 0 of 49,028 cycles (`make four-state` on the RTL of `d8b3c0d`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 5 |
 | Placed cells | about 31,000 planned | final database: cell area 1,359,620 um2, synthesis 63,141 cells, 10 SRAMs | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 3 and 4 |
 | Starting utilization | 53% (project check 53% +/- 1) | **55.49%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
-| Scan | 8 chains within 2% | 8 chains of 1,297 to 1,299 flops (0.15%) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
-| Scan shift simulation | every chain shifts | 8 of 8 chains (1,297 to 1,299 shift cycles) on the final netlist (`make scan-final`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| Scan | 8 chains within 2% | 8 chains of 1,298 to 1,299 flops (0.08%) in the build of `837f6f3` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Scan shift simulation | every chain shifts | 8 of 8 chains (1,298 to 1,299 shift cycles) on the final netlist of `837f6f3` (`make scan-final`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
 | Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
 | Slew and capacitance after extraction | Liberty limits, 300 fF | final database of `4b37f14`: sign-off `electrical` **fails** 25 of 28 items: the slew at `u_bank_w2` `B_BIST_ADDR[0]` and `A_BIST_ADDR[0]`, 0.6072 and 0.6067 ns against 0.5952 ns at slow, in each mode; capacitance passes (`u_ctx_c1` `A_DOUT[0]` buffered) | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
-| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS (`make check-gds`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
+| GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of `837f6f3` (`make check-gds`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
 | Timing, every mode, slow and fast, extracted | no negative slack | final database of `4b37f14`: sign-off `slack` passes 63 of 63 items | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
 | Clock slew and port skew | 150 ps at the typical corner; port skew 1.2 ns | final database of `4b37f14`: sign-off `clocks` passes 27 of 27 items | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
