@@ -213,6 +213,31 @@ touched this one; on the routed wires it lost at least 0.456 ns. The
 routing session's judgment covers slew, load and clock pins, not
 setup.
 
+Later checks of the same run: ``lvs`` 27 of 27 (2571 s), ``power`` 5 of 5
+(4250 s), ``macros`` 19 of 19 (4701 s), ``ir`` 2 of 2 (4727 s), and:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 4567 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (674.50, 1044.31)
+           fail rule/M2.d: 63806 of 'Min. Metal2 area (um2) = 0.144'
+           fail rule/M3.d: 6859 of 'Min. Metal3 area (um2) = 0.144'
+           fail rule/M4.d: 1616 of 'Min. Metal4 area (um2) = 0.144'
+   FAIL  routing      4 of 9 items passed, 4613 s
+           fail rules/Metal_Spacing/Metal2: 2 (u_core/chan_re[15] at 674.40 1044.31 um)
+           fail rules/Min_Area/Metal2: 17178, Metal3: 1609, Metal4: 364
+           fail top_layer: 43 nets above Metal5 [open: tool row]
+           note: no wire has a patch: extract_parasitics drops them, so write
+             the database and the DEF before it
+
+The routing session's judgment extracts the routed wires in the session,
+which drops the detailed router's patches, and the database is written
+after it: the final DEF holds no patch in its ``NETS`` section, where that
+of ``4b37f14`` held 129,646 and the flow's own final DEF of this build
+129,183. The nets that the session routed again after the judgment got
+new patches; every other net kept none. The Metal2 spacing marker was
+not traced.
+
 On the same final database: ``make check-gds`` (``check_gds_corner:
 PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``
 (``PASS layers: no signal or clock wiring above Metal5``) and ``make

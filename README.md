@@ -39,10 +39,13 @@ those nets again in the same session: that build's last judgment found
 no net over its bar and no clock sink pin over 150 ps at slow
 ([run record](runs/2026-12-27-search-pps-routed-build.rst)). In its
 whole sign-off run (from 16:14) `electrical` (28 of 28 items), `clocks`
-(27 of 27) and `antenna` pass, and `slack` **fails** 61 of 63 items: setup
-at the slow corner in `func` and `mbist`, -0.2674 ns, on seven paths from
-the timing search's middle-window sign `u_step/aux[21]` to the bit
-counter and start offset (open items). The present RTL (`67167c9`)
+(27 of 27), `antenna`, `lvs`, `ir`, `power` and `macros` pass, and three
+checks **fail**: `slack` 61 of 63 items (setup at the slow corner in `func`
+and `mbist`, -0.2674 ns, on seven paths from the timing search's
+middle-window sign `u_step/aux[21]` to the bit counter and start offset),
+and `drc` and `routing` on minimum-area rules (63,806 Metal2, 6,859
+Metal3 and 1,616 Metal4 markers) and one Metal2 spacing marker (open
+items). The present RTL (`67167c9`)
 registers those decisions a cycle earlier; its build had not reached the
 ECO stage when this was written, and it has not been signed off. The chip
 is **not signed off**.
@@ -138,6 +141,13 @@ accuracy table and is not part of CI.
 - No session of the ECO repairs `shift` hold at the slow corner (-0.013 ns
   before the hold sessions in the build of `837f6f3`, -0.224 ns in that of
   `4b37f14`); sign-off's `slack` passed the `shift` items in both.
+- The routing session's judgment of the routed wires extracts them in
+  the session (`eco_routed.tcl`), and OpenROAD's extraction drops the
+  detailed router's patches; the database is written after it. The
+  final DEF of `837f6f3` holds no patch, where that of `4b37f14` held
+  129,646, and sign-off's `drc` and `routing` fail on minimum area
+  (above). The one Metal2 spacing marker, on `u_core/chan_re[15]` at
+  (674.40, 1044.31) um, was not traced.
 - Setup at slow fails on the layout of `837f6f3` (above): every failing
   path starts at `u_step/aux[21]`, the middle-window sum's sign, which
   the timing search reads in t4 since `0a70a10`, and ends at `count_a` or
