@@ -234,9 +234,8 @@ The routing session's judgment extracts the routed wires in the session,
 which drops the detailed router's patches, and the database is written
 after it: the final DEF holds no patch in its ``NETS`` section, where that
 of ``4b37f14`` held 129,646 and the flow's own final DEF of this build
-129,183. The nets that the session routed again after the judgment got
-new patches; every other net kept none. The Metal2 spacing marker was
-not traced.
+129,183. The second judgment, after the last detailed route, extracted
+again, so no net kept a patch. The Metal2 spacing marker was not traced.
 
 On the same final database: ``make check-gds`` (``check_gds_corner:
 PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``
