@@ -36,6 +36,31 @@ proc eco_extract {tag} {
   }
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $dir/$tag.spef
+  eco_read_spef $tag
+}
+
+# Extraction of the routed wires in a process of its own, from a copy of
+# the database: extract_parasitics drops the detailed router's patches
+# from the database it runs on, and the routing session writes its
+# database after judging the wires.
+proc eco_extract_apart {tag} {
+  set dir $::env(RESULTS_DIR)
+  log_cmd write_db $dir/$tag.odb
+  set script $dir/$tag.extract.tcl
+  set out [open $script w]
+  puts $out "read_db $dir/$tag.odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $dir/$tag.spef"
+  close $out
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -exit -no_init -no_splash -threads 4 $script > $dir/$tag.extract.log 2>@1
+  eco_read_spef $tag
+}
+
+# The extraction's SPEF read for each corner in CORNERS
+proc eco_read_spef {tag} {
+  set dir $::env(RESULTS_DIR)
   set corners $::env(CORNERS)
   if {[info exists ::env(ECO_GUARD)]} { set corners {slow fast} }
   foreach corner $corners {

@@ -15,7 +15,7 @@
 # read with test_mode and scan_en free, so that the arcs of every mode
 # count. Returns the number of nets over a bar.
 proc eco_routed_judge {tag} {
-  eco_extract $tag
+  eco_extract_apart $tag
   if {![info exists ::eco_routed_constraints]} {
     eco_constraints func
     unset_case_analysis [get_ports {test_mode scan_en}]
