@@ -146,8 +146,11 @@ accuracy table and is not part of CI.
   detailed router's patches; the database is written after it. The
   final DEF of `837f6f3` holds no patch, where that of `4b37f14` held
   129,646, and sign-off's `drc` and `routing` fail on minimum area
-  (above). The one Metal2 spacing marker, on `u_core/chan_re[15]` at
-  (674.40, 1044.31) um, was not traced.
+  (above). `a21f97c` extracts a copy of the database in a process of
+  its own for the judgment (a trial on the database of `4b37f14` kept all
+  129,646 patches); it has not run in a build. The one Metal2 spacing
+  marker, on `u_core/chan_re[15]` at (674.40, 1044.31) um, was not
+  traced.
 - Setup at slow fails on the layout of `837f6f3` (above): every failing
   path starts at `u_step/aux[21]`, the middle-window sum's sign, which
   the timing search reads in t4 since `0a70a10`, and ends at `count_a` or
