@@ -237,6 +237,34 @@ of ``4b37f14`` held 129,646 and the flow's own final DEF of this build
 129,183. The second judgment, after the last detailed route, extracted
 again, so no net kept a patch. The Metal2 spacing marker was not traced.
 
+The remaining checks passed: ``rtl`` 6 of 6 (5638 s), ``mutants`` 2 of 2
+(5817 s; 28 of 30 and 19 of 20 caught, survivors 17, 24 and 97),
+``gatesim`` 24 of 24 (6727 s). The run ended at about 18:06 with
+``SIGNOFF FAIL bdm_chip (not signed off): 26 passed; failed: routing,
+drc, slack; not applicable: frozen, rebuilt, levels, faults, record`` and
+rewrote ``runs/signoff.csv`` (setup -0.267 ns, hold +0.032 ns, 129.11 mW,
+cell area 1,364,507 um2).
+
+``make current-density`` on the run's files passes:
+
+.. code-block:: text
+
+   Metal1     wire      1 mA/um    752397     51170       4.4%      0  VDD (2068.49, 1508.22), 1.3 um
+   Metal1     rail      1 mA/um     16140     16140      32.1%      0  VDD (1643.98 to 1700.68, 1704.78), 0.44 um
+   TopVia1    via     1.4 mA/cut    18501     18501      10.5%      0  VDD (2399.98, 633.48), 4 cuts
+   Metal4     wire      2 mA/um      7096      2233      14.9%      0  VSS (2403.45, 542.76), 4.42 um
+   Worst span: VDD from x 1643.98 to 1700.68 at y 1704.78: 24 cells draw 212 uA,
+     113 uA of it at one end, and the stacks differ by 2 uV over 17.4 ohm,
+     so at most 113 uA, 141 uA at 1.25 times
+   On followpin rails (not judged): Metal1 1095143 rows, 53.9%, VSS (1826.51, 2147.04)
+   VDD       1.059%    1.324%      2%  15.9 mV at clkload8
+   VSS       0.819%    1.024%      2%  12.3 mV at clkload148
+   PASS
+
+Every via is under 11% and every other layer under 15%. ``make
+drop-map`` drew both rails (VDD 12.7 mV worst, median 10.7 mV; VSS
+9.8 mV, median 8.2 mV).
+
 On the same final database: ``make check-gds`` (``check_gds_corner:
 PASS``, seal ring closed on 11 of 11 layers), ``make check-layers``
 (``PASS layers: no signal or clock wiring above Metal5``) and ``make
@@ -266,5 +294,24 @@ before; its twelve bench runs pass and their logs equal those of
 ===========================
 
 ``make eco`` on ``67167c9`` started at 16:40 in a build folder of its
-own, beside the whole sign-off run. It had not reached the ECO stage
-when this record was written.
+own, beside the whole sign-off run; its checkout was brought to
+``a21f97c`` before the ECO stage, so that stage will keep the router's
+patches. It had reached detailed routing when this record was written,
+and has not been signed off.
+
+7. Not met
+==========
+
+- ``slack``: setup at slow in ``func`` and ``mbist``, -0.2674 ns, on the
+  build of ``837f6f3``. Mended in the RTL by ``67167c9``, not laid out to
+  the end.
+- ``drc`` and ``routing``: minimum area on Metal2 to Metal4, from the
+  routing session's in-session extraction. Mended by ``a21f97c``, not run
+  in a build. The Metal2 spacing marker on ``u_core/chan_re[15]`` at
+  (674.40, 1044.31) um was not traced.
+- ``routing`` ``top_layer`` stays on its ``tool:`` row.
+- The repair sessions' setup repair does not take off the ``rebuffer``
+  chains that the flow's repair strings, and the routing session judges
+  no setup.
+- The whole sign-off run read the checkout of ``837f6f3``; the RTL of
+  ``d8b3c0d`` and ``67167c9`` has had no whole run.

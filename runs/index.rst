@@ -430,3 +430,14 @@ hold at the slow corner; a dash means the stage did not produce the figure.
      - 0
      - 1,361,310
      - build of the ECO clock, load and antenna mends
+   * - build of ``837f6f3`` (RTL of ``0a70a10``, routed-limit ECO)
+     - final (ECO), whole sign-off run: SIGNOFF FAIL, 26 pass; ``slack``
+       (setup at slow), ``drc`` and ``routing`` (minimum area) fail,
+       ``routing`` ``top_layer`` open on its ``tool:`` row
+     - -0.267 (sign-off)
+     - -1.169 (sign-off, func slow)
+     - +0.032 (sign-off, worst mode and corner)
+     - 0
+     - 63,806 Metal2 minimum-area markers and more
+     - 1,364,507
+     - build of the timing-search, pps and routed-limit mends

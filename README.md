@@ -52,32 +52,32 @@ is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 12 of 12 runs (sign-off `bench` 17 of 17 items in the whole run), `overlap_fgb8`, `overlap_fgb8_draw_1` and `_draw_2` in `pairs_wide`; `make probe-slow-bursts` 12 of 12 whole-message runs at `FGB_BIT` 512 and 768 on the RTL of `db10fc8` | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 1 and 4 |
-| Bench run time | under 40 s together | **361 s** for the twelve runs in the whole run | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Correlator lanes | 24 to 40 | 24 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles, whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Line and branch coverage | 90% each | lines 98.27%, branches 97.30% (whole run) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 19 of 20 (95%) in the whole run; survivors 17, 24 and 97 | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
+| Bench on the RTL | every run passes | 12 of 12 runs (sign-off `bench` 17 of 17 items in the whole run on `0a70a10`; on `d8b3c0d` in a run of its own); `pps_reset` ends run `soft_resets`, six overlap draws follow in `isolated` and `isolated_wide`; `make probe-slow-bursts` 12 of 12 whole-message runs on `d8b3c0d` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), sections 4 and 5 |
+| Bench run time | under 40 s together | **272 s** for the twelve runs in the whole run | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Per-sample work | at most 374 cycles | 274 cycles with all 16 contexts busy (whole run) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Correlator lanes | 24 to 40 | 24 | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Lane use over the peak window | at least 0.95 | 1.00 (8,976 lane steps per 374 cycles, whole run) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Line and branch coverage | 90% each | lines 98.27%, branches 97.30% (whole run) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 19 of 20 (95%) in the whole run; survivors 17, 24 and 97 | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | Channel outputs against the formula | within 12.5 LSB | every output within 12.5 LSB (`make probe-chan-accuracy` on the RTL of `d8b3c0d`); largest 8.44 LSB in 34 cases at commit `9f2ff12` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 5; [channelizer accuracy](runs/2026-12-23-channelizer-accuracy.rst) |
 | Register run from random power-up values | every start passes | 10 of 10 starts (`make probe-rand-reset` on the RTL of `d8b3c0d`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 5 |
 | Control outputs known after reset | none unknown | 0 of 49,028 cycles (`make four-state` on the RTL of `d8b3c0d`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 5 |
-| Placed cells | about 31,000 planned | final database: cell area 1,359,620 um2, synthesis 63,141 cells, 10 SRAMs | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 3 and 4 |
+| Placed cells | about 31,000 planned | final database of `837f6f3`: 77,050 placed cells, cell area 1,364,507 um2, synthesis 63,050 cells, 10 SRAMs | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | Starting utilization | 53% (project check 53% +/- 1) | **55.49%** of the fixed core (floorplan check fails on this item, listed in `signoff/pending`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
 | Scan | 8 chains within 2% | 8 chains of 1,298 to 1,299 flops (0.08%) in the build of `837f6f3` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | Scan shift simulation | every chain shifts | 8 of 8 chains (1,298 to 1,299 shift cycles) on the final netlist of `837f6f3` (`make scan-final`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
-| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Slew and capacitance after extraction | Liberty limits, 300 fF | final database of `4b37f14`: sign-off `electrical` **fails** 25 of 28 items: the slew at `u_bank_w2` `B_BIST_ADDR[0]` and `A_BIST_ADDR[0]`, 0.6072 and 0.6067 ns against 0.5952 ns at slow, in each mode; capacitance passes (`u_ctx_c1` `A_DOUT[0]` buffered) | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
+| Gate-level bench, BIST on ten SRAMs | every run passes | sign-off `gatesim` 24 of 24 items on the synthesized and the final netlist of `837f6f3` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Clock-domain crossings | every crossing listed | 18 of 18 items on the final netlist of `837f6f3` | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Slew and capacitance after extraction | Liberty limits | final database of `837f6f3`: sign-off `electrical` passes 28 of 28 items | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | GDS corner and seal ring | no shape below TopMetal2 in the corner, ring closed | passes on the final GDS of `837f6f3` (`make check-gds`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 | Lane band fill | 55% to 75% | 64.9% on the legal placement (floorplan check) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 3 |
-| Timing, every mode, slow and fast, extracted | no negative slack | final database of `4b37f14`: sign-off `slack` passes 63 of 63 items | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
-| Clock slew and port skew | 150 ps at the typical corner; port skew 1.2 ns | final database of `4b37f14`: sign-off `clocks` passes 27 of 27 items | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
-| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database: VDD 0.993%, VSS 0.811% at 129.09 mW (1.241% and 1.013% at 1.25 times, `make current-density`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 4 and 5 |
-| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database: **fails** on Metal1, a 0.44 um VSS piece at (2022.08, 2147.04) um at 99.7% of the limit (2 of 1,916 judged rows over 70%); every via under 11%, every other layer under 15% | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 5 |
-| Antennas | no violation | final database of `4b37f14`: sign-off `antenna` passes | [ECO clock, load and antenna build](runs/2026-12-27-eco-clock-antenna-build.rst), section 3 |
-| DRC and LVS | no violation | final database: sign-off `drc` passes (3 of 3 items, without the kit's extra rules), `lvs` passes (27 of 27 items) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), section 4 |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [overlap, share and fill build](runs/2026-12-26-overlap-share-fill-build.rst), sections 4 and 5 |
+| Timing, every mode, slow and fast, extracted | no negative slack | final database of `837f6f3`: sign-off `slack` **fails** 61 of 63 items, setup at slow in `func` and `mbist` -0.2674 ns (7 endpoints, 1.169 ns in all); `shift` setup +0.193 ns; worst hold +0.032 ns (fast) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Clock slew and port skew | 150 ps at the typical corner; port skew 1.2 ns | final database of `837f6f3`: sign-off `clocks` passes 27 of 27 items | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Static IR drop at peak power | 1.6% (2% at 1.25 times) | final database of `837f6f3`: VDD 1.059%, VSS 0.819% at 129.11 mW (1.324% and 1.024% at 1.25 times, `make current-density`); sign-off's solver shorts each cell across its rail (open items) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Supply current density | under 70% of the LEF DC limit at 1.25 times | final database of `837f6f3`: passes (`make current-density`); Metal1 followpin spans at most 32.1% (VDD, x 1643.98 to 1700.68 um at y 1704.78), Metal1 elsewhere 4.4%, every via under 11%, every other layer under 15% | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), sections 2 and 4 |
+| Antennas | no violation | final database of `837f6f3`: sign-off `antenna` passes | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| DRC and LVS | no violation | final database of `837f6f3`: sign-off `drc` **fails** 3 of 7 items (63,806 Metal2, 6,859 Metal3, 1,616 Metal4 minimum-area markers, one Metal2 spacing marker; without the kit's extra rules), `lvs` passes 27 of 27 | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (`make check-layers` on the final DEF of `837f6f3`); sign-off's item counts the 43 bond pads, again with sign-off 1.6d (tool row in `signoff/pending`) | [timing-search, pps and routed-limit build](runs/2026-12-27-search-pps-routed-build.rst), section 4 |
 
 ## Using the repository
 
@@ -251,8 +251,8 @@ accuracy table and is not part of CI.
 - With the `timing` case at 72 Doppler bins the SGB record is wrong; a
   sweep then lasts two groups' samples and the search skips ahead,
   outside the specification's promise. Not analysed.
-- The whole run of `db10fc8` caught 28 of 30 mutants and 19 of 20 in
-  control, with 17, 24 and 97 left. Four survived the bench in CI on a
+- The whole run of the build of `837f6f3` caught 28 of 30 mutants and 19
+  of 20 in control, with 17, 24 and 97 left. Four survived the bench in CI on a
   fresh clone of `9419c1d`, within the bars (27 of 30, control 19 of 20): 17, bit 1 of the
   channelizer multiplier's first sum stuck at 0, a rounding change like 18
   before it ([last three survivors](runs/2026-12-23-mutants-18-21-97.rst));
@@ -287,9 +287,11 @@ accuracy table and is not part of CI.
   loop's lower gains start at age 512, which the narrow stages of such
   short bits never reach, and whether these misreads share the sidelobe
   leak's cause was not analysed.
-- The twelve bench runs take 361 s (the whole run of `db10fc8`), against
-  the 40 s that sign-off asks for, which makes its gate-level and mutant
-  runs slow. The three overlapping cases add about 20 s to `pairs_wide`.
+- The twelve bench runs take 272 s (the whole run of the build of
+  `837f6f3`), against the 40 s that sign-off asks for, which makes its
+  gate-level and mutant runs slow. The three overlapping cases add about
+  20 s to `pairs_wide`, and the four further draws in `isolated` about
+  25 s.
   Case `grid_steps`, one short message at `FGB_BIT` 128, adds about 33 s
   to run `pairs`, now the longest, and `weak_between` about 5 s to run
   `pairs_wide`. The whole
@@ -305,7 +307,7 @@ item (below) and the utilization item of the project's floorplan check.
 Sign-off's `drc` runs the kit's main rules and density rules without its
 extra rules, as its release run does for a design of over 10,000 cells
 (`[decks] extra_rules` in `signoff/bdm_chip.toml`); `make drc-extra` runs
-them. They were not run on the GDS of `db10fc8`.
+them. They were not run on the GDS of `837f6f3`.
 
 Sign-off itself is the tool that the project needs for the verdict; the
 project's own scripts add only what it does not check (the kept-out corner
