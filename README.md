@@ -94,12 +94,13 @@ SIGNOFF PASS signs the chip off.
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | the flow up to that stage; `eco` is the scripted ECO on the routed database (`scripts/eco.sh`), which writes the final database and GDS |
 | `make bench`, `early`, `check-floorplan`, `four-state` | one check each |
 | `make signoff` | every stage to the ECO's finished GDS, the whole sign-off, then the project's own checks of the final database: GDS corner and seal ring, signal routing layers, current density and IR at 1.25 times, scan shift, four-state |
-| `make check-gds`, `check-layers`, `current-density`, `scan-final` | one of those checks each |
+| `make check-gds`, `check-layers`, `current-density`, `scan-final` | one of those checks each; `make current-density` runs its own test (`test-current-density`) first |
 
 A flow stage runs again only when the content of its inputs changed, so a
 fresh checkout over an old `build/` keeps the valid stages. `make ci` runs
 its steps in three groups, the steps of a group side by side: the model
-tests, the layer and pad-map checks, the four-state run and synthesis;
+tests, the layer, pad-map and current-density checks' own tests, the
+four-state run and synthesis;
 then the bench, the flow to detailed placement and six probes (the
 timing run at 17 and 36 Doppler bins, the channelizer's accuracy, the
 register run from random power-up values, the SPI frame open across the
